@@ -1,0 +1,188 @@
+Harpy-TFM design review
+=======================
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it. A second set of cases was worked through
+the plan later. Each finding below gives the failing case, its severity, the
+fix taken into the specification, and the test or run that shows it. The
+test names are runs of the top-level testbench (``+test=NAME``) unless
+stated otherwise.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A time unit that takes its ray straight from the hand-over pass can
+       take one only every 14 cycles of its own slot. Since 14 mod 6 = 2,
+       hand-overs reach three of the six slots, and a cycle model gives 15 to
+       16 cycles a ray, 19,200 to 19,260 cycles a tile at two lanes, over the
+       limit of 18,100.
+     - high
+     - One-entry input register in front of each lane's time unit, so a lane
+       finishes one ray every 14 cycles.
+     - lane-level ray-rate test (1,280 rays); ``FIGURE tile_cycles`` of
+       ``workload``
+   * - R2
+     - With one tile origin held static while busy, one START imaged one
+       tile, and the next tile's rays could not be computed during the
+       current one: at least 20,224 cycles a tile.
+     - medium
+     - The register file holds a volume description (origin, voxel step,
+       tile counts). The sequencer steps the tiles and the solver runs ahead
+       across tile boundaries.
+     - ``workload`` over three tiles in one START, steady ``tile_cycles``
+       within 18,100
+   * - R3
+     - A fixed tile limit does not follow the lane-count rule: one lane gives
+       35,840-cycle tiles against 18,100, and three lanes would still be held
+       only to 18,100.
+     - medium
+     - The lane count is chosen from the first synthesis before the outline
+       is set, and the tile limit is 1.01 x max(35,840 / lanes, 16,896).
+     - first-synthesis run record with the cells of one lane and the choice
+   * - R4
+     - A toggle handshake is left mismatched by a reset of one domain alone:
+       a core reset after a run lets the next release start a run that
+       nobody requested, and a fabric reset can leave BUSY set for good.
+     - high
+     - The run handshake is a level protocol (``run_req``, ``run_ack``,
+       ``run_fin``) in which a new run is only a rising ``run_req`` seen by
+       an idle core, and a reset only drives levels low. The fabric sees the
+       core reset and ends a pending run as LOST.
+     - reset runs: each reset alone after a completed run and in each cycle
+       of a start, abort and done handshake; no run without a START write,
+       BUSY always clears
+   * - R5
+     - Going idle on an abort dropped ``voxel_tvalid`` before
+       ``voxel_tready`` (a 17-beat packet without ``tlast``), and a gather
+       cut mid-stream made the next run's first gather an early-``tlast``
+       error.
+     - high
+     - The abort completes the voxel packet in flight to its ``tlast`` and
+       discards the gather in flight through its ``tlast``. A core reset
+       resets both ends of both streams.
+     - ``abort`` in mid-gather and mid-drain, with the stream checkers on
+       both ports
+   * - R6
+     - An AHB-Lite transfer in the first cycle after ``fabric_rst_n`` rose
+       met a register file still held by a release synchronizer, and the
+       write was lost with an OKAY response.
+     - high
+     - ``fabric_rst_n`` is HRESETn, released synchronously by the system. The
+       register file uses it directly and its release is timed at the port.
+     - reset runs: a write and a read in the first cycle after the fabric
+       reset; recovery and removal in sign-off timing
+   * - R7
+     - Each domain learned of the other's reset only after two synchronizer
+       flops, so a START could get OKAY after the core reset began.
+     - medium
+     - Kept as a defined outcome rather than removed. An asynchronous block
+       of START would feed a reset edge into running fabric logic (second
+       review, case 2). START is refused once the fabric sees the core reset
+       (within three fabric periods), and a START accepted before that is
+       reported LOST. ``gather_tready`` falls at once, with the core's own
+       reset.
+     - reset runs: a START and gather beats in each cycle around each
+       reset's assertion
+   * - R8
+     - BUSY and the start acknowledge crossed separately, so the status
+       could read idle for one cycle after START and a configuration write
+       then got OKAY during the run.
+     - medium
+     - BUSY is the fabric's run state, set by the START write itself and
+       cleared only when the core is seen idle.
+     - ``registers``: a configuration write in each fabric cycle after START
+       gets ERROR until the run ends
+   * - R9
+     - The west logic region was too small for its contents with the solver
+       lanes in it (87 to 106% before taps and the tree) while channels sat
+       near 12%.
+     - high
+     - Regions sized from the first synthesis's area by module at about 60%;
+       the solver lanes are placed in the channel at the tables' write ports;
+       spine macros 60 um apart.
+     - first placement run: per-region density and congestion; global route
+       without overflow
+   * - R10
+     - An outline sized from a netlist without scan would put the base
+       revision at 48.5% and the coherence-weighting revision near 52%.
+     - medium
+     - The outline is set from the netlist after scan replacement, with its
+       clock gates.
+     - floorplan check: utilization of that netlist at 44.5%
+   * - R11
+     - The locked cell ceiling of 72,000 is twice the estimate of 36,000, so
+       108,000 synthesized cells would pass the size check.
+     - medium
+     - Not taken. The figure is a ceiling against synthesis settings; the
+       size target is met by the lane-count rule, and the README reports the
+       count against 36,000.
+     - first-synthesis run record; the README's size row
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - After an abort the front end already presents beat 0 of the next
+       gather, which AXI4-Stream does not let it withdraw. The next run takes
+       that stale gather as gather 0, every later gather is one place late,
+       and no ``tlast`` error shows it.
+     - high
+     - ``gather_tuser`` marks beat 0 of the first gather of a volume. After a
+       START the loader discards whole gathers until one carries it.
+     - ``abort`` (front end resumes the old stream, then starts a volume);
+       ``errors`` (stale gathers before the volume start)
+   * - S2
+     - An asynchronously asserted copy of the other domain's reset clears
+       synchronizer and edge-detect flops at different times while the
+       sequencer, not in reset, samples them: a false start or an illegal
+       state.
+     - high
+     - No flop is reset by the other domain's reset. Only single-bit levels
+       cross, each through a two-flop synchronizer, and the fabric's view of
+       the core reset is synchronized on both edges.
+     - reset runs in each cycle of the handshakes, from a random start
+       state; the crossings check of sign-off
+   * - S3
+     - A fabric reset cleared BUSY while the core was still aborting, so a
+       new START collided with the old run.
+     - high
+     - The fabric leaves reset in WAIT_IDLE with BUSY set, and goes to IDLE
+       only when ``run_ack`` is seen low. An abort caused by a reset sets no
+       interrupt.
+     - reset runs: fabric reset while the core is aborting; START gets ERROR
+       until the core is idle
+   * - S4
+     - A core reset during a run left BUSY set for good, because no done
+       event would come.
+     - high
+     - The fabric's synchronized view of the core reset ends a run in REQ or
+       RUN, sets LOST and returns to IDLE.
+     - reset runs: core reset during a run; BUSY clears, LOST is set, a new
+       START works
+   * - S5
+     - One-way times of 512 samples or more wrapped in 16 bits back into the
+       acquisition window, so a deep voxel took a near-surface echo.
+     - medium
+     - The time unit saturates at 0xFFFF, which is outside every window, and
+       the two-way sum is formed in 17 bits.
+     - ``errors`` (deep voxels with saturated times, counted in
+       ``OOW_COUNT``); model self-test that a wrapped time fails

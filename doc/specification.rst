@@ -1,0 +1,536 @@
+Harpy-TFM specification
+=======================
+
+Harpy-TFM forms a total-focusing-method (TFM) image of a steel volume behind a
+wedge. A 6x6 matrix probe on the wedge fires four sparse transmit elements in
+turn, and every receive element records an A-scan of 512 samples at 40 MS/s.
+For every voxel the block sums the 144 transmit-receive A-scans at the focal
+delay, which is the transmit element's one-way time to the voxel plus the
+receive element's one-way time. The one-way times are computed in hardware by
+bisection on Snell's condition at the planar wedge-to-steel interface.
+
+The block is one flat level, ``harpy_tfm``, in the sky130 high-density library
+(sky130hd) with nine single-port-plus-read-port SRAM macros of the kit. It runs
+at 80 MHz on ``core_clk`` and takes its control on a 50 MHz AHB-Lite port on
+``fabric_clk``. It sits between the acquisition front end, which delivers
+gathers on a 96-bit AXI4-Stream, and the DRAM writer, which takes voxels on a
+32-bit AXI4-Stream.
+
+The ports, the register map and the behaviour at the ports are given in the
+Harpy-TFM interface specification. This document gives the function, the
+arithmetic, the units, the memories, the clocking and resets, test and the
+floorplan.
+
+Two revisions are delivered in one outline: ``base``, and ``cw``, which adds
+sign coherence weighting at the output. Both have the same pins, macros and
+power grid.
+
+Processing order
+----------------
+
+The volume is cut into tiles of 4 x 4 x 4 = 64 voxels. One START images a
+whole volume of ``TILES_X x TILES_Y x TILES_Z`` tiles, taken with x fastest,
+then y, then z. For each tile the front end delivers 24 gathers. Gather
+``q = 4 g + t`` holds receive group ``g`` (0 to 5, outer) and transmit ``t``
+(0 to 3, inner). A gather is 512 beats of 96 bits, and beat ``n`` holds sample
+``n`` of each of the six receivers of the group.
+
+Three activities overlap:
+
+* the solver computes one-way times into two tables, one receive group ahead
+  of the accumulation, and the transmit times of the next tile in between;
+* gather loading and accumulation alternate: a gather is written into the six
+  gather banks, then every voxel of the tile is accumulated from it;
+* the voxel drain sends the finished partial sums of the previous tile.
+
+Throughput
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - work per tile
+     - cycles per tile
+   * - solver
+     - 40 rays per voxel (36 receive, 4 transmit) x 64 voxels = 2,560 rays,
+       14 loop passes a ray, one pass a cycle in each lane
+     - 35,840 / lanes
+   * - gather load
+     - 24 gathers x 512 beats, one beat a cycle
+     - 12,288
+   * - accumulation
+     - 24 gathers x 64 voxels x 3 cycles (three delay-table words a voxel)
+     - 4,608
+   * - tile period
+     - the larger of the solver and of load plus accumulation (16,896)
+     - 17,920 at two lanes
+
+Loading and accumulation of one gather are sequential, because a bank holds
+exactly one A-scan. With ``SOLVER_LANES = 2`` the solver sets the tile period,
+and the gather stream is stalled for about 1,000 cycles a tile. The solver
+jobs of a tile are taken in a fixed order, the transmit job of tile ``n``
+followed by the six receive jobs of tile ``n``. A job model of this order
+(two lanes, the load and accumulation times above) gives a steady tile period
+of exactly 17,920 cycles, with the solver never waiting for a free table half.
+
+The throughput figure is the steady-state number of cycles between two tile
+completions (two ``voxel_tlast`` beats) with the gather stream always valid and
+the voxel stream always ready. Its limit is 1.01 times the larger of
+35,840 / lanes and 16,896, which is 18,100 cycles at two lanes.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+     - unit
+   * - positions, pitches, voxel step
+     - 16-bit two's complement, arithmetic modulo 2^16
+     - one length unit (LU), chosen by software; 1/32 mm is typical
+   * - velocity ratio ``K``
+     - unsigned 0.16 fraction
+     - (wedge velocity / steel velocity) squared, below 1
+   * - slowness ``W1`` (wedge), ``W2`` (steel)
+     - unsigned 0.16 fraction
+     - sample periods per LU
+   * - one-way and two-way times
+     - unsigned, 7 fraction bits (16 bits one-way, 17 bits two-way)
+     - sample periods of 25 ns
+   * - samples
+     - 16-bit two's complement
+     - ADC codes
+   * - partial sums
+     - 32-bit two's complement, modulo 2^32
+     - ADC codes
+
+A one-way time of 0xFFFF is saturated and marks a ray outside every window.
+Slowness must be below one sample period per LU, so the LU must be shorter
+than the distance sound travels in one sample period in the slower medium.
+
+Geometry
+--------
+
+The interface is the plane z = 0. The wedge lies at z < 0 and the steel at
+z > 0. Element ``e`` (0 to 63, of which 0 to 35 exist) has column
+``i = e mod 6`` and row ``j = e div 6``, and its position is::
+
+    E = PROBE_ORIGIN + i * PITCH_COL + j * PITCH_ROW        (each axis modulo 2^16)
+
+Receive group ``g`` is row ``g`` of the probe, so receiver ``r`` of group ``g``
+is element ``6 g + r``. The transmit elements are the four indices in
+``TX_ELEMENTS``. Tile ``(x, y, z)`` and voxel ``v = {c[1:0], b[1:0], a[1:0]}``
+within it lie at::
+
+    V = VOLUME_ORIGIN + (4 x + a, 4 y + b, 4 z + c) * VOXEL_STEP   (per axis, modulo 2^16)
+
+Ray arithmetic
+--------------
+
+Each ray joins one element ``E`` and one voxel ``V``. The arithmetic below is
+exact: every result is the integer that the formula gives, ``>>`` is a
+logical right shift of a non-negative value and ``sat`` limits to 0xFFFF. The
+reference model implements it line for line.
+
+Ray setup (ray issue)::
+
+    dx = Vx - Ex,  dy = Vy - Ey                     17-bit signed
+    h  = Ez < 0 ? -Ez : 0                           16-bit unsigned, wedge height
+    d  = Vz > 0 ?  Vz : 0                           16-bit unsigned, steel depth
+    D2 = dx*dx + dy*dy,  H2 = h*h,  P2 = d*d
+    m  = D2 | H2 | P2
+    e  = the least even number with (m >> e) < 2^16          0 to 18
+    D2n = D2 >> e,  H2n = H2 >> e,  P2n = P2 >> e            16 bits each
+    hs  = e / 2                                              0 to 9
+
+The crossing point lies on the segment between the projections of ``E`` and
+``V`` on the interface, at fraction ``s`` of the horizontal distance. Snell's
+condition, squared and divided by the squared horizontal distance, is::
+
+    s^2 ((1-s)^2 D2 + P2) = K (1-s)^2 (s^2 D2 + H2)
+
+The left side minus the right side rises with ``s``, so bisection on its sign
+finds the crossing. With ``s`` and ``t = 1 - s`` as 16-bit fractions, one
+evaluation at ``s`` is::
+
+    t  = 65536 - s
+    S2 = (s * s) >> 16,     T2 = (t * t) >> 16                   multiply 1
+    SD = (S2 * D2n) >> 16,  TD = (T2 * D2n) >> 16,  TK = (T2 * K) >> 16   multiply 2
+    A  = TD + P2n,          B  = SD + H2n                        17 bits
+    L  = S2 * A,            R  = TK * B                          multiply 3, 33 bits
+    below = L < R
+
+Bisection (solver lane)::
+
+    lo = 0, hi = 65536
+    repeat 12 times:
+        s = (lo + hi) >> 1
+        evaluate at s
+        if below: lo = s  else: hi = s
+    s = (lo + hi) >> 1
+    evaluate at s, keep A and B
+
+One-way time (the lane's time unit)::
+
+    r1 = isqrt(B << 14),  r2 = isqrt(A << 14)       floor square roots, 16 bits
+    t1 = ((r1 * W1) << hs) >> 16
+    t2 = ((r2 * W2) << hs) >> 16
+    time = sat(t1 + t2)                             0xFFFF when t1 + t2 >= 0xFFFF
+
+``r1`` is the wedge path length and ``r2`` the steel path length, both in LU
+times 2^(7 - hs). The time is stationary at the crossing point, so the error of
+the 12-step bisection enters the time only to second order.
+
+Focal delay and interpolation
+-----------------------------
+
+For receiver ``r`` of gather ``q = 4 g + t`` and voxel ``v``, with the
+transmit time ``Ttx`` of transmit ``t`` to ``v`` and the receive time ``Trx`` of
+element ``6 g + r`` to ``v``::
+
+    outside = (Ttx == 0xFFFF) or (Trx == 0xFFFF)
+    pos     = Ttx + Trx - 128 * WINDOW_START        signed
+    outside = outside or pos < 0 or (pos >> 7) > 510
+    i = pos >> 7,  f = pos & 127
+    y = outside ? 0 : s[i] + (((s[i+1] - s[i]) * f) >>> 7)
+
+``>>>`` is an arithmetic shift (rounding towards minus infinity), and ``y``
+always lies between ``s[i]`` and ``s[i+1]``. Each outside contribution is
+counted in ``OOW_COUNT``. The sum over the six receivers is added to the
+voxel's partial sum, which the first gather of the tile (``q = 0``) writes
+without reading. After gather 23 the partial sum is the voxel's output word.
+
+Sign coherence weighting (revision ``cw``)
+------------------------------------------
+
+Revision ``cw`` also keeps, for each voxel, the sum of the signs of its
+contributions in word 1 of the voxel's partial-sum entry, and scales the
+output by one minus the square root of one minus the squared mean sign. The
+exact arithmetic is given with that revision. The base revision leaves word 1
+unused, so the revision needs no new memory and no new pin.
+
+Units
+-----
+
+One module per file. The floorplan scripts find the macros by these instance
+paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - domain
+     - function
+   * - top
+     - ``harpy_tfm``
+     - both
+     - instances, scan ports, no logic
+   * - register file
+     - ``tfm_regs``
+     - fabric
+     - AHB-Lite slave, configuration, status, interrupt, run handshake
+   * - crossings
+     - ``tfm_cdc``
+     - both
+     - run request and acknowledge synchronizers, core reset seen by the
+       fabric, configuration and counter capture
+   * - tile sequencer
+     - ``tfm_sequencer``
+     - core
+     - run state, tile, group and transmit order, table and buffer hand-over,
+       abort, counters
+   * - ray issue
+     - ``tfm_ray_issue``
+     - core
+     - element and voxel positions and ray setup for each ray of a job
+   * - solver lane (``SOLVER_LANES`` copies)
+     - ``tfm_solver_lane``
+     - core
+     - six-slot bisection loop, one-entry input register, time unit
+   * - time writer
+     - ``tfm_time_writer``
+     - core
+     - writes each 16-bit time into its half word of the delay or transmit
+       table, counts the rays of each table half
+   * - gather loader
+     - ``tfm_gather_load``
+     - core
+     - AXI4-Stream slave, neighbour pairs, bank writes, gather errors, volume
+       start
+   * - delay fetch
+     - ``tfm_delay_fetch``
+     - core
+     - reads both tables, forms each lane's sample address and fraction
+   * - accumulation lane (six copies)
+     - ``tfm_accum_lane``
+     - core
+     - owns its bank's port 0, reads the sample pair, interpolates
+   * - adder tree
+     - ``tfm_adder_tree``
+     - core
+     - sums the six lanes, read-modify-writes the partial sums, arbitrates the
+       partial-sum read port
+   * - voxel drain
+     - ``tfm_voxel_drain``
+     - core
+     - AXI4-Stream master; in ``cw`` also the coherence scaling
+   * - wrappers
+     - ``tfm_sram_512x32``, ``tfm_sram_256x32``, ``tfm_clock_gate``,
+       ``tfm_sync``, ``tfm_reset_sync``
+     -
+     - the only modules that instantiate kit cells or macros
+
+Solver lane
+~~~~~~~~~~~
+
+A lane holds exactly six rays. Its loop has six pipeline stages, and each ray
+comes back to its slot six cycles after its last pass: two stages for each of
+the three dependent multiplies, with the shift, the additions, the compare and
+the update of ``lo`` and ``hi`` inside them. The loop cannot be deepened
+without a seventh slot, which the tile period does not allow for.
+
+A ray holds its slot for 14 passes: load, twelve bisection steps and the
+hand-over of ``A``, ``B`` and ``hs`` to the lane's time unit. The time unit
+(two square roots and two scalings) takes its ray from a one-entry input
+register. Without that register a slot could hand over only on its own turn
+of the loop, and since 14 is not a multiple of 6, hand-overs 14 cycles apart
+would reach only three of the six slots, giving 15 cycles a ray. With it, each
+lane finishes one ray every 14 cycles.
+
+Rays and tables
+~~~~~~~~~~~~~~~
+
+The solver runs jobs in a fixed order: the transmit job of tile ``n`` (four
+transmit elements times 64 voxels, into transmit-table half ``n mod 2``),
+then the receive jobs of groups 0 to 5 of tile ``n`` (six receivers times 64
+voxels, into delay-table half ``g mod 2``). A job starts when its table half
+is free: a delay half is freed when the four gathers of the group that last
+used it have been accumulated, and a transmit half when the tile that last
+used it has been accumulated. The ray issue streams rays across job
+boundaries without a gap, and the time writer counts the rays written into
+each half (384 for a receive half, 256 for a transmit half) to mark it ready.
+
+Gather loading and accumulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gather loader registers the 96-bit beat at the west edge and splits it
+into six 16-bit streams. On beat ``n`` (1 to 511) it writes word ``n - 1`` of
+every bank, ``{sample n, sample n-1}``, so one bank read returns the two
+neighbour samples of the interpolation. Word 511 is never written or read.
+
+For one gather the delay fetch steps the 64 voxels, three cycles a voxel: in
+cycle ``p`` (0 to 2) it reads delay word ``{half, v, p}``, which holds the
+receive times of receivers ``2p`` and ``2p+1``, and once a voxel the transmit
+word. When the three words of a voxel are in, it forms the six sample
+addresses and fractions and issues them to the six accumulation lanes in one
+cycle, so every bank is read once every three cycles. The adder tree adds the
+six interpolated samples and read-modify-writes the voxel's partial sum. Only the interpolated sample (16
+bits) travels from a lane to the adder tree.
+
+Voxel drain
+~~~~~~~~~~~
+
+After the last gather of a tile has been accumulated, the drain reads the 64
+partial sums of that tile's half in voxel order and sends them as one packet,
+``voxel_tlast`` on voxel 63. The drain reads on the partial-sum read port in
+the cycles that the read-modify-write leaves free, so it never delays the
+accumulation. The next tile but one waits for the drain before it writes the
+same half.
+
+Memories
+--------
+
+Nine macros, all ``sky130_sram_*_1rw1r_*`` from the kit. Port 0 is read-write
+with a byte mask and port 1 is read-only. Inputs are sampled on the rising
+edge and read data appears after the falling edge, so a read leaves half a
+cycle to the capturing register, which is placed next to the macro with no
+logic in between. Each wrapper holds its chip selects inactive while
+``scan_mode`` is 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - instance
+     - macro
+     - word map
+     - ports
+   * - gather banks 0 to 5
+     - ``u_bank_0`` to ``u_bank_5``, macro ``u_sram`` inside
+     - 2 KB, 32 x 512
+     - word ``i`` = ``{sample i+1, sample i}`` of receiver ``r``
+     - port 0 only (the loader writes, the lane reads), port 1 tied off
+   * - delay table
+     - ``u_delay_table``
+     - 2 KB, 32 x 512
+     - address ``{half, voxel[5:0], pair[1:0]}``, bits 15:0 receiver
+       ``2 pair``, bits 31:16 receiver ``2 pair + 1``, pair 3 unused
+     - port 0 time writer (half-word writes), port 1 delay fetch
+   * - transmit table
+     - ``u_tx_table``
+     - 1 KB, 32 x 256
+     - address ``{half, voxel[5:0], pair}``, bits 15:0 transmit ``2 pair``,
+       bits 31:16 transmit ``2 pair + 1``
+     - port 0 time writer, port 1 delay fetch
+   * - partial sums
+     - ``u_psum``
+     - 1 KB, 32 x 256
+     - address ``{half, voxel[5:0], word}``, word 0 the sum, word 1 the sign
+       count (``cw`` only)
+     - port 1 reads (adder tree and drain), port 0 writes (adder tree)
+
+Requests that meet on one memory
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - requests
+     - outcome
+   * - gather bank
+     - loader write and lane read
+     - never in one cycle: a gather is accumulated only after it has been
+       loaded, and the next load starts after the last read
+   * - delay table, transmit table
+     - time writer on one half, delay fetch on the other
+     - never the same half: a half is written only after it was freed and
+       read only after it was marked ready
+   * - delay table, transmit table
+     - two lanes finish a ray in the same cycle
+     - the time writer takes one a cycle, lane 0 first, and the other lane
+       holds its result
+   * - partial sums
+     - read-modify-write read and drain read in one cycle
+     - the read-modify-write wins and the drain reads in a later cycle
+   * - partial sums
+     - read-modify-write write and drain read of the same address
+     - never: the drain reads the other half
+   * - partial sums
+     - read and write of one address in one cycle
+     - never: a voxel is written two cycles after its read, and the next
+       voxel's read is three cycles after the last
+
+The testbench asserts each case at the macro pins.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - functional mode
+     - shift mode
+   * - ``core_clk``
+     - ``core_clk``
+     - 12.5 ns, all core units and all nine macros
+     - 40 ns
+   * - ``fabric_clk``
+     - ``fabric_clk``
+     - 20 ns, asynchronous to ``core_clk``, register file and its crossings
+     - 40 ns
+
+``fabric_rst_n`` is the AHB-Lite HRESETn. The system asserts it
+asynchronously and releases it synchronously to ``fabric_clk``, so the
+register file uses it directly and its release is timed at the port (recovery
+and removal). ``core_rst_n`` is also the AXI4-Stream reset of the front end
+and the DRAM writer. It is asserted asynchronously and released through a
+two-flop reset synchronizer in the core domain.
+
+No flop is reset by the other domain's reset. Between the domains only single
+bits cross, each through a two-flop synchronizer and each a level whose
+change has one meaning (the run handshake below). A reset of one domain
+drives its outgoing levels to their idle values, which the other domain reads
+as an abort or a lost run. The fabric also synchronizes ``core_rst_n`` itself
+(both edges) to learn that the core is in reset. The configuration and the
+counters cross as held data, qualified by the handshake.
+
+Run handshake
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from, to
+     - meaning
+   * - ``run_req``
+     - fabric to core
+     - 1 while a run is wanted; set by START, cleared by abort, by the end of
+       the run, by a fabric reset and by a core reset seen by the fabric
+   * - ``run_ack``
+     - core to fabric
+     - 1 from the core taking the request until it is idle again with
+       ``run_req`` low
+   * - ``run_fin``
+     - core to fabric
+     - 1 while the core holds a finished run and its counters
+   * - core reset seen
+     - ``core_rst_n`` to fabric
+     - the core domain is in reset
+
+Core states: IDLE (ack 0), RUN (ack 1), ABORTING (ack 1), FIN (ack 1, fin 1).
+IDLE takes ``run_req`` high, copies the configuration and enters RUN. RUN
+enters FIN when the last voxel of the volume has been sent, and ABORTING when
+``run_req`` falls. ABORTING returns to IDLE at the clean point. FIN returns to
+IDLE when ``run_req`` falls. The fabric states and the register behaviour are
+in the interface specification.
+
+Only one bit changes at each step, a new run is only ever a rising
+``run_req`` seen in IDLE, and a reset only ever drives a level low, so a reset
+of either domain alone never starts a run.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+Each reset must be held low for at least 160 ns (8 ``fabric_clk`` periods,
+12.8 ``core_clk`` periods) with both clocks running. For ``core_rst_n`` this
+covers the fabric seeing the reset (up to three fabric periods) and clearing
+``run_req`` (one more) before the core's synchronizers leave reset. For
+``fabric_rst_n`` it covers the core taking a ``run_req`` pulse that was in
+flight (up to four core periods) and raising ``run_ack`` before the fabric's
+synchronizers leave reset.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_mode``
+     - ``scan_en``
+     - behaviour
+   * - ``func``
+     - 0
+     - 0
+     - normal operation
+   * - ``shift``
+     - 1
+     - 1
+     - scan chains shift; resets come straight from the ports, the reset
+       synchronizer is bypassed, SRAM chip selects are inactive and clock
+       gates are open
+
+Design for test
+---------------
+
+Every flop is a mux-scan flop in a chain of one clock domain and one edge.
+Clock gates are the kit's ``sdlclkp`` behind ``tfm_clock_gate``, with the test
+enable on ``scan_en``. The chains are stitched by location after the first
+global placement, none longer than about 600 flops and none ending on a
+synchronizer's first stage. The top declares ``SCAN_CHAINS`` chain inputs
+``scan_in`` and outputs ``scan_out``; the RTL ties the outputs low and the
+flow connects them.
+
+Floorplan
+---------
+
+The floorplan is derived in the floorplan description of this document's
+companion, the Harpy-TFM implementation notes, from the first synthesis.

@@ -1,0 +1,256 @@
+Harpy-TFM unit interfaces
+=========================
+
+This document gives the signals between the units of ``harpy_tfm`` and the
+cycle contracts that each unit keeps. Function and arithmetic are in the
+Harpy-TFM specification, the port behaviour in the interface specification.
+Shared types and constants are in the package ``tfm_pkg``.
+
+Conventions
+-----------
+
+Every core unit runs on ``core_clk`` with the synchronized core reset
+``core_rst_sync_n`` (asynchronous, active low). The register file and the
+fabric half of the crossings run on ``fabric_clk`` with ``fabric_rst_n``.
+A pulse is high for exactly one cycle. A valid and ready pair transfers in a
+cycle with both high; a valid, once high, stays high with its data unchanged
+until the transfer.
+
+Package ``tfm_pkg``
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - value or fields
+   * - ``tfm_config_t``
+     - packed struct, most significant first: ``probe_origin_x``, ``_y``,
+       ``_z``, ``pitch_col_x``, ``_y``, ``_z``, ``pitch_row_x``, ``_y``,
+       ``_z`` (16 bits each), ``tx_element`` (``logic [3:0][5:0]``, index
+       = transmit), ``velocity_ratio``, ``wedge_slowness``,
+       ``steel_slowness``, ``volume_origin_x``, ``_y``, ``_z``,
+       ``voxel_step_x``, ``_y``, ``_z`` (16 bits each), ``tiles_x_m1``,
+       ``tiles_y_m1``, ``tiles_z_m1`` (8 bits each), ``window_start`` (10
+       bits)
+   * - ``tfm_ray_t``
+     - packed struct: ``d2n``, ``h2n``, ``p2n`` (16 bits each), ``hs`` (4
+       bits), ``tag`` (``tfm_tag_t``)
+   * - ``tfm_tag_t``
+     - packed struct: ``receive`` (1: delay table, 0: transmit table),
+       ``address`` (9 bits; for the transmit table bit 8 is 0), ``upper`` (1:
+       bits 31:16 of the word)
+   * - ``LANE_LATENCY``
+     - 3: cycles from a lane request to its sample
+   * - ``SCAN_CHAINS``
+     - number of scan chains
+
+Register file and crossings
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - to
+     - meaning
+   * - ``config_fabric``
+     - ``tfm_regs``
+     - ``tfm_cdc``
+     - ``tfm_config_t``, the configuration registers
+   * - ``run_req``
+     - ``tfm_regs``
+     - ``tfm_cdc``
+     - run handshake request, a flop output
+   * - ``run_ack_seen``, ``run_fin_seen``, ``core_reset_seen``
+     - ``tfm_cdc``
+     - ``tfm_regs``
+     - synchronized in the fabric domain; ``run_ack_seen`` resets to 1, the
+       others to 0
+   * - ``run_req_seen``
+     - ``tfm_cdc``
+     - ``tfm_sequencer``
+     - synchronized in the core domain, resets to 0
+   * - ``config_take``
+     - ``tfm_sequencer``
+     - ``tfm_cdc``
+     - pulse: copy the configuration
+   * - ``config``
+     - ``tfm_cdc``
+     - core units
+     - ``tfm_config_t``, the core's copy
+   * - ``run_ack``, ``run_fin``
+     - ``tfm_sequencer``
+     - ``tfm_cdc``
+     - flop outputs
+   * - ``oow_count[31:0]``, ``gather_errors[15:0]``
+     - ``tfm_sequencer``
+     - ``tfm_regs``
+     - held constant while ``run_fin`` is 1; the fabric copies them on
+       entering DONE_WAIT
+
+``tfm_cdc`` also takes the raw ``core_rst_n`` and synchronizes its inverse
+into ``core_reset_seen``. The configuration copy is a bank of registers
+behind one ``tfm_clock_gate`` enabled by ``config_take``.
+
+Sequencer and solver
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - to
+     - meaning
+   * - ``job_valid``, ``job_ready``
+     - sequencer, ray issue
+     -
+     - one solver job; the ray issue is ready when it has issued the last ray
+       of the job before
+   * - ``job_receive``, ``job_half``, ``job_group[2:0]``, ``job_tile_x``,
+       ``job_tile_y``, ``job_tile_z`` (16 bits each)
+     - sequencer
+     - ray issue
+     - job kind, table half, receive group, position of voxel 0 of the tile
+   * - ``ray_valid[LANES-1:0]``, ``ray_ready[LANES-1:0]``, ``ray``
+     - ray issue, lanes
+     -
+     - one ``tfm_ray_t``; the ray issue raises ``ray_valid`` only for the
+       lowest-numbered lane that is ready
+   * - ``time_valid``, ``time_ready``, ``time_value[15:0]``, ``time_tag``
+     - lane
+     - time writer
+     - one result per lane; the writer takes one a cycle, lowest lane first
+   * - ``lane_busy``, ``issue_busy``, ``writer_busy``
+     - lane, ray issue, time writer
+     - sequencer
+     - a ray or job is held
+   * - ``delay_half_ready[1:0]``, ``tx_half_ready[1:0]``
+     - time writer
+     - sequencer
+     - pulse when a half has received its last time (384 receive, 256
+       transmit)
+   * - ``solver_clear``
+     - sequencer
+     - ray issue, time writer
+     - pulse at the start of a run: clears the ray counts
+
+Within a job the ray issue takes the voxels in order and, for each voxel, the
+receivers (or transmits) in order. The lanes may finish rays out of order;
+the tag carries the table address.
+
+Gathers, accumulation and drain
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - to
+     - meaning
+   * - ``load_start``
+     - sequencer
+     - gather loader
+     - pulse: load the next gather into the banks
+   * - ``volume_sync``
+     - sequencer
+     - gather loader
+     - with ``load_start``: discard gathers until one with ``gather_tuser``
+       on beat 0
+   * - ``load_done``
+     - gather loader
+     - sequencer
+     - pulse: the gather is in the banks (after an early ``gather_tlast``,
+       after the zero fill)
+   * - ``load_idle``
+     - gather loader
+     - sequencer
+     - between gathers: no gather in flight and no discard in progress
+   * - ``load_abort``
+     - sequencer
+     - gather loader
+     - level: discard the rest of the gather in flight, then stop
+   * - ``gather_error``
+     - gather loader
+     - sequencer
+     - pulse: one gather error
+   * - ``bank_we``, ``bank_address[8:0]``, ``bank_wdata[5:0][31:0]``
+     - gather loader
+     - accumulation lanes
+     - the same word of all six banks
+   * - ``acc_start``, ``acc_transmit[1:0]``, ``acc_delay_half``,
+       ``acc_tx_half``, ``acc_psum_half``, ``acc_first``
+     - sequencer
+     - delay fetch
+     - pulse: accumulate the gather in the banks into the partial sums
+   * - ``lane_valid``, ``lane_address[5:0][8:0]``, ``lane_fraction[5:0][6:0]``,
+       ``lane_inside[5:0]``, and the voxel tag (``voxel[5:0]``, ``first``,
+       ``last``, ``half``)
+     - delay fetch
+     - lanes, adder tree
+     - one voxel's six requests in one cycle, at most every third cycle
+   * - ``oow_increment[2:0]``
+     - delay fetch
+     - sequencer
+     - outside contributions in this cycle
+   * - ``sample_valid``, ``sample[15:0]``
+     - lane
+     - adder tree
+     - exactly ``LANE_LATENCY`` cycles after the request; 0 when outside
+   * - ``acc_done``
+     - adder tree
+     - sequencer
+     - pulse: the last partial-sum write of the gather is issued
+   * - ``drain_start``, ``drain_half``
+     - sequencer
+     - voxel drain
+     - pulse: send the 64 sums of a half as one packet
+   * - ``drain_done``, ``drain_idle``
+     - voxel drain
+     - sequencer
+     - pulse when the ``voxel_tlast`` beat is transferred; level between
+       packets
+   * - ``drain_read_valid``, ``drain_read_ready``, ``drain_read_address[7:0]``
+     - voxel drain, adder tree
+     -
+     - a read of the partial-sum read port; granted in a cycle with no
+       read-modify-write read
+   * - ``drain_data_valid``, ``drain_data[31:0]``
+     - adder tree
+     - voxel drain
+     - the registered read data, one cycle after the grant
+
+Memory wrappers
+---------------
+
+``tfm_sram_512x32`` and ``tfm_sram_256x32`` have parameters none, and the
+ports ``clk``, ``scan_mode``, ``p0_enable``, ``p0_write``, ``p0_mask[3:0]``,
+``p0_address``, ``p0_wdata[31:0]``, ``p0_rdata[31:0]``, ``p1_enable``,
+``p1_address``, ``p1_rdata[31:0]``, with 9 or 8 address bits. The macro
+instance inside is ``u_sram``. A read with the enable and address set up
+before rising edge ``k`` has its data on ``rdata`` after the falling edge in
+cycle ``k``; the caller captures it at edge ``k + 1`` in a register with no
+logic in front. Chip selects are inactive while ``scan_mode`` is 1.
+
+Other wrappers
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - ports
+     - function
+   * - ``tfm_clock_gate``
+     - ``clk``, ``enable``, ``test_enable``, ``gated_clk``
+     - the kit's ``sdlclkp``; ``test_enable`` is ``scan_en``
+   * - ``tfm_sync``
+     - parameter ``RESET_VALUE``; ``clk``, ``rst_n``, ``d``, ``q``
+     - two-flop synchronizer of one bit
+   * - ``tfm_reset_sync``
+     - ``clk``, ``rst_n``, ``scan_mode``, ``rst_sync_n``
+     - asynchronous assertion, release after two flops; in scan mode the
+       output is ``rst_n``
