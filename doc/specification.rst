@@ -72,7 +72,9 @@ and the gather stream is stalled for about 1,000 cycles a tile. The solver
 jobs of a tile are taken in a fixed order, the transmit job of tile ``n``
 followed by the six receive jobs of tile ``n``. A job model of this order
 (two lanes, the load and accumulation times above) gives a steady tile period
-of exactly 17,920 cycles, with the solver never waiting for a free table half.
+of 17,930 cycles. The ten cycles over 17,920 are the solver's latency from a
+ray's issue to the write of its time, because the receive job of group 5
+waits that long for the delay half of group 3.
 
 The throughput figure is the steady-state number of cycles between two tile
 completions (two ``voxel_tlast`` beats) with the gather stream always valid and
@@ -182,7 +184,12 @@ One-way time (the lane's time unit)::
 
 ``r1`` is the wedge path length and ``r2`` the steel path length, both in LU
 times 2^(7 - hs). The time is stationary at the crossing point, so the error of
-the 12-step bisection enters the time only to second order.
+the 12-step bisection enters the time only to second order. The larger error
+comes from truncating the normalized squares. Against a floating-point Fermat
+solution (LU 1/32 mm, wedge 2.33 mm/us, steel 5.9 or 3.24 mm/us, probe 3 to
+20 mm above the interface, voxels 1 to 50 mm deep) the time is never late and
+at most 0.35 samples early, 0.04 to 0.07 samples early on average. The worst
+case grows with ``hs``, to 0.35 samples at ``hs = 3``.
 
 Focal delay and interpolation
 -----------------------------
