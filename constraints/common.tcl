@@ -1,0 +1,108 @@
+# clocks
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name fabric_clk -period $fabric_period [get_ports fabric_clk]
+set_clock_uncertainty -setup 0.375 [get_clocks core_clk]
+set_clock_uncertainty -setup 0.6 [get_clocks fabric_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks {core_clk fabric_clk}]
+
+# Once the tree is built the SDC is read again with clock_tree_built set, and
+# the port budgets then count from the propagated clocks.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# drivers and loads
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_load 0.020 [get_ports -filter "direction == output" voxel_*]
+set_load 0.015 [get_ports -filter "direction == output" h*]
+set_load 0.015 [get_ports irq]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAMs have a typical view only, so their delays carry twice the derate
+# of the cells, and their setup checks are lengthened by as much.
+set sram_masters [get_lib_cells */sky130_sram_*]
+set_timing_derate -early 0.90 -cell_delay $sram_masters
+set_timing_derate -late 1.10 -cell_delay $sram_masters
+set_timing_derate -late 1.10 -cell_check $sram_masters
+
+# slew limit
+# The SRAMs' Liberty limits their address and mask pins to 0.04 ns, which no
+# cell meets at the slow corner. The flow reads a copy of that Liberty without
+# the limit, and the whole design is held here to 0.5 ns, the macros' limit on
+# their other inputs, since a limit cannot be set on single pins.
+set_max_transition 0.5 [current_design]
+
+# port budgets, from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set fabric_outside [at_mean_arrival fabric_clk]
+
+# gathers, from the adjacent front end
+set gather_inputs [get_ports -filter "direction == input" gather_*]
+set gather_outputs [get_ports -filter "direction == output" gather_*]
+set_input_delay {*}$core_outside -max 5.6 $gather_inputs
+set_input_delay {*}$core_outside -min 0.0 $gather_inputs
+set_output_delay {*}$core_outside -max 5.6 $gather_outputs
+set_output_delay {*}$core_outside -min 0.0 $gather_outputs
+
+# voxels, to the DRAM writer across the die
+set voxel_inputs [get_ports -filter "direction == input" voxel_*]
+set voxel_outputs [get_ports -filter "direction == output" voxel_*]
+set_input_delay {*}$core_outside -max 6.8 $voxel_inputs
+set_input_delay {*}$core_outside -min 0.0 $voxel_inputs
+set_output_delay {*}$core_outside -max 6.8 $voxel_outputs
+set_output_delay {*}$core_outside -min 0.0 $voxel_outputs
+
+# AHB-Lite and interrupt
+# fabric_rst_n is HRESETn, released on fabric_clk by the system, so it has the
+# budget of the AHB-Lite inputs and its recovery and removal are timed.
+set ahb_inputs [concat [get_ports -filter "direction == input" h*] [get_ports fabric_rst_n]]
+set ahb_outputs [concat [get_ports -filter "direction == output" h*] [get_ports irq]]
+set_input_delay {*}$fabric_outside -max 8.0 $ahb_inputs
+set_input_delay {*}$fabric_outside -min 0.0 $ahb_inputs
+set_output_delay {*}$fabric_outside -max 8.0 $ahb_outputs
+set_output_delay {*}$fabric_outside -min 0.0 $ahb_outputs
+
+# scan ports
+# In shift mode the chains leave the block on the south edge and are routed to
+# the test pins across the chip, so each side of the external path gets a
+# quarter of the 40 ns shift period. A chain belongs to one clock, which the
+# stitching decides, so every scan port is timed against both, and the copy
+# against the other clock falls under the crossing bound. The same budgets
+# hold in functional operation, where no flop captures a scan input.
+set scan_budget 10.0
+set scan_inputs [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+set_input_delay {*}$core_outside -max $scan_budget $scan_inputs
+set_input_delay {*}$core_outside -min 0.0 $scan_inputs
+set_input_delay {*}$fabric_outside -max $scan_budget -add_delay $scan_inputs
+set_input_delay {*}$fabric_outside -min 0.0 -add_delay $scan_inputs
+set_output_delay {*}$core_outside -max $scan_budget $scan_outputs
+set_output_delay {*}$core_outside -min 0.0 $scan_outputs
+set_output_delay {*}$fabric_outside -max $scan_budget -add_delay $scan_outputs
+set_output_delay {*}$fabric_outside -min 0.0 -add_delay $scan_outputs
+
+# asynchronous core reset
+# core_rst_n is asserted at any time and released through the core's reset
+# synchronizer, or from the port in shift mode. Its paths are bounded in
+# length and hold does not apply to them. The input delay carries no clock and
+# is there only so that every input has one.
+set crossing_bound 12.5
+set_input_delay 0.0 [get_ports core_rst_n]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
+
+# clock crossings
+# core_clk and fabric_clk are asynchronous. Only synchronized single bits and
+# data held stable by the run handshake cross, so each path is bounded in
+# length and hold does not apply to them.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
