@@ -1,0 +1,42 @@
+# synthesis and equivalence, included by the top Makefile
+
+SYNTH ?= gatesyn
+EQCHECK ?= eqcheck
+PNR ?= laypnr
+PNR_FLAGS ?= -no_init -no_splash -exit
+PYTHON ?= python3
+
+REVISION ?= base
+BUILD_DIR ?= build/harpy_tfm/$(REVISION)
+SYNTH_DIR := $(BUILD_DIR)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/harpy_tfm.v
+EQCHECK_DIR := $(BUILD_DIR)/eqcheck
+
+# the RTL file list is design.json's "files", in its order
+DESIGN_JSON ?= design.json
+RTL_FILES := $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+
+SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_LIBS := $(BUILD_DIR)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+             $(BUILD_DIR)/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+
+.PHONY: synth sram-libs eqcheck-synth
+
+sram-libs: $(SRAM_LIBS)
+
+$(SRAM_LIBS) &: constraints/sram_liberty.py
+	$(PYTHON) constraints/sram_liberty.py $(BUILD_DIR)/lib --kit $(SRAM_KIT)
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): tools/synth.tcl constraints/func.sdc constraints/common.tcl $(DESIGN_JSON) $(RTL_FILES)
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log
+
+# proof of the synthesized netlist, before scan
+eqcheck-synth: $(SYNTH_NETLIST)
+	$(PYTHON) tools/eqcheck_job.py --gatesyn $(SYNTH) --eqcheck $(EQCHECK) \
+	  --netlist $(SYNTH_NETLIST) --hints $(SYNTH_DIR)/hints --out $(EQCHECK_DIR)/synth $(RTL_FILES)
