@@ -1,0 +1,72 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] regions.tcl]
+
+read_db $out_dir/pdn/$design.odb
+read_timing_views
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# global placement
+# the cells fill 57% of the rows left free by the macros and blockages
+set place_density 0.60
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+global_placement -timing_driven -routability_driven -density $place_density
+
+# the partial blockages at the mouths and bank gaps steer global placement only, and are removed here
+# because the legalizer and the placement check count the taps under them as faults
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+# electrical repair, with -case_ports because scan_en sits under case analysis and still needs its buffer tree
+estimate_parasitics -placement
+buffer_ports
+repair_design -case_ports
+detailed_placement
+
+# legalizing lengthens some of the nets just repaired, so they are repaired once more where they stand
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+check_placement
+global_connect
+
+# placed timing at the slow corner
+file mkdir $out_dir/place
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 3 > $out_dir/place/timing.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 >> $out_dir/place/timing.rpt
+report_worst_slack -max -digits 3 > $out_dir/place/summary.rpt
+report_wns -digits 3 >> $out_dir/place/summary.rpt
+report_tns -digits 3 >> $out_dir/place/summary.rpt
+report_worst_slack -min -digits 3 >> $out_dir/place/summary.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out_dir/place/summary.rpt
+report_design_area >> $out_dir/place/summary.rpt
+puts "timing: setup wns [sta::format_time [sta::worst_slack_cmd max] 3] ns, tns [sta::format_time [sta::total_negative_slack_cmd max] 3] ns"
+region_density $out_dir/place/region_density.tsv
+
+# endpoints and supplies for the placement checks
+check_setup -unconstrained_endpoints -verbose > $out_dir/place/unconstrained.rpt
+set open_supplies 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_supplies
+    }
+  }
+}
+set gates [open $out_dir/place/supplies.tsv w]
+puts $gates "item\tcount"
+puts $gates "open_supply_pins\t$open_supplies"
+close $gates
+
+checkpoint place
+write_verilog $out_dir/place/$design.v
+
+# congestion estimate, on the saved placement; the routes are not kept
+set_global_routing_layer_adjustment met1-met4 0.2
+global_route -allow_congestion -congestion_report_file $out_dir/place/congestion.rpt -verbose

@@ -1,0 +1,66 @@
+set design harpy_tfm
+set out_dir $::env(FLOW_OUT)
+set netlist $::env(FLOW_NETLIST)
+set sdc_file $::env(FLOW_SDC)
+set_thread_count $::env(FLOW_THREADS)
+
+# kit views
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set sram_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set sram_lefs [list \
+  $sram_dir/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+  $sram_dir/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef]
+set slow_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+# run-time copies of the typical SRAM views without their 0.04 ns pin slew limit
+set sram_libs [glob -nocomplain $out_dir/lib/sky130_sram_*.lib]
+set site unithd
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*}
+
+# floorplan targets
+set utilization 0.445
+set aspect 1.6
+set macro_gap 60.0
+# rows start on a multiple of the row height from the die origin
+set core_margin_x 5.52
+set core_margin_y 5.44
+
+# sram top edges sit this far above a multiple of 6.9 um, where columns of these macros routed
+set sram_grid 6.9
+set sram_top_window {0.8 1.5}
+
+proc on_sram_grid {top} {
+  set residue [expr {fmod($top, $::sram_grid)}]
+  expr {$residue >= [lindex $::sram_top_window 0] && $residue <= [lindex $::sram_top_window 1]}
+}
+
+# macro keep-outs
+set macro_halo 4.0
+
+# routing
+set signal_layers met1-met4
+set clock_layers met3-met4
+
+proc read_views {} {
+  foreach lef [list $::tech_lef $::cell_lef {*}$::sram_lefs] {
+    read_lef $lef
+  }
+}
+
+proc read_timing_views {} {
+  read_liberty $::slow_lib
+  if {[llength $::sram_libs] != 2} {
+    error "expected two SRAM timing views in $::out_dir/lib, found [llength $::sram_libs]"
+  }
+  foreach lib $::sram_libs {
+    read_liberty $lib
+  }
+}
+
+proc checkpoint {stage} {
+  file mkdir $::out_dir/$stage
+  write_db $::out_dir/$stage/$::design.odb
+  write_def $::out_dir/$stage/$::design.def
+}

@@ -1,0 +1,65 @@
+import os
+import re
+import subprocess
+import sys
+import tempfile
+import unittest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+BUILD = os.environ.get("FLOW_BUILD", os.path.join(ROOT, "build", "harpy_tfm", "base"))
+PLACED = os.path.join(BUILD, "place", "harpy_tfm.def")
+CHECK = os.path.join(ROOT, "flow", "check_floorplan.py")
+
+
+def run_check(placed):
+    command = [sys.executable, CHECK, "--build", BUILD, "--settings", os.path.join(ROOT, "flow", "settings.tcl"),
+               "--placed", placed, "--layout-only"]
+    return subprocess.run(command, capture_output=True, text=True)
+
+
+def move_pin_east(text, pin):
+    die = re.search(r"DIEAREA \( 0 0 \) \( (\d+) (\d+) \)", text)
+    east = int(die.group(1))
+    pattern = re.compile(r"(- " + re.escape(pin) + r" \+ NET .*?\+ (?:FIXED|PLACED) \( )(\d+) (\d+)( \) \S+ ;)", re.S)
+    moved, count = pattern.subn(lambda m: f"{m.group(1)}{east - 400} {m.group(3)}{m.group(4)}", text, count=1)
+    if count != 1:
+        raise AssertionError(f"pin {pin} not found in the placed DEF")
+    return moved
+
+
+class CheckFloorplanTest(unittest.TestCase):
+    def setUp(self):
+        if not os.path.exists(PLACED):
+            self.fail(f"no placed layout at {PLACED}: run make place first")
+        with open(PLACED) as handle:
+            self.text = handle.read()
+
+    def test_placed_layout_passes(self):
+        result = run_check(PLACED)
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertIn(" 0 failed", result.stdout)
+
+    def test_pin_on_wrong_edge_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            bad = os.path.join(folder, "harpy_tfm.def")
+            with open(bad, "w") as handle:
+                handle.write(move_pin_east(self.text, "gather_tdata[0]"))
+            result = run_check(bad)
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertIn("FAIL pins gather_*", result.stdout)
+        self.assertIn("gather_tdata[0]", result.stdout)
+
+    def test_rotated_macro_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            bad = os.path.join(folder, "harpy_tfm.def")
+            text, count = re.subn(r"(- u_bank_4[./]u_sram \S+ \+ FIXED \( \d+ \d+ \) )FS", r"\1N", self.text)
+            self.assertEqual(count, 1)
+            with open(bad, "w") as handle:
+                handle.write(text)
+            result = run_check(bad)
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertIn("FAIL orientation u_bank_4", result.stdout)
+
+
+if __name__ == "__main__":
+    unittest.main()
