@@ -283,8 +283,11 @@ AHB-Lite behaviour
 A transfer is an address phase with ``hsel``, ``hready`` and ``htrans[1]``
 high. IDLE and BUSY transfers, and cycles without ``hsel``, get a zero-wait
 OKAY and change nothing. A read or write with an OKAY response has no wait
-state. An ERROR response takes two cycles, ``hreadyout`` low then high, with
-``hresp`` high in both, and the transfer has no effect.
+state, except a write to ``CONTROL``, which always takes one wait state
+because START and ABORT arrive in the data phase and the response is formed
+from a register. An ERROR response takes two cycles, ``hreadyout`` low then
+high, with ``hresp`` high in both, and the transfer has no effect. For a
+refused write to ``CONTROL`` the two ERROR cycles follow the wait state.
 
 .. list-table::
    :header-rows: 1

@@ -301,7 +301,8 @@ the update of ``lo`` and ``hi`` inside them. The loop cannot be deepened
 without a seventh slot, which the tile period does not allow for.
 
 A ray holds its slot for 14 passes: load, twelve bisection steps and the
-hand-over of ``A``, ``B`` and ``hs`` to the lane's time unit. The time unit
+hand-over of ``A``, ``B`` and ``hs`` to the lane's time unit. A slot that
+hands over its ray is loaded again in its next pass, not in the same one. The time unit
 (two square roots and two scalings) takes its ray from a one-entry input
 register. Without that register a slot could hand over only on its own turn
 of the loop, and since 14 is not a multiple of 6, hand-overs 14 cycles apart

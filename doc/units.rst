@@ -76,7 +76,7 @@ Register file and crossings
      - ``tfm_sequencer``
      - ``tfm_cdc``
      - pulse: copy the configuration
-   * - ``config``
+   * - ``config_core``
      - ``tfm_cdc``
      - core units
      - ``tfm_config_t``, the core's copy
@@ -113,12 +113,16 @@ Sequencer and solver
        ``job_tile_y``, ``job_tile_z`` (16 bits each)
      - sequencer
      - ray issue
-     - job kind, table half, receive group, position of voxel 0 of the tile
+     - job kind, table half, receive group, and the position of voxel 0 of
+       the tile (``VOLUME_ORIGIN + 4 x VOXEL_STEP x tile`` per axis, modulo
+       2^16)
    * - ``ray_valid[LANES-1:0]``, ``ray_ready[LANES-1:0]``, ``ray``
      - ray issue, lanes
      -
      - one ``tfm_ray_t``; the ray issue raises ``ray_valid`` only for the
-       lowest-numbered lane that is ready
+       lowest-numbered lane that is ready, so ``ray_valid`` depends on
+       ``ray_ready`` in the same cycle, and every rise of ``ray_valid``
+       transfers at once
    * - ``time_valid``, ``time_ready``, ``time_value[15:0]``, ``time_tag``
      - lane
      - time writer
@@ -130,12 +134,13 @@ Sequencer and solver
    * - ``delay_half_ready[1:0]``, ``tx_half_ready[1:0]``
      - time writer
      - sequencer
-     - pulse when a half has received its last time (384 receive, 256
-       transmit)
+     - pulse in the cycle of a half's last write at the macro pins (384
+       receive, 256 transmit), so the half can be read from the next cycle
    * - ``solver_clear``
      - sequencer
      - ray issue, time writer
-     - pulse at the start of a run: clears the ray counts
+     - pulse at the start of a run and when an abort begins: clears the ray
+       counts and ends the job in progress
 
 Within a job the ray issue takes the voxels in order and, for each voxel, the
 receivers (or transmits) in order. The lanes may finish rays out of order;
@@ -188,7 +193,7 @@ Gathers, accumulation and drain
      - pulse: accumulate the gather in the banks into the partial sums
    * - ``lane_valid``, ``lane_address[5:0][8:0]``, ``lane_fraction[5:0][6:0]``,
        ``lane_inside[5:0]``, and the voxel tag (``voxel[5:0]``, ``first``,
-       ``last``, ``half``)
+       ``last``, ``half``; ``last`` marks voxel 63)
      - delay fetch
      - lanes, adder tree
      - one voxel's six requests in one cycle, at most every third cycle
@@ -221,7 +226,8 @@ Gathers, accumulation and drain
    * - ``drain_data_valid``, ``drain_data[31:0]``
      - adder tree
      - voxel drain
-     - the registered read data, one cycle after the grant
+     - the registered read data, two cycles after the grant cycle, because
+       the macro takes the address at the end of the grant cycle
 
 Memory wrappers
 ---------------
