@@ -90,11 +90,13 @@ set_output_delay {*}$fabric_outside -min 0.0 -add_delay $scan_outputs
 
 # asynchronous core reset
 # core_rst_n is asserted at any time and released through the core's reset
-# synchronizer, or from the port in shift mode. Its paths are bounded in
-# length and hold does not apply to them. The input delay carries no clock and
-# is there only so that every input has one.
+# synchronizer, or from the port in shift mode. The fabric also samples it
+# through a synchronizer to see the core in reset. Its paths are bounded in
+# length and hold does not apply to them. The zero input delays on both clocks
+# only give every endpoint a clock, and the bound replaces them.
 set crossing_bound 12.5
-set_input_delay 0.0 [get_ports core_rst_n]
+set_input_delay 0.0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0.0 -clock fabric_clk -add_delay [get_ports core_rst_n]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
