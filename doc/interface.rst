@@ -122,7 +122,8 @@ group, and ``gather_tlast`` on beat 511. Gathers arrive in the order of the
 specification's processing order, 24 a tile.
 
 ``gather_tready`` is low while the core is in reset, from the assertion of
-``core_rst_n`` on, and while the block has no room for the next beat. The
+``core_rst_n`` on, while the core is idle, and while the block has no room for
+the next beat. The
 block never lowers ``gather_tready`` to end a gather early.
 
 Volume start
@@ -310,10 +311,14 @@ refused write to ``CONTROL`` the two ERROR cycles follow the wait state.
    * - every other transfer
      - OKAY
 
-Reads of ``CONTROL`` return zero. The state used for a decision is the state
-at the rising edge that ends the address phase. A write takes effect at the
-rising edge that ends its data phase, so a read of a register in the transfer
-after a write to it returns the new value.
+Reads of ``CONTROL`` return zero. The state used for a decision is the run
+state after the rising edge that ends the address phase. For START it is the
+run state after the rising edge that ends the wait state, with the core reset
+as seen before that edge. A write takes effect at the rising edge that ends
+its data phase, so a read of a register in the transfer after a write to it
+returns the new value, and a transfer after an accepted START sees REQ. An
+ABORT written in REQ is held, also when the state moves to RUN in the same
+cycle.
 
 Run state
 ~~~~~~~~~
@@ -397,8 +402,11 @@ An abort comes from an ABORT write or from a fabric reset, which drives
   solver and accumulation are empty, the core goes to IDLE and lowers
   ``run_ack``.
 
-The abort of a run takes up to the rest of the gather in flight and the rest
-of the voxel packet in flight, so it depends on both neighbours. BUSY stays
+An accumulation that was already started when the abort arrives finishes,
+also on a gather that the abort left partly loaded. Its partial sums are never
+sent, and the next run writes every partial sum with its first gather before
+reading it. The abort of a run takes up to the rest of the gather in flight
+and the rest of the voxel packet in flight, so it depends on both neighbours. BUSY stays
 set until ``run_ack`` is seen low, also after a fabric reset, so a new START
 can never meet a core that is still aborting.
 
@@ -427,8 +435,8 @@ Resets
    * - ``fabric_rst_n`` released
      - the register file answers a transfer in the first cycle. The state is
        WAIT_IDLE until the core is seen idle (at least two fabric periods),
-       so a START in that time gets ERROR, and configuration writes are
-       accepted.
+       so a START whose decision falls in that time gets ERROR, and
+       configuration writes are accepted.
    * - START within three fabric periods after ``core_rst_n`` falls
      - may get OKAY before the reset is seen; the run is then reported LOST
 

@@ -63,23 +63,34 @@ Throughput
      - 24 gathers x 64 voxels x 3 cycles (three delay-table words a voxel)
      - 4,608
    * - tile period
-     - the larger of the solver and of load plus accumulation (16,896)
-     - 17,920 at two lanes
+     - the larger of the solver and of load plus accumulation
+     - 16,896 at three lanes (11,947 for the solver)
 
-Loading and accumulation of one gather are sequential, because a bank holds
-exactly one A-scan. With ``SOLVER_LANES = 2`` the solver sets the tile period,
-and the gather stream is stalled for about 1,000 cycles a tile. The solver
-jobs of a tile are taken in a fixed order, the transmit job of tile ``n``
-followed by the six receive jobs of tile ``n``. A job model of this order
-(two lanes, the load and accumulation times above) gives a steady tile period
-of 17,930 cycles. The ten cycles over 17,920 are the solver's latency from a
-ray's issue to the write of its time, because the receive job of group 5
-waits that long for the delay half of group 3.
+The lane count ``SOLVER_LANES`` is 3. It was chosen from the first synthesis
+at two lanes (27,543 cells, 7,122 for one lane) as the count that brings the
+total nearest 36,000 cells, so the gather path and not the solver sets the
+tile period. The derivation is kept with the first synthesis's run record.
+
+Each bank is used through one port, so the load of a gather and its
+accumulation follow each other, but the hand-overs between gathers overlap. A
+gather's 511 word writes take 511 cycles with the stream always valid. Its 64
+lane requests follow three cycles apart, the first three cycles after the
+last write, and the three delay-table reads of voxel 0 are made during the
+load. The next load starts two cycles before the last lane request and writes
+its first word one cycle after it. A gather therefore takes 703 cycles, and a
+tile 24 x 703 = 16,872 cycles. The gather stream is stalled for 190 cycles
+after each gather.
+
+The solver jobs of a tile are taken in a fixed order, the transmit job of
+tile ``n`` followed by the six receive jobs of tile ``n``. At three lanes the
+solver finishes a receive group in 1,792 cycles, against 2,812 for the four
+gathers that use it, so it waits for free table halves and never delays the
+accumulation once the first group of the volume is ready.
 
 The throughput figure is the steady-state number of cycles between two tile
 completions (two ``voxel_tlast`` beats) with the gather stream always valid and
 the voxel stream always ready. Its limit is 1.01 times the larger of
-35,840 / lanes and 16,896, which is 18,100 cycles at two lanes.
+35,840 / lanes and 16,896, which is 17,065 cycles at three lanes.
 
 Number formats
 --------------
@@ -423,7 +434,10 @@ Requests that meet on one memory
      - never: a voxel is written two cycles after its read, and the next
        voxel's read is three cycles after the last
 
-The testbench asserts each case at the macro pins.
+The RTL asserts these cases: the memory wrappers at the macro pins, the
+accumulation lanes against the load and the adder tree on its arbitration.
+The time writer's lane order is not asserted. The top-level testbench checks
+the outcome at the ports.
 
 Clocks, resets and modes
 ------------------------

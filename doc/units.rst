@@ -159,7 +159,8 @@ Gathers, accumulation and drain
    * - ``load_start``
      - sequencer
      - gather loader
-     - pulse: load the next gather into the banks
+     - pulse: load the next gather into the banks; no bank write follows in
+       the next two cycles
    * - ``volume_sync``
      - sequencer
      - gather loader
@@ -190,7 +191,17 @@ Gathers, accumulation and drain
        ``acc_tx_half``, ``acc_psum_half``, ``acc_first``
      - sequencer
      - delay fetch
-     - pulse: accumulate the gather in the banks into the partial sums
+     - pulse: accumulate the gather of the last ``load_start`` into the
+       partial sums; may come while that gather is still loading
+   * - ``acc_bank_ready``
+     - sequencer
+     - delay fetch
+     - level: no bank write of the gather is to come after this cycle; high
+       in the cycle of ``load_done``, and while no load is in progress
+   * - ``fetch_ending``
+     - delay fetch
+     - sequencer
+     - pulse two cycles before the last lane request of the gather
    * - ``lane_valid``, ``lane_address[5:0][8:0]``, ``lane_fraction[5:0][6:0]``,
        ``lane_inside[5:0]``, and the voxel tag (``voxel[5:0]``, ``first``,
        ``last``, ``half``; ``last`` marks voxel 63)
@@ -228,6 +239,46 @@ Gathers, accumulation and drain
      - voxel drain
      - the registered read data, two cycles after the grant cycle, because
        the macro takes the address at the end of the grant cycle
+
+Each bank is used through one port, which the loader and its lane share, so
+the load of a gather and its accumulation follow each other. The hand-overs
+between them are overlapped on both sides with fixed cycle relations.
+
+After ``load_start`` in cycle ``t`` the loader takes beat 0 in cycle ``t + 1``
+at the earliest and writes word 0 together with beat 1, so the first bank write
+is in cycle ``t + 3`` or later. The last write of a gather (word 510, from
+beat 511 or from the zero fill after an early ``gather_tlast``) is in the cycle
+of ``load_done``.
+
+The sequencer gives ``acc_start`` once the gather's ``load_start`` and the
+previous gather's ``acc_done`` have passed and the delay and transmit halves
+are ready. The delay fetch reads the three words of voxel 0 and then holds
+voxel 1 until ``acc_bank_ready`` is high. With ``acc_start`` in cycle ``s``
+and ``r`` the first cycle from ``s + 3`` on with ``acc_bank_ready`` high, the
+lane request of voxel ``v`` is in cycle ``r + 3 + 3v``, and ``fetch_ending``
+is high in cycle ``r + 190``. The sequencer gives the next ``load_start`` in
+that cycle, unless the gather is the last of the volume, so the next gather's
+first write is in cycle ``r + 193`` or later, after the request of voxel 63
+in cycle ``r + 192``.
+
+The first lane request of a gather therefore comes after its last bank write,
+and the first bank write of a gather comes after the last lane request of the
+gather before. Assertions in ``harpy_tfm`` check both rules in every cycle.
+The loader asserts that no bank write follows a start within two cycles, and
+the delay fetch that its last lane request comes exactly two cycles after
+``fetch_ending``.
+
+With the gather stream always valid, beat 0 of the next gather waits in the
+loader's input buffer, and ``load_done`` follows ``load_start`` after 513
+cycles. A gather then takes 190 + 513 = 703 cycles, and a tile 24 x 703 =
+16,872 cycles, which is also the figure of the workload run of the top-level
+testbench.
+
+After a missing ``gather_tlast`` a ``load_start`` waits in the loader until
+the discard has ended. An abort clears the sequencer's load in progress, so
+``acc_bank_ready`` rises and a held accumulation runs to its end on the banks
+as they are. Its partial sums are never drained, because the next run starts
+with both halves empty.
 
 Memory wrappers
 ---------------

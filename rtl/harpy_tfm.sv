@@ -1,7 +1,7 @@
 module harpy_tfm
   import tfm_pkg::*;
 #(
-  parameter int SOLVER_LANES = 2
+  parameter int SOLVER_LANES = 3
 ) (
   input  logic                   core_clk,
   // the fabric samples the core reset as data to learn that the core is in
@@ -107,6 +107,8 @@ module harpy_tfm
   logic             acc_tx_half;
   logic             acc_psum_half;
   logic             acc_first;
+  logic             acc_bank_ready;
+  logic             fetch_ending;
   logic             lane_valid;
   logic [5:0][8:0]  lane_address;
   logic [5:0][6:0]  lane_fraction;
@@ -261,6 +263,8 @@ module harpy_tfm
     .acc_tx_half      (acc_tx_half),
     .acc_psum_half    (acc_psum_half),
     .acc_first        (acc_first),
+    .acc_bank_ready   (acc_bank_ready),
+    .fetch_ending     (fetch_ending),
     .oow_increment    (oow_increment),
     .acc_done         (acc_done),
     .drain_start      (drain_start),
@@ -364,6 +368,7 @@ module harpy_tfm
     .acc_tx_half      (acc_tx_half),
     .acc_psum_half    (acc_psum_half),
     .acc_first        (acc_first),
+    .bank_ready       (acc_bank_ready),
     .delay_p1_enable  (delay_p1_enable),
     .delay_p1_address (delay_p1_address),
     .delay_p1_rdata   (delay_p1_rdata),
@@ -378,7 +383,8 @@ module harpy_tfm
     .first            (lane_first),
     .last             (lane_last),
     .half             (lane_half),
-    .oow_increment    (oow_increment)
+    .oow_increment    (oow_increment),
+    .fetch_ending     (fetch_ending)
   );
 
   tfm_accum_lane u_accum_0 (
@@ -672,5 +678,53 @@ module harpy_tfm
     .p1_address (psum_p1_address),
     .p1_rdata   (psum_p1_rdata)
   );
+
+`ifndef SYNTHESIS
+  // bank hand-over checks. the parities name the gather of the latest load
+  // and of the latest accumulation, so a lane request never meets a write of
+  // its own gather that is still to come, and a write never meets a lane
+  // request of the gather before that is still to come
+  logic check_load_parity;
+  logic check_acc_parity;
+  logic check_writes_due;
+  logic check_reads_due;
+
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      check_load_parity <= 1'b0;
+      check_acc_parity <= 1'b0;
+      check_writes_due <= 1'b0;
+      check_reads_due <= 1'b0;
+    end else begin
+      if (config_take) begin
+        check_load_parity <= 1'b0;
+        check_acc_parity <= 1'b0;
+      end else begin
+        check_load_parity <= check_load_parity ^ load_start;
+        check_acc_parity <= check_acc_parity ^ acc_start;
+      end
+
+      if (load_start) begin
+        check_writes_due <= 1'b1;
+      end else if (load_done || load_abort) begin
+        check_writes_due <= 1'b0;
+      end
+
+      if (acc_start) begin
+        check_reads_due <= 1'b1;
+      end else if (lane_valid && lane_last) begin
+        check_reads_due <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst_sync_n) begin
+      assert (!(bank_we && lane_valid));
+      assert (!(lane_valid && check_writes_due && check_load_parity == check_acc_parity));
+      assert (!(bank_we && check_reads_due && check_load_parity != check_acc_parity));
+    end
+  end
+`endif
 
 endmodule

@@ -14,6 +14,7 @@ module tfm_delay_fetch
   input  logic            acc_tx_half,
   input  logic            acc_psum_half,
   input  logic            acc_first,
+  input  logic            bank_ready,
 
   output logic            delay_p1_enable,
   output logic [8:0]      delay_p1_address,
@@ -31,7 +32,8 @@ module tfm_delay_fetch
   output logic            last,
   output logic            half,
 
-  output logic [2:0]      oow_increment
+  output logic [2:0]      oow_increment,
+  output logic            fetch_ending
 );
 
   // gather settings
@@ -58,21 +60,30 @@ module tfm_delay_fetch
   end
 
   // voxel and pair stepping, three cycles a voxel
+  // voxel 0 can be fetched while the gather is still being written, so the
+  // stepping waits before voxel 1 until the banks are ready, and voxel 0's
+  // lane request goes out three cycles ahead of voxel 1's
   logic       issue_valid;
+  logic       issue_waiting;
   logic [5:0] issue_voxel;
   logic [1:0] issue_pair;
 
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       issue_valid <= 1'b0;
+      issue_waiting <= 1'b0;
       issue_voxel <= 6'd0;
       issue_pair <= 2'd0;
     end else if (acc_start) begin
       issue_valid <= 1'b1;
       issue_voxel <= 6'd0;
       issue_pair <= 2'd0;
+    end else if (issue_waiting) begin
+      issue_valid <= bank_ready;
+      issue_waiting <= !bank_ready;
     end else if (issue_valid && issue_pair == 2'd2) begin
-      issue_valid <= issue_voxel != 6'd63;
+      issue_valid <= issue_voxel != 6'd63 && (issue_voxel != 6'd0 || bank_ready);
+      issue_waiting <= issue_voxel == 6'd0 && !bank_ready;
       issue_voxel <= issue_voxel + 6'd1;
       issue_pair <= 2'd0;
     end else if (issue_valid) begin
@@ -82,7 +93,7 @@ module tfm_delay_fetch
 
   always_ff @(posedge core_clk) begin
     if (core_rst_sync_n) begin
-      assert (!(acc_start && issue_valid));
+      assert (!(acc_start && (issue_valid || issue_waiting)));
     end
   end
 
@@ -174,6 +185,12 @@ module tfm_delay_fetch
     end
   end
 
+  logic voxel_request;
+  logic first_request;
+
+  assign voxel_request = word_valid && word_pair == 2'd2 && word_voxel != 6'd0;
+  assign first_request = access_valid && access_voxel == 6'd1 && access_pair == 2'd0;
+
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       lane_valid <= 1'b0;
@@ -182,15 +199,45 @@ module tfm_delay_fetch
       last <= 1'b0;
       half <= 1'b0;
     end else begin
-      lane_valid <= word_valid && word_pair == 2'd2;
-      if (word_valid && word_pair == 2'd2) begin
-        voxel <= word_voxel;
+      lane_valid <= voxel_request || first_request;
+      if (voxel_request || first_request) begin
+        voxel <= first_request ? 6'd0 : word_voxel;
         first <= gather_first;
-        last <= word_voxel == 6'd63;
+        last <= voxel_request && word_voxel == 6'd63;
         half <= psum_half;
       end
     end
   end
+
+  // the last lane request of the gather follows two cycles after this pulse
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      fetch_ending <= 1'b0;
+    end else begin
+      fetch_ending <= issue_valid && issue_voxel == 6'd63 && issue_pair == 2'd2;
+    end
+  end
+
+`ifndef SYNTHESIS
+  logic check_ending_1;
+  logic check_ending_2;
+
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      check_ending_1 <= 1'b0;
+      check_ending_2 <= 1'b0;
+    end else begin
+      check_ending_1 <= fetch_ending;
+      check_ending_2 <= check_ending_1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst_sync_n) begin
+      assert ((lane_valid && last) == check_ending_2);
+    end
+  end
+`endif
 
   // outside contributions
   logic [2:0] outside_count;

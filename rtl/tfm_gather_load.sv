@@ -286,4 +286,28 @@ module tfm_gather_load (
     end
   end
 
+  // beat 0 is taken at the earliest in the cycle after the start and word 0
+  // is written with beat 1, so a start is followed by two cycles without a
+  // bank write, on which the sequencer counts
+`ifndef SYNTHESIS
+  logic check_start_1;
+  logic check_start_2;
+
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      check_start_1 <= 1'b0;
+      check_start_2 <= 1'b0;
+    end else begin
+      check_start_1 <= load_start;
+      check_start_2 <= check_start_1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst_sync_n) begin
+      assert (!(bank_we && (check_start_1 || check_start_2)));
+    end
+  end
+`endif
+
 endmodule

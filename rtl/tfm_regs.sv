@@ -92,10 +92,10 @@ module tfm_regs
   // data phase registers
   logic        write_pending;
   logic [9:0]  write_word;
-  logic        control_pending;
-  logic        start_refused;
+  logic        control_wait;
+  logic        start_request;
+  logic        abort_request;
   logic        error_first;
-  logic        error_response;
 
   // address phase decode
   logic        transfer;
@@ -143,47 +143,45 @@ module tfm_regs
                          || (hwrite && read_only)
                          || (hwrite && configuration && run_locked);
 
-  // data phase
-  logic start_request;
-  logic abort_request;
-  logic start_error;
-  logic start_accept;
-  logic write_enable;
+  // control write
+  logic transfer_refused;
+  logic control_write;
+  logic start_refused;
 
-  assign start_request = control_pending && hwdata[0] && !hwdata[1];
-  assign abort_request = control_pending && hwdata[1];
+  assign transfer_refused = transfer && address_error;
+  assign control_write = transfer && hwrite && !address_error && word == WORD_CONTROL;
 
-  // hwdata arrives only in the data phase, so a refused START drives the
-  // first error cycle from the input and not from a flop. start_refused
-  // already holds the pending CONTROL write, which keeps this path to one
-  // gate before the output.
-  assign start_error = start_refused && hwdata[0] && !hwdata[1];
-  assign start_accept = start_request && !start_refused;
-  assign write_enable = write_pending && !start_error;
+  // a write to CONTROL always takes one wait state, in which hwdata is
+  // registered, so hreadyout and hresp never depend on hwdata. START is
+  // refused on the run state after the edge that ends the wait state, and
+  // START and ABORT act at the edge that ends the data phase.
+  assign start_refused = control_wait && hwdata[0] && !hwdata[1]
+                         && (state_next != IDLE || core_reset_seen);
 
+  // response
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pending <= 1'b0;
       write_word <= '0;
-      control_pending <= 1'b0;
-      start_refused <= 1'b0;
+      control_wait <= 1'b0;
+      start_request <= 1'b0;
+      abort_request <= 1'b0;
       error_first <= 1'b0;
-      error_response <= 1'b0;
+      hreadyout <= 1'b1;
+      hresp <= 1'b0;
     end else begin
-      write_pending <= transfer && hwrite && !address_error;
-      control_pending <= transfer && hwrite && !address_error && word == WORD_CONTROL;
-      start_refused <= transfer && hwrite && !address_error && word == WORD_CONTROL
-                       && (state_next != IDLE || core_reset_seen);
-      error_first <= transfer && address_error;
-      error_response <= (transfer && address_error) || error_first || start_error;
+      write_pending <= transfer && hwrite && !address_error && word != WORD_CONTROL;
+      control_wait <= control_write;
+      start_request <= control_wait && hwdata[0] && !hwdata[1] && !start_refused;
+      abort_request <= control_wait && hwdata[1];
+      error_first <= transfer_refused || start_refused;
+      hreadyout <= !(transfer_refused || start_refused || control_write);
+      hresp <= transfer_refused || start_refused || error_first;
       if (transfer) begin
         write_word <= word;
       end
     end
   end
-
-  assign hreadyout = !error_first && !start_error;
-  assign hresp = error_response || start_error;
 
   // run state
   logic done_event;
@@ -199,7 +197,7 @@ module tfm_regs
         end
       end
       IDLE: begin
-        if (start_accept) begin
+        if (start_request) begin
           state_next = REQ;
         end
       end
@@ -249,7 +247,7 @@ module tfm_regs
   // interrupt
   always_comb begin
     irq_status_next = irq_status;
-    if (write_enable && write_word == WORD_IRQ_STATUS) begin
+    if (write_pending && write_word == WORD_IRQ_STATUS) begin
       irq_status_next = irq_status & ~hwdata[2:0];
     end
     irq_status_next = irq_status_next | {lost_event, aborted_event, done_event};
@@ -257,7 +255,7 @@ module tfm_regs
 
   always_comb begin
     irq_enable_next = irq_enable;
-    if (write_enable && write_word == WORD_IRQ_ENABLE) begin
+    if (write_pending && write_word == WORD_IRQ_ENABLE) begin
       irq_enable_next = hwdata[2:0];
     end
   end
@@ -297,7 +295,7 @@ module tfm_regs
   // configuration
   always_comb begin
     config_next = config_fabric;
-    if (write_enable) begin
+    if (write_pending) begin
       case (write_word)
         WORD_PROBE_ORIGIN_X: config_next.probe_origin_x = hwdata[15:0];
         WORD_PROBE_ORIGIN_Y: config_next.probe_origin_y = hwdata[15:0];

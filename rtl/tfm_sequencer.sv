@@ -49,6 +49,8 @@ module tfm_sequencer
   output logic                    acc_tx_half,
   output logic                    acc_psum_half,
   output logic                    acc_first,
+  output logic                    acc_bank_ready,
+  input  logic                    fetch_ending,
   input  logic [2:0]              oow_increment,
   input  logic                    acc_done,
 
@@ -113,7 +115,7 @@ module tfm_sequencer
 
   // gather order
   logic        gather_loading;
-  logic        gather_loaded;
+  logic        gather_waiting;
   logic        gather_accumulating;
   logic [2:0]  acc_group;
   logic        acc_parity;
@@ -121,7 +123,6 @@ module tfm_sequencer
   logic [7:0]  acc_y;
   logic [7:0]  acc_z;
   logic        acc_last_tile;
-  logic        gather_present;
   logic        acc_ok;
   logic        acc_finish;
   logic        group_end;
@@ -137,9 +138,9 @@ module tfm_sequencer
                          && acc_y == config_core.tiles_y_m1
                          && acc_z == config_core.tiles_z_m1;
 
-  assign gather_present = gather_loaded || (load_done && gather_loading);
-
-  assign acc_ok = proceed && gather_present
+  // an accumulation may start while its gather is still loading, and the
+  // delay fetch holds the first lane request until the banks are ready
+  assign acc_ok = proceed && gather_waiting && !gather_accumulating
                   && delay_present[acc_group[0]]
                   && tx_present[acc_parity]
                   && (!acc_first || !psum_full[acc_parity]);
@@ -148,11 +149,14 @@ module tfm_sequencer
   assign group_end = acc_finish && acc_transmit == 2'd3;
   assign tile_end = group_end && acc_group == 3'd5;
 
-  // the tile period has no slack for handover cycles, so load_start and
-  // acc_start follow acc_done and load_done in the same cycle
+  // the next load starts two cycles before the last lane request, because
+  // the loader writes nothing in the two cycles after a start
   assign acc_start = acc_ok;
+  assign acc_bank_ready = !gather_loading || load_done;
   assign volume_sync = initialize && proceed;
-  assign load_start = volume_sync || (acc_finish && proceed && !(tile_end && acc_last_tile));
+  assign load_start = volume_sync
+                      || (fetch_ending && gather_accumulating && proceed
+                          && !(acc_transmit == 2'd3 && acc_group == 3'd5 && acc_last_tile));
 
   // a half freed or marked ready in this cycle counts at once, because
   // every cycle lost at a hand-over lengthens the tile period
@@ -316,7 +320,7 @@ module tfm_sequencer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gather_loading <= 1'b0;
-      gather_loaded <= 1'b0;
+      gather_waiting <= 1'b0;
       gather_accumulating <= 1'b0;
       acc_group <= '0;
       acc_transmit <= '0;
@@ -327,7 +331,7 @@ module tfm_sequencer
       volume_accumulated <= 1'b0;
     end else if (state == IDLE) begin
       gather_loading <= 1'b0;
-      gather_loaded <= 1'b0;
+      gather_waiting <= 1'b0;
       gather_accumulating <= 1'b0;
       volume_accumulated <= 1'b0;
       acc_group <= '0;
@@ -339,14 +343,18 @@ module tfm_sequencer
     end else begin
       if (!proceed) begin
         gather_loading <= 1'b0;
-        gather_loaded <= 1'b0;
       end else if (load_start) begin
         gather_loading <= 1'b1;
-      end else if (load_done && gather_loading) begin
+      end else if (load_done) begin
         gather_loading <= 1'b0;
-        gather_loaded <= !acc_ok;
+      end
+
+      if (!proceed) begin
+        gather_waiting <= 1'b0;
+      end else if (load_start) begin
+        gather_waiting <= 1'b1;
       end else if (acc_ok) begin
-        gather_loaded <= 1'b0;
+        gather_waiting <= 1'b0;
       end
 
       if (acc_ok) begin
@@ -461,6 +469,14 @@ module tfm_sequencer
       oow_count <= oow_sum[32] ? 32'hFFFF_FFFF : oow_sum[31:0];
       gather_errors <= gather_errors_sum[16] ? 16'hFFFF : gather_errors_sum[15:0];
     end
+  end
+
+  // one load and one accumulation at a time, each gather loaded before the
+  // accumulation that follows it starts
+  always_ff @(posedge clk) begin
+    assert (!(load_start && gather_loading));
+    assert (!(load_start && gather_waiting));
+    assert (!(acc_start && gather_accumulating));
   end
 
 endmodule

@@ -33,4 +33,11 @@ module tfm_sram_512x32 (
     .dout1  (p1_rdata)
   );
 
+  // a write and a read of one address never meet
+  always_ff @(posedge clk) begin
+    if (p0_enable && p0_write && p1_enable && !scan_mode) begin
+      assert (p0_address != p1_address);
+    end
+  end
+
 endmodule

@@ -1,7 +1,7 @@
 #!/bin/sh
 # Lint of the control RTL, then the control unit test: once at
 # the ideal unit timing, which also checks the tile period, and at three
-# seeds with random unit timing.
+# seeds with random unit timing, then again at three solver lanes.
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -32,13 +32,20 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns
   --top-module tb_control -Mdir "$build/obj" "$build/models.vlt" $control tests/units/tb_control.sv $models \
   > "$build/build.log" 2>&1 || { tail -n 20 "$build/build.log"; exit 1; }
 
+# at three lanes the loads and accumulations set the tile period
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
+  --top-module tb_control -GSOLVER_LANES=3 -Mdir "$build/obj_3" "$build/models.vlt" $control tests/units/tb_control.sv $models \
+  > "$build/build_3.log" 2>&1 || { tail -n 20 "$build/build_3.log"; exit 1; }
+
 passed=0
 failed=0
 for run in "ideal:" "jitter_1:+jitter=300 +verilator+seed+1" "jitter_2:+jitter=300 +verilator+seed+2" \
-           "jitter_3:+jitter=1500 +verilator+seed+3"; do
+           "jitter_3:+jitter=1500 +verilator+seed+3" "lanes_3:" "lanes_3_jitter:+jitter=300 +verilator+seed+4"; do
   name=${run%%:*}
   args=${run#*:}
-  if timeout 120 "$build/obj/Vtb_control" $args > "$build/$name.log" 2>&1 \
+  binary=$build/obj/Vtb_control
+  case $name in lanes_3*) binary=$build/obj_3/Vtb_control ;; esac
+  if timeout 120 "$binary" $args > "$build/$name.log" 2>&1 \
      && grep -q "^PASS tb_control" "$build/$name.log"; then
     passed=$((passed + 1))
   else

@@ -1,17 +1,22 @@
 `timescale 1ns/1ps
 
-module tb_control;
+module tb_control
   import tfm_pkg::*;
+#(
+  parameter int SOLVER_LANES = 2
+);
 
-  localparam int SOLVER_LANES = 2;
   localparam int TX_ISSUE_CYCLES = 256 * 14 / SOLVER_LANES;
   localparam int RX_ISSUE_CYCLES = 384 * 14 / SOLVER_LANES;
   localparam int DRAIN_CYCLES = 70;
 
   // unit model timing, by default the ideal load (512 cycles) and
   // accumulation (192 cycles). a table half is marked ready tail + 1 cycles
-  // after its last ray is issued, and that lag is the only addition to the
-  // 17,920 cycles because the hand-over before RX(n, 5) has no slack.
+  // after its last ray is issued. an accumulation can start while its gather
+  // is still loading, so that lag is hidden and the solver alone sets the
+  // period at two lanes. at three lanes the loads and accumulations set it:
+  // a load takes load + 1 cycles, and the next one starts six cycles before
+  // acc_done, acc + 1 cycles after the load_done before it.
   int solver_tail_cycles = 1;
   int load_cycles = 511;
   int acc_cycles = 191;
@@ -23,7 +28,10 @@ module tb_control;
     void'($value$plusargs("load=%d", load_cycles));
     void'($value$plusargs("acc=%d", acc_cycles));
     void'($value$plusargs("jitter=%d", jitter));
-    tile_period = TX_ISSUE_CYCLES + 6 * RX_ISSUE_CYCLES + solver_tail_cycles + 1;
+    tile_period = TX_ISSUE_CYCLES + 6 * RX_ISSUE_CYCLES;
+    if (24 * (load_cycles + acc_cycles - 4) > tile_period) begin
+      tile_period = 24 * (load_cycles + acc_cycles - 4);
+    end
     void'($value$plusargs("period=%d", tile_period));
   end
 
@@ -166,6 +174,8 @@ module tb_control;
   logic        acc_tx_half;
   logic        acc_psum_half;
   logic        acc_first;
+  logic        acc_bank_ready;
+  logic        fetch_ending;
   logic [2:0]  oow_increment;
   logic        acc_done;
   logic        drain_start;
@@ -211,6 +221,8 @@ module tb_control;
     .acc_tx_half      (acc_tx_half),
     .acc_psum_half    (acc_psum_half),
     .acc_first        (acc_first),
+    .acc_bank_ready   (acc_bank_ready),
+    .fetch_ending     (fetch_ending),
     .oow_increment    (oow_increment),
     .acc_done         (acc_done),
     .drain_start      (drain_start),
@@ -303,19 +315,32 @@ module tb_control;
     end
   end
 
-  // accumulation model: one outside contribution a cycle
+  // accumulation model: one outside contribution a cycle. it waits for the
+  // banks after its start, and fetch_ending comes six cycles before acc_done
   int acc_left;
+  logic acc_waiting;
+
+  assign fetch_ending = acc_left == 6;
 
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       acc_left <= 0;
+      acc_waiting <= 1'b0;
       acc_done <= 1'b0;
       oow_increment <= '0;
     end else begin
       acc_done <= 1'b0;
       oow_increment <= '0;
       if (acc_start) begin
-        acc_left <= acc_cycles + $urandom_range(0, jitter);
+        acc_waiting <= 1'b1;
+      end else if (acc_waiting) begin
+        if (acc_bank_ready) begin
+          acc_waiting <= 1'b0;
+          acc_left <= acc_cycles + $urandom_range(0, jitter);
+          if (load_left != 0 && !load_discard && !load_abort) begin
+            fail("accumulation released while its gather is loading");
+          end
+        end
       end else if (acc_left > 0) begin
         acc_left <= acc_left - 1;
         oow_increment <= 3'd1;
@@ -498,8 +523,8 @@ module tb_control;
       if (acc_first != (expected_gather == 0)) begin
         fail("acc_first");
       end
-      if (!load_idle || load_left != 0) begin
-        fail("acc_start while loading");
+      if (acc_waiting || acc_left != 0) begin
+        fail("acc_start during accumulation");
       end
       accumulations++;
       expected_gather = (expected_gather + 1) % 24;
@@ -507,8 +532,153 @@ module tb_control;
         acc_tile++;
       end
     end
-    if (load_start && acc_left != 0) begin
-      fail("load_start during accumulation");
+    if (load_start && (acc_waiting || acc_left != 0) && !fetch_ending) begin
+      fail("load_start during accumulation, not with fetch_ending");
+    end
+  end
+
+  // run state model, from the interface specification's run state table.
+  // A CONTROL write acts at the edge that ends its data phase, and START is
+  // refused on the state after the edge that ends its wait state.
+  localparam logic [2:0] MODEL_WAIT_IDLE = 3'd0;
+  localparam logic [2:0] MODEL_IDLE = 3'd1;
+  localparam logic [2:0] MODEL_REQ = 3'd2;
+  localparam logic [2:0] MODEL_RUN = 3'd3;
+  localparam logic [2:0] MODEL_DONE_WAIT = 3'd4;
+  localparam logic [2:0] MODEL_ABORT_WAIT = 3'd5;
+
+  logic [2:0]  model_state = MODEL_WAIT_IDLE;
+  logic        model_abort_held = 1'b0;
+  logic        phase_active = 1'b0;
+  logic        phase_control = 1'b0;
+  logic        phase_refused = 1'b0;
+  logic        phase_error = 1'b0;
+  logic        phase_start = 1'b0;
+  logic        phase_abort = 1'b0;
+  logic [2:0]  phase_address_state;
+  int          phase_cycle = 0;
+  int          control_writes = 0;
+  int          late_idle_starts = 0;
+
+  always @(posedge fabric_clk or negedge fabric_rst_n) begin
+    logic [2:0] next_state;
+    logic       start_now;
+    logic       abort_now;
+    logic       done;
+    if (!fabric_rst_n) begin
+      model_state = MODEL_WAIT_IDLE;
+      model_abort_held = 1'b0;
+      phase_active = 1'b0;
+    end else begin
+      start_now = 1'b0;
+      abort_now = 1'b0;
+      done = 1'b0;
+
+      // response of the transfer in its data phase
+      if (phase_active) begin
+        if (phase_control && phase_cycle == 0) begin
+          if (hreadyout || hresp) begin
+            fail($sformatf("CONTROL write without its wait state: hreadyout %0b hresp %0b", hreadyout, hresp));
+          end
+          phase_start = hwdata[0] && !hwdata[1];
+          phase_abort = hwdata[1];
+        end else if (!phase_error) begin
+          if (!hreadyout && hresp) begin
+            phase_error = 1'b1;
+            if (phase_control && !phase_refused) begin
+              fail($sformatf("CONTROL write of %0b%0b answered ERROR", phase_abort, phase_start));
+            end
+          end else if (hreadyout && !hresp) begin
+            done = 1'b1;
+            if (phase_refused) begin
+              fail("START answered OKAY where it must be refused");
+            end
+            start_now = phase_control && phase_start;
+            abort_now = phase_control && phase_abort;
+          end else begin
+            fail($sformatf("response with hreadyout %0b hresp %0b", hreadyout, hresp));
+            done = 1'b1;
+          end
+        end else begin
+          if (!hreadyout || !hresp) begin
+            fail($sformatf("second ERROR cycle with hreadyout %0b hresp %0b", hreadyout, hresp));
+          end
+          done = 1'b1;
+        end
+        phase_cycle++;
+      end
+
+      // run state
+      next_state = model_state;
+      case (model_state)
+        MODEL_WAIT_IDLE, MODEL_DONE_WAIT, MODEL_ABORT_WAIT: begin
+          if (!run_ack_seen || core_reset_seen) begin
+            next_state = MODEL_IDLE;
+          end
+        end
+        MODEL_IDLE: begin
+          if (start_now) begin
+            next_state = MODEL_REQ;
+          end
+        end
+        MODEL_REQ: begin
+          if (core_reset_seen) begin
+            next_state = MODEL_IDLE;
+          end else if (run_ack_seen) begin
+            next_state = MODEL_RUN;
+          end
+        end
+        MODEL_RUN: begin
+          if (core_reset_seen) begin
+            next_state = MODEL_IDLE;
+          end else if (abort_now || model_abort_held) begin
+            next_state = MODEL_ABORT_WAIT;
+          end else if (run_fin_seen) begin
+            next_state = MODEL_DONE_WAIT;
+          end
+        end
+        default: begin
+          fail("model state");
+        end
+      endcase
+      if (start_now && model_state != MODEL_IDLE) begin
+        fail($sformatf("START answered OKAY in state %0d", model_state));
+      end
+      model_abort_held = (model_abort_held || (model_state == MODEL_REQ && abort_now))
+                         && (next_state == MODEL_REQ || next_state == MODEL_RUN);
+
+      // the START decision at the end of the wait state
+      if (phase_active && phase_control && phase_cycle == 1) begin
+        phase_refused = phase_start && (next_state != MODEL_IDLE || core_reset_seen);
+        if (phase_start && !phase_refused && phase_address_state != MODEL_IDLE) begin
+          late_idle_starts++;
+        end
+      end
+      model_state = next_state;
+
+      // new address phase
+      if (done) begin
+        phase_active = 1'b0;
+      end
+      if (hreadyout && hsel && htrans[1]) begin
+        phase_active = 1'b1;
+        phase_control = hwrite && haddr == CONTROL && hsize == 3'b010;
+        phase_refused = 1'b0;
+        phase_error = 1'b0;
+        phase_start = 1'b0;
+        phase_abort = 1'b0;
+        phase_address_state = next_state;
+        phase_cycle = 0;
+        if (phase_control) begin
+          control_writes++;
+        end
+      end
+    end
+  end
+
+  always @(negedge fabric_clk) begin
+    if (fabric_rst_n && u_regs.state != model_state) begin
+      fail($sformatf("run state %0d, model %0d", u_regs.state, model_state));
     end
   end
 
@@ -581,6 +751,7 @@ module tb_control;
   task automatic write_then_read(input logic [11:0] write_address, input logic [31:0] data,
                                  input logic [11:0] read_address, input logic [31:0] expected);
     logic error;
+    int waits;
     @(posedge fabric_clk);
     #1;
     hsel = 1'b1;
@@ -592,9 +763,21 @@ module tb_control;
     haddr = read_address;
     hwrite = 1'b0;
     hwdata = data;
-    @(negedge fabric_clk);
-    if (!hreadyout || hresp) begin
-      fail("write of a write-then-read pair not OKAY");
+    waits = 0;
+    forever begin
+      @(negedge fabric_clk);
+      if (hresp) begin
+        fail("write of a write-then-read pair not OKAY");
+        break;
+      end
+      if (hreadyout) begin
+        break;
+      end
+      waits++;
+      @(posedge fabric_clk);
+    end
+    if (waits != int'(write_address == CONTROL)) begin
+      fail($sformatf("write of 0x%03h took %0d wait states", write_address, waits));
     end
     @(posedge fabric_clk);
     #1;
@@ -839,6 +1022,26 @@ module tb_control;
     read_check(IRQ_STATUS, 32'h0);
     read_check(PROBE_ORIGIN_X, 32'h55);
 
+    // START in each cycle around the end of ABORT_WAIT
+    configure(1, 1, 1);
+    for (int delay = 0; delay < 8; delay++) begin
+      write_check(CONTROL, 32'h1, 1'b0);
+      wait_status(32'hB, 20);
+      write_check(CONTROL, 32'h2, 1'b0);
+      @(negedge run_ack);
+      repeat (delay) @(posedge fabric_clk);
+      transfer(1'b1, CONTROL, 32'h1);
+      if (!last_error) begin
+        wait_status(32'hB, 20);
+        write_check(CONTROL, 32'h2, 1'b0);
+      end
+      wait_status(32'h0, 20000);
+      write_check(IRQ_STATUS, 32'h7, 1'b0);
+    end
+    if (late_idle_starts == 0) begin
+      fail("no START met ABORT_WAIT in its address phase and IDLE at the end of its wait state");
+    end
+
     // a fresh run after all that
     drain_times.delete();
     configure(1, 1, 1);
@@ -849,6 +1052,8 @@ module tb_control;
       fail("single tile run");
     end
 
+    $display("%0d CONTROL writes, %0d STARTs taken on IDLE reached in the wait state", control_writes,
+             late_idle_starts);
     if (errors != 0) begin
       $fatal(1, "FAIL tb_control, %0d errors", errors);
     end

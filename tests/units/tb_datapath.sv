@@ -22,7 +22,8 @@ module tb_datapath;
   logic [31:0] voxel_tdata;
   logic        voxel_tlast;
 
-  logic        load_start = 1'b0;
+  logic        load_start;
+  logic        load_pulse = 1'b0;
   logic        volume_sync = 1'b0;
   logic        load_abort = 1'b0;
   logic        load_done;
@@ -35,6 +36,8 @@ module tb_datapath;
   logic        acc_psum_half = 1'b0;
   logic        acc_first = 1'b0;
   logic        acc_done;
+  logic        bank_ready;
+  logic        fetch_ending;
   logic        drain_start = 1'b0;
   logic        drain_half = 1'b0;
   logic        drain_done;
@@ -134,6 +137,7 @@ module tb_datapath;
     .acc_tx_half      (acc_tx_half),
     .acc_psum_half    (acc_psum_half),
     .acc_first        (acc_first),
+    .bank_ready       (bank_ready),
     .delay_p1_enable  (delay_p1_enable),
     .delay_p1_address (delay_p1_address),
     .delay_p1_rdata   (delay_p1_rdata),
@@ -148,7 +152,8 @@ module tb_datapath;
     .first            (tag_first),
     .last             (tag_last),
     .half             (tag_half),
-    .oow_increment    (oow_increment)
+    .oow_increment    (oow_increment),
+    .fetch_ending     (fetch_ending)
   );
 
   // lanes and banks
@@ -307,6 +312,58 @@ module tb_datapath;
       if (drain_read_valid && !drain_read_ready && psum_p1_enable) begin
         drain_grants_in_rmw <= drain_grants_in_rmw + 1;
       end
+    end
+  end
+
+  // load and accumulation hand-over as in the sequencer: a chained load
+  // starts with fetch_ending, and the banks are ready once the load is done
+  int   chained_loads = 0;
+  logic loading = 1'b0;
+
+  assign load_start = load_pulse || (fetch_ending && chained_loads != 0);
+  assign bank_ready = !loading || load_done;
+
+  always @(posedge core_clk) begin
+    if (fetch_ending && chained_loads != 0) begin
+      chained_loads <= chained_loads - 1;
+    end
+    if (load_start) begin
+      loading <= 1'b1;
+    end else if (load_done || load_abort) begin
+      loading <= 1'b0;
+    end
+  end
+
+  // hand-over timing
+  int last_load_done = 0;
+  int last_load_start = 0;
+  int last_fetch_ending = 0;
+  int first_write_delays[$];
+  int first_request_delays[$];
+  int load_done_periods[$];
+  bit first_write_due = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (load_done) begin
+      load_done_periods.push_back(cycle - last_load_done);
+      last_load_done <= cycle;
+    end
+    if (load_start) begin
+      last_load_start <= cycle;
+      first_write_due <= 1'b1;
+    end
+    if (bank_we && first_write_due) begin
+      first_write_delays.push_back(cycle - last_load_start);
+      first_write_due <= 1'b0;
+    end
+    if (lane_valid && tag_voxel == 6'd0) begin
+      first_request_delays.push_back(cycle - last_load_done);
+    end
+    if (fetch_ending) begin
+      last_fetch_ending <= cycle;
+    end
+    if (lane_valid && tag_last) begin
+      check(cycle - last_fetch_ending == 2, "last lane request two cycles after fetch_ending");
     end
   end
 
@@ -484,10 +541,10 @@ module tb_datapath;
 
   task automatic pulse_load(input bit sync);
     @(posedge core_clk);
-    load_start <= 1'b1;
+    load_pulse <= 1'b1;
     volume_sync <= sync;
     @(posedge core_clk);
-    load_start <= 1'b0;
+    load_pulse <= 1'b0;
     volume_sync <= 1'b0;
   endtask
 
@@ -545,6 +602,32 @@ module tb_datapath;
     received_last.delete();
   endtask
 
+  // four gathers of a tile with the hand-overs overlapped: each load after
+  // the first starts two cycles before the last lane request, and each
+  // accumulation starts after the acc_done before it and waits for the banks
+  task automatic overlapped_tile(input int beats[4], input int half);
+    for (int t = 0; t < 4; t++) begin
+      queue_gather(beats[t], 1'b0);
+      model_accumulate(t, half, half, half, t == 0);
+    end
+    chained_loads = 3;
+    pulse_load(1'b0);
+    for (int t = 0; t < 4; t++) begin
+      @(posedge core_clk);
+      acc_start <= 1'b1;
+      acc_transmit <= 2'(t);
+      acc_delay_half <= 1'(half);
+      acc_tx_half <= 1'(half);
+      acc_psum_half <= 1'(half);
+      acc_first <= t == 0;
+      @(posedge core_clk);
+      acc_start <= 1'b0;
+      do begin
+        @(posedge core_clk);
+      end while (!acc_done);
+    end
+  endtask
+
   // one gather: load then accumulate, as the sequencer would
   task automatic gather(input int beats, input bit sync, input int transmit, input int half, input bit first);
     queue_gather(beats, sync);
@@ -597,6 +680,33 @@ module tb_datapath;
     start_drain(1);
     check_packet(1, "tile 1");
     check(oow_seen == expected_oow, "outside contributions counted");
+
+    // overlapped hand-overs with a steady stream: 703 cycles a gather
+    gap_percent = 0;
+    first_write_delays.delete();
+    first_request_delays.delete();
+    load_done_periods.delete();
+    overlapped_tile('{512, 512, 512, 512}, 0);
+    start_drain(0);
+    check_packet(0, "overlapped tile");
+    check(first_write_delays.size() == 4 && first_request_delays.size() == 4 && load_done_periods.size() == 4,
+          "overlapped tile: four loads and accumulations");
+    for (int t = 1; t < 4 && t < first_write_delays.size() && t < load_done_periods.size(); t++) begin
+      check(first_write_delays[t] == 3, $sformatf("chained load %0d: first write %0d cycles after its start", t, first_write_delays[t]));
+      check(first_request_delays[t] == 3, $sformatf("gather %0d: first lane request %0d cycles after load_done", t, first_request_delays[t]));
+      check(load_done_periods[t] == 703, $sformatf("gather %0d: %0d cycles between load_done pulses", t, load_done_periods[t]));
+    end
+
+    // overlapped hand-overs with an early tlast, a missing tlast and a
+    // tlast on beat 0, and a stream with gaps
+    gap_percent = 20;
+    errors_before = error_pulses;
+    overlapped_tile('{300, 812, 1, 512}, 1);
+    start_drain(1);
+    check_packet(1, "overlapped tile with gather errors");
+    check(error_pulses == errors_before + 3, "overlapped tile: three gather errors");
+    check(source.size() == 0, "overlapped tile: discarded beats consumed");
+    check(oow_seen == expected_oow, "outside contributions counted after the overlapped tiles");
 
     // abort in mid-gather: discarded through its tlast, no load_done
     errors_before = error_pulses;
