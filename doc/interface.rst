@@ -402,6 +402,10 @@ An abort comes from an ABORT write or from a fabric reset, which drives
   solver and accumulation are empty, the core goes to IDLE and lowers
   ``run_ack``.
 
+The solver drops the job it is issuing and finishes only the rays that its
+lanes hold, so with no gather and no voxel packet in flight the core lowers
+``run_ack`` within 600 core cycles of seeing ``run_req`` low.
+
 An accumulation that was already started when the abort arrives finishes,
 also on a gather that the abort left partly loaded. Its partial sums are never
 sent, and the next run writes every partial sum with its first gather before

@@ -394,12 +394,58 @@ def check_placement(checker, layout):
                   f"{len(layout.components)} components placed" if not unplaced else f"unplaced: {unplaced[:8]}")
 
 
+def scan_chain_count(package):
+    with open(package) as handle:
+        match = re.search(r"SCAN_CHAINS\s*=\s*(\d+)", handle.read())
+    if not match:
+        raise ValueError(f"{package} gives no SCAN_CHAINS")
+    return int(match.group(1))
+
+
+def check_chains(checker, layout, chains_path, chain_count, longest):
+    try:
+        with open(chains_path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        checker.check("scan chains read", False, str(error))
+        return
+    header = lines[0].split("\t") if lines else []
+    checker.check("scan chains read", header == ["chain", "position", "flop", "clock", "edge"],
+                  f"{chains_path}, {len(lines) - 1} flops")
+    chains = {}
+    for number, line in enumerate(lines[1:], start=2):
+        fields = line.split("\t")
+        if len(fields) != 5 or not fields[0].isdigit() or not fields[1].isdigit():
+            checker.check("scan chains parsed", False, f"line {number}: {line[:80]}")
+            return
+        chains.setdefault(int(fields[0]), []).append((int(fields[1]), fields[2], fields[3], fields[4]))
+    checker.check("scan chain count", sorted(chains) == list(range(chain_count)),
+                  f"{len(chains)} chains, {chain_count} ports")
+    for chain, entries in sorted(chains.items()):
+        entries.sort()
+        domains = {(clock, edge) for _, _, clock, edge in entries}
+        positions = [position for position, _, _, _ in entries]
+        checker.check(f"scan chain {chain}", len(domains) == 1 and len(entries) <= longest
+                      and positions == list(range(len(entries))) and not entries[-1][1].split("/")[-1].startswith("stage_1"),
+                      f"{len(entries)} flops, {sorted(domains)}, ends on {entries[-1][1]}")
+    listed = [flop.replace("\\", "") for entries in chains.values() for _, flop, _, _ in entries]
+    scan_flops = {name.replace("\\", "") for name, component in layout.components.items()
+                  if re.match(r"sky130_fd_sc_hd__s(e)?df", component["master"])}
+    missing = scan_flops - set(listed)
+    checker.check("scan chains hold every scan flop once",
+                  len(listed) == len(set(listed)) and not missing and set(listed) <= scan_flops,
+                  f"{len(listed)} listed, {len(scan_flops)} scan flops placed, {len(missing)} missing")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", required=True, help="revision build folder, e.g. build/harpy_tfm/base")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--placed", help="placed DEF, default BUILD/place/harpy_tfm.def")
     parser.add_argument("--layout-only", action="store_true", help="leave out the timing and supply reports of the place stage")
+    parser.add_argument("--chains", help="chain order, default BUILD/scan/chains.tsv")
+    parser.add_argument("--package", default="rtl/tfm_pkg.sv", help="the RTL package that gives SCAN_CHAINS")
+    parser.add_argument("--longest", type=int, default=600, help="most flops in one chain")
     args = parser.parse_args()
 
     placed_path = args.placed or os.path.join(args.build, "place", f"{DESIGN}.def")
@@ -431,7 +477,12 @@ def main():
         check_place_reports(checker, args.build)
     else:
         print("NOTE place reports: not checked (--layout-only)")
-    print("NOTE scan chains: not checked, the chains are stitched after global placement in a later stage")
+    try:
+        chain_count = scan_chain_count(args.package)
+    except (OSError, ValueError) as error:
+        print(f"FAIL inputs: {error}")
+        return 1
+    check_chains(checker, layout, args.chains or os.path.join(args.build, "scan", "chains.tsv"), chain_count, args.longest)
     print(f"{checker.passed} passed, {checker.failed} failed")
     return 1 if checker.failed else 0
 

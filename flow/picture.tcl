@@ -10,3 +10,9 @@ save_image -width 1400 \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Layers/met5 false} -display_option {Layers/via4 false} \
   $out_dir/$stage/$stage.png
+
+# a small copy for the README
+save_image -width 640 \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Layers/met5 false} -display_option {Layers/via4 false} \
+  $out_dir/$stage/${stage}_small.png

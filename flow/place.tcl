@@ -12,7 +12,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # the cells fill 57% of the rows left free by the macros and blockages
 set place_density 0.60
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+place_guides
 global_placement -timing_driven -routability_driven -density $place_density
+remove_guides
 
 # the partial blockages at the mouths and bank gaps steer global placement only, and are removed here
 # because the legalizer and the placement check count the taps under them as faults
@@ -21,6 +23,9 @@ foreach blockage [[ord::get_db_block] getBlockages] {
     odb::dbBlockage_destroy $blockage
   }
 }
+
+# scan chains by location, ahead of repair so that the chains and the scan_en tree are buffered
+source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # electrical repair, with -case_ports because scan_en sits under case analysis and still needs its buffer tree
 estimate_parasitics -placement

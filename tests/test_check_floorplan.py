@@ -11,9 +11,11 @@ PLACED = os.path.join(BUILD, "place", "harpy_tfm.def")
 CHECK = os.path.join(ROOT, "flow", "check_floorplan.py")
 
 
-def run_check(placed):
+def run_check(placed, chains=None):
     command = [sys.executable, CHECK, "--build", BUILD, "--settings", os.path.join(ROOT, "flow", "settings.tcl"),
-               "--placed", placed, "--layout-only"]
+               "--placed", placed, "--layout-only", "--package", os.path.join(ROOT, "rtl", "tfm_pkg.sv")]
+    if chains:
+        command += ["--chains", chains]
     return subprocess.run(command, capture_output=True, text=True)
 
 
@@ -59,6 +61,17 @@ class CheckFloorplanTest(unittest.TestCase):
             result = run_check(bad)
         self.assertEqual(result.returncode, 1, result.stdout)
         self.assertIn("FAIL orientation u_bank_4", result.stdout)
+
+    def test_flop_left_out_of_chains_fails(self):
+        with open(os.path.join(BUILD, "scan", "chains.tsv")) as handle:
+            lines = handle.read().splitlines()
+        with tempfile.TemporaryDirectory() as folder:
+            bad = os.path.join(folder, "chains.tsv")
+            with open(bad, "w") as handle:
+                handle.write("\n".join(lines[:-1]) + "\n")
+            result = run_check(PLACED, bad)
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertIn("FAIL scan chains hold every scan flop once", result.stdout)
 
 
 if __name__ == "__main__":

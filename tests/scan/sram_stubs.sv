@@ -1,0 +1,36 @@
+`timescale 1ns/1ps
+
+// the macros are black boxes in shift mode: their selects are held off and their read data is unknown
+module sky130_sram_2kbyte_1rw1r_32x512_8 (
+  input  logic        clk0,
+  input  logic        csb0,
+  input  logic        web0,
+  input  logic [3:0]  wmask0,
+  input  logic [8:0]  addr0,
+  input  logic [31:0] din0,
+  output logic [31:0] dout0,
+  input  logic        clk1,
+  input  logic        csb1,
+  input  logic [8:0]  addr1,
+  output logic [31:0] dout1
+);
+  assign dout0 = 'x;
+  assign dout1 = 'x;
+endmodule
+
+module sky130_sram_1kbyte_1rw1r_32x256_8 (
+  input  logic        clk0,
+  input  logic        csb0,
+  input  logic        web0,
+  input  logic [3:0]  wmask0,
+  input  logic [7:0]  addr0,
+  input  logic [31:0] din0,
+  output logic [31:0] dout0,
+  input  logic        clk1,
+  input  logic        csb1,
+  input  logic [7:0]  addr1,
+  output logic [31:0] dout1
+);
+  assign dout0 = 'x;
+  assign dout1 = 'x;
+endmodule
