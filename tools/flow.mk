@@ -4,6 +4,7 @@ SYNTH ?= gatesyn
 EQCHECK ?= eqcheck
 PNR ?= laypnr
 PNR_FLAGS ?= -no_init -no_splash -exit
+PNR_HOOKS ?= tools/pnr_hooks
 PYTHON ?= python3
 
 REVISION ?= base
@@ -20,7 +21,7 @@ SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_LIBS := $(BUILD_DIR)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
              $(BUILD_DIR)/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 
-.PHONY: synth sram-libs eqcheck-synth
+.PHONY: synth sram-libs eqcheck-synth eqcheck-place
 
 sram-libs: $(SRAM_LIBS)
 
@@ -40,3 +41,11 @@ $(SYNTH_NETLIST): tools/synth.tcl constraints/func.sdc constraints/common.tcl $(
 eqcheck-synth: $(SYNTH_NETLIST)
 	$(PYTHON) tools/eqcheck_job.py --gatesyn $(SYNTH) --eqcheck $(EQCHECK) \
 	  --netlist $(SYNTH_NETLIST) --hints $(SYNTH_DIR)/hints --out $(EQCHECK_DIR)/synth $(RTL_FILES)
+
+# proof of the placed netlist, with its scan chains held in functional mode
+PLACED_NETLIST := $(BUILD_DIR)/place/harpy_tfm.v
+
+eqcheck-place: $(PLACED_NETLIST)
+	$(PYTHON) tools/eqcheck_job.py --gatesyn $(SYNTH) --eqcheck $(EQCHECK) --scan \
+	  --netlist $(PLACED_NETLIST) --hints $(SYNTH_DIR)/hints --out $(EQCHECK_DIR)/place $(RTL_FILES)
+
