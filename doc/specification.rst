@@ -539,6 +539,12 @@ Modes
      - scan chains shift; resets come straight from the ports, the reset
        synchronizer is bypassed, SRAM chip selects are inactive and clock
        gates are open
+   * - capture
+     - 1
+     - 0
+     - the flops take their functional inputs for one or more test clocks;
+       resets come from the ports and SRAM chip selects are inactive, as in
+       shift mode. Capture is not a timed mode of the sign-off.
 
 Design for test
 ---------------

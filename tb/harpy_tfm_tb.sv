@@ -34,6 +34,8 @@ module harpy_tfm_tb;
   logic  fabric_clk;
   logic  core_rst_n;
   logic  fabric_rst_n;
+  logic  core_clock_stop;
+  logic  scan_mode;
 
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "workload";
@@ -44,10 +46,16 @@ module harpy_tfm_tb;
     void'($urandom(seed));
   end
 
+  // a stopped core clock stays low
   initial begin
     core_clk = 1'b0;
+    core_clock_stop = 1'b0;
+    scan_mode = 1'b0;
     #0.1;
-    forever #(core_period / 2.0) core_clk = ~core_clk;
+    forever begin
+      #(core_period / 2.0);
+      if (!core_clock_stop || core_clk) core_clk = ~core_clk;
+    end
   end
 
   // the two clocks never share an edge, and their phase moves with the seed
@@ -118,7 +126,7 @@ module harpy_tfm_tb;
     .hreadyout     (hreadyout),
     .hresp         (hresp),
     .irq           (irq),
-    .scan_mode     (1'b0),
+    .scan_mode     (scan_mode),
     .scan_en       (1'b0),
     .scan_in       (scan_in),
     .scan_out      (scan_out)
@@ -777,6 +785,30 @@ module harpy_tfm_tb;
     fail($sformatf("%s: voxel packet in flight not completed", what));
   endtask
 
+  // with no gather and no voxel packet in flight the core lowers run_ack within
+  // 600 core cycles of its run_req synchronizer going low. at the ports this
+  // gains 2 core periods for that synchronizer (run_req falls with the edge
+  // that ends the ABORT write), 2 fabric periods for the run_ack synchronizer,
+  // 4 fabric periods for a STATUS poll, whose BUSY is taken in the address
+  // phase of a 3-cycle read, and the host's 1 ns drive delay
+  task automatic abort_in_time(input string what);
+    logic [31:0] status;
+    realtime     written;
+    realtime     taken;
+    realtime     limit;
+    limit = 602 * core_period + 6 * fabric_period + 1.0;
+    write_expect(CONTROL, ABORT, 1'b0, "ABORT");
+    written = $realtime;
+    status = BUSY;
+    for (int c = 0; c < 3000 && status[0]; c++) read_register(STATUS, status);
+    taken = $realtime - written;
+    $display("%s: BUSY clear %0.1f ns after the ABORT write, limit %0.1f ns", what, taken, limit);
+    if (status[0]) fail($sformatf("%s: BUSY still set", what));
+    else if (taken > limit) fail($sformatf("%s: BUSY clear %0.1f ns after the ABORT write, limit %0.1f ns", what, taken, limit));
+    read_expect(IRQ_STATUS, ABORTED, what);
+    clear_interrupts();
+  endtask
+
   task automatic test_abort();
     int done_before;
     int offset;
@@ -830,6 +862,27 @@ module harpy_tfm_tb;
     if (source.active) fail("abort mid-drain: gather in flight not finished");
     repeat (200) @(posedge fabric_clk);
     if (sink.words.size() != offset + 64) fail("abort mid-drain: a packet started after the abort");
+
+    // abort with the loader between gathers and no packet in flight, once at
+    // the run start with no gather offered (early in the first solver job) and
+    // once at a gather boundary
+    sink.ready_percent = 100;
+    source.flush();
+    source.pause = 1'b1;
+    for (int delay = 0; delay < 600; delay += 300) begin
+      start_run();
+      wait_running("abort early in a solver job");
+      repeat (delay) @(posedge core_clk);
+      abort_in_time($sformatf("abort %0d core cycles into the run", delay));
+    end
+    start_run();
+    restart_stream();
+    for (int c = 0; c < 200000 && source.gathers_done < 3; c++) @(posedge core_clk);
+    source.pause = 1'b1;
+    for (int c = 0; c < 2000 && source.active; c++) @(posedge core_clk);
+    if (source.active || sink.beats_in_packet != 0) fail("abort at a gather boundary: a gather or a packet in flight");
+    abort_in_time("abort at a gather boundary");
+    source.flush();
   endtask
 
   // stream errors, stale gathers and saturated times
@@ -912,8 +965,37 @@ module harpy_tfm_tb;
     clear_interrupts();
   endtask
 
+  // core edges from a restart of core_clk to gather_tready, with the core
+  // reset released and START taken while the clock was stopped
+  task automatic edges_to_answer(input string what, output int edges);
+    core_rst_n = 1'b0;
+    #(RESET_NS);
+    @(negedge core_clk);
+    core_clock_stop = 1'b1;
+    #1;
+    core_rst_n = 1'b1;
+    repeat (6) @(posedge fabric_clk);
+    start_run();
+    repeat (6) @(posedge fabric_clk);
+    if (gather_tready !== 1'b0) fail($sformatf("%s: gather_tready %b with the core clock stopped", what, gather_tready));
+    core_clock_stop = 1'b0;
+    edges = 0;
+    while (gather_tready !== 1'b1 && edges < 40) begin
+      @(posedge core_clk);
+      #1;
+      edges++;
+    end
+    if (gather_tready !== 1'b1) fail($sformatf("%s: no gather_tready %0d core edges into the run", what, edges));
+    write_expect(CONTROL, ABORT, 1'b0, "ABORT");
+    wait_not_busy(300, what);
+    read_expect(IRQ_STATUS, ABORTED, what);
+    clear_interrupts();
+  endtask
+
   task automatic test_reset_core();
     int offset;
+    int functional_edges;
+    int scan_edges;
     load_case("single");
     configure();
     run_case("first run");
@@ -974,8 +1056,34 @@ module harpy_tfm_tb;
     if (sink.words.size() - offset < 25 || sink.words.size() - offset >= 64)
       fail("core reset mid-drain: the packet was not cut");
 
-    // a new START works
+    // scan capture takes the core reset straight from the port, with no
+    // synchronizer edges at the release
     sink.ready_percent = 100;
+    source.flush();
+    edges_to_answer("functional mode release", functional_edges);
+    scan_mode = 1'b1;
+    start_run();
+    wait_running("scan mode");
+    for (int c = 0; c < 100 && gather_tready !== 1'b1; c++) @(posedge core_clk);
+    if (gather_tready !== 1'b1) fail("scan mode: no gather_tready in a run");
+    @(posedge core_clk);
+    #(core_period / 4.0);
+    core_rst_n = 1'b0;
+    #1;
+    if (gather_tready !== 1'b0 || voxel_tvalid !== 1'b0)
+      fail($sformatf("scan mode: gather_tready %b voxel_tvalid %b just after core_rst_n fell", gather_tready, voxel_tvalid));
+    #(RESET_NS);
+    core_rst_n = 1'b1;
+    wait_not_busy(300, "scan mode core reset");
+    read_expect(IRQ_STATUS, LOST, "scan mode core reset");
+    clear_interrupts();
+    edges_to_answer("scan mode release", scan_edges);
+    $display("run answered %0d core edges after the release in functional mode, %0d in scan mode", functional_edges, scan_edges);
+    if (scan_edges != functional_edges - 2)
+      fail($sformatf("scan mode: run answered %0d core edges after the release, %0d in functional mode", scan_edges, functional_edges));
+    scan_mode = 1'b0;
+
+    // a new START works
     sink.clear();
     run_case("run after core resets");
   endtask
