@@ -183,10 +183,16 @@ Gathers, accumulation and drain
      - gather loader
      - sequencer
      - pulse: one gather error
-   * - ``bank_we``, ``bank_address[8:0]``, ``bank_wdata[5:0][31:0]``
+   * - ``bank_we``, ``bank_address[8:0]``
      - gather loader
      - accumulation lanes
-     - the same word of all six banks
+     - write of the same word of all six banks
+   * - ``bank_sample_valid``, ``bank_sample[5:0][15:0]``
+     - gather loader
+     - accumulation lanes
+     - one 16-bit sample for each bank (zero in a fill), valid with every
+       beat taken and every fill write. Each lane keeps the last valid sample
+       and writes ``{bank_sample, last sample}`` when ``bank_we`` is high
    * - ``acc_start``, ``acc_transmit[1:0]``, ``acc_delay_half``,
        ``acc_tx_half``, ``acc_psum_half``, ``acc_first``
      - sequencer

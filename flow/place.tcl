@@ -14,6 +14,8 @@ set place_density 0.60
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 place_guides
 global_placement -timing_driven -routability_driven -density $place_density
+
+# the guides hold the units during global placement only, so that legalizing and repair are free
 remove_guides
 
 # the partial blockages at the mouths and bank gaps steer global placement only, and are removed here

@@ -168,3 +168,62 @@ proc region_density {file} {
   }
   close $channel
 }
+
+# placement guides: boxes that hold a unit's cells during global placement, next to the macro
+# pins that its widest buses reach
+proc guide_units {name box patterns} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign $box bx0 by0 bx1 by1
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [expr {round($bx0 * $dbu)}] [expr {round($by0 * $dbu)}] \
+    [expr {round($bx1 * $dbu)}] [expr {round($by1 * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set unit [unit_of [$inst getName]]
+    foreach pattern $patterns {
+      if {[string match $pattern $unit]} {
+        $group addInst $inst
+        incr count
+        break
+      }
+    }
+  }
+  if {$count == 0} {
+    error "guide $name holds no cells of $patterns"
+  }
+  puts [format "guide: %-12s %5d cells in %.1f %.1f %.1f %.1f" $name $count {*}$box]
+}
+
+# other cells stay out of a guide, so each row is kept to the depth that its unit needs
+proc place_guides {} {
+  global macro_halo guide_depth
+  lassign [macro_box u_bank_0] - north_bottom - -
+  lassign [macro_box u_bank_3] - - - south_top
+  set above_y1 [expr {$north_bottom - $macro_halo}]
+  set below_y0 [expr {$south_top + $macro_halo}]
+
+  # each accumulation lane along its bank's port 0, whose data pins span the west 540 um of the bank
+  for {set lane 0} {$lane < 6} {incr lane} {
+    lassign [macro_box u_bank_$lane] bank_x0 - - -
+    set bank_x1 [expr {$bank_x0 + 540.0}]
+    if {$lane < 3} {
+      set box [list $bank_x0 [expr {$above_y1 - $guide_depth}] $bank_x1 $above_y1]
+    } else {
+      set box [list $bank_x0 $below_y0 $bank_x1 [expr {$below_y0 + $guide_depth}]]
+    }
+    guide_units accum_$lane $box [list u_accum_$lane]
+  }
+}
+
+proc remove_guides {} {
+  set block [ord::get_db_block]
+  foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+  }
+}

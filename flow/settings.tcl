@@ -39,6 +39,9 @@ proc on_sram_grid {top} {
 # macro keep-outs
 set macro_halo 4.0
 
+# depth of the accumulation lanes' placement guides along their banks
+set guide_depth 25.0
+
 # routing
 set signal_layers met1-met4
 set clock_layers met3-met4

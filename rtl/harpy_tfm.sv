@@ -100,7 +100,8 @@ module harpy_tfm
   logic             gather_error;
   logic             bank_we;
   logic [8:0]       bank_address;
-  logic [5:0][31:0] bank_wdata;
+  logic             bank_sample_valid;
+  logic [5:0][15:0] bank_sample;
   logic             acc_start;
   logic [1:0]       acc_transmit;
   logic             acc_delay_half;
@@ -355,7 +356,8 @@ module harpy_tfm
     .gather_error    (gather_error),
     .bank_we         (bank_we),
     .bank_address    (bank_address),
-    .bank_wdata      (bank_wdata)
+    .bank_sample_valid (bank_sample_valid),
+    .bank_sample     (bank_sample)
   );
 
   tfm_delay_fetch u_delay_fetch (
@@ -392,7 +394,8 @@ module harpy_tfm
     .core_rst_sync_n (core_rst_sync_n),
     .bank_we         (bank_we),
     .bank_address    (bank_address),
-    .bank_wdata      (bank_wdata[0]),
+    .bank_sample_valid (bank_sample_valid),
+    .bank_sample     (bank_sample[0]),
     .lane_valid      (lane_valid),
     .lane_address    (lane_address[0]),
     .lane_fraction   (lane_fraction[0]),
@@ -412,7 +415,8 @@ module harpy_tfm
     .core_rst_sync_n (core_rst_sync_n),
     .bank_we         (bank_we),
     .bank_address    (bank_address),
-    .bank_wdata      (bank_wdata[1]),
+    .bank_sample_valid (bank_sample_valid),
+    .bank_sample     (bank_sample[1]),
     .lane_valid      (lane_valid),
     .lane_address    (lane_address[1]),
     .lane_fraction   (lane_fraction[1]),
@@ -432,7 +436,8 @@ module harpy_tfm
     .core_rst_sync_n (core_rst_sync_n),
     .bank_we         (bank_we),
     .bank_address    (bank_address),
-    .bank_wdata      (bank_wdata[2]),
+    .bank_sample_valid (bank_sample_valid),
+    .bank_sample     (bank_sample[2]),
     .lane_valid      (lane_valid),
     .lane_address    (lane_address[2]),
     .lane_fraction   (lane_fraction[2]),
@@ -452,7 +457,8 @@ module harpy_tfm
     .core_rst_sync_n (core_rst_sync_n),
     .bank_we         (bank_we),
     .bank_address    (bank_address),
-    .bank_wdata      (bank_wdata[3]),
+    .bank_sample_valid (bank_sample_valid),
+    .bank_sample     (bank_sample[3]),
     .lane_valid      (lane_valid),
     .lane_address    (lane_address[3]),
     .lane_fraction   (lane_fraction[3]),
@@ -472,7 +478,8 @@ module harpy_tfm
     .core_rst_sync_n (core_rst_sync_n),
     .bank_we         (bank_we),
     .bank_address    (bank_address),
-    .bank_wdata      (bank_wdata[4]),
+    .bank_sample_valid (bank_sample_valid),
+    .bank_sample     (bank_sample[4]),
     .lane_valid      (lane_valid),
     .lane_address    (lane_address[4]),
     .lane_fraction   (lane_fraction[4]),
@@ -492,7 +499,8 @@ module harpy_tfm
     .core_rst_sync_n (core_rst_sync_n),
     .bank_we         (bank_we),
     .bank_address    (bank_address),
-    .bank_wdata      (bank_wdata[5]),
+    .bank_sample_valid (bank_sample_valid),
+    .bank_sample     (bank_sample[5]),
     .lane_valid      (lane_valid),
     .lane_address    (lane_address[5]),
     .lane_fraction   (lane_fraction[5]),

@@ -6,7 +6,8 @@ module tfm_accum_lane
 
   input  logic        bank_we,
   input  logic [8:0]  bank_address,
-  input  logic [31:0] bank_wdata,
+  input  logic        bank_sample_valid,
+  input  logic [15:0] bank_sample,
 
   input  logic        lane_valid,
   input  logic [8:0]  lane_address,
@@ -26,7 +27,8 @@ module tfm_accum_lane
 
   localparam int WAIT_STAGES = LANE_LATENCY - 3;
 
-  logic lane_read;
+  logic        lane_read;
+  logic [15:0] previous_sample;
 
   // bank port 0
   assign lane_read = lane_valid && lane_inside;
@@ -34,7 +36,14 @@ module tfm_accum_lane
   assign bank_p0_write = bank_we;
   assign bank_p0_mask = 4'hf;
   assign bank_p0_address = bank_we ? bank_address : lane_address;
-  assign bank_p0_wdata = bank_wdata;
+  assign bank_p0_wdata = {bank_sample, previous_sample};
+
+  // neighbour pair, word i = {sample i+1, sample i}
+  always_ff @(posedge core_clk) begin
+    if (bank_sample_valid) begin
+      previous_sample <= bank_sample;
+    end
+  end
 
   // the loader and the lane take turns on the bank
   always_ff @(posedge core_clk) begin

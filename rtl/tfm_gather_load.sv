@@ -17,7 +17,8 @@ module tfm_gather_load (
 
   output logic             bank_we,
   output logic [8:0]       bank_address,
-  output logic [5:0][31:0] bank_wdata
+  output logic             bank_sample_valid,
+  output logic [5:0][15:0] bank_sample
 );
 
   typedef enum logic [2:0] {
@@ -216,8 +217,8 @@ module tfm_gather_load (
     end
   end
 
-  // neighbour pairs and bank writes
-  logic [5:0][15:0] previous;
+  // samples and bank writes
+  // each accumulation lane forms the neighbour pair beside its bank, so only the samples cross the macros
   logic [5:0][15:0] current;
   logic             word_write;
   logic             fill_write;
@@ -226,33 +227,29 @@ module tfm_gather_load (
   assign word_write = load_beat && (state == LOAD) && beat != 9'd0;
   assign fill_write = (state == FILL) && !load_abort;
 
-  always_ff @(posedge core_clk) begin
-    if (load_beat) begin
-      previous <= current;
-    end else if (fill_write) begin
-      previous <= '0;
-    end
-  end
-
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       bank_we <= 1'b0;
+      bank_sample_valid <= 1'b0;
     end else begin
       bank_we <= word_write || fill_write;
+      bank_sample_valid <= load_beat || fill_write;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (load_beat) begin
+      bank_sample <= current;
+    end else if (fill_write) begin
+      bank_sample <= '0;
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (word_write) begin
       bank_address <= beat - 9'd1;
-      for (int r = 0; r < 6; r++) begin
-        bank_wdata[r] <= {current[r], previous[r]};
-      end
     end else if (fill_write) begin
       bank_address <= fill_address;
-      for (int r = 0; r < 6; r++) begin
-        bank_wdata[r] <= {16'h0000, previous[r]};
-      end
     end
   end
 

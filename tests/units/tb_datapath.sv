@@ -54,7 +54,8 @@ module tb_datapath;
   // loader
   logic             bank_we;
   logic [8:0]       bank_address;
-  logic [5:0][31:0] bank_wdata;
+  logic             bank_sample_valid;
+  logic [5:0][15:0] bank_sample;
 
   tfm_gather_load u_gather_load (
     .core_clk        (core_clk),
@@ -72,7 +73,8 @@ module tb_datapath;
     .gather_error    (gather_error),
     .bank_we         (bank_we),
     .bank_address    (bank_address),
-    .bank_wdata      (bank_wdata)
+    .bank_sample_valid (bank_sample_valid),
+    .bank_sample     (bank_sample)
   );
 
   // tables, written by the testbench on port 0
@@ -174,7 +176,8 @@ module tb_datapath;
       .core_rst_sync_n (core_rst_sync_n),
       .bank_we         (bank_we),
       .bank_address    (bank_address),
-      .bank_wdata      (bank_wdata[r]),
+      .bank_sample_valid (bank_sample_valid),
+      .bank_sample       (bank_sample[r]),
       .lane_valid      (lane_valid),
       .lane_address    (lane_address[r]),
       .lane_fraction   (lane_fraction[r]),
