@@ -61,6 +61,13 @@ if {$rows == 0} {
 }
 set core_height [expr {$rows * $row_height}]
 set sites [expr {round($core_area / $core_height / $site_width)}]
+puts [format "outline: this netlist would give %d sites x %d rows" $sites $rows]
+
+dict with frozen_outline {}
+if {![on_sram_grid [expr {$core_margin_y + $bank_height}]] || ![on_sram_grid [expr {$core_margin_y + $rows * $row_height}]]} {
+  error "the frozen outline puts a bank row off the sram grid"
+}
+set core_height [expr {$rows * $row_height}]
 set core_width [expr {$sites * $site_width}]
 
 set die_width [expr {$core_width + 2 * $core_margin_x}]

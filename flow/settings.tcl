@@ -22,6 +22,12 @@ set dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd
 # floorplan targets
 set utilization 0.445
 set aspect 1.6
+
+# The outline is set once, from the scan netlist of the base revision at
+# three lanes (409,169 um2 of cells): 5,003 sites by 526 rows with the rows
+# 5.44 um above the die edge. Both revisions use it, so the floorplan stage
+# only reports the derivation for the netlist it reads.
+set frozen_outline {sites 5003 rows 526 core_margin_y 5.44}
 set macro_gap 60.0
 # rows start on a multiple of the row height from the die origin
 set core_margin_x 5.52
