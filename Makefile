@@ -6,6 +6,8 @@ BUILD := $(BUILD_DIR)
 
 FLOW_MK ?= tools/flow.mk
 include $(FLOW_MK)
+SIM_MK ?= tools/sim.mk
+include $(SIM_MK)
 ifeq ($(strip $(PNR)),)
 $(error $(FLOW_MK) sets no PNR command for the layout stages)
 endif
@@ -21,23 +23,46 @@ PICTURE_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
   $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
   $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
 
-STAGES := floorplan macros pins pdn place
+# options that only the layout tool takes stand in its own folder
+HOOK_DIR ?= $(PNR_HOOKS)
+HOOKS := $(wildcard $(HOOK_DIR)/*.tcl)
+
+STAGES := floorplan macros pins pdn place cts route final
 INPUTS_floorplan := flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl $(NETLIST) $(SRAM_LIBS)
 INPUTS_macros := flow/settings.tcl flow/regions.tcl flow/macros.tcl $(BUILD)/floorplan/$(DESIGN).odb
 INPUTS_pins := flow/settings.tcl flow/regions.tcl flow/pins.tcl $(BUILD)/macros/$(DESIGN).odb
 INPUTS_pdn := flow/settings.tcl flow/pdn.tcl $(BUILD)/pins/$(DESIGN).odb
-INPUTS_place := flow/settings.tcl flow/regions.tcl flow/place.tcl $(BUILD)/pdn/$(DESIGN).odb $(SDC) constraints/common.tcl $(SRAM_LIBS)
+INPUTS_place := flow/settings.tcl flow/regions.tcl flow/place.tcl flow/scan_stitch.tcl $(BUILD)/pdn/$(DESIGN).odb $(SDC) constraints/common.tcl $(SRAM_LIBS)
+INPUTS_cts := flow/settings.tcl flow/regions.tcl flow/corners.tcl flow/cts.tcl $(BUILD)/place/$(DESIGN).odb $(SDC) constraints/common.tcl $(SRAM_LIBS) $(HOOKS)
+INPUTS_route := flow/settings.tcl flow/corners.tcl flow/route.tcl $(BUILD)/cts/$(DESIGN).odb $(SDC) constraints/common.tcl $(SRAM_LIBS) $(HOOKS)
+INPUTS_final := flow/settings.tcl flow/corners.tcl flow/final.tcl $(BUILD)/route/$(DESIGN).odb $(SDC) constraints/common.tcl $(SRAM_LIBS) $(HOOKS)
 
-STAGE_ENV = FLOW_OUT=$(BUILD) FLOW_NETLIST=$(NETLIST) FLOW_SDC=$(SDC) FLOW_THREADS=$(THREADS)
+STAGE_ENV = FLOW_OUT=$(BUILD) FLOW_NETLIST=$(NETLIST) FLOW_SDC=$(SDC) FLOW_THREADS=$(THREADS) FLOW_HOOKS=$(HOOK_DIR)
+
+# GDS merge, with the KLayout module
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+GDS_LYT := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+GDS_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+  $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 
 # synth and the SRAM timing views come from the tools include
-.PHONY: floorplan place check-floorplan picture FORCE
+.PHONY: floorplan place cts route final gds layout check-floorplan picture FORCE
 
 floorplan: $(BUILD)/pdn/$(DESIGN).odb
 
 place: $(BUILD)/place/$(DESIGN).odb $(BUILD)/place/place.png
 
 picture: $(BUILD)/place/place.png
+
+cts: $(BUILD)/cts/$(DESIGN).odb
+
+route: $(BUILD)/route/$(DESIGN).odb $(BUILD)/route/route.png
+
+final: $(BUILD)/final/$(DESIGN).odb
+
+gds: $(BUILD)/final/$(DESIGN).gds
+
+layout: $(BUILD)/final/$(DESIGN).gds $(BUILD)/route/route.png
 
 check-floorplan: $(BUILD)/place/$(DESIGN).odb
 	$(PYTHON) flow/check_floorplan.py --build $(BUILD) --settings flow/settings.tcl
@@ -53,9 +78,62 @@ $(foreach stage,$(STAGES),$(eval $(BUILD)/$(stage)/$(DESIGN).odb: $(BUILD)/stamp
 $(BUILD)/%/$(DESIGN).odb:
 	@mkdir -p $(BUILD)/logs $(@D)
 	$(STAGE_ENV) $(PNR) $(PNR_FLAGS) flow/$*.tcl < /dev/null > $(BUILD)/logs/$*.log 2>&1 || { tail -20 $(BUILD)/logs/$*.log; rm -f $@; exit 1; }
-	@grep -E '^(outline|channels|planned|macro|pins|timing|density):' $(BUILD)/logs/$*.log || true
+	@grep -E '^(outline|channels|planned|macro|pins|scan|timing|density|cts|route):' $(BUILD)/logs/$*.log || true
 
-$(BUILD)/place/place.png: $(BUILD)/place/$(DESIGN).odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen FLOW_OUT=$(BUILD) FLOW_STAGE=place FLOW_LEFS="$(PICTURE_LEFS)" \
-	  $(PICTURE) -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+PICTURES := $(BUILD)/place/place.png $(BUILD)/route/route.png
+$(foreach picture,$(PICTURES),$(eval $(picture): $(dir $(picture))$(DESIGN).odb flow/picture.tcl))
+$(PICTURES):
+	QT_QPA_PLATFORM=offscreen FLOW_OUT=$(BUILD) FLOW_STAGE=$(notdir $(@D)) FLOW_LEFS="$(PICTURE_LEFS)" \
+	  $(PICTURE) -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/logs/picture_$(notdir $(@D)).log 2>&1
 	@test -s $@
+
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb flow/gds.py
+	$(KLAYOUT_PYTHON) flow/gds.py --def $(BUILD)/final/$(DESIGN).def --lyt $(GDS_LYT) \
+	  $(foreach lef,$(PICTURE_LEFS),--lef $(lef)) $(foreach gds,$(GDS_CELLS),--gds $(gds)) \
+	  --top $(DESIGN) --out $@ > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; rm -f $@; exit 1; }
+	@grep '^gds:' $(BUILD)/logs/gds.log
+
+# scan shift through every chain of the stitched netlist, then of a copy with one chain broken,
+# which must fail
+SCAN_NETLIST ?= $(BUILD)/place/$(DESIGN).v
+SCAN_CHAINS ?= $(BUILD)/scan/chains.tsv
+SCAN_SIM_DIR := $(BUILD)/scan-sim
+SCAN_SIM_FILES := rtl/tfm_pkg.sv tests/scan/tb_scan.sv tests/scan/sram_stubs.sv
+
+.PHONY: scan-sim xcheck
+
+$(BUILD)/place/$(DESIGN).v $(BUILD)/scan/chains.tsv: $(BUILD)/place/$(DESIGN).odb
+	@test -s $@
+
+scan-sim: $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_SIM_FILES) tests/scan/break_chain.py
+	@mkdir -p $(SCAN_SIM_DIR)
+	$(call gate_sim,tb_scan,$(SCAN_SIM_FILES) $(SCAN_NETLIST),+chains=$(SCAN_CHAINS),$(SCAN_SIM_DIR)/shift.log) \
+	  || { tail -20 $(SCAN_SIM_DIR)/shift.log; exit 1; }
+	@grep '^scan:' $(SCAN_SIM_DIR)/shift.log
+	@for mode in swap cut; do \
+	  $(PYTHON) tests/scan/break_chain.py $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_SIM_DIR)/broken_$$mode.v --mode $$mode || exit 1; \
+	  if $(call gate_sim,tb_scan,$(SCAN_SIM_FILES) $(SCAN_SIM_DIR)/broken_$$mode.v,+chains=$(SCAN_CHAINS),$(SCAN_SIM_DIR)/broken_$$mode.log); then \
+	    echo "scan: the netlist with a $$mode chain passed"; exit 1; fi; \
+	  grep -E '^scan: chain 0, .* [1-9][0-9]* wrong' $(SCAN_SIM_DIR)/broken_$$mode.log || exit 1; \
+	done
+
+# no control output unknown after both resets, and a copy of the RTL without the reset of hresp
+# must fail
+XCHECK_DIR := $(BUILD)/xcheck
+XCHECK_MUTANT := $(XCHECK_DIR)/tfm_regs.sv
+
+xcheck: $(RTL_FILES) tests/xcheck/tb_xcheck.sv tests/xcheck/drop_reset.py
+	@mkdir -p $(XCHECK_DIR)
+	$(call rtl_sim,tb_xcheck,$(RTL_FILES) tests/xcheck/tb_xcheck.sv,,$(XCHECK_DIR)/rtl.log) \
+	  || { tail -20 $(XCHECK_DIR)/rtl.log; exit 1; }
+	@grep '^xcheck:' $(XCHECK_DIR)/rtl.log
+	$(PYTHON) tests/xcheck/drop_reset.py rtl/tfm_regs.sv $(XCHECK_MUTANT) --signal hresp
+	@if $(call rtl_sim,tb_xcheck,$(patsubst rtl/tfm_regs.sv,$(XCHECK_MUTANT),$(RTL_FILES)) tests/xcheck/tb_xcheck.sv,,$(XCHECK_DIR)/mutant.log); then \
+	  echo "xcheck: the RTL without the reset of hresp passed"; exit 1; fi
+	@grep -E '^xcheck: hresp is x' $(XCHECK_DIR)/mutant.log | head -3
+	@grep -q '^xcheck: hresp is x' $(XCHECK_DIR)/mutant.log
+
+# the checks of every landing, as the README's test command
+.PHONY: ci test
+ci test:
+	$(PYTHON) tests/ci.py
