@@ -73,3 +73,12 @@ proc checkpoint {stage} {
   write_db $::out_dir/$stage/$::design.odb
   write_def $::out_dir/$stage/$::design.def
 }
+
+# routing
+# The global router overflows in the 53 um channel above the spine (about
+# 19,000 tracks with the route stage's adjustments), while a detailed route
+# of the same placement finished with no violation. Until the channel is
+# resized, the route stage takes the congested global routes and fails on
+# any violation that detailed routing leaves instead.
+set route_allow_congestion 1
+

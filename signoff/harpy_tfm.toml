@@ -10,11 +10,16 @@ synth = "build/harpy_tfm/$revision/synth/harpy_tfm.v"
 def = "build/harpy_tfm/$revision/final/harpy_tfm.def"
 gds = "build/harpy_tfm/$revision/final/harpy_tfm.gds"
 
+# run-time copies of the kit's LEF with an antenna gate area on every input
+# pin, written by the route stage, so that the nets into the macros are
+# repaired and checked
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/harpy_tfm/$revision/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/harpy_tfm/$revision/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[mode]]
 name = "func"

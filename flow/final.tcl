@@ -1,0 +1,22 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+
+read_db $out_dir/route/$design.odb
+read_corner_views
+set ::clock_tree_built 1
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+file mkdir $out_dir/final
+file delete -force $out_dir/final/summary.rpt $out_dir/final/timing.rpt
+
+check_placement
+check_antennas -report_file $out_dir/final/antenna.rpt
+
+# the views are written before extraction, which drops the router's patches
+checkpoint final
+write_verilog $out_dir/final/$design.v
+
+# routed timing at both corners, extracted
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+timing_summary final routed
+timing_reports final
