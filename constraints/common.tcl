@@ -72,21 +72,30 @@ set_output_delay {*}$fabric_outside -min 0.0 $ahb_outputs
 # scan ports
 # In shift mode the chains leave the block on the south edge and are routed to
 # the test pins across the chip, so each side of the external path gets a
-# quarter of the 40 ns shift period. A chain belongs to one clock, which the
-# stitching decides, so every scan port is timed against both, and the copy
-# against the other clock falls under the crossing bound. The same budgets
-# hold in functional operation, where no flop captures a scan input.
+# quarter of the 40 ns shift period. Each chain belongs to one clock: the
+# stitching gives the fabric_clk chain the last port and the core_clk chains
+# the others, and the floorplan check holds it to that. The same budgets hold
+# in functional operation, where no flop captures a scan input.
 set scan_budget 10.0
-set scan_inputs [get_ports scan_in*]
-set scan_outputs [get_ports scan_out*]
-set_input_delay {*}$core_outside -max $scan_budget $scan_inputs
-set_input_delay {*}$core_outside -min 0.0 $scan_inputs
-set_input_delay {*}$fabric_outside -max $scan_budget -add_delay $scan_inputs
-set_input_delay {*}$fabric_outside -min 0.0 -add_delay $scan_inputs
-set_output_delay {*}$core_outside -max $scan_budget $scan_outputs
-set_output_delay {*}$core_outside -min 0.0 $scan_outputs
-set_output_delay {*}$fabric_outside -max $scan_budget -add_delay $scan_outputs
-set_output_delay {*}$fabric_outside -min 0.0 -add_delay $scan_outputs
+set fabric_chain [expr {[llength [get_ports scan_in*]] - 1}]
+set core_scan_input_names {}
+set core_scan_output_names {}
+for {set chain 0} {$chain < $fabric_chain} {incr chain} {
+  lappend core_scan_input_names "scan_in\[$chain\]"
+  lappend core_scan_output_names "scan_out\[$chain\]"
+}
+set core_scan_inputs [get_ports $core_scan_input_names]
+set core_scan_outputs [get_ports $core_scan_output_names]
+set fabric_scan_input [get_ports "scan_in\[$fabric_chain\]"]
+set fabric_scan_output [get_ports "scan_out\[$fabric_chain\]"]
+set_input_delay {*}$core_outside -max $scan_budget $core_scan_inputs
+set_input_delay {*}$core_outside -min 0.0 $core_scan_inputs
+set_output_delay {*}$core_outside -max $scan_budget $core_scan_outputs
+set_output_delay {*}$core_outside -min 0.0 $core_scan_outputs
+set_input_delay {*}$fabric_outside -max $scan_budget $fabric_scan_input
+set_input_delay {*}$fabric_outside -min 0.0 $fabric_scan_input
+set_output_delay {*}$fabric_outside -max $scan_budget $fabric_scan_output
+set_output_delay {*}$fabric_outside -min 0.0 $fabric_scan_output
 
 # asynchronous core reset
 # core_rst_n is asserted at any time and released through the core's reset

@@ -560,5 +560,125 @@ flow connects them.
 Floorplan
 ---------
 
-The floorplan is derived in the floorplan description of this document's
-companion, the Harpy-TFM implementation notes, from the first synthesis.
+The outline is set once, from the scan netlist of the base revision at three
+lanes. Utilization is the standard-cell area after scan replacement, with its
+clock gates and before taps and buffering, over the core area less the
+macros. The core area is the macro area plus the cell area divided by 0.445,
+and its height is the square root of that over 1.6, rounded to the row
+whose count puts the top edges of both bank rows 0.8 to 1.5 um above a
+multiple of 6.9 um, where columns of these macros were seen to route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - macro area
+     - 2,373,194 um2 (seven 683.10 x 416.54 um, two 479.78 x 397.50 um)
+   * - cells after scan replacement
+     - 34,764 cells, 409,169 um2
+   * - core area
+     - 2,373,194 + 409,169 / 0.445 = 3,292,675 um2
+   * - rows and sites
+     - 526 rows of 2.72 um, 5,003 sites of 0.46 um
+   * - core
+     - 2,301.38 x 1,430.72 um (aspect 1.609), 5.52 um and 5.44 um from the die
+       edge
+   * - die
+     - 2,312.42 x 1,441.60 um
+   * - utilization
+     - 44.50% of 919,436 um2 of free core
+
+The coherence-weighting revision keeps this outline, so its utilization is
+its own cell area over the same free core.
+
+Macros
+~~~~~~
+
+The data flow decides the placement. Gathers enter at the west and reach all
+six banks, the banks' read data converges on the adder tree, and the
+partial sums leave to the east. The bank rows are flush with the north and
+south core edges and with the east edge, 60 um apart, with their port 0
+facing the spine. The spine macros lie west to east after the logic region,
+60 um apart, with ``u_psum`` flush with the east edge, port 1 facing north
+and port 0 south.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - orientation
+     - lower left (um)
+   * - ``u_bank_0``, ``u_bank_1``, ``u_bank_2``
+     - R0
+     - (137.60, 1,019.62), (880.70, 1,019.62), (1,623.80, 1,019.62)
+   * - ``u_bank_3``, ``u_bank_4``, ``u_bank_5``
+     - MX
+     - (137.60, 5.44), (880.70, 5.44), (1,623.80, 5.44)
+   * - ``u_delay_table``
+     - R0
+     - (544.24, 550.27)
+   * - ``u_tx_table``
+     - R0
+     - (1,287.34, 548.61)
+   * - ``u_psum``
+     - R0
+     - (1,827.12, 548.61)
+
+The spine leaves 181.1 um of height beside the delay table. It is split by
+the cell area of the units planned in each channel at 60%, which gives 53 um
+above the spine macros (accumulation lanes 0 to 2, delay fetch, adder tree)
+and 128 um below (accumulation lanes 3 to 5, time writer and the solver
+lanes). The solver lanes do not fit below (120% of the channel at 60%), so
+the placer takes part of them into the west region. During global placement
+each accumulation lane is held in a 25 um band at its bank's port 0, and
+partial blockages keep the placer out of the channel mouths and the gaps
+between banks. The global router overflows in the channel above the spine
+(see the design review), which is the open fault of this arrangement.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer
+   * - west
+     - ``gather_*`` (100 pins)
+     - met3
+   * - east
+     - ``voxel_*`` (35 pins)
+     - met3
+   * - north
+     - AHB-Lite, ``irq``, ``fabric_clk`` and ``fabric_rst_n`` over the west
+       column; ``core_clk`` and ``core_rst_n`` over the gap between banks 1
+       and 2
+     - met2
+   * - south
+     - ``scan_*`` over the west column
+     - met2
+
+Signals use met1 to met4.
+
+Power grid
+~~~~~~~~~~
+
+The rows carry met1 rails. met4 carries vertical straps, 1.6 um wide at a
+27.14 um pitch, in the regions free of macros. met5 belongs to the chip grid
+and carries only horizontal supply straps, 1.6 um wide at a 27.2 um pitch,
+across the whole block, the macros included. These straps are the block's
+supply pins, and they join the macros' met4 rings (``vccd1``, ``vssd1``)
+where they cross them. The two supply nets are ``VPWR`` and ``VGND``.
+
+Clock tree
+~~~~~~~~~~
+
+``core_clk`` enters on the north edge over the gap between banks 1 and 2. A
+trunk of ``clkbuf_16`` buffers, about 250 um apart, runs down that gap into
+the channel above the spine, along it to the spine gap nearest the centre
+of the core clock's sinks, and down that gap to the centre. The tree below
+the trunk's last net is built with a skew bound of 0.15 ns and reaches every
+flop and the clock pins of all nine macros. ``fabric_clk`` has its own tree
+over the register file and its crossings.

@@ -428,6 +428,11 @@ def check_chains(checker, layout, chains_path, chain_count, longest):
         checker.check(f"scan chain {chain}", len(domains) == 1 and len(entries) <= longest
                       and positions == list(range(len(entries))) and not entries[-1][1].split("/")[-1].startswith("stage_1"),
                       f"{len(entries)} flops, {sorted(domains)}, ends on {entries[-1][1]}")
+    clocks = [entries[0][2] for _, entries in sorted(chains.items())]
+    expected = ["core_clk"] * (chain_count - 1) + ["fabric_clk"]
+    checker.check("scan chain clocks", clocks == expected,
+                  "the last chain on fabric_clk and the others on core_clk, as the constraints time them"
+                  if clocks == expected else f"chain clocks {clocks}")
     listed = [flop.replace("\\", "") for entries in chains.values() for _, flop, _, _ in entries]
     scan_flops = {name.replace("\\", "") for name, component in layout.components.items()
                   if re.match(r"sky130_fd_sc_hd__s(e)?df", component["master"])}

@@ -13,8 +13,8 @@ THREADS = "8"
 STEPS = [
     ("model self-test", [PYTHON, "tests/model/test_model.py"]),
     ("case files equal the model's", [PYTHON, "model/make_cases.py", "--check"]),
-    ("sign-off function: lock, design, bench, mutants",
-     ["signoff", "run", CONFIG, "-j", THREADS, "--only", "lock,design,bench,mutants",
+    ("sign-off function: lock, design, bench, coverage, mutants",
+     ["signoff", "run", CONFIG, "-j", THREADS, "--only", "lock,design,bench,coverage,mutants",
       "--out", "build/signoff/ci-function"]),
     ("solver unit tests", ["sh", "tests/lane/run_lane.sh"]),
     ("datapath unit tests", ["sh", "tests/units/run_datapath.sh"]),
