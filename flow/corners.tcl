@@ -17,15 +17,6 @@ proc read_corner_views {} {
   }
 }
 
-# options that only the installed tool takes come from its own folder, when it has one
-proc run_hook {name} {
-  if {[info exists ::env(FLOW_HOOKS)]} {
-    set file $::env(FLOW_HOOKS)/$name.tcl
-    if {[file exists $file]} {
-      uplevel #0 [list source $file]
-    }
-  }
-}
 
 proc timing_summary {stage label} {
   set channel [open $::out_dir/$stage/summary.rpt a]

@@ -29,15 +29,18 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 # scan chains by location, ahead of repair so that the chains and the scan_en tree are buffered
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
-# electrical repair, with -case_ports because scan_en sits under case analysis and still needs its buffer tree
+# electrical repair; scan_en sits under case analysis and still needs its buffer tree, which the
+# installed tool's hook asks for
+set repair_options {}
+run_hook place_options
 estimate_parasitics -placement
 buffer_ports
-repair_design -case_ports
+repair_design {*}$repair_options
 detailed_placement
 
 # legalizing lengthens some of the nets just repaired, so they are repaired once more where they stand
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}$repair_options
 detailed_placement
 check_placement
 global_connect

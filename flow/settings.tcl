@@ -82,3 +82,12 @@ proc checkpoint {stage} {
 # any violation that detailed routing leaves instead.
 set route_allow_congestion 1
 
+# options that only the installed tool takes come from its own folder, when it has one
+proc run_hook {name} {
+  if {[info exists ::env(FLOW_HOOKS)]} {
+    set file $::env(FLOW_HOOKS)/$name.tcl
+    if {[file exists $file]} {
+      uplevel #0 [list source $file]
+    }
+  }
+}
