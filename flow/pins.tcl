@@ -88,13 +88,12 @@ place_run [bits voxel_tvalid voxel_tready voxel_tlast voxel_tdata*] east met3 \
 place_run [bits core_clk core_rst_n] north met2 \
   [list [list [expr {$clock_slot - 5.0}] [expr {$clock_slot + 5.0}]]]
 
-# AHB-Lite, interrupt and the fabric clock and reset on the north edge: the control, the write data and the
-# response over the west column next to the register file, because the response follows the write data within
-# the cycle, and the address, the read data and the ignored inputs over the first bank gap
-place_run [bits fabric_clk fabric_rst_n hsel htrans* hwrite hsize* hready hreadyout hresp hwdata*] north met2 \
+# AHB-Lite, interrupt and the fabric clock and reset on the north edge over the west column, next to the
+# register file. Pins over the gap between the first two banks would bring their wires down the gap into the
+# channel above the spine, where the router ran out of tracks.
+place_run [bits fabric_clk fabric_rst_n hsel htrans* hwrite hsize* hready hreadyout hresp hwdata* haddr* hrdata* \
+  irq hburst* hprot* hmastlock] north met2 \
   [list [list [expr {$x0 + 2.0}] [expr {$bank0_x - $macro_halo}]]]
-place_run [bits haddr* hrdata* irq hburst* hprot* hmastlock] north met2 \
-  [list [list [expr {$bank0_right + $macro_halo}] [expr {$bank1_x - $macro_halo}]]]
 
 # scan on the south edge of the west column
 place_run [bits scan_mode scan_en scan_in* scan_out*] south met2 \
