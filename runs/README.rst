@@ -61,3 +61,34 @@ capacity, summed over all gcell edges). Area is the standard-cell area.
      - not run
      - 411,371 after scan
      - placement
+   * - P3
+     - three lanes, pairs at the banks, 34,764 cells
+     - placement
+     - -0.336
+     - -1.306
+     - +0.001
+     - 11,249
+     - not run
+     - 409,169 after scan
+     - placement
+   * - R1
+     - as P3
+     - detailed routing
+     - 
+     - 
+     - 
+     - 
+     - 1,190, and 435 antenna nets
+     - 
+     - routing
+   * - R2
+     - as P3, AHB-Lite pins over the west column
+     - GDS
+     - +0.058 (flow)
+     - 0
+     - +0.027 (ff, flow)
+     - 8,202 at placement
+     - 0
+     - 409,169 after scan, 52,464 cells routed
+     - routing
+
