@@ -107,14 +107,16 @@ set trunk_cells {}
 set index 0
 foreach point $trunk_points {
   lassign $point x y
-  set inst [odb::dbInst_create $block $trunk_master clock_trunk_$index]
+  # Buffer and net names differ: a netlist reader that keeps one name space
+  # for cells and signals refuses a cell named as a net.
+  set inst [odb::dbInst_create $block $trunk_master clock_trunk_buffer_$index]
   $inst setLocation [expr {round($x * $dbu) - [$trunk_master getWidth] / 2}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $driver_net
-  set driver_net [odb::dbNet_create $block clock_trunk_$index]
+  set driver_net [odb::dbNet_create $block clock_trunk_net_$index]
   $driver_net setSigType CLOCK
   [$inst findITerm X] connect $driver_net
-  lappend trunk_cells clock_trunk_$index
+  lappend trunk_cells clock_trunk_buffer_$index
   incr index
 }
 $driver_net rename core_clk_tap
