@@ -26,9 +26,12 @@ read_lef $kit/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef
 
 # cells kept out
 # The platform's exclusions, the weakest clock buffer, the delay cells that
-# only hold repair should place, and every latch but the clock gate.
+# only hold repair should place, every latch but the clock gate, and and2_0,
+# whose nitride poly cut breaks the kit's npc.2 rule beside decap and buffer
+# cells.
 set_dont_use {
     sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+    sky130_fd_sc_hd__and2_0
     sky130_fd_sc_hd__clkbuf_1
     sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal* sky130_fd_sc_hd__clkdlybuf*
     sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr* sky130_fd_sc_hd__dlclkp_*
