@@ -74,9 +74,13 @@ set_output_delay {*}$fabric_outside -min 0.0 $ahb_outputs
 # the test pins across the chip, so each side of the external path gets a
 # quarter of the 40 ns shift period. Each chain belongs to one clock: the
 # stitching gives the fabric_clk chain the last port and the core_clk chains
-# the others, and the floorplan check holds it to that. The same budgets hold
-# in functional operation, where no flop captures a scan input.
-set scan_budget 10.0
+# the others, and the floorplan check holds it to that. In functional
+# operation no flop captures a scan input, since scan_en is held at 0, and the
+# ports keep a quarter of the functional period of their clock, so that the
+# paths stay timed: 10 ns of a 12.5 ns period left too little for the hold
+# buffers that shift mode needs (first sign-off run, scan_in[1], -0.017 ns).
+set core_scan_budget [expr {$core_period / 4.0}]
+set fabric_scan_budget [expr {$fabric_period / 4.0}]
 set fabric_chain [expr {[llength [get_ports scan_in*]] - 1}]
 set core_scan_input_names {}
 set core_scan_output_names {}
@@ -88,13 +92,13 @@ set core_scan_inputs [get_ports $core_scan_input_names]
 set core_scan_outputs [get_ports $core_scan_output_names]
 set fabric_scan_input [get_ports "scan_in\[$fabric_chain\]"]
 set fabric_scan_output [get_ports "scan_out\[$fabric_chain\]"]
-set_input_delay {*}$core_outside -max $scan_budget $core_scan_inputs
+set_input_delay {*}$core_outside -max $core_scan_budget $core_scan_inputs
 set_input_delay {*}$core_outside -min 0.0 $core_scan_inputs
-set_output_delay {*}$core_outside -max $scan_budget $core_scan_outputs
+set_output_delay {*}$core_outside -max $core_scan_budget $core_scan_outputs
 set_output_delay {*}$core_outside -min 0.0 $core_scan_outputs
-set_input_delay {*}$fabric_outside -max $scan_budget $fabric_scan_input
+set_input_delay {*}$fabric_outside -max $fabric_scan_budget $fabric_scan_input
 set_input_delay {*}$fabric_outside -min 0.0 $fabric_scan_input
-set_output_delay {*}$fabric_outside -max $scan_budget $fabric_scan_output
+set_output_delay {*}$fabric_outside -max $fabric_scan_budget $fabric_scan_output
 set_output_delay {*}$fabric_outside -min 0.0 $fabric_scan_output
 
 # asynchronous core reset

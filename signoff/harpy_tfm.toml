@@ -40,13 +40,30 @@ load_ff = 10
 
 [[timing.port]]
 name = "scan_in*"
+modes = ["shift"]
 input_ns = [0.0, 10.0]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 10
 
 [[timing.port]]
 name = "scan_out*"
+modes = ["shift"]
 output_ns = [0.0, 10.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+# in functional operation a quarter of the core period, as in shift
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 3.125]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 3.125]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 10
 
@@ -84,3 +101,41 @@ load_ff = 15
 [[timing.macro_pin]]
 name = ["*/u_sram/addr0[*]", "*/u_sram/addr1[*]", "*/u_sram/wmask0[*]"]
 reason = "the SRAMs' Liberty limits these pins to 0.04 ns of slew, below what any cell drives at the slow corner; the SDC holds them to 0.5 ns, the macros' limit on their other inputs"
+
+# crossings between the two clocks (specification, Clocking, resets and crossings)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.run_req", "u_sequencer.run_ack", "u_sequencer.run_fin"]
+reason = "the start request, its acknowledge and the run-finished flag are levels, each taken through a two-stage synchroniser in the receiving domain (u_cdc.u_run_req_sync, u_run_ack_sync, u_run_fin_sync)"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage_1", "u_core_reset.stage_2", "u_cdc.u_core_reset_sync.stage_1"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through the core's reset synchroniser; the fabric sees it as a level through its own synchroniser, u_cdc.u_core_reset_sync, which clears busy and reports the lost run"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sequencer.oow_count", "u_sequencer.gather_errors"]
+reason = "the core's counters stand still from the end of a run until the next START; the fabric copies them only in the cycle in which the synchronised run-finished flag moves the run state from RUN to DONE_WAIT"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.config_fabric"]
+reason = "the configuration is held from the START write until the run state leaves REQ; the core copies it through a clock gate opened by config_take, which the sequencer raises only after the synchronised start request"
+
+# the scan ports stand in the RTL, tied off; the flops are swapped for scan
+# flops and stitched into chains after the first global placement
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added in the layout flow, after synthesis; functional mode holds scan_en and scan_mode at 0"
+
+# AHB-Lite inputs that the register map does not use (interface
+# specification, Ports and Register map)
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "hmastlock", "htrans[0]", "hwdata[30]", "hwdata[31]"]
+reason = "hburst, hprot and hmastlock are accepted and ignored; a transfer is NONSEQ or SEQ alike, so htrans[0] is not read; no register field reaches hwdata[31:30]"
