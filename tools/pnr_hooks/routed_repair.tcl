@@ -1,0 +1,15 @@
+# The routed repair of timing and limits, extracting with the rules that the ECO stage names, routing the
+# touched nets again and undoing a round that made things worse. A call can end with limits still broken
+# where its new repeaters landed beside a macro and their wires went round it (two scan enable pins in
+# the first layout with the ECO stage); a fresh call, which starts from the wires as they now lie, has
+# mended them, so up to three calls are made while a miss is left.
+for {set call 1} {$call <= 3} {incr call} {
+  repair_routed_timing -rounds $::eco_rounds -more_rounds -setup_margin $::eco_setup_margin \
+    -hold_margin $::eco_hold_margin -extract_args [list -ext_model_file $::eco_rules] -route_args $::eco_route_args
+  extract_parasitics -for_timing -ext_model_file $::eco_rules
+  set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+  puts "eco: repair call $call leaves $limits pins over their limits, setup [sta::format_time [sta::worst_slack_cmd max] 3], hold [sta::format_time [sta::worst_slack_cmd min] 3]"
+  if {$limits == 0 && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
+    break
+  }
+}
