@@ -27,7 +27,7 @@ PICTURE_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 HOOK_DIR ?= $(PNR_HOOKS)
 HOOKS := $(wildcard $(HOOK_DIR)/*.tcl)
 
-STAGES := floorplan macros pins pdn place cts route final
+STAGES := floorplan macros pins pdn place cts route eco final
 INPUTS_floorplan := flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl $(NETLIST) $(SRAM_LIBS)
 INPUTS_macros := flow/settings.tcl flow/regions.tcl flow/macros.tcl $(BUILD)/floorplan/$(DESIGN).odb
 INPUTS_pins := flow/settings.tcl flow/regions.tcl flow/pins.tcl $(BUILD)/macros/$(DESIGN).odb
@@ -35,7 +35,8 @@ INPUTS_pdn := flow/settings.tcl flow/pdn.tcl $(BUILD)/pins/$(DESIGN).odb
 INPUTS_place := flow/settings.tcl flow/regions.tcl flow/place.tcl flow/scan_stitch.tcl $(BUILD)/pdn/$(DESIGN).odb $(SDC) constraints/common.tcl $(SRAM_LIBS) $(HOOKS)
 INPUTS_cts := flow/settings.tcl flow/regions.tcl flow/corners.tcl flow/cts.tcl $(BUILD)/place/$(DESIGN).odb $(SDC) constraints/common.tcl $(SRAM_LIBS) $(HOOKS)
 INPUTS_route := flow/settings.tcl flow/corners.tcl flow/route.tcl $(BUILD)/cts/$(DESIGN).odb $(SDC) constraints/common.tcl $(SRAM_LIBS) $(HOOKS)
-INPUTS_final := flow/settings.tcl flow/corners.tcl flow/final.tcl $(BUILD)/route/$(DESIGN).odb $(SDC) constraints/common.tcl $(SRAM_LIBS) $(HOOKS)
+INPUTS_eco := flow/settings.tcl flow/corners.tcl flow/eco.tcl $(BUILD)/route/$(DESIGN).odb $(SDC) constraints/common.tcl $(SRAM_LIBS) $(HOOKS)
+INPUTS_final := flow/settings.tcl flow/corners.tcl flow/final.tcl $(BUILD)/eco/$(DESIGN).odb $(SDC) constraints/common.tcl $(SRAM_LIBS) $(HOOKS)
 
 STAGE_ENV = FLOW_OUT=$(BUILD) FLOW_NETLIST=$(NETLIST) FLOW_SDC=$(SDC) FLOW_THREADS=$(THREADS) FLOW_HOOKS=$(HOOK_DIR)
 
@@ -46,7 +47,7 @@ GDS_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gd
   $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 
 # synth and the SRAM timing views come from the tools include
-.PHONY: floorplan place cts route final gds layout check-floorplan picture FORCE
+.PHONY: floorplan place cts route eco final gds layout check-floorplan picture FORCE
 
 floorplan: $(BUILD)/pdn/$(DESIGN).odb
 
@@ -58,6 +59,8 @@ cts: $(BUILD)/cts/$(DESIGN).odb
 
 route: $(BUILD)/route/$(DESIGN).odb $(BUILD)/route/route.png
 
+eco: $(BUILD)/eco/$(DESIGN).odb
+
 final: $(BUILD)/final/$(DESIGN).odb
 
 gds: $(BUILD)/final/$(DESIGN).gds
@@ -66,6 +69,15 @@ layout: $(BUILD)/final/$(DESIGN).gds $(BUILD)/route/route.png
 
 check-floorplan: $(BUILD)/place/$(DESIGN).odb
 	$(PYTHON) flow/check_floorplan.py --build $(BUILD) --settings flow/settings.tcl
+
+$(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).def: $(BUILD)/final/$(DESIGN).odb
+	@test -s $@
+
+# the routed layout against the frozen outline, the aspect ratio, the pin sides and the chains
+.PHONY: check-routed
+check-routed: $(BUILD)/final/$(DESIGN).odb
+	$(PYTHON) flow/check_floorplan.py --build $(BUILD) --settings flow/settings.tcl \
+	  --placed $(BUILD)/final/$(DESIGN).def --routed
 
 # a stage runs again only when the content of one of its inputs has changed
 $(BUILD)/stamps/%.sha256: FORCE
@@ -78,7 +90,7 @@ $(foreach stage,$(STAGES),$(eval $(BUILD)/$(stage)/$(DESIGN).odb: $(BUILD)/stamp
 $(BUILD)/%/$(DESIGN).odb:
 	@mkdir -p $(BUILD)/logs $(@D)
 	$(STAGE_ENV) $(PNR) $(PNR_FLAGS) flow/$*.tcl < /dev/null > $(BUILD)/logs/$*.log 2>&1 || { tail -20 $(BUILD)/logs/$*.log; rm -f $@; exit 1; }
-	@grep -E '^(outline|channels|planned|macro|pins|scan|timing|density|cts|route):' $(BUILD)/logs/$*.log || true
+	@grep -E '^(outline|channels|planned|macro|pins|scan|timing|electrical|density|cts|route|eco):' $(BUILD)/logs/$*.log || true
 
 PICTURES := $(BUILD)/place/place.png $(BUILD)/route/route.png
 $(foreach picture,$(PICTURES),$(eval $(picture): $(dir $(picture))$(DESIGN).odb flow/picture.tcl))
@@ -132,6 +144,31 @@ xcheck: $(RTL_FILES) tests/xcheck/tb_xcheck.sv tests/xcheck/drop_reset.py
 	  echo "xcheck: the RTL without the reset of hresp passed"; exit 1; fi
 	@grep -E '^xcheck: hresp is x' $(XCHECK_DIR)/mutant.log | head -3
 	@grep -q '^xcheck: hresp is x' $(XCHECK_DIR)/mutant.log
+
+# scan shift through every chain of the routed netlist
+.PHONY: scan-sim-routed
+scan-sim-routed: $(BUILD)/final/$(DESIGN).odb
+	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/final/$(DESIGN).v SCAN_SIM_DIR=$(BUILD)/scan-sim-routed
+
+# the workload's tile period against the specification's throughput limit
+.PHONY: throughput
+throughput: $(RTL_FILES) design.json
+	$(PYTHON) tests/throughput/check_throughput.py --build $(BUILD)/throughput
+
+# every stage to GDS, the whole sign-off and the project's own checks; each stage restarts only
+# when the content of its inputs has changed, and every check runs even when one before it fails
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_JOBS ?= 12
+OWN_CHECKS := xcheck check-floorplan check-routed scan-sim-routed eqcheck-final throughput
+.PHONY: signoff own-checks
+signoff: layout
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D revision=$(REVISION) -j $(SIGNOFF_JOBS) > $(BUILD)/logs/signoff.log 2>&1 || status=1; \
+	tail -3 $(BUILD)/logs/signoff.log; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+own-checks: $(OWN_CHECKS)
 
 # the checks of every landing, as the README's test command
 .PHONY: ci test

@@ -45,3 +45,50 @@ proc timing_reports {stage} {
   report_clock_skew >> $::out_dir/$stage/summary.rpt
   report_design_area >> $::out_dir/$stage/summary.rpt
 }
+
+# Extraction with the kit's rules, the maximum set for the slow corner and the
+# minimum set for the fast one, and the kit's via resistances, which the
+# technology LEF leaves out. The sign-off command extracts the same way.
+set rcx_rules [dict create \
+  ss $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+  ff $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre]
+set via_ohms {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+
+proc set_via_resistances {} {
+  set tech [[ord::get_db] getTech]
+  dict for {layer ohms} $::via_ohms {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+}
+
+proc extract_corners {dir} {
+  set_via_resistances
+  file mkdir $dir
+  dict for {corner rules} $::rcx_rules {
+    if {![file exists $rules]} {
+      error "no extraction rules at $rules"
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rules
+    write_spef $dir/$corner.spef
+  }
+}
+
+proc read_corner_spefs {dir} {
+  foreach corner [dict keys $::corner_libs] {
+    read_spef -corner $corner $dir/$corner.spef
+  }
+}
+
+# electrical misses at both corners, as counts
+proc electrical_summary {stage label} {
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  set fanout [sta::max_fanout_violation_count]
+  set line "$label slew $slew cap $cap fanout $fanout"
+  set channel [open $::out_dir/$stage/summary.rpt a]
+  puts $channel $line
+  close $channel
+  puts "electrical: $line"
+  return [expr {$slew + $cap + $fanout}]
+}

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
-read_db $out_dir/route/$design.odb
+read_db $out_dir/eco/$design.odb
 read_corner_views
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -17,6 +17,12 @@ checkpoint final
 write_verilog $out_dir/final/$design.v
 
 # routed timing at both corners, extracted
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_corners $out_dir/final
+read_corner_spefs $out_dir/final
 timing_summary final routed
 timing_reports final
+# limits count on the scan nets too, as the sign-off reads them, so the case
+# analysis is lifted last
+unset_case_analysis [get_ports {scan_en scan_mode}]
+electrical_summary final routed
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out_dir/final/summary.rpt

@@ -17,7 +17,10 @@ set slow_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_
 set sram_libs [glob -nocomplain $out_dir/lib/sky130_sram_*.lib]
 set site unithd
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
-set dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*}
+# and2_0 is kept out because its nitride poly cut, taller than its
+# neighbours', broke the kit's npc.2 spacing rule beside decap and buffer cells
+# in the first routed layout (35 markers in the sign-off DRC)
+set dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0}
 
 # floorplan targets
 set utilization 0.445
@@ -88,6 +91,15 @@ proc run_hook {name} {
     set file $::env(FLOW_HOOKS)/$name.tcl
     if {[file exists $file]} {
       uplevel #0 [list source $file]
+      return 1
     }
+  }
+  return 0
+}
+
+# a step that only the installed tool's own commands can make
+proc require_hook {name} {
+  if {![run_hook $name]} {
+    error "no hook $name.tcl in [expr {[info exists ::env(FLOW_HOOKS)] ? $::env(FLOW_HOOKS) : {FLOW_HOOKS, which is unset}}]"
   }
 }
