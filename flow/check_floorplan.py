@@ -388,6 +388,41 @@ def check_place_reports(checker, build):
     checker.check("supplies connected", count == "0", f"{count} supply pins without a net")
 
 
+FILL_MASTERS = re.compile(r"sky130_fd_sc_hd__(fill|decap|tapvpwrvgnd)_")
+
+
+def check_routed(checker, floorplan, layout, settings, sizes):
+    """The routed layout keeps the frozen outline; its cell fill is given as a figure."""
+    fx0, fy0, fx1, fy1 = floorplan.core
+    x0, y0, x1, y1 = layout.core
+    kept = all(close(a, b) for a, b in ((fx0, x0), (fy0, y0), (fx1, x1), (fy1, y1)))
+    checker.check("routed outline", kept and all(close(a, b) for a, b in zip(floorplan.die, layout.die)),
+                  f"core {x1 - x0:.2f} x {y1 - y0:.2f} um, die {layout.die[2] - layout.die[0]:.2f} x "
+                  f"{layout.die[3] - layout.die[1]:.2f} um (floorplan core {fx1 - fx0:.2f} x {fy1 - fy0:.2f} um)")
+    aspect = (x1 - x0) / (y1 - y0)
+    target_aspect = float(settings["aspect"])
+    checker.check("routed aspect", abs(aspect - target_aspect) <= 0.03, f"{aspect:.3f} (target {target_aspect})")
+    cell_area = 0.0
+    macro_area = 0.0
+    unknown = []
+    for name, component in layout.components.items():
+        size = sizes.get(component["master"])
+        if size is None:
+            unknown.append(component["master"])
+            continue
+        if component["master"].startswith("sky130_sram_"):
+            macro_area += size[0] * size[1]
+        elif not FILL_MASTERS.match(component["master"]):
+            cell_area += size[0] * size[1]
+    checker.check("routed cell sizes", not unknown, "every master has a LEF size" if not unknown
+                  else f"no LEF size for {sorted(set(unknown))[:5]}")
+    fill = 100.0 * cell_area / ((x1 - x0) * (y1 - y0) - macro_area)
+    print(f"FIGURE routed_cell_fill {fill:.2f}% (cells without taps, fill and decap, {cell_area:.0f} um2, "
+          f"over the core less the macros)")
+    wired = layout.routed_layers & set(SIGNAL_LAYERS)
+    checker.check("routed wires present", bool(wired), f"signal wires on {', '.join(sorted(wired)) or 'no layer'}")
+
+
 def check_placement(checker, layout):
     unplaced = sorted(name for name, component in layout.components.items() if component["status"] == "UNPLACED")
     checker.check("cells placed", not unplaced,
@@ -448,6 +483,8 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--placed", help="placed DEF, default BUILD/place/harpy_tfm.def")
     parser.add_argument("--layout-only", action="store_true", help="leave out the timing and supply reports of the place stage")
+    parser.add_argument("--routed", action="store_true",
+                        help="the DEF given by --placed is the routed one: leave out the place reports and hold it to the frozen outline")
     parser.add_argument("--chains", help="chain order, default BUILD/scan/chains.tsv")
     parser.add_argument("--package", default="rtl/tfm_pkg.sv", help="the RTL package that gives SCAN_CHAINS")
     parser.add_argument("--longest", type=int, default=600, help="most flops in one chain")
@@ -478,7 +515,10 @@ def main():
     check_pins(checker, layout)
     check_routing(checker, layout, settings)
     check_placement(checker, layout)
-    if not args.layout_only:
+    if args.routed:
+        check_routed(checker, floorplan, layout, settings, sizes)
+        print("NOTE place reports: not checked (routed layout)")
+    elif not args.layout_only:
         check_place_reports(checker, args.build)
     else:
         print("NOTE place reports: not checked (--layout-only)")

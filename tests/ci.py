@@ -28,6 +28,12 @@ STEPS = [
     ("early sign-off on the placed layout",
      ["signoff", "run", CONFIG, "-j", THREADS, "--early", os.path.join(BUILD, "place", "harpy_tfm.def"),
       "--out", "build/signoff/ci-early"]),
+    ("clock trees, routing and GDS", ["make", "layout"]),
+    ("routed outline, pins and chains", ["make", "check-routed"]),
+    ("scan shift simulation of the routed netlist", ["make", "scan-sim-routed"]),
+    ("equivalence of the routed netlist", ["make", "eqcheck-final"]),
+    ("throughput against its limit", ["make", "throughput"]),
+    ("throughput check fails on bad logs", [PYTHON, "-m", "unittest", "-v", "tests.throughput.test_check_throughput"]),
 ]
 
 
