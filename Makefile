@@ -65,7 +65,7 @@ final: $(BUILD)/final/$(DESIGN).odb
 
 gds: $(BUILD)/final/$(DESIGN).gds
 
-layout: $(BUILD)/final/$(DESIGN).gds $(BUILD)/route/route.png
+layout: $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/final.png
 
 check-floorplan: $(BUILD)/place/$(DESIGN).odb
 	$(PYTHON) flow/check_floorplan.py --build $(BUILD) --settings flow/settings.tcl
@@ -92,7 +92,7 @@ $(BUILD)/%/$(DESIGN).odb:
 	$(STAGE_ENV) $(PNR) $(PNR_FLAGS) flow/$*.tcl < /dev/null > $(BUILD)/logs/$*.log 2>&1 || { tail -20 $(BUILD)/logs/$*.log; rm -f $@; exit 1; }
 	@grep -E '^(outline|channels|planned|macro|pins|scan|timing|electrical|density|cts|route|eco):' $(BUILD)/logs/$*.log || true
 
-PICTURES := $(BUILD)/place/place.png $(BUILD)/route/route.png
+PICTURES := $(BUILD)/place/place.png $(BUILD)/route/route.png $(BUILD)/final/final.png
 $(foreach picture,$(PICTURES),$(eval $(picture): $(dir $(picture))$(DESIGN).odb flow/picture.tcl))
 $(PICTURES):
 	QT_QPA_PLATFORM=offscreen FLOW_OUT=$(BUILD) FLOW_STAGE=$(notdir $(@D)) FLOW_LEFS="$(PICTURE_LEFS)" \
