@@ -186,3 +186,56 @@ Second review
        the two-way sum is formed in 17 bits.
      - ``errors`` (deep voxels with saturated times, counted in
        ``OOW_COUNT``); model self-test that a wrapped time fails
+
+Layout arrangement
+------------------
+
+The plan allows the arrangement to change where the first placement or route
+shows that it cannot route, with the change reviewed. The outline, the pin
+edges and the utilization did not change. These entries record each change
+and each place where the arrangement still falls short.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - change, or reason for none
+     - covered by
+   * - L1
+     - With 53 AHB-Lite pins over the gap between banks 0 and 1, their wires
+       ran down the gap into the channel above the spine, which the bank,
+       fetch and adder buses already fill: detailed routing stopped with
+       1,190 violations and 435 antenna nets.
+     - high
+     - All 97 fabric-side pins of the north edge stand over the west column,
+       where the register file lies, on met2 at a 1.30 um pitch.
+     - runs R1 and R2 (routing record); floorplan check, pin sides
+   * - L2
+     - The channel above the spine (53 um) still overflows in global routing:
+       18,824 tracks on the route stage's adjustments, tightest at the mouth
+       of the gap between banks 0 and 1 (152%). Detailed routing closes with
+       no violation, so the route stage accepts the congested global routes.
+     - medium
+     - None yet. A channel of 80 or 95 um raised the placement estimate and
+       pushed the solver lanes into the west region (placed WNS -1.95 and
+       -2.05 ns). The target of a global route without overflow is not met.
+     - runs R2 to R4; the route stage's written exception
+   * - L3
+     - A cell choice of synthesis and repair, ``and2_0``, has a nitride poly
+       cut taller than its neighbours' and broke the kit's npc.2 rule beside
+       decap and buffer cells (35 markers).
+     - medium
+     - ``and2_0`` is kept out of synthesis and every repair.
+     - sign-off DRC, runs R3 and R4
+   * - L4
+     - The flow's own extraction read routed wires lighter than the kit's
+       rules, so the flow's last repair left a setup miss and a slew miss
+       that only sign-off saw.
+     - medium
+     - An ECO stage on the routed database repairs on the kit's rules, with
+       the scan case analysis lifted, and the final stage reports each
+       corner on its own rules.
+     - runs R3 and R4

@@ -91,4 +91,41 @@ capacity, summed over all gcell edges). Area is the standard-cell area.
      - 0
      - 409,169 after scan, 52,464 cells routed
      - routing
+   * - R3
+     - as R2, trunk buffers renamed
+     - whole sign-off: FAIL
+     - -0.017 (sign-off)
+     - -0.017
+     - +0.023 (sign-off, ff)
+     - 8,202 at placement
+     - 35 (npc.2)
+     - 409,169 after scan, 523,450 routed
+     - signoff
+   * - R4
+     - and2_0 out, 34,659 cells; scan budgets by mode; ECO stage
+     - whole sign-off: PASS
+     - +0.117 (sign-off)
+     - 0
+     - +0.076 (sign-off, ff)
+     - 8,530 at placement, 18,824 at the route stage
+     - 0
+     - 408,578 after scan, 543,793 routed (52,715 cells)
+     - signoff
 
+Records: ``first_synthesis.rst`` (S1, S2 and the lane count),
+``placement.rst`` (P1 to P3), ``throughput.rst``, ``routing.rst`` (R1, R2)
+and ``signoff.rst`` (R3, R4, the whole sign-off runs with excerpts of their
+reports). ``signoff.csv`` is written by ``signoff run signoff/harpy_tfm.toml
+--record`` (run R4) and committed as written; later whole runs compare their
+figures with it.
+
+RTL freeze
+----------
+
+The RTL is frozen at the state signed off in R4 (``rtl/`` as last changed by
+commit ae8d55a: three solver lanes, coverage 98.4% of lines and 96.3% of branches in the
+sign-off's coverage group, which CI runs). From here on every change to
+``rtl/`` needs a reason from a report, a review or a failing test, written in
+its commit message. The whole sign-off runs R3 and R4 called for no RTL
+change: their misses were in the constraints, the sign-off configuration,
+the cell choice and the layout flow.

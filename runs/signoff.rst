@@ -1,0 +1,180 @@
+Whole sign-off runs
+===================
+
+Two whole runs of ``signoff run signoff/harpy_tfm.toml`` (signoff 1.6d) were
+made on the routed, GDS-streamed base revision, each with every group, both
+modes (``func`` and ``shift``) and the three corners of the specification
+(ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95). The second run was made with
+``--record``, which wrote ``runs/signoff.csv``; that file is written by the
+sign-off command and committed as it wrote it.
+
+R3: the R2 layout, first whole run
+----------------------------------
+
+The layout of R2, rebuilt on a new machine with identical stage results, after
+the clock trunk's buffers were renamed (the first attempt stopped in six groups
+because the netlist reader refused a cell named as a net). Verdict::
+
+    SIGNOFF FAIL harpy_tfm-base (not signed off): 22 passed; failed: equiv, rtl, structure, crossings, drc, slack, electrical, record
+
+The misses, each with its cause and what followed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - report line
+     - cause
+     - fix
+   * - structure
+     - 11 unread inputs not listed under [[allow]]: hburst[0], hburst[1], hburst[2], hmastlock, hprot[0] and 6 more
+     - AHB-Lite inputs that the register map does not use
+     - ``[[allow]]`` entry with the interface specification's reason
+   * - crossings
+     - 448 crossings with no [[crossing]] entry
+     - entries not yet written
+     - three synchroniser levels, the core reset, and the counters and
+       configuration as qualified data
+   * - rtl, equiv
+     - 12 of 82 outputs differ (scan_out), 6,283 of 6,529 registers' next states differ
+     - scan compared as function
+     - ``[[inserted]]`` with scan_en and scan_mode held at 0
+   * - rtl
+     - design.json says "sync": true, but fabric_rst_n resets registers only asynchronously
+     - wrong flag in design.json
+     - ``"sync": false``
+   * - slack
+     - setup/func/ss_100C_1v60: -0.016911 ns, scan_in[1] to g_lane[2].u_lane/steel_root[10]/SCD
+     - the scan ports kept 10 ns of the 12.5 ns period in functional mode,
+       leaving too little for the hold buffers that shift mode needs
+     - a quarter of the clock's period in each mode (3.125 ns for core_clk
+       in ``func``, 10 ns in ``shift``)
+   * - electrical
+     - slew/func/ss_100C_1v60: 1 pins over; worst u_bank_4/u_sram/din0[29] 0.5092 ns (at most 0.5)
+     - the flow extracted with the platform's rules, which read the routed
+       wires lighter than the kit's rules that sign-off uses (the flow read
+       +0.058 ns where sign-off read -0.017 ns)
+     - ECO stage on the routed database, on the kit's rules
+   * - drc
+     - rule/npc.2: 35 markers
+     - every marker lies at an ``and2_0``, whose nitride poly cut meets that of
+       an abutting decap or buffer cell
+     - ``and2_0`` kept out of synthesis and repair
+   * - record
+     - runs/signoff.csv has no row for harpy_tfm-base
+     - first run
+     - ``--record`` on the next whole run
+
+R4: and2_0 out, scan budgets by mode, ECO stage
+-----------------------------------------------
+
+The whole layout was built again from synthesis (34,659 cells after scan,
+44.44% of the frozen outline), through the new ECO stage, which took the
+routed layout from -0.242 ns and 59 pins over their slew limit (kit
+extraction, scan case analysis lifted) to +0.002 ns and none. Verdict::
+
+    SIGNOFF PASS harpy_tfm-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Worst slack by mode and corner (report.json, group slack; TNS is 0 in every
+case, since no endpoint misses):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup (ns)
+     - worst setup path
+     - hold (ns)
+     - worst hold path
+   * - func, ss_100C_1v60
+     - +0.117
+     - voxel_tready to u_voxel_drain/voxel_tdata[12]
+     - +0.454
+     - haddr[11] to u_regs/write_word[9]
+   * - func, tt_025C_1v80
+     - +2.603
+     - voxel_tready to u_voxel_drain/voxel_tdata[12]
+     - +0.169
+     - gather_tdata[38] to u_gather_load/entry_1[38]
+   * - func, ff_n40C_1v95
+     - +3.597
+     - voxel_tready to u_voxel_drain/outstanding[2]
+     - +0.076
+     - gather_tdata[38] to u_gather_load/entry_1[38]
+   * - shift, ss_100C_1v60
+     - +0.237 (recovery, core_rst_n)
+     - core_rst_n to u_accum_5/result_sample[2]/RESET_B
+     - +0.454
+     - haddr[11] to u_regs/write_word[9]
+   * - shift, tt_025C_1v80
+     - +5.674 (recovery)
+     - core_rst_n to u_accum_5/result_sample[2]/RESET_B
+     - +0.169
+     - gather_tdata[38] to u_gather_load/entry_1[38]
+   * - shift, ff_n40C_1v95
+     - +7.931 (recovery)
+     - core_rst_n to u_accum_5/result_sample[2]/RESET_B
+     - +0.076
+     - gather_tdata[38] to u_gather_load/entry_1[38]
+
+Excerpt of the slack group at the slow corner in functional mode::
+
+    recovery/func/ss_100C_1v60 | 2.5622 ns (at least 0), u_core_reset/stage_2$_DFF_PN0_/Q to u_accum_5/result_sample[2]$_DFF_PP0_/RESET_B
+    setup/func/ss_100C_1v60 | 0.11682 ns (at least 0), voxel_tready to u_voxel_drain/voxel_tdata[12]$_DFFE_PP0P_/D
+    output_setup/func/ss_100C_1v60 | 3.6356 ns (at least 0), u_voxel_drain/voxel_tdata[5]$_DFFE_PP0P_/Q to voxel_tdata[5]
+    removal/func/ss_100C_1v60 | 0.49146 ns (at least 0), fabric_rst_n to u_regs/hrdata[15]$_DFFE_PN0P_/RESET_B
+    hold/func/ss_100C_1v60 | 0.45379 ns (at least 0), haddr[11] to u_regs/write_word[9]$_DFFE_PN0P_/D
+    min_period/func/ss_100C_1v60 | 10.544 ns (at least 0), u_bank_0/u_sram/clk0
+
+Electrical (worst pins, slow corner; the same in both modes)::
+
+    slew/func/ss_100C_1v60 | 0 pins over; worst u_delay_table/u_sram/addr1[2] 0.3633 ns (at most 0.5)
+    capacitance/func/ss_100C_1v60 | 0 pins over; worst u_delay_table/u_sram/dout1[19] 25.53 fF (at most 27.56)
+    fanout/func/ss_100C_1v60 | 0 pins over; worst u_bank_1/u_sram/dout0[10] 1 (at most 4)
+
+Clocks: 6,547 clock pins on the trees; core_clk arrives at 6.69 ns on
+average at the slow corner, with 0.218 ns of skew and a worst port-register
+spread of 0.097 ns (at most 0.5); the worst clock slew is 144.7 ps at the
+typical corner (at most 150).
+
+Power and IR drop (workload run, typical corner, mode func)::
+
+    total | 130.1 mW on the run test=workload, mode func, corner tt_025C_1v80
+    drop/VGND | 0.041833 % (at most 3), 0.753 mV at u_bank_0/u_sram (479.15, 1227.89)
+    drop/VPWR | 0.040667 % (at most 3), 0.732 mV at u_bank_3/u_sram (479.15, 213.71)
+
+Of the 130.1 mW, 73.2 mW are the nine macros, taken from their Liberty and the
+limits' 4 mW per macro. The SRAMs have typical views only, so every path that
+touches them, their power and the IR drop are estimates. The drop is static,
+with the supplies fed over all 159 VGND and 156 VPWR pin shapes on met5, as the
+chip's grid would feed them; a drop from real bump positions was not run.
+
+DRC, LVS, routing and antennas::
+
+    drc   deck: ran 236 KLayout rules; 0 violations (density not checked)
+    lvs   top/harpy_tfm: compared 109661 instances, 56900 nets and 262 ports; 0 opens, 0 shorts
+    routing  0 of 56712 signal nets open, 0 violations, 0 nets above met4
+    antenna  0 nets break an antenna rule
+
+The macros are black boxes to DRC and LVS: only their edges are checked.
+
+Notes of this run that limit what it shows:
+
+- rtl: ``not a full proof: 1001 of 20187 compare points rest on 20000 random
+  cycles`` (solver lane multiplier registers). The project's own proof of the
+  routed netlist against the RTL (``make eqcheck-final``) proved all of it
+  equal, with scan_en held at 0.
+- crossings: the shift mode only shifts scan chains and was not searched.
+- mutants: survivors 15, 18 and 101, as the review table lists.
+- Global routing still overflows before detailed routing (18,824 tracks on the
+  route stage's adjustments, tightest at (786.6, 1007.4) um, 152%, the mouth of
+  the gap between banks 0 and 1 on the channel above the spine). Detailed
+  routing closes with no violation, but the target of a global route without
+  overflow is not met.
+
+The project's own checks on the same layout (``make own-checks``, run by
+``make signoff``): the four-state reset check, the floorplan and scan check
+(placed), the routed outline, pin and chain check (88 passed; routed cell fill
+59.1%), the scan shift of every chain of the routed netlist (12 chains, and
+both broken copies fail), the proof of the routed netlist (equivalent), and the
+throughput check (16,872 cycles against 17,065). All passed.

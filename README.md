@@ -14,63 +14,82 @@ The block is one flat level, `harpy_tfm`, in sky130hd at 80 MHz (ss, 1.60 V,
 the kit. It is delivered in two revisions in one outline: `base`, and `cw`
 with sign coherence weighting. This tree holds the base revision.
 
-![Placed base revision, run P2](doc/images/place_base.png)
+![Routed base revision, run R4](doc/images/route_base_small.png)
 
-*Placed base revision (run P2): six gather banks in two rows, the delay
-table, transmit table and partial sums along the spine, gathers entering on
-the west edge, voxels leaving on the east.*
+*Routed base revision (run R4; [full size](doc/images/route_base.png)): six
+gather banks in two rows, the delay table, transmit table and partial sums
+along the spine, the logic in the west column, the west region, the two
+spine channels and the gaps between the macros; gathers enter on the west
+edge, voxels leave on the east, AHB-Lite, clocks and resets on the north edge
+of the west column, scan on its south edge.*
 
-**The design is not signed off.** It has been placed, not yet routed; the
-items still open are listed below.
+**The base revision is signed off for this first full pass**: the whole
+sign-off run on the routed, GDS-streamed layout (run R4) ends in
+`SIGNOFF PASS harpy_tfm-base`. Items that stay open are listed below; the
+coherence-weighting revision is not started.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 12.5 ns at ss_100C_1v60, 375 ps setup uncertainty | placed setup WNS -0.606 ns, TNS -2.184 ns, ideal clocks (allowed before the tree: -0.63 ns) | P2 |
-| fabric clock | 20 ns, 600 ps setup uncertainty | placed worst slack +1.05 ns (haddr to hrdata) | P2 |
-| hold | 50 ps at ss and ff | not run: no clock tree yet | |
-| tile period | 1.01 x max(35,840 / lanes, 16,896) = 17,065 cycles at three lanes | 16,872 cycles | sign-off bench, `bench_tile_cycles` |
-| size | about 36,000 cells; solver lanes 1 to 3 by the lane-count rule | 35,004 cells at three lanes (27,543 at two, 7,122 a lane) | S1, S2 |
-| utilization | 44.5% (base) | 44.49% | P2 |
-| outline | rectangle near 1.6:1 | core 2,305.06 x 1,430.72 um (1.611), die 2,316.10 x 1,441.60 um | P2 |
-| pin edges | gathers west, voxels east, AHB-Lite, clocks and resets north, scan south | held by the floorplan check (87 passed) | P2 |
-| signal layers | met1 to met4 | no signal pin or wire above met4 after placement; routing not run | P2 |
-| scan | full scan, chains of one domain and edge, about 600 flops at most | 12 chains, 461 to 561 flops, scan shift simulation passes | P2 |
-| equivalence | netlist equal to the RTL | placed netlist proved equal (scan_en held at 0) | P2 |
-| routing | no overflow before detailed routing | 8,128 tracks over capacity in the spine channels | P2 |
-| static IR drop | 3% per rail | not run | |
-| DRC, LVS | clean | not run | |
+| core clock | 12.5 ns at ss_100C_1v60, 375 ps setup uncertainty | routed setup WNS +0.117 ns, TNS 0 (func); +0.237 ns (shift, recovery) | R4, sign-off slack |
+| fabric clock | 20 ns, 600 ps setup uncertainty | no endpoint misses at any corner or mode (the slack group reports the worst of both clocks together) | R4, sign-off slack |
+| hold | 50 ps at every corner | +0.076 ns at ff_n40C_1v95, +0.169 ns at tt, +0.454 ns at ss, both modes | R4, sign-off slack |
+| tile period | 1.01 x max(35,840 / lanes, 16,896) = 17,065 cycles at three lanes | 16,872 cycles | sign-off bench `bench_tile_cycles`; `make throughput` |
+| size | about 36,000 cells; solver lanes 1 to 3 by the lane-count rule | 34,659 cells after scan at three lanes (27,543 at two in the first synthesis, 7,122 a lane) | S1, S2, R4 |
+| utilization | 44.5% (base) | 44.44% of the frozen outline | R4, floorplan check |
+| outline | rectangle near 1.6:1 | core 2,301.38 x 1,430.72 um (aspect 1.609), die 2,312.42 x 1,441.60 um (3.334 mm2) | R4, routed check |
+| pin edges | gathers west, voxels east, AHB-Lite, clocks and resets north, scan south | held on the routed layout (routed check, 88 passed) | R4 |
+| signal layers | met1 to met4 | 0 nets above met4 | R4, sign-off routing |
+| scan | full scan, chains of one domain and edge, about 600 flops at most | 12 chains, 461 to 553 flops; the shift of every chain of the routed netlist passes | R4, `make scan-sim-routed` |
+| equivalence | netlist equal to the RTL | routed netlist proved equal (scan_en held at 0); sign-off rtl and equiv pass | R4, `make eqcheck-final` |
+| routing | no overflow before detailed routing | **not met**: 18,824 tracks over capacity at the route stage (8,530 in the placement estimate); detailed routing closes with 0 violations | R4 |
+| electrical | slew 0.5 ns, capacitance and fanout limits | 0 pins over; worst slew 0.363 ns | R4, sign-off electrical |
+| static IR drop | 3% per rail | 0.042% (VGND), 0.041% (VPWR), an estimate: supplies fed at every met5 pin, SRAM power from Liberty | R4, sign-off ir |
+| power | | 130.1 mW on the workload at tt (73.2 mW macros), an estimate | R4, sign-off power |
+| DRC, LVS | clean | 0 DRC violations (236 rules, density not checked), LVS 0 opens, 0 shorts; macros as black boxes | R4, sign-off drc, lvs |
 
-S1, S2, P1 and P2 are described in [runs/](runs/README.rst). A figure taken
-from the sign-off command names its check.
+S1 to R4 are described in [runs/](runs/README.rst). A figure taken from the
+sign-off command names its check. Paths through the SRAMs, their power and
+the IR drop rest on typical-only SRAM views and are estimates.
 
 ## Status
 
 Done and checked:
 
 - specification, interface specification and unit interfaces in `doc/`, with
-  the review table of the plan;
+  the review table of the plan, the second review and the layout arrangement;
 - the bit-accurate reference model in `model/`, which writes the test cases;
-- the RTL of every unit in `rtl/`, and its testbench in `tb/`: `signoff run
-  signoff/harpy_tfm.toml --only lock,design,bench` passes, with 11 runs and
-  `bench_tile_cycles` = 16,872, and the mutant bars pass (26 of 30, 14 of 20
-  in control logic);
-- constraints for the `func` and `shift` modes in `constraints/`, which pass
-  the early sign-off run on the placed layout (lock, placement taps, sdc,
-  constrained and exceptions);
-- synthesis, floorplan, macro and pin placement, power grid, scan, placement,
-  and the proof of the placed netlist against the RTL.
+- the RTL of every unit in `rtl/`, and its testbench in `tb/`: 11 runs, line
+  coverage 98.4% and branch coverage 96.3%, mutants 28 of 30 and 19 of 20 in
+  control logic;
+- constraints for the `func` and `shift` modes in `constraints/`;
+- synthesis, floorplan, macros, pins, power grid, scan, placement, clock
+  trees, routing, the ECO stage on the routed database, the final database,
+  DEF and the GDS merged with the macros';
+- the whole sign-off run on the routed base layout: SIGNOFF PASS (run R4).
+
+**RTL freeze** is declared at the state signed off in R4 (see
+[runs/](runs/README.rst)): from here on every change to `rtl/` needs a reason
+from a report, a review or a failing test, written in its commit.
 
 Open:
 
-- global routing overflows in the spine channels, so detailed routing has not
-  started; the clock tree, routing, GDS, and the whole sign-off run (timing
-  with parasitics, electrical, power and IR drop, DRC and LVS) are not run;
+- global routing overflows in the channel above the spine (about 18,800
+  tracks), so the target of a global route without overflow is not met; the
+  route stage accepts the congested routes, with the reason in the flow
+  settings, and detailed routing closes clean;
 - the locked goal `bench_tile_cycles` (at most 18,100) is the two-lane figure
-  and needs locking again at 17,065 for three lanes (`signoff/pending`);
-- the mutant survivors and what was done about them are listed in the
-  testbench section of the review table;
+  and needs locking again at 17,065 for three lanes (`signoff/pending`); the
+  project's throughput check holds the three-lane limit meanwhile;
+- the mutant survivors (15, 18, 101) and what was done about them are listed
+  in the testbench section of the review table;
+- the sign-off's rtl check rests 1,001 of 20,187 compare points on random
+  cycles; the project's own proof of the routed netlist covers all of them;
+- the shift mode is not searched by the crossings check (it only shifts
+  chains), and the chains are checked by the project's scan shift simulation;
+- IR drop is static, with ideal supplies at the met5 pins; no bump plan was
+  given;
 - the coherence-weighting revision is not started;
 - flat timing across a hierarchy does not apply, because the block is one
   flat level.
@@ -83,16 +102,26 @@ The test command is
 
 which `.ci/run` calls. It runs the model self-test, the sign-off command's
 function checks (`signoff run signoff/harpy_tfm.toml --only
-lock,design,bench,mutants`), the unit tests, the four-state reset check,
-synthesis and the flow through placement, the floorplan and scan check and its
-test on bad layouts, the proof of the placed netlist, the scan shift
-simulation and the early sign-off run on the placed layout, and ends with a
-count of passed and failed steps.
+lock,design,bench,coverage,mutants`), the unit tests, the four-state reset
+check, synthesis and the flow through placement, the floorplan and scan check
+and its test on bad layouts, the proof of the placed netlist, the scan shift
+simulation, the early sign-off run on the placed layout, then the clock trees,
+routing, ECO and GDS, the routed outline and pin check, the scan shift and the
+proof of the routed netlist, and the throughput check with its test on bad
+logs, and ends with a count of passed and failed steps.
 
-Other targets: `make synth`, `make floorplan`, `make place`,
-`make check-floorplan`, `make scan-sim`, `make xcheck`. Each layout stage
-saves its database under `build/harpy_tfm/REVISION/` and runs again only when
-the content of one of its inputs changes.
+    make signoff
+
+rebuilds every stage to GDS, runs the whole sign-off (`signoff run
+signoff/harpy_tfm.toml`) and then the project's own checks (`make
+own-checks`: `xcheck`, `check-floorplan`, `check-routed`, `scan-sim-routed`,
+`eqcheck-final`, `throughput`), each of which runs even when one before it
+fails. Only the sign-off command's `SIGNOFF PASS` signs the design off.
+
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
+`make route`, `make eco`, `make final`, `make gds`, `make layout`. Each
+layout stage saves its database under `build/harpy_tfm/REVISION/` and runs
+again only when the content of one of its inputs changes.
 
 The project needs the machine's `signoff` command, which is its sign-off, and
 the synthesis, layout, simulation and equivalence tools named in
