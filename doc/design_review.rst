@@ -214,9 +214,12 @@ and each place where the arrangement still falls short.
        where the register file lies, on met2 at a 1.30 um pitch.
      - runs R1 and R2 (routing record); floorplan check, pin sides
    * - L2
-     - The channel above the spine (53 um) still overflows in global routing:
-       18,824 tracks on the route stage's adjustments, tightest at the mouth
-       of the gap between banks 0 and 1 (152%). Detailed routing closes with
+     - Both spine channels still overflow in global routing: 18,824 tracks
+       on the route stage's adjustments, about 10,300 in the channel above the
+       spine (53 um) and 8,300 below (128 um), almost all horizontal,
+       tightest at the mouth of the gap between banks 0 and 1 (152%). The two
+       channels share the 181 um that the frozen outline leaves beside the
+       spine. Detailed routing closes with
        no violation, so the route stage accepts the congested global routes.
      - medium
      - None yet. A channel of 80 or 95 um raised the placement estimate and

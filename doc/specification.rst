@@ -576,9 +576,11 @@ multiple of 6.9 um, where columns of these macros were seen to route.
    * - macro area
      - 2,373,194 um2 (seven 683.10 x 416.54 um, two 479.78 x 397.50 um)
    * - cells after scan replacement
-     - 34,764 cells, 409,169 um2
+     - 34,659 cells, 408,578 um2 (34,764 and 409,169 um2 when the outline
+       was frozen; ``and2_0`` has since been kept out)
    * - core area
-     - 2,373,194 + 409,169 / 0.445 = 3,292,675 um2
+     - 2,373,194 + 408,578 / 0.445 = 3,291,347 um2, held at the frozen
+       outline below
    * - rows and sites
      - 526 rows of 2.72 um, 5,003 sites of 0.46 um
    * - core
@@ -587,7 +589,7 @@ multiple of 6.9 um, where columns of these macros were seen to route.
    * - die
      - 2,312.42 x 1,441.60 um
    * - utilization
-     - 44.50% of 919,436 um2 of free core
+     - 44.44% of 919,436 um2 of free core (44.50% at the freeze)
 
 The coherence-weighting revision keeps this outline, so its utilization is
 its own cell area over the same free core.
@@ -633,8 +635,10 @@ lanes). The solver lanes do not fit below (120% of the channel at 60%), so
 the placer takes part of them into the west region. During global placement
 each accumulation lane is held in a 25 um band at its bank's port 0, and
 partial blockages keep the placer out of the channel mouths and the gaps
-between banks. The global router overflows in the channel above the spine
-(see the design review), which is the open fault of this arrangement.
+between banks. The global router overflows in both spine channels, about
+10,300 tracks above the spine and 8,300 below at the route stage (see the
+design review, L2), which is the open fault of this arrangement; detailed
+routing closes without a violation.
 
 Pins
 ~~~~

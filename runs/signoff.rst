@@ -167,8 +167,9 @@ Notes of this run that limit what it shows:
 - crossings: the shift mode only shifts scan chains and was not searched.
 - mutants: survivors 15, 18 and 101, as the review table lists.
 - Global routing still overflows before detailed routing (18,824 tracks on the
-  route stage's adjustments, tightest at (786.6, 1007.4) um, 152%, the mouth of
-  the gap between banks 0 and 1 on the channel above the spine). Detailed
+  route stage's adjustments, about 10,300 in the channel above the spine and
+  8,300 below, almost all horizontal; tightest at (786.6, 1007.4) um, 152%,
+  the mouth of the gap between banks 0 and 1). Detailed
   routing closes with no violation, but the target of a global route without
   overflow is not met.
 
