@@ -242,3 +242,12 @@ and each place where the arrangement still falls short.
        the scan case analysis lifted, and the final stage reports each
        corner on its own rules.
      - runs R3 and R4
+   * - L5
+     - The core reset from ``u_core_reset`` reaches the core domain's flops through
+       a serial chain of about 45 buffers that slew repair strung along one
+       Steiner tree across the die, about 10 ns at the slow corner.
+     - low
+     - None yet: recovery and removal are met (2.56 ns and 0.21 ns of slack
+       at the slow and fast corners), but a balanced reset tree would leave
+       more margin and an even release.
+     - run R4, sign-off slack (worst recovery path)

@@ -90,6 +90,10 @@ Open:
   chains), and the chains are checked by the project's scan shift simulation;
 - IR drop is static, with ideal supplies at the met5 pins; no bump plan was
   given;
+- the released core reset reaches the core domain's flops through a chain of about
+  45 repair buffers (about 10 ns from the reset synchronizer to the farthest
+  flop at ss); recovery is met with 2.56 ns to spare, but it is no balanced
+  reset tree (run R4, sign-off slack, worst recovery path);
 - the coherence-weighting revision is not started;
 - flat timing across a hierarchy does not apply, because the block is one
   flat level.
