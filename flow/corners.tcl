@@ -92,3 +92,14 @@ proc electrical_summary {stage label} {
   puts "electrical: $line"
   return [expr {$slew + $cap + $fanout}]
 }
+
+# a stage after the clock tree opens the database of the stage before it with
+# both corners' views and the constraints, which then time from the
+# propagated clocks
+proc open_timed_stage {from} {
+  uplevel #0 [list read_db $::out_dir/$from/$::design.odb]
+  uplevel #0 read_corner_views
+  set ::clock_tree_built 1
+  uplevel #0 [list read_sdc $::sdc_file]
+  uplevel #0 [list source $::platform_dir/setRC.tcl]
+}

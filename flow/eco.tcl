@@ -9,11 +9,7 @@ source [file join [file dirname [info script]] corners.tcl]
 # routed_repair, which reads the variables set here. The maximum rules serve
 # both corners in this stage; the final stage reads the fast corner on the
 # minimum rules.
-read_db $out_dir/route/$design.odb
-read_corner_views
-set ::clock_tree_built 1
-read_sdc $sdc_file
-source $platform_dir/setRC.tcl
+open_timed_stage route
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 file mkdir $out_dir/eco
@@ -42,16 +38,7 @@ extract_parasitics -for_timing -ext_model_file $::eco_rules
 timing_summary eco repaired
 
 set antenna_nets [check_antennas -report_file $out_dir/eco/antenna.rpt]
-set markers 0
-if {[file exists $out_dir/eco/drc.rpt]} {
-  set channel [open $out_dir/eco/drc.rpt]
-  foreach line [split [read $channel] \n] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr markers
-    }
-  }
-  close $channel
-}
+set markers [router_markers $out_dir/eco/drc.rpt]
 puts "eco: $markers router violations, $antenna_nets antenna nets"
 checkpoint eco
 write_verilog $out_dir/eco/$design.v

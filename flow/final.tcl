@@ -1,11 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
-read_db $out_dir/eco/$design.odb
-read_corner_views
-set ::clock_tree_built 1
-read_sdc $sdc_file
-source $platform_dir/setRC.tcl
+open_timed_stage eco
 file mkdir $out_dir/final
 file delete -force $out_dir/final/summary.rpt $out_dir/final/timing.rpt
 

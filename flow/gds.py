@@ -90,6 +90,8 @@ def main():
             layout.prune_cell(cell.cell_index(), -1)
     options = db.SaveLayoutOptions()
     options.format = "GDS2"
+    # no time stamps, so that the same layout gives the same file
+    options.gds2_write_timestamps = False
     layout.write(args.out, options)
     print(f"gds: {args.out}, {cells} cell layouts merged, {pins} pin shapes copied to datatype 20")
 

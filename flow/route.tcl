@@ -1,11 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
-read_db $out_dir/cts/$design.odb
-read_corner_views
-set ::clock_tree_built 1
-read_sdc $sdc_file
-source $platform_dir/setRC.tcl
+open_timed_stage cts
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 file mkdir $out_dir/route $out_dir/lef
@@ -96,16 +92,7 @@ global_connect
 
 # antenna and router checks
 set antenna_nets [check_antennas -report_file $out_dir/route/antenna.rpt]
-set markers 0
-if {[file exists $out_dir/route/drc.rpt]} {
-  set channel [open $out_dir/route/drc.rpt]
-  foreach line [split [read $channel] \n] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr markers
-    }
-  }
-  close $channel
-}
+set markers [router_markers $out_dir/route/drc.rpt]
 puts "route: $markers router violations, $antenna_nets antenna nets"
 
 checkpoint route

@@ -103,3 +103,18 @@ proc require_hook {name} {
     error "no hook $name.tcl in [expr {[info exists ::env(FLOW_HOOKS)] ? $::env(FLOW_HOOKS) : {FLOW_HOOKS, which is unset}}]"
   }
 }
+
+# violations that a detailed route left, counted in its -output_drc report
+proc router_markers {file} {
+  set markers 0
+  if {[file exists $file]} {
+    set channel [open $file]
+    foreach line [split [read $channel] \n] {
+      if {[string match "violation type:*" [string trim $line]]} {
+        incr markers
+      }
+    }
+    close $channel
+  }
+  return $markers
+}
