@@ -179,3 +179,15 @@ The project's own checks on the same layout (``make own-checks``, run by
 59.1%), the scan shift of every chain of the routed netlist (12 chains, and
 both broken copies fail), the proof of the routed netlist (equivalent), and the
 throughput check (16,872 cycles against 17,065). All passed.
+
+R4 repeated by make signoff
+---------------------------
+
+``make signoff`` on the committed tree (the same layout: its DEFs are
+byte-identical to those of R4; the GDS is now written without time stamps)
+ran the whole sign-off again and then the own checks. Verdict::
+
+    SIGNOFF PASS harpy_tfm-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The record group compared all 16 items with ``runs/signoff.csv`` and found
+them equal; every own check passed.
