@@ -34,7 +34,7 @@ coherence-weighting revision is not started.
 |---|---|---|---|
 | core clock | 12.5 ns at ss_100C_1v60, 375 ps setup uncertainty | routed setup WNS +0.117 ns, TNS 0 (func); +0.237 ns (shift, recovery) | R4, sign-off slack |
 | fabric clock | 20 ns, 600 ps setup uncertainty | no endpoint misses at any corner or mode (the slack group reports the worst of both clocks together) | R4, sign-off slack |
-| hold | 50 ps at every corner | +0.076 ns at ff_n40C_1v95, +0.169 ns at tt, +0.454 ns at ss, both modes | R4, sign-off slack |
+| hold | slack of 0 or more with 50 ps hold uncertainty, every corner | +0.076 ns at ff_n40C_1v95, +0.169 ns at tt, +0.454 ns at ss, both modes | R4, sign-off slack |
 | tile period | 1.01 x max(35,840 / lanes, 16,896) = 17,065 cycles at three lanes | 16,872 cycles | sign-off bench `bench_tile_cycles`; `make throughput` |
 | size | about 36,000 cells; solver lanes 1 to 3 by the lane-count rule | 34,659 cells after scan at three lanes (27,543 at two in the first synthesis, 7,122 a lane) | S1, S2, R4 |
 | utilization | 44.5% (base) | 44.44% of the frozen outline | R4, floorplan check |
