@@ -1,10 +1,10 @@
 Whole sign-off runs
 ===================
 
-Two whole runs of ``signoff run signoff/harpy_tfm.toml`` (signoff 1.6d) were
-made on the routed, GDS-streamed base revision, each with every group, both
+Three whole runs of ``signoff run signoff/harpy_tfm.toml`` (signoff 1.6d)
+were made on the routed, GDS-streamed base revision, each with every group, both
 modes (``func`` and ``shift``) and the three corners of the specification
-(ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95). The second run was made with
+(ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95). The second (R4) was made with
 ``--record``, which wrote ``runs/signoff.csv``; that file is written by the
 sign-off command and committed as it wrote it.
 
