@@ -30,6 +30,7 @@ STEPS = [
       "--out", "build/signoff/ci-early"]),
     ("clock trees, routing and GDS", ["make", "layout"]),
     ("routed outline, pins and chains", ["make", "check-routed"]),
+    ("routed check fails on bad layouts", [PYTHON, "-m", "unittest", "-v", "tests.test_check_routed"]),
     ("scan shift simulation of the routed netlist", ["make", "scan-sim-routed"]),
     ("equivalence of the routed netlist", ["make", "eqcheck-final"]),
     ("throughput against its limit", ["make", "throughput"]),
