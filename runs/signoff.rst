@@ -191,3 +191,7 @@ ran the whole sign-off again and then the own checks. Verdict::
 
 The record group compared all 16 items with ``runs/signoff.csv`` and found
 them equal; every own check passed.
+
+A clean build of the same commit in a fresh clone with an empty home (the
+CI command, ``.ci/run``) gave a final DEF and a GDS byte-identical to those
+of this run.
