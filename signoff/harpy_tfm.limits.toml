@@ -83,7 +83,14 @@ load_ff = 10
 macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 4.0
 macro_mw.sky130_sram_1kbyte_1rw1r_32x256_8 = 4.0
 
-# steady-state cycles a tile in the workload, 35,840 / 2 lanes plus 1%
+# steady-state cycles a tile in the workload at three solver lanes:
+# 1.01 x max(35,840 / 3, 16,896)
 [[goal]]
 figure = "bench_tile_cycles"
-max = 18100
+max = 17065
+
+# the outline frozen at RTL freeze from the 44.5% starting utilization of the
+# base revision: die 2,312.42 x 1,441.60 um, kept by both revisions
+[[goal]]
+figure = "die_area_um2"
+max = 3333590
