@@ -164,7 +164,10 @@ processing order. Once ``voxel_tvalid`` is high it stays high, with
 ``voxel_tvalid`` is low while the core is in reset.
 
 In the base revision ``voxel_tdata`` is the voxel's 32-bit partial sum after
-the tile's 24 gathers.
+the tile's 24 gathers. In revision ``cw`` it is that sum scaled by the
+voxel's sign coherence weight, as the specification's section on sign
+coherence weighting gives it. The packets, their order and the handshake are
+the same in both revisions.
 
 Register map
 ------------
@@ -184,8 +187,9 @@ zero and ignore writes. Configuration fields of 16 bits take
    * - 0x000
      - ``ID``
      - RO
-     - 0x48544D01
-     - block identity and revision
+     - 0x48544D01 (``base``), 0x48544D02 (``cw``)
+     - bits 31:8 the block identity 0x48544D, bits 7:0 the revision: 0x01
+       ``base``, 0x02 ``cw``
    * - 0x004
      - ``CONTROL``
      - WO, reads 0

@@ -224,11 +224,56 @@ without reading. After gather 23 the partial sum is the voxel's output word.
 Sign coherence weighting (revision ``cw``)
 ------------------------------------------
 
-Revision ``cw`` also keeps, for each voxel, the sum of the signs of its
-contributions in word 1 of the voxel's partial-sum entry, and scales the
-output by one minus the square root of one minus the squared mean sign. The
-exact arithmetic is given with that revision. The base revision leaves word 1
-unused, so the revision needs no new memory and no new pin.
+Revision ``cw`` weights each voxel by the agreement of the signs of its 144
+contributions. A voxel whose contributions all have the same sign keeps its
+sum, and one whose signs cancel is set to zero. The base revision leaves word
+1 of each partial-sum entry unused, so the revision needs no new memory and
+no new pin. The arithmetic below is exact, and the reference model follows
+it bit for bit.
+
+The sign of a contribution ``y`` is +1 for ``y > 0``, -1 for ``y < 0`` and 0
+for ``y = 0``. An outside contribution has ``y = 0`` and so a sign of 0. For
+each voxel and gather the adder tree adds the signs of the six receivers (-6
+to +6) into the voxel's sign sum ``S``, in the same read-modify-write as the
+amplitude sum ``A``. The first gather of the tile writes its sign sum without
+reading. After gather 23, ``S`` lies between -144 and +144, which takes 9
+bits. Word 1 of the entry holds ``S`` in bits 8:0 and its sign extension in
+bits 31:9.
+
+The drain reads both words of a voxel and computes, in unsigned integers
+unless marked::
+
+    q   = S * S                               0 to 20,736
+    m   = (q * 25,891) >> 13                  (S / 144)^2, 0.16, 0 to 65,536
+    u   = 65,536 - m                          1 - (S / 144)^2, 0.16
+    r   = floor(sqrt(u * 65,536))             sqrt(1 - (S / 144)^2), 0.16, 0 to 65,536
+    w   = 65,536 - r                          the weight, 1.16, 0 to 65,536
+    out = (A * w + 32,768) >>> 16             signed, rounded half up
+
+The constant 25,891 / 8,192 stands for 256 / 81 = 65,536 / 20,736, and is the
+smallest numerator for which ``|S| = 144`` gives ``m = 65,536`` exactly. At the
+ends the weight is exact: equal signs on all 144 contributions give ``w =
+65,536`` and ``out = A``, and ``S = 0`` gives ``u = 65,536``, ``r = 65,536``,
+``w = 0`` and ``out = 0``. Because ``w`` never exceeds one, ``out`` always lies
+between ``A`` and 0, so it needs no saturation. ``A`` itself never exceeds
+144 x 32,768 = 4,718,592 in magnitude, since every contribution lies between
+two samples, so its low 24 bits carry it whole and the product takes at most
+41 bits. The voxel word is ``out`` as a 32-bit two's complement number.
+
+The weight is pipelined at 80 MHz and takes a new voxel every cycle: the
+square and the constant multiply, then the square root by the restoring
+method, two result bits a stage, then the product and its rounding. It runs
+in the drain, after the partial-sum reads, so it adds latency to the drain
+and not to the accumulation. The read-modify-write takes two of the three
+read-port cycles of each voxel (word 0, then word 1) and writes the two words
+in the two cycles after their reads. The drain keeps the third cycle and
+takes two reads a voxel, so while the next tile accumulates it drains a voxel
+in six cycles, 384 cycles a tile plus the pipeline latency, far below the
+tile period: the tile rate is that of the base revision.
+
+An abort or a core reset in mid-tile leaves words 0 and 1 of the half in use
+as they are. They are never drained, and the first gather of the next tile
+in that half writes both words without reading them.
 
 Units
 -----
