@@ -251,3 +251,71 @@ and each place where the arrangement still falls short.
        at the slow and fast corners), but a balanced reset tree would leave
        more margin and an even release.
      - run R4, sign-off slack (worst recovery path)
+
+Coherence-weighting revision
+----------------------------
+
+The drop changes the architecture, so the specification's section on sign
+coherence weighting, with the requirements, the interface specification and
+the plan, was reviewed again by a reviewer who had no part in it. The review
+worked the arithmetic at the ends (``S`` of 0, 1, 72, 143 and 144), the
+read-modify-write of word 1 beside word 0 across voxel, gather and tile
+boundaries, an abort and a core reset in mid-tile, the new logic's place and
+its stage timing. These held: the constant 25,891 is the only numerator that
+gives ``m = 65,536`` at ``|S| = 144`` without overshooting, ``w`` rises
+monotonically from 0 to 65,536 within 1.34 LSB of the real-valued weight,
+``A`` lies between -4,718,592 and +4,718,448 so 24 bits carry it, the output
+lies between ``A`` and 0, and the port schedule has no same-address read and
+write and no cycle claimed twice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - C1
+     - The plan gave the new logic no region. The drain reads the partial
+       sums at the east end of the spine and drives the east pins, and the
+       channel above the spine, already overflowing in global routing, would
+       reach 88% with the whole drop in it.
+     - medium
+     - The specification places the sign sums with the adder tree and the
+       weight pipeline with the drain, between the partial sums and the east
+       pins, and the floorplan section gives the room at 48% by region.
+     - the coherence-weighting layout's global route and placement density
+   * - C2
+     - Only the square root had a stage count. The square with the constant
+       multiply, and the 24 x 17 product with its rounding, each take about
+       14 and 12.8 ns as one stage at the slow corner, over the 12.5 ns cycle.
+     - medium
+     - Two stages each, stated in the specification.
+     - the coherence-weighting revision's sign-off slack at ss
+   * - C3
+     - An abort between the drain's first read and its first beat: the
+       interface counted a packet as in flight only from its first beat, so
+       voxels already in the weight pipeline had no defined fate.
+     - low
+     - A packet is in flight from the cycle the drain starts reading its
+       tile, and is completed. This is also what the base revision does.
+     - the ``abort`` run on both revisions
+   * - C4
+     - The table of requests that meet on one memory gave the base revision's
+       reasoning for the partial sums, in which the next voxel's read comes
+       three cycles after the last write. In ``cw`` the word-1 write of one
+       voxel meets the word-0 read of the next.
+     - low
+     - Rows for ``cw`` added, with the four word accesses of a voxel and
+       their cycles.
+     - the adder tree's assertions in the coherence-weighting RTL
+   * - C5
+     - The mean sign could be read as over the 144 contributions or over
+       those inside the window (one outside contribution with 143 positive
+       gives 0.882 or 1).
+     - low
+     - The specification states 144 contributions, outside ones included as
+       sign 0.
+     - the model self-test and the out-of-window case of the revision

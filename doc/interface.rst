@@ -400,8 +400,11 @@ An abort comes from an ABORT write or from a fabric reset, which drives
 
 * it issues no new ray, gather or accumulation;
 * a gather in flight is accepted and discarded through its ``gather_tlast``;
-* a voxel packet in flight (at least one beat sent) is completed through its
-  ``voxel_tlast``, and no other packet is started;
+* a voxel packet in flight is completed through its ``voxel_tlast``, and no
+  other packet is started. A packet is in flight from the cycle in which the
+  drain starts to read its tile, which can be some cycles before its first
+  beat is offered (longer in revision ``cw``, whose weight pipeline lies
+  between the reads and the port);
 * when the loader is between gathers, the drain between packets and the
   solver and accumulation are empty, the core goes to IDLE and lowers
   ``run_ack``.

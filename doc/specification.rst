@@ -237,7 +237,9 @@ each voxel and gather the adder tree adds the signs of the six receivers (-6
 to +6) into the voxel's sign sum ``S``, in the same read-modify-write as the
 amplitude sum ``A``. The first gather of the tile writes its sign sum without
 reading. After gather 23, ``S`` lies between -144 and +144, which takes 9
-bits. Word 1 of the entry holds ``S`` in bits 8:0 and its sign extension in
+bits. The mean sign is ``S / 144``, taken over all 144 contributions, outside
+ones included: an outside contribution counts as a sign of 0 and lowers the
+weight, as a zero sample does. Word 1 of the entry holds ``S`` in bits 8:0 and its sign extension in
 bits 31:9.
 
 The drain reads both words of a voxel and computes, in unsigned integers
@@ -260,9 +262,12 @@ between ``A`` and 0, so it needs no saturation. ``A`` itself never exceeds
 two samples, so its low 24 bits carry it whole and the product takes at most
 41 bits. The voxel word is ``out`` as a 32-bit two's complement number.
 
-The weight is pipelined at 80 MHz and takes a new voxel every cycle: the
-square and the constant multiply, then the square root by the restoring
-method, two result bits a stage, then the product and its rounding. It runs
+The weight is pipelined at 80 MHz and takes a new voxel every cycle. The
+square and the constant multiply take two stages, the square root by the
+restoring method nine stages of two result bits each (with parallel-prefix
+subtracts, since a rippled 19-bit subtract alone exceeds the cycle at the slow
+corner), and the product and its rounding two stages (partial products
+reduced, then the final add). It runs
 in the drain, after the partial-sum reads, so it adds latency to the drain
 and not to the accumulation. The read-modify-write takes two of the three
 read-port cycles of each voxel (word 0, then word 1) and writes the two words
@@ -271,8 +276,15 @@ takes two reads a voxel, so while the next tile accumulates it drains a voxel
 in six cycles, 384 cycles a tile plus the pipeline latency, far below the
 tile period: the tile rate is that of the base revision.
 
+The sign-sum logic sits with the adder tree beside the partial sums, and the
+weight pipeline with the voxel drain between the partial sums' read port and
+the voxel pins on the east edge. The floorplan section gives the room for
+both.
+
 An abort or a core reset in mid-tile leaves words 0 and 1 of the half in use
-as they are. They are never drained, and the first gather of the next tile
+as they are. A drain that has started finishes its packet, the voxels in its
+pipeline included, as in the base revision; a core reset clears the pipeline
+with the rest of the drain. They are never drained, and the first gather of the next tile
 in that half writes both words without reading them.
 
 Units
@@ -478,6 +490,17 @@ Requests that meet on one memory
      - read and write of one address in one cycle
      - never: a voxel is written two cycles after its read, and the next
        voxel's read is three cycles after the last
+   * - partial sums (``cw``)
+     - read and write of one address in one cycle, with words 0 and 1 of
+       voxel ``v`` read in cycles ``t`` and ``t+1`` and written in ``t+2``
+       and ``t+3``
+     - never: in cycle ``t+3`` the word-1 write of voxel ``v`` meets at most
+       the word-0 read of voxel ``v+1``, another address, because voxels are
+       issued at least three cycles apart
+   * - partial sums (``cw``)
+     - read-modify-write reads and drain read in one cycle
+     - the read-modify-write takes cycles ``t`` and ``t+1``, and the drain
+       reads in cycle ``t+2`` or later
 
 The RTL asserts these cases: the memory wrappers at the macro pins, the
 accumulation lanes against the load and the adder tree on its arbitration.
