@@ -105,6 +105,33 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb flow/gds.py
 	  --top $(DESIGN) --out $@ > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; rm -f $@; exit 1; }
 	@grep '^gds:' $(BUILD)/logs/gds.log
 
+# hand-off views of the revision, from its final database
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_MODES := func shift
+INPUTS_views := flow/settings.tcl flow/corners.tcl flow/view_corners.tcl flow/views.tcl flow/views_sdc.tcl \
+  flow/views_timing.tcl $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).gds \
+  constraints/func.sdc constraints/shift.sdc constraints/common.tcl $(SRAM_LIBS)
+
+# $(call view_session,SCRIPT,LOG,VARIABLES)
+view_session = $(STAGE_ENV) $(3) $(PNR) $(PNR_FLAGS) flow/$(1).tcl < /dev/null > $(BUILD)/logs/$(2).log 2>&1 \
+  || { tail -20 $(BUILD)/logs/$(2).log; exit 1; }
+
+.PHONY: views
+views: $(VIEWS)/SHA256SUMS
+
+$(BUILD)/stamps/views.sha256: | $(INPUTS_views)
+$(VIEWS)/SHA256SUMS: $(BUILD)/stamps/views.sha256
+	rm -rf $(VIEWS) $(BUILD)/views_work
+	mkdir -p $(BUILD)/logs $(VIEWS)
+	$(call view_session,views,views)
+	@grep '^views:' $(BUILD)/logs/views.log
+	$(foreach mode,$(VIEW_MODES),$(call view_session,views_sdc,views_sdc_$(mode),VIEWS_MODE=$(mode));)
+	$(foreach corner,$(VIEW_CORNERS),$(call view_session,views_timing,views_timing_$(corner),VIEWS_CORNER=$(corner));)
+	@cat $(foreach corner,$(VIEW_CORNERS),$(BUILD)/logs/views_timing_$(corner).log) | grep '^views:'
+	cp $(BUILD)/final/$(DESIGN).gds $(VIEWS)/$(DESIGN).gds
+	cd $(VIEWS) && find . -type f ! -name 'SHA256SUMS*' | LC_ALL=C sort | xargs sha256sum > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
+
 # scan shift through every chain of the stitched netlist, then of a copy with one chain broken,
 # which must fail
 SCAN_NETLIST ?= $(BUILD)/place/$(DESIGN).v
