@@ -117,7 +117,7 @@ INPUTS_views := flow/settings.tcl flow/corners.tcl flow/view_corners.tcl flow/vi
 view_session = $(STAGE_ENV) $(3) $(PNR) $(PNR_FLAGS) flow/$(1).tcl < /dev/null > $(BUILD)/logs/$(2).log 2>&1 \
   || { tail -20 $(BUILD)/logs/$(2).log; exit 1; }
 
-.PHONY: views
+.PHONY: views check-views
 views: $(VIEWS)/SHA256SUMS
 
 $(BUILD)/stamps/views.sha256: | $(INPUTS_views)
@@ -131,6 +131,16 @@ $(VIEWS)/SHA256SUMS: $(BUILD)/stamps/views.sha256
 	@cat $(foreach corner,$(VIEW_CORNERS),$(BUILD)/logs/views_timing_$(corner).log) | grep '^views:'
 	cp $(BUILD)/final/$(DESIGN).gds $(VIEWS)/$(DESIGN).gds
 	cd $(VIEWS) && find . -type f ! -name 'SHA256SUMS*' | LC_ALL=C sort | xargs sha256sum > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
+
+# every view read back once: the abstract in a fresh session, the timing models, the parasitics and the pin order
+check-views: $(VIEWS)/SHA256SUMS flow/check_views.py flow/views_lef.tcl
+	$(PYTHON) flow/check_views.py --views $(VIEWS) --def $(BUILD)/final/$(DESIGN).def \
+	  --session "$(STAGE_ENV) $(PNR) $(PNR_FLAGS)"
+
+# the views check on good views, on a moved pin and on a missing timing model
+.PHONY: test-check-views
+test-check-views: $(VIEWS)/SHA256SUMS flow/check_views.py flow/views_lef.tcl tests/test_check_views.py
+	FLOW_BUILD=$(BUILD) VIEWS_SESSION="$(STAGE_ENV) $(PNR) $(PNR_FLAGS)" $(PYTHON) -m unittest -v tests.test_check_views
 
 # scan shift through every chain of the stitched netlist, then of a copy with one chain broken,
 # which must fail
@@ -186,7 +196,7 @@ throughput: $(RTL_FILES) design.json
 # when the content of its inputs has changed, and every check runs even when one before it fails
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_JOBS ?= 12
-OWN_CHECKS := xcheck check-floorplan check-routed scan-sim-routed eqcheck-final throughput
+OWN_CHECKS := xcheck check-floorplan check-routed scan-sim-routed eqcheck-final throughput check-views
 .PHONY: signoff own-checks
 signoff: layout
 	@status=0; \
