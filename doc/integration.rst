@@ -1,0 +1,430 @@
+Harpy-TFM integration notes
+===========================
+
+``harpy_tfm`` is delivered to the chip as one hard block in sky130hd: a
+rectangle with its signal pins on met2 and met3 at the die edge, its supplies
+on horizontal met5 straps, nine SRAM macros of the kit inside, and timing
+views at three corners. These notes give what chip integration needs to place
+it, connect it and time it. The function and the registers are given in the
+Harpy-TFM specification and the Harpy-TFM interface specification.
+
+Unless a figure names another source, it was read from the base revision's
+views, written by ``make views REVISION=base`` from the final database of the
+layout signed off in run R4 and checked by ``make check-views`` (16 passed,
+0 failed).
+
+Revisions
+---------
+
+Both revisions have the same outline, pins, macros and power grid, and the
+same views. They differ only in what ``voxel_tdata`` carries (the
+specification's section "Sign coherence weighting (revision ``cw``)").
+Software tells them apart by the ``ID`` register at address 0x000, which
+reads 0x48544D01 in ``base`` and 0x48544D02 in ``cw`` (interface
+specification, "Register map").
+
+The ``cw`` revision's views do not exist yet. They are built by the same
+target, ``make views REVISION=cw``, from that revision's own final database
+in ``build/harpy_tfm/cw/final/``, and checked by ``make check-views
+REVISION=cw``. Every figure below that comes from a layout (clock insertion,
+timing models, parasitics, power and IR drop) is the base revision's and must
+be read again from the ``cw`` run before that revision is integrated. The
+outline, pins and straps come from the base floorplan database in both
+revisions. That the ``cw`` layout keeps them must be shown on its own run, by
+comparing its pin order file and abstract with the base's.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - die (block outline)
+     - 2,312.42 x 1,441.60 um, origin at its lower left corner
+   * - core
+     - 2,301.38 x 1,430.72 um, 5.52 um from the west and east edges and
+       5.44 um from the south and north edges
+   * - orientation
+     - R0, as drawn; the pin and strap positions below are for R0
+
+Every signal pin touches the die edge. Pins on met2 are 0.14 um wide and
+reach 0.49 um into the block, and pins on met3 are 0.30 um wide and reach
+0.80 um into it. The routed DEF and the pin order file give each pin's
+location.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer
+     - pin centres along the edge (um)
+     - pitch (um)
+   * - west
+     - ``gather_*``, 100 pins, ``gather_tvalid`` lowest
+     - met3
+     - y = 434.86 to 1,006.74
+     - 5.78
+   * - east
+     - ``voxel_*``, 35 pins, ``voxel_tvalid`` lowest
+     - met3
+     - y = 950.98 to 1,014.90
+     - 1.88
+   * - north, west column
+     - ``fabric_clk``, ``fabric_rst_n``, AHB-Lite and ``irq``, 97 pins
+     - met2
+     - x = 8.05 to 133.17
+     - 1.30
+   * - north, over the gap between banks 1 and 2
+     - ``core_clk`` (x = 1,591.37) and ``core_rst_n`` (x = 1,596.43)
+     - met2
+     -
+     -
+   * - south, west column
+     - ``scan_mode``, ``scan_en``, ``scan_in[11:0]``, ``scan_out[11:0]``,
+       26 pins
+     - met2
+     - x = 9.89 to 131.33
+     - 4.86
+
+The AHB-Lite, fabric clock and scan pins lie over the west column, so the
+chip's wires to them need not cross the bank rows.
+
+Supplies and layers
+-------------------
+
+The block has two supply nets, ``VPWR`` and ``VGND``, which feed the cells
+and the macros (``vccd1``, ``vssd1``). Their pins are the met5 straps, 1.6 um
+wide and running the full width of the block from x = 0 to 2,312.42 um. Each
+net has a strap every 27.2 um, and the two nets alternate every 13.6 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - straps
+     - lowest strap (um)
+     - highest strap (um)
+   * - ``VGND``
+     - 53
+     - y = 18.24 to 19.84
+     - y = 1,432.64 to 1,434.24
+   * - ``VPWR``
+     - 52
+     - y = 31.84 to 33.44
+     - y = 1,419.04 to 1,420.64
+
+The chip grid must continue these straps at the block's west and east edges
+on the same pitch, so the block is placed at a height where the chip's met5
+straps of each net meet the block's. The block's met4 straps and the macros'
+rings join the met5 straps inside the block, so nothing else is needed to
+connect it.
+
+The block leaves no layer free over its area. Its cells, macros and signal
+wires fill met1 to met4, and met5 carries its straps, which are the chip
+grid there. The abstract LEF therefore blocks nwell, pwell, li1 and met1 to
+met5 over the whole outline, with the pins as the only openings, and the
+chip routes around the block. No chip wire may cross the block on met5
+between the straps.
+
+Clocks
+------
+
+``core_clk`` enters on the north edge over the gap between banks 1 and 2
+and drives every core register and the clock pins of all nine macros.
+``fabric_clk`` enters at the west end of the north edge and drives only the
+register file and its crossings. The two clocks are asynchronous. In shift
+mode both run at 40 ns.
+
+The insertion delay inside the block is large, because the tree of
+``core_clk`` runs from the north edge down to the middle of the spine. The
+table gives the arrival of the rising edge at the clock pins of the
+registers and of the macros, with an ideal edge at the block's pin and the
+5% derates, from a session with one corner loaded
+(``build/harpy_tfm/base/views/clock/CORNER.csv``). The mean over the
+registers is the arrival from which the port budgets count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock and sinks
+     - ss_100C_1v60 (ns)
+     - tt_025C_1v80 (ns)
+     - ff_n40C_1v95 (ns)
+   * - ``core_clk``, 6,068 registers, early to late
+     - 5.961 to 6.822
+     - 3.315 to 3.783
+     - 2.192 to 2.500
+   * - ``core_clk``, registers, mean
+     - 6.395
+     - 3.545
+     - 2.347
+   * - ``core_clk``, 18 macro clock pins, early to late
+     - 5.872 to 6.769
+     - 3.267 to 3.745
+     - 2.162 to 2.474
+   * - ``fabric_clk``, 461 registers, early to late
+     - 1.580 to 1.805
+     - 0.858 to 0.995
+     - 0.574 to 0.668
+   * - ``fabric_clk``, registers, mean
+     - 1.689
+     - 0.926
+     - 0.620
+
+The ``core_clk`` figures are estimates at ss and ff, because the macros'
+clock pins load the tree with the capacitance of their typical view at every
+corner. The chip adds its own driver's delay to these figures. The sign-off
+reports a mean ``core_clk`` arrival of 6.69 ns at ss in run R4, measured with
+the constraints' ``sky130_fd_sc_hd__buf_2`` driving the clock pin.
+
+The chip's clock tree must treat the block's clock pins as sinks with these
+insertion delays, so that the chip's registers that talk to the block see
+the edge at about the time the block's registers do. The timing models carry
+the same delays as their clock tree paths.
+
+Port budgets
+------------
+
+A port budget is the share of the clock period that the path outside the
+block may take. It counts from the mean clock arrival at the block's
+registers at each corner, not from the clock pin. An input budget of 5.6 ns
+means that the data may reach the block's pin up to 5.6 ns after the block's
+registers have seen the launching edge, and an output budget of 6.8 ns means
+that the logic outside may take up to 6.8 ns from the block's pin to its own
+capturing register. The lower bound of every budget is 0 ns, which is the
+hold side. The SDC views name, for each budget, the register nearest the mean
+arrival as the reference pin.
+
+The budgets come from the locked limits and ``signoff/harpy_tfm.toml``, and
+the constraints (``constraints/common.tcl``) set them, with the driver and
+load that the sign-off times against:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input (ns)
+     - output (ns)
+     - load (fF)
+   * - ``gather_*`` (front end, adjacent)
+     - ``core_clk``
+     - 5.6
+     - 5.6
+     - 10
+   * - ``voxel_*`` (DRAM writer, across the die)
+     - ``core_clk``
+     - 6.8
+     - 6.8
+     - 20
+   * - ``h*`` (AHB-Lite) and ``fabric_rst_n``
+     - ``fabric_clk``
+     - 8.0
+     - 8.0
+     - 15
+   * - ``irq``
+     - ``fabric_clk``
+     -
+     - 8.0
+     - 15
+   * - ``scan_in[10:0]``, ``scan_out[10:0]``, functional mode
+     - ``core_clk``
+     - 3.125
+     - 3.125
+     - 10
+   * - ``scan_in[11]``, ``scan_out[11]``, functional mode
+     - ``fabric_clk``
+     - 5.0
+     - 5.0
+     - 10
+   * - ``scan_in``, ``scan_out``, shift mode
+     - chain's clock at 40 ns
+     - 10.0
+     - 10.0
+     - 10
+
+Every input is driven by ``sky130_fd_sc_hd__buf_2`` in the sign-off. The
+functional budgets hold in shift mode too. ``core_rst_n`` has no budget: it
+is asynchronous, and the path from the pin to every register must be within
+12.5 ns, with no hold requirement. ``scan_mode`` and ``scan_en`` are static in
+each mode and have no budget. ``hburst``, ``hprot``, ``hmastlock``,
+``htrans[0]``, ``hwdata[31:30]`` are read by nothing, so they have no timing
+arcs.
+
+The timing models give the block's side of each budget as setup and hold
+checks on the inputs and clock-to-output delays on the outputs, all related
+to the port's clock. They were written without the input driver, so the chip
+adds its own.
+
+Resets
+------
+
+``fabric_rst_n`` is the AHB-Lite HRESETn. The chip asserts it at any time and
+must release it synchronously to ``fabric_clk``, within the 8.0 ns input
+budget, because the register file uses it directly and its recovery and
+removal are timed at the pin. ``core_rst_n`` is also the reset of both
+AXI4-Stream peers. It is asserted and released at any time, and is released
+inside the block through a two-flop synchronizer on ``core_clk``.
+
+Each reset must be held low for at least 160 ns with both clocks running
+(8 ``fabric_clk`` and 12.8 ``core_clk`` periods), as the specification's
+section "Minimum reset lengths" gives it. The two resets may be asserted
+together or alone, and the order of their releases is free (interface
+specification, "Resets"). In shift and capture modes the synchronizers are
+bypassed and both resets act straight from the pins.
+
+Scan and test mode
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_mode``
+     - ``scan_en``
+     - clocks
+   * - functional
+     - 0
+     - 0
+     - 12.5 ns and 20 ns
+   * - shift
+     - 1
+     - 1
+     - 40 ns on both
+   * - capture
+     - 1
+     - 0
+     - test clocks; not timed by the sign-off
+
+Every flop is a mux-scan flop. There are 12 chains, each of one clock and
+one edge. Chains 0 to 10 are on ``core_clk`` with 551 to 553 flops, and chain
+11 is on ``fabric_clk`` with 461 flops (``build/harpy_tfm/base/scan/chains.tsv``
+of run R4). Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, and a chip
+test controller must shift each chain with its own clock. While ``scan_mode``
+is 1 the SRAM chip selects are held inactive and the clock gates are open in
+shift. ``scan_mode`` and ``scan_en`` must be held at 0 in the chip's
+functional operation.
+
+Power and IR drop
+-----------------
+
+The sign-off of run R4 gives 130.1 mW on the workload at tt_025C_1v80, of
+which 73.2 mW are the nine macros. With the supplies fed at every one of the
+met5 pin shapes, the static drop inside the block is 0.042% on ``VGND`` and
+0.041% on ``VPWR``. Both figures are estimates, because the macros' power and
+the paths through them come from typical-only SRAM views (4 mW a macro for IR).
+
+The limit of 3% per rail is the whole chip's. In a hierarchy the drops of
+the levels add, so the chip must share the 3% out between its grid and the
+block. The block's figure takes every met5 strap as held at the supply along
+its whole length, because the sign-off feeds a block over all its pin shapes.
+The drop along the straps themselves, which carry the block's current across
+its 2.3 mm width, is therefore not in the block's figure and falls to the
+chip's share. It was not run. A chip analysis with the real bump or pad
+positions, taking the block's straps as part of the chip grid, closes it.
+
+Hand-off views
+--------------
+
+``make views REVISION=NAME`` writes the views of a revision into
+``build/harpy_tfm/NAME/views/`` from that revision's final database. It runs
+again only when the content of one of its inputs changes (the final
+database and GDS, the constraints, the SRAM timing views and its scripts), and
+a rebuild gives the same bytes. ``SHA256SUMS`` in the folder lists every file
+with its checksum.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - made by
+   * - ``harpy_tfm.gds``
+     - the layout with the cells and macros merged in, pins on datatypes 16
+       and 20
+     - a copy of the final stage's GDS
+   * - ``harpy_tfm.lef``
+     - abstract: size, pins with their antenna figures, supply straps,
+       obstructions
+     - ``flow/views.tcl``
+   * - ``harpy_tfm.v``, ``harpy_tfm_pg.v``
+     - the routed netlist, without and with supply connections
+     - ``flow/views.tcl``
+   * - ``spef/ss_100C_1v60.spef``, ``spef/tt_025C_1v80.spef``,
+       ``spef/ff_n40C_1v95.spef``
+     - parasitics on the kit's maximum, nominal and minimum extraction rules
+     - ``flow/views.tcl``
+   * - ``harpy_tfm_pins.csv``
+     - each pin's edge, order along the edge (west to east, or south to
+       north), layer and centre
+     - ``flow/views.tcl``
+   * - ``sdc/harpy_tfm_func.sdc``, ``sdc/harpy_tfm_shift.sdc``
+     - the constraints of each mode as the sign-off reads them, with
+       propagated clocks and the reference pins resolved
+     - ``flow/views_sdc.tcl``, one session a mode
+   * - ``lib/harpy_tfm_ss_100C_1v60.lib``, ``lib/harpy_tfm_tt_025C_1v80.lib``,
+       ``lib/harpy_tfm_ff_n40C_1v95.lib``
+     - timing models of the functional mode
+     - ``flow/views_timing.tcl``, one session a corner
+   * - ``clock/CORNER.csv``
+     - clock insertion at the registers and macros
+     - ``flow/views_timing.tcl``
+
+Each timing model is written in a session with its corner alone, because
+with several corners loaded every model gets the slow corner's
+clock-to-output, which hides hold misses at the chip. The models are written
+from a copy of the functional constraints without their input driving cells,
+so that the chip's own drivers are not counted twice. The SDC views keep the
+driving cells, as the sign-off reads them. Paths through the SRAMs in the
+timing models and parasitics at ss and ff rest on the SRAMs' typical view and
+are estimates.
+
+For flat timing at the chip, the netlist and each corner's SPEF can be read
+with ``read_spef -path`` on the block's instance, with the SDC views for the
+block's own constraints.
+
+``make check-views`` reads every view back against the routed DEF. In run R4's
+layout it passed all 16 checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - files
+     - 16 views present
+   * - netlists
+     - 260 ports in both netlists and in the DEF, ``VPWR`` and ``VGND`` in
+       the netlist with supply connections
+   * - gds
+     - the same bytes as the final stage's GDS
+   * - sdc
+     - both modes, both clocks, 256 ports with a budget in ``func``
+   * - abstract read back in a fresh layout session
+     - size equal to the die, all 260 ports on the DEF's layer and location,
+       156 ``VPWR`` and 159 ``VGND`` shapes on met5
+   * - timing models, each corner
+     - all 260 ports, the setup, hold and clock-to-output arcs of 245
+       ports with a budget, both clocks with their tree delays
+   * - timing models across corners
+     - the clock-to-output and clock tree delays of 84 pins fall from ss to
+       tt to ff
+   * - parasitics, each corner
+     - all 56,406 nets of two or more pins, and the 260 ports
+   * - pin order
+     - 260 pins, each once, on the DEF's edge, layer and location
+
+The check leaves out the setup and hold tables across corners, because each
+is the difference of two delays that both scale, and it asks no parasitics of
+306 nets of one pin and no wire (11 unread inputs and 295 unused cell
+outputs). ``make test-check-views`` runs it on a copy of the views with the
+``core_clk`` pin moved by 10 um in the abstract and on one with the typical
+timing model removed, and both fail (``FAIL abstract pins`` and ``FAIL
+files``, ``FAIL liberty tt_025C_1v80``, ``FAIL liberty corners``).
+
+The views of the base revision were not used in any chip-level run. Their
+fitness for the chip is checked only as above, not by a chip place and route
+or a chip sign-off.

@@ -67,7 +67,10 @@ Done and checked:
 - synthesis, floorplan, macros, pins, power grid, scan, placement, clock
   trees, routing, the ECO stage on the routed database, the final database,
   DEF and the GDS merged with the macros';
-- the whole sign-off run on the routed base layout: SIGNOFF PASS (run R4).
+- the whole sign-off run on the routed base layout: SIGNOFF PASS (run R4);
+- the hand-off views of the base revision from that layout (`make views`),
+  read back by `make check-views` (16 passed), with the
+  [integration notes](doc/integration.rst).
 
 **RTL freeze** is declared at the state signed off in R4 (see
 [runs/](runs/README.rst)): from here on every change to `rtl/` needs a reason
@@ -94,7 +97,11 @@ Open:
   45 repair buffers (about 10 ns from the reset synchronizer to the farthest
   flop at ss); recovery is met with 2.56 ns to spare, but it is no balanced
   reset tree (run R4, sign-off slack, worst recovery path);
-- the coherence-weighting revision is not started;
+- the coherence-weighting revision is not started, so its views and the
+  figures of the integration notes that come from its layout are still to be
+  made by the same target from its own final database;
+- the views have been used in no chip-level run, and the drop along the
+  block's met5 straps is left to the chip's share of the IR limit;
 - flat timing across a hierarchy does not apply, because the block is one
   flat level.
 
@@ -119,8 +126,22 @@ logs, and ends with a count of passed and failed steps.
 rebuilds every stage to GDS, runs the whole sign-off (`signoff run
 signoff/harpy_tfm.toml`) and then the project's own checks (`make
 own-checks`: `xcheck`, `check-floorplan`, `check-routed`, `scan-sim-routed`,
-`eqcheck-final`, `throughput`), each of which runs even when one before it
-fails. Only the sign-off command's `SIGNOFF PASS` signs the design off.
+`eqcheck-final`, `throughput`, `check-views`), each of which runs even when
+one before it fails. Only the sign-off command's `SIGNOFF PASS` signs the
+design off.
+
+    make views REVISION=base
+
+writes the hand-off views of a revision from its final database into
+`build/harpy_tfm/REVISION/views/`: the GDS, the abstract LEF, the netlist with
+and without supply pins, Liberty timing models and SPEF at ss_100C_1v60,
+tt_025C_1v80 and ff_n40C_1v95, the SDC of the `func` and `shift` modes, the
+pin order and the clock insertion at each corner, with a `SHA256SUMS` list.
+It runs again only when the content of one of its inputs changes, and a
+rebuild gives the same files. `make check-views` reads every view back
+against the routed layout, and `make test-check-views` shows that check
+failing on a moved pin and on a missing timing model. The
+[integration notes](doc/integration.rst) say how the views are used.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make eco`, `make final`, `make gds`, `make layout`. Each
@@ -140,5 +161,6 @@ sky130A kit under `$PDK_ROOT`.
 | [doc/interface.rst](doc/interface.rst) | ports, register map, stream and AHB-Lite behaviour, errors, resets, requests that meet |
 | [doc/units.rst](doc/units.rst) | signals between the units and their cycle contracts |
 | [doc/design_review.rst](doc/design_review.rst) | review findings, fixes and the tests that cover them |
+| [doc/integration.rst](doc/integration.rst) | outline, pins, supplies, clocks, budgets, resets, test and the hand-off views, for chip integration |
 | [runs/](runs/README.rst) | the run table and the record of each run that decided something |
 | [tools/](tools/README.rst) | the tools, their versions and which one runs each step |
