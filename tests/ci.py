@@ -33,6 +33,9 @@ STEPS = [
     ("routed check fails on bad layouts", [PYTHON, "-m", "unittest", "-v", "tests.test_check_routed"]),
     ("scan shift simulation of the routed netlist", ["make", "scan-sim-routed"]),
     ("equivalence of the routed netlist", ["make", "eqcheck-final"]),
+    ("hand-off views", ["make", "views"]),
+    ("views read back", ["make", "check-views"]),
+    ("views check fails on bad views", ["make", "test-check-views"]),
     ("throughput against its limit", ["make", "throughput"]),
     ("throughput check fails on bad logs", [PYTHON, "-m", "unittest", "-v", "tests.throughput.test_check_throughput"]),
 ]

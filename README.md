@@ -118,8 +118,9 @@ check, synthesis and the flow through placement, the floorplan and scan check
 and its test on bad layouts, the proof of the placed netlist, the scan shift
 simulation, the early sign-off run on the placed layout, then the clock trees,
 routing, ECO and GDS, the routed outline and pin check and its test on bad
-layouts, the scan shift and the proof of the routed netlist, and the throughput check with its test on bad
-logs, and ends with a count of passed and failed steps.
+layouts, the scan shift and the proof of the routed netlist, the hand-off
+views with their check and its test on bad views, and the throughput check
+with its test on bad logs, and ends with a count of passed and failed steps.
 
     make signoff
 
