@@ -1,0 +1,13 @@
+include = ["signoff/harpy_tfm.limits.toml", "signoff/harpy_tfm.common.toml"]
+name = "harpy_tfm-$revision"
+design = "build/harpy_tfm/cw/design.json"
+
+[vars]
+revision = "cw"
+
+# the drop is laid out again from the base revision's floorplan database, so
+# its outline, pins and pin order must equal the signed-off base layout's
+[frozen]
+start = "build/harpy_tfm/base/final/harpy_tfm.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "the coherence-weighting revision keeps the base revision's outline and every pin"
