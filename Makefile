@@ -194,13 +194,14 @@ throughput: $(RTL_FILES) design.json
 
 # every stage to GDS, the whole sign-off and the project's own checks; each stage restarts only
 # when the content of its inputs has changed, and every check runs even when one before it fails
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+# the coherence-weighting revision has a configuration of its own, with its frozen table
+SIGNOFF_CONFIG := signoff/$(DESIGN)$(if $(filter cw,$(REVISION)),_cw).toml
 SIGNOFF_JOBS ?= 12
 OWN_CHECKS := xcheck check-floorplan check-routed scan-sim-routed eqcheck-final throughput check-views
 .PHONY: signoff own-checks
 signoff: layout
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D revision=$(REVISION) -j $(SIGNOFF_JOBS) > $(BUILD)/logs/signoff.log 2>&1 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) > $(BUILD)/logs/signoff.log 2>&1 || status=1; \
 	tail -3 $(BUILD)/logs/signoff.log; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
