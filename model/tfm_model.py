@@ -211,6 +211,35 @@ def focal_sample(samples, transmit_time, receive_time, window_start):
     return samples[i] + (((samples[i + 1] - samples[i]) * f) >> 7), False
 
 
+# sign coherence weighting
+
+REVISIONS = ("base", "cw")
+SIGNS_IN_FULL = GATHERS_PER_TILE * RECEIVERS
+WEIGHT_ONE = 65536
+
+
+def sign(value):
+    return (value > 0) - (value < 0)
+
+
+def coherence_weight(sign_sum):
+    q = sign_sum * sign_sum
+    m = (q * 25891) >> 13
+    u = WEIGHT_ONE - m
+    r = math.isqrt(u * WEIGHT_ONE)
+    return WEIGHT_ONE - r
+
+
+def weighted_voxel(amplitude, sign_sum):
+    return (amplitude * coherence_weight(sign_sum) + 32768) >> 16
+
+
+def voxel_word(amplitude_sum, sign_sum, revision):
+    if revision == "cw":
+        return weighted_voxel(signed32(amplitude_sum), sign_sum) & 0xFFFFFFFF
+    return amplitude_sum
+
+
 # gather stream, a beat being (samples, tlast, tuser) with receiver 0 first
 
 def load_gathers(beats, count):
@@ -263,11 +292,15 @@ def load_gathers(beats, count):
 @dataclass
 class Result:
     voxels: list = field(default_factory=list)
+    amplitude_sums: list = field(default_factory=list)
+    sign_sums: list = field(default_factory=list)
     oow_count: int = 0
     gather_errors: int = 0
 
 
-def run(config, beats, time_function=None):
+def run(config, beats, time_function=None, revision="base"):
+    if revision not in REVISIONS:
+        raise ValueError("unknown revision %r" % revision)
     tiles = tile_order(config)
     gathers, errors = load_gathers(beats, GATHERS_PER_TILE * len(tiles))
     if len(gathers) < GATHERS_PER_TILE * len(tiles):
@@ -281,21 +314,28 @@ def run(config, beats, time_function=None):
         else:
             transmit, receive = time_function(config, tile)
         sums = [0] * VOXELS_PER_TILE
+        signs = [0] * VOXELS_PER_TILE
         for q in range(GATHERS_PER_TILE):
             group, t = divmod(q, TRANSMITS)
             banks = gathers[GATHERS_PER_TILE * n + q]
             for v in range(VOXELS_PER_TILE):
                 total = 0
+                sign_total = 0
                 for r in range(RECEIVERS):
                     y, outside = focal_sample(
                         banks[r], transmit[t][v], receive[receive_element(group, r)][v], config.window_start)
                     total += y
+                    sign_total += sign(y)
                     outside_count += outside
                 if q == 0:
                     sums[v] = total & 0xFFFFFFFF
+                    signs[v] = sign_total
                 else:
                     sums[v] = (sums[v] + total) & 0xFFFFFFFF
-        result.voxels.extend(sums)
+                    signs[v] += sign_total
+        result.amplitude_sums.extend(sums)
+        result.sign_sums.extend(signs)
+        result.voxels.extend(voxel_word(amplitude, sign_sum, revision) for amplitude, sign_sum in zip(sums, signs))
     result.oow_count = min(outside_count, 0xFFFFFFFF)
     return result
 
@@ -305,6 +345,11 @@ def run(config, beats, time_function=None):
 EARLY_TLAST = 1
 MISSING_TLAST = 2
 STRAY_TUSER = 3
+SIGN_PATTERN = 4
+
+AS_GENERATED = 0
+NON_NEGATIVE = 1
+NEGATIVE = 2
 
 
 def xorshift32(state):
@@ -319,13 +364,28 @@ def gather_seed(seed, index):
     return state if state else 1
 
 
-def gather_beats(seed, index, shift, beats):
+def force_sign(sample, mode):
+    if mode == NON_NEGATIVE and sample < 0:
+        return ~sample
+    if mode == NEGATIVE and sample >= 0:
+        return ~sample
+    if mode not in (AS_GENERATED, NON_NEGATIVE, NEGATIVE):
+        raise ValueError("sign mode %d" % mode)
+    return sample
+
+
+def sign_pattern(modes):
+    return sum(mode << (2 * r) for r, mode in enumerate(modes))
+
+
+def gather_beats(seed, index, shift, beats, pattern=0):
+    modes = [(pattern >> (2 * r)) & 3 for r in range(RECEIVERS)]
     state = gather_seed(seed, index)
     for _ in range(beats):
         samples = []
-        for _ in range(RECEIVERS):
+        for r in range(RECEIVERS):
             state = xorshift32(state)
-            samples.append(signed16(state >> 16) >> shift)
+            samples.append(force_sign(signed16(state >> 16) >> shift, modes[r]))
         yield tuple(samples)
 
 
@@ -339,8 +399,11 @@ class Event:
 
 def stream(seed, shift, stale, gathers, events=()):
     by_gather = {event.gather: event for event in events}
+    pattern = 0
     for index in range(stale + gathers):
         event = by_gather.get(index)
+        if event and event.kind == SIGN_PATTERN:
+            pattern = event.extra
         length = BEATS
         last = BEATS - 1
         if event and event.kind == EARLY_TLAST:
@@ -349,7 +412,7 @@ def stream(seed, shift, stale, gathers, events=()):
         elif event and event.kind == MISSING_TLAST:
             length = BEATS + event.extra
             last = length - 1
-        for n, samples in enumerate(gather_beats(seed, index, shift, length)):
+        for n, samples in enumerate(gather_beats(seed, index, shift, length, pattern)):
             tuser = index == stale and n == 0
             if event and event.kind == STRAY_TUSER and n == event.beat:
                 tuser = True

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import math
+from fractions import Fraction
 import os
 import random
 import sys
@@ -13,7 +14,8 @@ import tfm_model as model  # noqa: E402
 import make_cases  # noqa: E402
 import cross_check  # noqa: E402
 import schedule  # noqa: E402
-from tfm_model import Config, Event, EARLY_TLAST, MISSING_TLAST, STRAY_TUSER  # noqa: E402
+from tfm_model import Config, Event, EARLY_TLAST, MISSING_TLAST, STRAY_TUSER, SIGN_PATTERN  # noqa: E402
+from tfm_model import AS_GENERATED, NON_NEGATIVE, NEGATIVE  # noqa: E402
 
 
 def wrapping_one_way_time(a, b, hs, w1, w2):
@@ -44,10 +46,48 @@ def unmarked_focal_sample(samples, transmit_time, receive_time, window_start):
     return samples[i] + (((samples[i + 1] - samples[i]) * f) >> 7), False
 
 
+def wrong_constant_weight(sign_sum):
+    q = sign_sum * sign_sum
+    m = (q * 25890) >> 13
+    r = math.isqrt((65536 - m) * 65536)
+    return 65536 - r
+
+
+def low_rounding_voxel(amplitude, sign_sum):
+    return (amplitude * model.coherence_weight(sign_sum) + 32767) >> 16
+
+
+def symmetric_rounding_voxel(amplitude, sign_sum):
+    magnitude = (abs(amplitude) * model.coherence_weight(sign_sum) + 32768) >> 16
+    return -magnitude if amplitude < 0 else magnitude
+
+
+def sign_bit(value):
+    return -1 if value < 0 else 1
+
+
+def always_weighted_word(amplitude_sum, sign_sum, revision):
+    return model.weighted_voxel(model.signed32(amplitude_sum), sign_sum) & 0xFFFFFFFF
+
+
+def negating_force_sign(sample, mode):
+    if mode == NON_NEGATIVE and sample < 0:
+        return -sample
+    if mode == NEGATIVE and sample >= 0:
+        return -sample
+    return sample
+
+
 MUTANTS = {
     "unmarked": ("focal_sample", unmarked_focal_sample),
     "wrap": ("one_way_time", wrapping_one_way_time),
     "truncate": ("focal_sample", truncating_focal_sample),
+    "constant": ("coherence_weight", wrong_constant_weight),
+    "rounding": ("weighted_voxel", low_rounding_voxel),
+    "symmetric": ("weighted_voxel", symmetric_rounding_voxel),
+    "signbit": ("sign", sign_bit),
+    "weighted-base": ("voxel_word", always_weighted_word),
+    "negate": ("force_sign", negating_force_sign),
 }
 
 
@@ -268,6 +308,193 @@ def test_run():
         pass
     else:
         raise AssertionError("a short stream must raise")
+
+
+# sign coherence weighting
+
+def test_weight_ends():
+    """Fails with --mutant constant."""
+    assert model.coherence_weight(144) == 65536
+    assert model.coherence_weight(-144) == 65536
+    assert model.coherence_weight(0) == 0
+    for amplitude in (0, 1, -1, 2, -2, 32767, -32768, 4718592, -4718592, 1234567, -7654321 // 2):
+        assert model.weighted_voxel(amplitude, 144) == amplitude, amplitude
+        assert model.weighted_voxel(amplitude, -144) == amplitude, amplitude
+        assert model.weighted_voxel(amplitude, 0) == 0, amplitude
+
+
+def test_weight_formula():
+    """Fails with --mutant constant.
+
+    The weight at every sign sum must lie within the truncation of m (one step
+    below), the excess of 25,891 / 8,192 over 256 / 81 (at most 0.6 of a step
+    above) and the floor of the square root (one step) of the exact weight.
+    """
+    worst = (0.0, 0)
+    for sign_sum in range(-144, 145):
+        weight = model.coherence_weight(sign_sum)
+        mean = sign_sum / 144.0
+        exact = 65536.0 * (1.0 - math.sqrt(1.0 - mean * mean))
+        exact_u = 65536.0 * (1.0 - mean * mean)
+        lowest = 65536.0 - 256.0 * math.sqrt(exact_u + 1.0)
+        highest = 65536.0 - 256.0 * math.sqrt(max(exact_u - 0.6, 0.0)) + 1.0
+        assert lowest - 1e-6 <= weight <= highest + 1e-6, (sign_sum, weight, exact, lowest, highest)
+        assert 0 <= weight <= 65536
+        assert weight == model.coherence_weight(-sign_sum)
+        if sign_sum > 0:
+            assert weight >= model.coherence_weight(sign_sum - 1), sign_sum
+        worst = max(worst, (abs(weight - exact), sign_sum))
+    print("weight: largest difference from the floating-point weight %.2f steps, at S = %d" % worst)
+    assert worst[0] < 2.0, worst
+
+
+def test_negative_rounding():
+    """Fails with --mutant rounding and with --mutant symmetric."""
+    rng = random.Random(0x5167)
+    halves = 0
+    for sign_sum in range(-144, 145):
+        weight = model.coherence_weight(sign_sum)
+        amplitudes = [rng.randrange(-4718592, 0) for _ in range(20)] + [-1, -2, -3, -32768, -4718592]
+        if 0 < weight < 65536:
+            # the amplitude that puts the product exactly half way between two integers
+            step = 65536 // math.gcd(weight, 65536)
+            half = (32768 // (65536 // step)) * pow(weight // (65536 // step), -1, step) % step
+            amplitudes += [half - step, half - 3 * step]
+        for amplitude in amplitudes:
+            assert amplitude < 0
+            wanted = math.floor(Fraction(amplitude * weight, 65536) + Fraction(1, 2))
+            got = model.weighted_voxel(amplitude, sign_sum)
+            assert got == wanted, (amplitude, sign_sum, weight, got, wanted)
+            assert amplitude <= got <= 0, (amplitude, sign_sum, got)
+            if (amplitude * weight) % 65536 == 32768:
+                halves += 1
+                assert got == (amplitude * weight) // 65536 + 1, (amplitude, sign_sum)
+    assert halves > 200, halves
+
+
+def test_outside_sign():
+    """Fails with --mutant signbit."""
+    config = Config(tiles=(1, 1, 1), window_start=500)
+
+    # voxel v keeps 3 v mod 5 transmits and 7 v mod 37 receive elements inside the
+    # window, and the others are saturated, before the window (transmit) or after
+    # it (receive). The times put every pair with one outside time outside.
+    def times(config, tile):
+        transmit = [[0] * 64 for _ in range(4)]
+        receive = [[0] * 36 for _ in range(64)]
+        for v in range(64):
+            for t in range(4):
+                transmit[t][v] = 65500 if t < (3 * v) % 5 else (0xFFFF if t % 2 else 0)
+            for e in range(36):
+                receive[v][e] = 1500 if e < (7 * v) % 37 else (0xFFFF if e % 2 else 63999)
+        return transmit, [[receive[v][e] for v in range(64)] for e in range(36)]
+
+    def beats():
+        for q in range(24):
+            yield from constant_gather(-11, tuser=q == 0)
+
+    base = model.run(config, beats(), times, "base")
+    weighted = model.run(config, beats(), times, "cw")
+    assert base.oow_count == weighted.oow_count
+    for v in range(64):
+        inside_transmits = (3 * v) % 5
+        inside_receivers = (7 * v) % 37
+        amplitude = inside_transmits * sum(-11 + e % 6 for e in range(inside_receivers))
+        assert weighted.sign_sums[v] == -inside_transmits * inside_receivers, (v, weighted.sign_sums[v])
+        assert weighted.amplitude_sums[v] == amplitude & 0xFFFFFFFF
+        assert base.voxels[v] == amplitude & 0xFFFFFFFF
+        assert weighted.voxels[v] == model.weighted_voxel(amplitude, -inside_transmits * inside_receivers) & 0xFFFFFFFF
+    assert weighted.oow_count == 64 * 144 - sum((3 * v) % 5 * ((7 * v) % 37) for v in range(64))
+    assert {(3 * v) % 5 * ((7 * v) % 37) for v in range(64)} >= {0, 144}
+
+
+def test_base_unchanged():
+    """Fails with --mutant weighted-base."""
+    for name, build in make_cases.CASES.items():
+        case = build()
+        committed = read_hex(os.path.join(ROOT, "tests", "cases", name, "expect.hex"))
+        default = make_cases.expected(case)
+        base = make_cases.expected(case, revision="base")
+        weighted = make_cases.expected(case, revision="cw")
+        assert ["%08X" % word for word in default.voxels] == committed, name
+        assert base.voxels == default.voxels, name
+        assert weighted.amplitude_sums == base.voxels, name
+        assert (weighted.oow_count, weighted.gather_errors) == (base.oow_count, base.gather_errors), name
+    try:
+        model.run(Config(), iter(()), revision="cw2")
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("an unknown revision must raise")
+
+
+def test_sign_pattern():
+    """Fails with --mutant negate."""
+    assert model.force_sign(-32768, NON_NEGATIVE) == 32767
+    assert model.force_sign(-1, NON_NEGATIVE) == 0
+    assert model.force_sign(0, NEGATIVE) == -1
+    assert model.force_sign(32767, NEGATIVE) == -32768
+    assert model.force_sign(-7, NEGATIVE) == -7 and model.force_sign(7, NON_NEGATIVE) == 7
+    assert model.force_sign(-7, AS_GENERATED) == -7
+    for mode in (3, 4):
+        try:
+            model.force_sign(0, mode)
+        except ValueError:
+            pass
+        else:
+            raise AssertionError("sign mode %d must raise" % mode)
+
+    modes = [AS_GENERATED, NON_NEGATIVE, NEGATIVE, NEGATIVE, NON_NEGATIVE, AS_GENERATED]
+    pattern = model.sign_pattern(modes)
+    assert pattern == 0x1A4
+    plain = list(model.gather_beats(0x1234, 5, 3, 40))
+    forced = list(model.gather_beats(0x1234, 5, 3, 40, pattern))
+    for before, after in zip(plain, forced):
+        for r, mode in enumerate(modes):
+            if mode == AS_GENERATED or (mode == NEGATIVE) == (before[r] < 0):
+                assert after[r] == before[r]
+            else:
+                assert after[r] == -1 - before[r]
+        assert after[1] >= 0 and after[4] >= 0 and after[2] < 0 and after[3] < 0
+
+    # a pattern holds from the gather of its event on
+    events = [Event(1, SIGN_PATTERN, extra=model.sign_pattern([NEGATIVE] * 6)),
+              Event(2, STRAY_TUSER, beat=3), Event(3, SIGN_PATTERN, extra=0)]
+    beats = list(model.stream(9, 0, 0, 4, events))
+    gathers = [beats[512 * k:512 * (k + 1)] for k in range(4)]
+    assert any(sample >= 0 for samples, _, _ in gathers[0] for sample in samples)
+    assert all(sample < 0 for gather in gathers[1:3] for samples, _, _ in gather for sample in samples)
+    assert any(sample >= 0 for samples, _, _ in gathers[3] for sample in samples)
+
+
+def test_coherence_case():
+    """Fails with --mutant constant and with --mutant signbit."""
+    case = make_cases.CW_CASES["coherence"]()
+    committed = read_hex(os.path.join(ROOT, "tests", "cases", "cw", "coherence", "expect.hex"))
+    result = make_cases.expected(case, revision="cw")
+    assert ["%08X" % word for word in result.voxels] == committed
+
+    def tile(values, n):
+        return values[64 * n:64 * (n + 1)]
+
+    amplitudes = [model.signed32(value) for value in result.amplitude_sums]
+    words = [model.signed32(value) for value in result.voxels]
+    assert tile(result.sign_sums, 0) == [144] * 64 and tile(words, 0) == tile(amplitudes, 0)
+    assert tile(result.sign_sums, 1) == [-144] * 64 and tile(words, 1) == tile(amplitudes, 1)
+    assert min(tile(amplitudes, 0)) > 0 and max(tile(amplitudes, 1)) < 0
+    assert tile(result.sign_sums, 2) == [0] * 64 and tile(words, 2) == [0] * 64
+    assert all(tile(amplitudes, 2))
+
+    # the window ends inside tiles 3 and 7, whose samples have one sign
+    config = case["config"]
+    tiles = model.tile_order(config)
+    for n, sign_value in ((3, -1), (7, 1)):
+        transmit, receive = model.tile_times(config, tiles[n])
+        for v in range(64):
+            inside = sum(not model.focal_sample([0] * 512, transmit[t][v], receive[e][v], config.window_start)[1]
+                         for t in range(4) for e in range(36))
+            assert tile(result.sign_sums, n)[v] == sign_value * inside, (n, v)
+        assert len(set(tile(result.sign_sums, n))) > 10
 
 
 # figures
