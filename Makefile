@@ -4,6 +4,17 @@ THREADS := 8
 BUILD_DIR ?= build/$(DESIGN)/$(REVISION)
 BUILD := $(BUILD_DIR)
 
+# a revision other than base is built from a patched copy of the sources, written before the
+# file list is read
+ifneq ($(REVISION),base)
+REVISION_SOURCE := $(shell $(or $(PYTHON),python3) flow/revision_source.py --revision $(REVISION) --out $(BUILD_DIR) >&2; echo $$?)
+ifneq ($(REVISION_SOURCE),0)
+$(error the sources of revision $(REVISION) could not be written)
+endif
+DESIGN_JSON ?= $(BUILD_DIR)/design.json
+REVISION_SRC := $(BUILD_DIR)/src/
+endif
+
 FLOW_MK ?= tools/flow.mk
 include $(FLOW_MK)
 SIM_MK ?= tools/sim.mk
@@ -139,8 +150,8 @@ xcheck: $(RTL_FILES) tests/xcheck/tb_xcheck.sv tests/xcheck/drop_reset.py
 	$(call rtl_sim,tb_xcheck,$(RTL_FILES) tests/xcheck/tb_xcheck.sv,,$(XCHECK_DIR)/rtl.log) \
 	  || { tail -20 $(XCHECK_DIR)/rtl.log; exit 1; }
 	@grep '^xcheck:' $(XCHECK_DIR)/rtl.log
-	$(PYTHON) tests/xcheck/drop_reset.py rtl/tfm_regs.sv $(XCHECK_MUTANT) --signal hresp
-	@if $(call rtl_sim,tb_xcheck,$(patsubst rtl/tfm_regs.sv,$(XCHECK_MUTANT),$(RTL_FILES)) tests/xcheck/tb_xcheck.sv,,$(XCHECK_DIR)/mutant.log); then \
+	$(PYTHON) tests/xcheck/drop_reset.py $(REVISION_SRC)rtl/tfm_regs.sv $(XCHECK_MUTANT) --signal hresp
+	@if $(call rtl_sim,tb_xcheck,$(patsubst $(REVISION_SRC)rtl/tfm_regs.sv,$(XCHECK_MUTANT),$(RTL_FILES)) tests/xcheck/tb_xcheck.sv,,$(XCHECK_DIR)/mutant.log); then \
 	  echo "xcheck: the RTL without the reset of hresp passed"; exit 1; fi
 	@grep -E '^xcheck: hresp is x' $(XCHECK_DIR)/mutant.log | head -3
 	@grep -q '^xcheck: hresp is x' $(XCHECK_DIR)/mutant.log
@@ -174,3 +185,10 @@ own-checks: $(OWN_CHECKS)
 .PHONY: ci test
 ci test:
 	$(PYTHON) tests/ci.py
+
+# unit tests of a patched revision, on its copy of the sources
+.PHONY: units-revision
+units-revision:
+	@test "$(REVISION)" != base || { echo "units-revision: give REVISION=cw"; exit 1; }
+	BUILD_DIR=$(abspath $(BUILD_DIR))/units/weight sh $(BUILD_DIR)/src/tests/units/run_weight.sh
+	BUILD_DIR=$(abspath $(BUILD_DIR))/units/datapath sh $(BUILD_DIR)/src/tests/units/run_datapath.sh
