@@ -111,11 +111,22 @@ capacity, summed over all gcell edges). Area is the standard-cell area.
      - 0
      - 408,578 after scan, 543,793 routed (52,715 cells)
      - signoff
+   * - C1
+     - revision cw, 37,751 cells
+     - synthesis
+     - +0.34 (estimate)
+     -
+     -
+     -
+     -
+     - 402,567 before scan
+     - cw_synthesis
 
 Records: ``first_synthesis.rst`` (S1, S2 and the lane count),
 ``placement.rst`` (P1 to P3), ``throughput.rst``, ``routing.rst`` (R1, R2)
-and ``signoff.rst`` (R3, R4, the whole sign-off runs with excerpts of their
-reports). ``signoff.csv`` is written by ``signoff run signoff/harpy_tfm.toml
+``signoff.rst`` (R3, R4, the whole sign-off runs with excerpts of their
+reports) and ``cw_synthesis.rst`` (C1, the first synthesis of revision
+``cw``). ``signoff.csv`` is written by ``signoff run signoff/harpy_tfm.toml
 --record`` (run R4) and committed as written; later whole runs compare their
 figures with it.
 
