@@ -286,6 +286,89 @@ the discard has ended. An abort clears the sequencer's load in progress, so
 as they are. Its partial sums are never drained, because the next run starts
 with both halves empty.
 
+Sign sums and weighting (revision ``cw``)
+-----------------------------------------
+
+Revision ``cw`` keeps every signal above and changes the cycle contracts of
+the adder tree and the voxel drain as follows. It adds the weight unit
+``tfm_coherence_weight``, instantiated as ``u_weight`` inside the drain, and
+its root step ``tfm_weight_root_step``.
+
+For a voxel with its lane request in cycle ``t`` (``t + 2`` is the request's
+read cycle, since ``LANE_LATENCY`` is 3), the adder tree uses the partial-sum
+ports as below. The first gather of a tile makes neither read and writes
+both words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - port 1 (read)
+     - port 0 (write)
+   * - ``t + 2``
+     - word 0 ``{half, voxel, 0}``
+     -
+   * - ``t + 3``
+     - word 1 ``{half, voxel, 1}``
+     -
+   * - ``t + 4``
+     - free for the drain
+     - word 0, the sum ``A``
+   * - ``t + 5``
+     - word 0 of the next voxel, at the earliest
+     - word 1, the sign sum ``S`` sign-extended from 9 bits
+
+The sign of each lane's sample is taken in the cycle of ``sample_valid``, so
+a zero sample (also an outside one) counts as zero. ``acc_done`` is high in
+the cycle of the word 1 write of voxel 63, one cycle later than in the base.
+The tree asserts that lane requests are at least three cycles apart, that
+its two reads and its two writes never meet, and, as in the base, that no
+write meets a read of the same address.
+
+The drain reads two words a voxel, word 0 then word 1, with
+``drain_read_address`` = ``{half, voxel[5:0], word}`` and the handshake of the
+base. It pairs the returned words in order and hands ``A`` (bits 23:0 of word
+0) and ``S`` (bits 8:0 of word 1) to the weight unit, which gives the
+weighted word 11 cycles later. Voxels in the weight unit count against the
+four-entry word buffer from the grant of their word 0 read, so no result finds
+the buffer full and a word 1 read never waits for a place. The drain asserts
+that word 0 carries its sum in 24 bits and word 1 a sign-extended ``S``, and
+the weight unit that ``S`` lies between -144 and +144.
+
+While the next tile accumulates, the drain gets one read cycle in three and
+so takes six cycles a voxel, which four places in flight sustain. With the
+read port free, a voxel's word 1 data arrives three cycles after its word 0
+grant and enters the output register 12 cycles later, so the four places
+allow four voxels in about 16 cycles. The voxel stream keeps the handshake
+and packets of the base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``tfm_coherence_weight`` port
+     - direction
+     - meaning
+   * - ``core_clk``, ``core_rst_sync_n``
+     - in
+     - clock and reset of the core
+   * - ``in_valid``, ``in_amplitude[23:0]``, ``in_sign_sum[8:0]``
+     - in
+     - one voxel's ``A`` and ``S``, two's complement, at most one a cycle
+   * - ``out_valid``, ``out_amplitude[23:0]``
+     - out
+     - the weighted word, exactly 11 cycles after its input, in input order
+
+The unit squares ``S`` (cycle 1), forms ``u = 65,536 - m`` (cycle 2), takes
+the square root of ``u * 65,536`` in eight stages of ``tfm_weight_root_step``
+(cycles 3 to 10), and forms the two halves of the product and the rounded sum
+(cycle 11). The top bit pair of the radicand holds ``u[16]`` alone and always
+leaves a zero remainder, so it needs no stage. ``A * w`` is formed as
+``A * 65,536 - A * r``, so no stage is spent on ``w``.
+
+``tfm_weight_root_step`` has the parameter ``WIDTH`` and takes the
+remainder and partial root of ``WIDTH`` bits and four radicand bits, and
+gives two root bits and the next remainder of ``WIDTH + 2`` bits.
+
 Memory wrappers
 ---------------
 
