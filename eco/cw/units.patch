@@ -1,3 +1,59 @@
+diff -ruN a/tests/units/README.rst b/tests/units/README.rst
+--- a/tests/units/README.rst
++++ b/tests/units/README.rst
+@@ -54,3 +54,52 @@
+ ``units.sdc`` constrains synthesis of each datapath unit on its own, with the
+ block's port budgets on the stream ports and an estimate of 8.0 ns for the arrival
+ of macro read data.
++
++Coherence weight (revision ``cw``)
++----------------------------------
++
++``tb_coherence_weight.sv`` drives the weight unit with every sign sum from -144
++to +144, each with 15 extreme sums at one voxel a cycle (0, +-1, +-2, 32,767
++and -32,768, 65,535 and -65,536, +-4,718,591, +-4,718,592, which is the
++largest reachable magnitude, and the 24-bit limits), and with 40 random sums of the reachable range with random gaps. It
++compares every result with the specification's arithmetic in 64-bit integers,
++whose square root is found by search rather than by the restoring method. The
++last lines of a run are ``BENCH PASS`` or ``BENCH FAIL`` and ``weight: N
++passed, N failed, N words``.
++
++In this revision the datapath test also checks words 0 and 1 of every
++partial-sum entry, as written on port 0, against the model's sum and sign sum,
++and every voxel word against the weighted sum.
++
++``run_weight.sh`` lints the unit, runs its test at seeds 1 and 2, runs the
++datapath test once with random values for every unknown bit (Verilator's
++``--x-assign unique --x-initial unique``), and then builds five broken copies,
++each of which must fail:
++
++.. list-table::
++   :header-rows: 1
++
++   * - copy
++     - change
++     - test
++   * - ``rounding``
++     - rounding constant 32,767 instead of 32,768
++     - weight
++   * - ``scale``
++     - constant 25,890 instead of 25,891
++     - weight
++   * - ``root_digit``
++     - second root bit of every step stuck at 0
++     - weight
++   * - ``zero_sign``
++     - a zero sample counted as positive
++     - datapath
++   * - ``sign_first``
++     - the first gather of a tile adds to word 1 instead of writing it
++     - datapath
++
++The ``sign_first`` copy passes the datapath test when unknown read data is
++zero, because the macro stand-ins then return zero outside a read. With random
++unknowns it fails on the weight unit's range assertion. ``make units-revision
++REVISION=cw`` runs this script and then ``run_datapath.sh`` on the patched
++copy.
 diff -ruN a/tests/units/run_datapath.sh b/tests/units/run_datapath.sh
 --- a/tests/units/run_datapath.sh
 +++ b/tests/units/run_datapath.sh
