@@ -25,8 +25,10 @@ of the west column, scan on its south edge.*
 
 **The base revision is signed off for this first full pass**: the whole
 sign-off run on the routed, GDS-streamed layout (run R4) ends in
-`SIGNOFF PASS harpy_tfm-base`. Items that stay open are listed below; the
-coherence-weighting revision is not started.
+`SIGNOFF PASS harpy_tfm-base`. Items that stay open are listed below. The
+coherence-weighting revision `cw` has its RTL as a patch in `eco/cw/`, a first
+synthesis proved equal to its RTL (run C1) and unit tests, and is neither laid
+out nor signed off.
 
 ## Targets and results
 
@@ -94,7 +96,8 @@ Open:
   45 repair buffers (about 10 ns from the reset synchronizer to the farthest
   flop at ss); recovery is met with 2.56 ns to spare, but it is no balanced
   reset tree (run R4, sign-off slack, worst recovery path);
-- the coherence-weighting revision is not started;
+- the coherence-weighting revision `cw` is synthesized (run C1) but not laid
+  out, its top-level testbench is not written and its sign-off has not run;
 - flat timing across a hierarchy does not apply, because the block is one
   flat level.
 
@@ -126,6 +129,14 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make eco`, `make final`, `make gds`, `make layout`. Each
 layout stage saves its database under `build/harpy_tfm/REVISION/` and runs
 again only when the content of one of its inputs changes.
+
+With `REVISION=cw` make writes a copy of `rtl/`, `tb/`, `tests/` and
+`design.json` under `build/harpy_tfm/cw/src/`, applies every `eco/cw/*.patch`
+to it in name order (`flow/revision_source.py`) and builds from the copy's
+`build/harpy_tfm/cw/design.json`, so `make synth REVISION=cw` and the later
+targets take the `cw` RTL while `rtl/` stays the base's. `make units-revision
+REVISION=cw` runs the unit tests of the weight and of the datapath on that
+copy (about five minutes on three processors).
 
 The project needs the machine's `signoff` command, which is its sign-off, and
 the synthesis, layout, simulation and equivalence tools named in
