@@ -125,6 +125,23 @@ RTL of the copy, with the same job settings as the base (both clocks,
 
 The proof took 10 s of wall time on three processors.
 
+Tile period
+-----------
+
+The top-level testbench of the base was built once in Verilator on the
+``cw`` copy of the RTL (with the macro stand-ins of the unit tests, as the
+throughput check does) and run with ``+test=workload``. It printed
+
+.. code-block:: text
+
+   FIGURE tile_cycles 16872
+   BENCH FAIL 5 errors in test workload
+
+The tile period equals the base's 16,872 cycles, so moving ``acc_done`` to the
+word 1 write costs no cycle. The run fails because that testbench expects the
+unweighted base words (192 voxels wrong, every voxel of its three tiles), and
+it is no test of ``cw``. No assertion of the RTL fired.
+
 Not run
 -------
 
