@@ -247,8 +247,8 @@ diff -ruN a/rtl/tfm_coherence_weight.sv b/rtl/tfm_coherence_weight.sv
 +  end
 +
 +  // square root of complement * 65,536, two bits a stage
-+  // The first bit pair holds complement[16] alone, and its remainder is always zero,
-+  // so it takes no stage and no register.
++  // the first bit pair holds complement[16] alone and always leaves a zero remainder,
++  // so it takes no stage and no register
 +  generate
 +    for (genvar k = 1; k <= ROOT_STAGES; k++) begin : g_root
 +      localparam int WIDTH = 2 * k - 1;

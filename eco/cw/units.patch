@@ -96,8 +96,8 @@ diff -ruN a/tests/units/run_weight.sh b/tests/units/run_weight.sh
 +verilator --lint-only -Wall -Wno-MULTITOP tests/units/lint.vlt $weight
 +
 +# $1 name, $2 top, then the files
-+# Unknown values are random, so that read data outside a read cycle of the macro stand-ins is
-+# never a helpful zero.
++# unknown values are random, so that read data outside a read cycle of the macro stand-ins is
++# never a helpful zero
 +build_bench() {
 +  name=$1
 +  top=$2
