@@ -79,7 +79,7 @@ gds: $(BUILD)/final/$(DESIGN).gds
 layout: $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/final.png
 
 check-floorplan: $(BUILD)/place/$(DESIGN).odb
-	$(PYTHON) flow/check_floorplan.py --build $(BUILD) --settings flow/settings.tcl
+	$(PYTHON) flow/check_floorplan.py --build $(BUILD) --settings flow/settings.tcl --revision $(REVISION)
 
 $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).def: $(BUILD)/final/$(DESIGN).odb
 	@test -s $@
@@ -87,7 +87,7 @@ $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).def: $(BUILD)/final/$(DESIGN
 # the routed layout against the frozen outline, the aspect ratio, the pin sides and the chains
 .PHONY: check-routed
 check-routed: $(BUILD)/final/$(DESIGN).odb
-	$(PYTHON) flow/check_floorplan.py --build $(BUILD) --settings flow/settings.tcl \
+	$(PYTHON) flow/check_floorplan.py --build $(BUILD) --settings flow/settings.tcl --revision $(REVISION) \
 	  --placed $(BUILD)/final/$(DESIGN).def --routed
 
 # a stage runs again only when the content of one of its inputs has changed
@@ -200,8 +200,9 @@ scan-sim-routed: $(BUILD)/final/$(DESIGN).odb
 
 # the workload's tile period against the specification's throughput limit
 .PHONY: throughput
-throughput: $(RTL_FILES) design.json
-	$(PYTHON) tests/throughput/check_throughput.py --build $(BUILD)/throughput
+throughput: $(RTL_FILES) $(DESIGN_JSON)
+	$(PYTHON) tests/throughput/check_throughput.py --build $(BUILD)/throughput --design $(DESIGN_JSON) \
+	  --top $(REVISION_SRC)rtl/harpy_tfm.sv
 
 # every stage to GDS, the whole sign-off and the project's own checks; each stage restarts only
 # when the content of its inputs has changed, and every check runs even when one before it fails
@@ -216,6 +217,10 @@ signoff: layout
 	tail -3 $(BUILD)/logs/signoff.log; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
+
+ifneq ($(REVISION),base)
+OWN_CHECKS += units-revision
+endif
 
 own-checks: $(OWN_CHECKS)
 

@@ -231,7 +231,7 @@ def check_outline(checker, floorplan, settings, sizes):
         else:
             cell_area += size[0] * size[1]
     utilization = 100.0 * cell_area / (width * height - macro_area)
-    target = 100.0 * float(settings["utilization"])
+    target = 100.0 * float(settings.get(f"utilization_{settings['revision']}", settings["utilization"]))
     checker.check("utilization", abs(utilization - target) <= 0.2,
                   f"{utilization:.2f}% of the core less the macros (cells {cell_area:.0f} um2, target {target:.1f}%)")
     aspect = width / height
@@ -481,6 +481,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", required=True, help="revision build folder, e.g. build/harpy_tfm/base")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--revision", default="base", help="revision whose utilization target applies")
     parser.add_argument("--placed", help="placed DEF, default BUILD/place/harpy_tfm.def")
     parser.add_argument("--layout-only", action="store_true", help="leave out the timing and supply reports of the place stage")
     parser.add_argument("--routed", action="store_true",
@@ -492,6 +493,7 @@ def main():
 
     placed_path = args.placed or os.path.join(args.build, "place", f"{DESIGN}.def")
     settings = read_settings(args.settings)
+    settings["revision"] = args.revision
     needed = ("utilization", "aspect", "macro_gap", "macro_halo", "sram_grid", "sram_top_window", "signal_layers")
     missing = [key for key in needed if key not in settings]
     if missing:

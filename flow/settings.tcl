@@ -24,6 +24,8 @@ set dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd
 
 # floorplan targets
 set utilization 0.445
+# the coherence-weighting revision fills the same outline
+set utilization_cw 0.48
 set aspect 1.6
 
 # The outline is set once, from the scan netlist of the base revision at

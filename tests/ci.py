@@ -7,6 +7,8 @@ import time
 PYTHON = sys.executable
 BUILD = os.path.join("build", "harpy_tfm", "base")
 CONFIG = "signoff/harpy_tfm.toml"
+CW_BUILD = os.path.join("build", "harpy_tfm", "cw")
+CW_CONFIG = "signoff/harpy_tfm_cw.toml"
 THREADS = "8"
 
 # each step is a name and a command, run from the repository root in order
@@ -36,6 +38,18 @@ STEPS = [
     ("hand-off views", ["make", "views"]),
     ("views read back", ["make", "check-views"]),
     ("views check fails on bad views", ["make", "test-check-views"]),
+    ("cw: patched sources, synthesis and placement", ["make", "synth", "place", "REVISION=cw"]),
+    ("cw: sign-off function: lock, design, bench, coverage, mutants",
+     ["signoff", "run", CW_CONFIG, "-j", THREADS, "--only", "lock,design,bench,coverage,mutants",
+      "--out", "build/signoff/ci-function-cw"]),
+    ("cw: unit tests of the weight and the datapath", ["make", "units-revision", "REVISION=cw"]),
+    ("cw: four-state reset check", ["make", "xcheck", "REVISION=cw"]),
+    ("cw: floorplan and scan check", ["make", "check-floorplan", "REVISION=cw"]),
+    ("cw: equivalence of the placed netlist", ["make", "eqcheck-place", "REVISION=cw"]),
+    ("cw: scan shift simulation", ["make", "scan-sim", "REVISION=cw"]),
+    ("cw: early sign-off on the placed layout",
+     ["signoff", "run", CW_CONFIG, "-j", THREADS, "--early", os.path.join(CW_BUILD, "place", "harpy_tfm.def"),
+      "--out", "build/signoff/ci-early-cw"]),
     ("throughput against its limit", ["make", "throughput"]),
     ("throughput check fails on bad logs", [PYTHON, "-m", "unittest", "-v", "tests.throughput.test_check_throughput"]),
 ]

@@ -30,8 +30,8 @@ def lane_count(top):
     return int(match.group(1))
 
 
-def run_workload(build):
-    with open(os.path.join(ROOT, "design.json")) as handle:
+def run_workload(build, design_file):
+    with open(design_file) as handle:
         design = json.load(handle)
     files = [os.path.join(ROOT, name) for name in design["files"] + design["bench"]["files"]]
     # the clock gate is the kit's cell, with its functional model; the macros are the stand-ins of
@@ -82,6 +82,8 @@ def main():
     parser.add_argument("--log", help="judge this workload output instead of running the test")
     parser.add_argument("--top", default=os.path.join(ROOT, "rtl", "harpy_tfm.sv"))
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "throughput"))
+    parser.add_argument("--design", default=os.path.join(ROOT, "design.json"),
+                        help="the revision's design file, whose RTL and bench are run")
     args = parser.parse_args()
     try:
         lanes = lane_count(args.top)
@@ -89,7 +91,7 @@ def main():
             with open(args.log) as handle:
                 text = handle.read()
         else:
-            text = run_workload(args.build)
+            text = run_workload(args.build, args.design)
     except (OSError, KeyError, ValueError, RuntimeError, subprocess.TimeoutExpired) as error:
         print(f"FAIL throughput: {error}")
         return 1
