@@ -1,12 +1,7 @@
 #!/usr/bin/env python3
 """Write run-time copies of the kit's SRAM timing views without the 0.04 ns
 slew limit on their address and mask pins, which no cell meets at the slow
-corner. The SDC holds those pins to its own limit instead.
-
-The read data outputs keep 90% of their capacitance limit in the copies. The
-sign-off read an output net with an antenna diode at 28.99 fF against the
-limit of 27.56 fF, where the flow's last repair had read it within the limit,
-so the flow keeps that margin in hand. The sign-off reads the kit's views."""
+corner. The SDC holds those pins to its own limit instead."""
 
 import argparse
 import pathlib
@@ -16,8 +11,6 @@ import sys
 MACROS = ("sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8")
 LIMITED_BUSES = re.compile(r"^\s*bus\s*\(\s*(addr\d|wmask\d)\s*\)")
 LIMIT = re.compile(r"^\s*max_transition\s*:\s*0\.04\s*;\s*$")
-OUTPUT_CAP = re.compile(r"^(\s*max_capacitance\s*:\s*)([0-9.]+)(\s*;.*)$", re.S)
-OUTPUT_CAP_SHARE = 0.9
 
 
 def relax(text):
@@ -35,9 +28,6 @@ def relax(text):
             continue
         elif bus and re.match(r"^\s*pin\s*\(", line):
             bus = None
-        match = OUTPUT_CAP.match(line)
-        if match:
-            line = f"{match.group(1)}{float(match.group(2)) * OUTPUT_CAP_SHARE:.6f}{match.group(3)}"
         kept.append(line)
     return "".join(kept), removed
 
