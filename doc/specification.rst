@@ -262,16 +262,16 @@ between ``A`` and 0, so it needs no saturation. ``A`` itself never exceeds
 two samples, so its low 24 bits carry it whole and the product takes at most
 41 bits. The voxel word is ``out`` as a 32-bit two's complement number.
 
-The weight is pipelined at 80 MHz and takes a new voxel every cycle. The
-square and the constant multiply take two stages, the square root by the
-restoring method nine stages of two result bits each (with parallel-prefix
-subtracts, since a rippled 19-bit subtract alone exceeds the cycle at the slow
-corner), and the product and its rounding two stages (partial products
-reduced, then the final add). It runs
+The weight is pipelined at 80 MHz and takes a new voxel every cycle, in
+eleven stages: the square, the constant multiply with ``u``, the square root
+by the restoring method in eight stages of two result bits each (the top bit
+pair holds only bit 16 of ``u`` and leaves no remainder, so it needs no
+stage), and the product in two stages, formed as ``A * 65,536 - A * r`` and
+then rounded. It runs
 in the drain, after the partial-sum reads, so it adds latency to the drain
 and not to the accumulation. The read-modify-write takes two of the three
-read-port cycles of each voxel (word 0, then word 1) and writes the two words
-in the two cycles after their reads. The drain keeps the third cycle and
+read-port cycles of each voxel (word 0, then word 1) and writes each word two
+cycles after its own read. The drain keeps the third cycle and
 takes two reads a voxel, so while the next tile accumulates it drains a voxel
 in six cycles, 384 cycles a tile plus the pipeline latency, far below the
 tile period: the tile rate is that of the base revision.
