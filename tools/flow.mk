@@ -56,3 +56,19 @@ FINAL_NETLIST := $(BUILD_DIR)/final/harpy_tfm.v
 eqcheck-final: $(FINAL_NETLIST)
 	$(PYTHON) tools/eqcheck_job.py --gatesyn $(SYNTH) --eqcheck $(EQCHECK) --scan \
 	  --netlist $(FINAL_NETLIST) --hints $(SYNTH_DIR)/hints --out $(EQCHECK_DIR)/final $(RTL_FILES)
+
+# proofs that the mutation run's survivors change nothing at the ports; the
+# control mutant must come out different, or the proofs prove nothing
+MUTANT_PROOFS := control 15 18 101
+MUTANT_PROOF_DIR := $(EQCHECK_DIR)/mutants
+
+.PHONY: mutant-proofs
+mutant-proofs:
+	@status=0; \
+	for mutant in $(MUTANT_PROOFS); do \
+	  $(PYTHON) tools/mutant_proof.py $$mutant --gatesyn $(SYNTH) --eqcheck $(EQCHECK) \
+	    --out $(MUTANT_PROOF_DIR) --files $(RTL_FILES) || { echo "mutant $$mutant: FAIL"; status=1; }; \
+	done; \
+	$(PYTHON) tools/mutant_proof.py 101 --units --gatesyn $(SYNTH) --eqcheck $(EQCHECK) \
+	  --out $(MUTANT_PROOF_DIR) --files $(RTL_FILES) || { echo "mutant 101, units: FAIL"; status=1; }; \
+	exit $$status
