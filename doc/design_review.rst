@@ -251,3 +251,68 @@ and each place where the arrangement still falls short.
        at the slow and fast corners), but a balanced reset tree would leave
        more margin and an even release.
      - run R4, sign-off slack (worst recovery path)
+
+Testbench
+---------
+
+These entries record the mutants that the sign-off's mutation run leaves
+alive, and what covers the behaviour behind each. A mutant that no input
+sequence is believed to show at the ports is answered by a proof of the
+mutated RTL against the original (``make mutant-proofs``). The same proof
+finds a control mutant, which never raises ``run_ack``, different in 12 s.
+Where the proof of a survivor ends without an answer, the entry stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - change, or reason for none
+     - covered by
+   * - T1
+     - Mutant 18 sets bit 1 of the sequencer's transmit-half free flag at the
+       end of every tile, also while half 1 still holds the next tile's
+       transmit times. No run of the testbench shows it, with gaps on
+       ``gather_tvalid``, back-pressure on ``voxel_tready`` or an abort. The
+       reason is that the transmit half never holds the solver back. The
+       solver takes its jobs in a fixed order, TX(n) into transmit half
+       n mod 2 and then RX(n, 0) to RX(n, 5) into the two delay halves in
+       turn. A delay half is freed only at the end of an accumulation group
+       of its own parity, and a group is accumulated only after the time
+       writer has filled its half, so RX(n, 5) is taken only after group 3
+       of tile n has been accumulated. Tile n-1, the last user of transmit
+       half (n+1) mod 2, has ended by then, and its end freed that half.
+       TX(n+1) therefore always finds its half free, and a half set free
+       early changes no job offer. An abort clears every flag at the next
+       START.
+     - low
+     - None to the design. The testbench cannot see the flag at the ports.
+     - open: the proof of the mutant against the original
+       (``make mutant-proofs``) gave no answer after 1,044 s of search; the
+       argument here was worked by hand and is not a proof
+   * - T2
+     - Mutant 101 holds ``solver_clear`` high through ABORTING and FIN,
+       where the RTL pulses it once on entering ABORTING. The ray issue is
+       empty in both states, and the time writer's counts and ready flags,
+       which the held clear keeps at zero, are read by the sequencer only in
+       RUN and are cleared by the clear pulse of the next START.
+     - low
+     - None to the design. ``abort`` times each abort against the bound of
+       600 cycles, which catches a missing clear but not a held one.
+     - open: the proof of the whole design gave no answer after 991 s of
+       search, nor the proof of the sequencer, ray issue and time writer
+       with the other units as black boxes after 846 s
+   * - T3
+     - Mutant 15 inverts the clock of the configuration copy's clock gate,
+       so the copy is taken on the falling edge half a cycle before the
+       rising edge that follows ``config_take``. The configuration is held
+       from the START write, so the copied value is the same, and no unit
+       reads ``config_core`` at that rising edge, in the first cycle after
+       IDLE.
+     - low
+     - None to the design. ``scan_en`` is held at 0 in functional mode, as
+       the sign-off holds it for mutants.
+     - open: the proof of the whole design, with ``scan_en`` held at 0, gave
+       no answer after 980 s of search

@@ -82,8 +82,10 @@ Open:
 - the locked goal `bench_tile_cycles` (at most 18,100) is the two-lane figure
   and needs locking again at 17,065 for three lanes (`signoff/pending`); the
   project's throughput check holds the three-lane limit meanwhile;
-- the mutant survivors (15, 18, 101) and what was done about them are listed
-  in the testbench section of the review table;
+- the mutant survivors (15, 18, 101) are believed to change nothing at the
+  ports, but their proofs against the original RTL (`make mutant-proofs`)
+  end without an answer; the testbench section of the review table gives
+  the reasoning for each;
 - the sign-off's rtl check rests 1,001 of 20,187 compare points on random
   cycles; the project's own proof of the routed netlist covers all of them;
 - the shift mode is not searched by the crossings check (it only shifts
