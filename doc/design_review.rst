@@ -308,9 +308,11 @@ Where the proof of a survivor ends without an answer, the entry stays open.
      - Mutant 15 inverts the clock of the configuration copy's clock gate,
        so the copy is taken on the falling edge half a cycle before the
        rising edge that follows ``config_take``. The configuration is held
-       from the START write, so the copied value is the same, and no unit
-       reads ``config_core`` at that rising edge, in the first cycle after
-       IDLE.
+       from the START write, so the copied value is the same. At that rising
+       edge the run has just left IDLE. The registers that sample
+       ``config_core`` there (the ray issue's position stage and each solver
+       lane's product with the velocity ratio) hold data of empty stages and
+       slots, which is never used.
      - low
      - None to the design. ``scan_en`` is held at 0 in functional mode, as
        the sign-off holds it for mutants.
