@@ -290,8 +290,8 @@ Where the proof of a survivor ends without an answer, the entry stays open.
      - low
      - None to the design. The testbench cannot see the flag at the ports.
      - open: the proof of the mutant against the original
-       (``make mutant-proofs``) gave no answer after 1,044 s of search; the
-       argument here was worked by hand and is not a proof
+       (``make mutant-proofs``) gave no answer after 1,044 s and 2,806 s of
+       search; the argument here was worked by hand and is not a proof
    * - T2
      - Mutant 101 holds ``solver_clear`` high through ABORTING and FIN,
        where the RTL pulses it once on entering ABORTING. The ray issue is
@@ -303,7 +303,7 @@ Where the proof of a survivor ends without an answer, the entry stays open.
        600 cycles, which catches a missing clear but not a held one.
      - open: the proof of the whole design gave no answer after 991 s of
        search, nor the proof of the sequencer, ray issue and time writer
-       with the other units as black boxes after 846 s
+       with the other units as black boxes after 846 s and 2,043 s
    * - T3
      - Mutant 15 inverts the clock of the configuration copy's clock gate,
        so the copy is taken on the falling edge half a cycle before the
@@ -317,4 +317,4 @@ Where the proof of a survivor ends without an answer, the entry stays open.
      - None to the design. ``scan_en`` is held at 0 in functional mode, as
        the sign-off holds it for mutants.
      - open: the proof of the whole design, with ``scan_en`` held at 0, gave
-       no answer after 980 s of search
+       no answer after 980 s and 2,796 s of search

@@ -115,7 +115,8 @@ capacity, summed over all gcell edges). Area is the standard-cell area.
 Records: ``first_synthesis.rst`` (S1, S2 and the lane count),
 ``placement.rst`` (P1 to P3), ``throughput.rst``, ``routing.rst`` (R1, R2)
 and ``signoff.rst`` (R3, R4, the whole sign-off runs with excerpts of their
-reports). ``signoff.csv`` is written by ``signoff run signoff/harpy_tfm.toml
+reports). ``mutant_proofs.rst`` records the proofs tried on the survivors of
+the mutation run. ``signoff.csv`` is written by ``signoff run signoff/harpy_tfm.toml
 --record`` (run R4) and committed as written; later whole runs compare their
 figures with it.
 
