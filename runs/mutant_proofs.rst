@@ -59,7 +59,7 @@ use), and the search did not find one in either budget:
 
 The longer runs were started by hand with the same script, a larger budget
 and the checker's search share raised to 3,300 s and 2,300 s; ``make
-mutant-proofs`` runs the shorter budgets. Exit 2 is no answer and counts as a failure, so the
+mutant-proofs`` gives every job 1,800 s. Exit 2 is no answer and counts as a failure, so the
 three mutants stay open. The sign-off run of the bench, coverage and mutants
 on the same RTL and testbench gave 28 of 30 mutants caught and 19 of 20 in
 control logic, line coverage 98.4% and branch coverage 96.3%, with the same
