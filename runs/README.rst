@@ -126,7 +126,8 @@ Records: ``first_synthesis.rst`` (S1, S2 and the lane count),
 ``placement.rst`` (P1 to P3), ``throughput.rst``, ``routing.rst`` (R1, R2)
 ``signoff.rst`` (R3, R4, the whole sign-off runs with excerpts of their
 reports) and ``cw_synthesis.rst`` (C1, the first synthesis of revision
-``cw``). ``signoff.csv`` is written by ``signoff run signoff/harpy_tfm.toml
+``cw``). ``mutant_proofs.rst`` records the proofs tried on the survivors of
+the mutation run. ``signoff.csv`` is written by ``signoff run signoff/harpy_tfm.toml
 --record`` (run R4) and committed as written; later whole runs compare their
 figures with it.
 
