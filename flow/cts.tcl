@@ -36,24 +36,29 @@ proc clear_of_macros {point} {
   list $x $y
 }
 
-# core clock sinks and their centre
+# core clock sinks and the middle of their extent
+# The tap stands at the middle of the sinks' extent rather than at their centroid, which the solver
+# lanes pull to the south-west, so that the tree below it reaches the farthest sinks in fewer levels.
 set clock_port [$block findBTerm core_clk]
 set root_net [$clock_port getNet]
 set sinks [$root_net getITerms]
-set sum_x 0.0
-set sum_y 0.0
+set xs {}
+set ys {}
 foreach iterm $sinks {
   set box [[$iterm getInst] getBBox]
-  set sum_x [expr {$sum_x + [um [$box xCenter]]}]
-  set sum_y [expr {$sum_y + [um [$box yCenter]]}]
+  lappend xs [um [$box xCenter]]
+  lappend ys [um [$box yCenter]]
 }
-set tap [clear_of_macros [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]]
+set tap [clear_of_macros [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+  [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]]
 
 # core clock trunk
 # The trunk runs from the north pin down the gap between banks 1 and 2 into the
-# channel above the spine macros, along it to the spine gap nearest the centre
-# of the sinks, down that gap and along the channel below to the centre. Its
-# buffers are placed here and kept, and the tree is built below its last net.
+# channel above the spine macros, along it to the spine gap nearest the tap and
+# down that gap to the tap. Its buffers are placed here and kept, and the tree
+# is built below its last net. A clkbuf_16 every 500 um on met3 and met4 keeps
+# the trunk's slew well inside the limit; at 250 um the trunk had 11 buffers and
+# the clock arrived 1.5 ns later.
 set pin_box [$clock_port getBBox]
 set pin_x [um [$pin_box xCenter]]
 set pin_y [um [$pin_box yCenter]]
@@ -69,7 +74,7 @@ set spine_edges [lsort -real -index 0 $spine_edges]
 set channel_y [expr {($spine_top + $north_bottom) / 2}]
 lassign $tap tap_x tap_y
 set waypoints [list [list $pin_x $pin_y] [list $pin_x $channel_y]]
-set trunk_step 250.0
+set trunk_step 500.0
 if {$tap_y < $spine_top} {
   set gaps [list [expr {[lindex $spine_edges 0 0] - $macro_halo - 10.0}]]
   foreach left [lrange $spine_edges 0 end-1] right [lrange $spine_edges 1 end] {
@@ -136,9 +141,11 @@ run_hook cts_options
 # The tree is built from the clock sources and not with -clk_nets on the tap,
 # because the trees of listed nets are not balanced against those behind the
 # clock gates. The trunk cells are kept as placed.
+cell_area "cts netlist"
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} {*}$tree_options
 detailed_placement
+cell_area "cts clock tree"
 
 # scan enable tree
 # The scan ports are held by case analysis in functional mode, which leaves
@@ -148,6 +155,7 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
 repair_design
 detailed_placement
+cell_area "cts scan enable repair"
 
 # the port budgets follow the built tree, so the constraints are read again
 set ::clock_tree_built 1
@@ -159,8 +167,10 @@ timing_summary cts tree
 # Setup repair takes out no buffers, since it would take some of those at the
 # ports too, and every port that switches must keep one.
 repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
+cell_area "cts setup repair"
 repair_timing -hold -hold_margin 0.10
 detailed_placement
+cell_area "cts hold repair"
 check_placement
 global_connect
 

@@ -31,7 +31,30 @@ timing_summary eco routed
 # lifted for the repair and the electrical counts.
 unset_case_analysis [get_ports {scan_en scan_mode}]
 electrical_summary eco routed
+cell_area "eco routed"
+
+# The reset tree stays as built, but for a branch whose routed wire comes within 10% of the slew
+# limit: that branch and its buffers alone are freed for the routed repair. Freeing the whole tree
+# let the repair buffer every branch against crosstalk, which lost 6.5 ns of recovery slack.
+set freed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {![string match core_reset_net_* [$net getName]]} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {[get_property $pin slew_max_rise] > 0.45} {
+      $net setDoNotTouch 0
+      foreach member [$net getITerms] {
+        [$member getInst] setDoNotTouch 0
+      }
+      incr freed
+      break
+    }
+  }
+}
+puts "eco: $freed reset tree branches freed for repair"
 require_hook routed_repair
+cell_area "eco repaired"
 electrical_summary eco repaired
 read_sdc $sdc_file
 extract_parasitics -for_timing -ext_model_file $::eco_rules

@@ -13,7 +13,15 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set place_density 0.60
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 place_guides
+cell_area "place netlist"
+
+# The core reset is kept from the placer's buffering, which strung its pins along one tree across
+# the die, and gets its own tree once the cells stand.
+source [file join [file dirname [info script]] reset_tree.tcl]
+set reset_net [core_reset_net]
+$reset_net setDoNotTouch 1
 global_placement -timing_driven -routability_driven -density $place_density
+cell_area "place global placement"
 
 # the guides hold the units during global placement only, so that legalizing and repair are free
 remove_guides
@@ -29,19 +37,28 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 # scan chains by location, ahead of repair so that the chains and the scan_en tree are buffered
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# core reset tree
+$reset_net setDoNotTouch 0
+build_reset_tree $reset_net
+detailed_placement
+cell_area "place reset tree"
+
 # electrical repair; scan_en sits under case analysis and still needs its buffer tree, which the
 # installed tool's hook asks for
 set repair_options {}
 run_hook place_options
 estimate_parasitics -placement
 buffer_ports
+cell_area "place port buffers"
 repair_design {*}$repair_options
 detailed_placement
+cell_area "place electrical repair"
 
 # legalizing lengthens some of the nets just repaired, so they are repaired once more where they stand
 estimate_parasitics -placement
 repair_design {*}$repair_options
 detailed_placement
+cell_area "place second repair"
 check_placement
 global_connect
 
@@ -77,6 +94,10 @@ close $gates
 checkpoint place
 write_verilog $out_dir/place/$design.v
 
-# congestion estimate, on the saved placement; the routes are not kept
-set_global_routing_layer_adjustment met1-met4 0.2
+# congestion estimate, on the saved placement and with the route stage's layer adjustments; the
+# routes are not kept
+set_global_routing_layer_adjustment met1 0.30
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.10
 global_route -allow_congestion -congestion_report_file $out_dir/place/congestion.rpt -verbose

@@ -35,8 +35,11 @@ foreach lib [[ord::get_db] getLibs] {
 # global route
 # The adjustments leave room on met1 and met2 for pin access, which shortens
 # detailed routing. They are set here and not before placement, because the
-# placer reads them as congestion and spreads the cells.
-set_global_routing_layer_adjustment met1 0.45
+# placer reads them as congestion and spreads the cells. met1 keeps 70% of its
+# tracks, not 55%: in the spine channels of the first signed-off layout the
+# detailed router laid up to 56 horizontal met1 wires across a 27.6 um gcell
+# (69% of its 81 tracks), where the global router had counted 45.
+set_global_routing_layer_adjustment met1 0.30
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
@@ -58,10 +61,13 @@ timing_summary route global
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 15 -cap_margin 15
+cell_area "route electrical repair"
 read_sdc $sdc_file
 repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
+cell_area "route setup repair"
 repair_timing -hold -hold_margin 0.10
 detailed_placement
+cell_area "route hold repair"
 global_route -end_incremental
 estimate_parasitics -global_routing
 timing_summary route repaired
@@ -69,6 +75,7 @@ timing_summary route repaired
 # antenna repair on global routes
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 detailed_placement
+cell_area "route antenna repair"
 check_placement
 
 # decap and fill
@@ -89,6 +96,7 @@ detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
 
 check_placement
 global_connect
+cell_area "route detailed route"
 
 # antenna and router checks
 set antenna_nets [check_antennas -report_file $out_dir/route/antenna.rpt]

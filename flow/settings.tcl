@@ -78,11 +78,12 @@ proc checkpoint {stage} {
 }
 
 # routing
-# The global router overflows in the 53 um channel above the spine (about
-# 19,000 tracks with the route stage's adjustments), while a detailed route
-# of the same placement finished with no violation. Until the channel is
-# resized, the route stage takes the congested global routes and fails on
-# any violation that detailed routing leaves instead.
+# The global router overflows in the two spine channels (8,698 tracks at the
+# route stage of run L8, 5,945 of them above the spine), while detailed routing
+# of the same placement finishes with no violation. Three floorplans that moved
+# units out of the channels overflowed more, so the route stage takes the
+# congested global routes and fails on any violation that detailed routing
+# leaves instead.
 set route_allow_congestion 1
 
 # options that only the installed tool takes come from its own folder, when it has one
@@ -102,6 +103,21 @@ proc require_hook {name} {
   if {![run_hook $name]} {
     error "no hook $name.tcl in [expr {[info exists ::env(FLOW_HOOKS)] ? $::env(FLOW_HOOKS) : {FLOW_HOOKS, which is unset}}]"
   }
+}
+
+# standard cells without taps, decap and fill, counted after each step that adds or sizes cells
+proc cell_area {label} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cells 0
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ni {CORE CORE_ANTENNACELL} || [regexp {__(decap|fill)_} [$master getName]]} continue
+    incr cells
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  puts [format "area: %-28s %6d cells %9.0f um2" $label $cells $area]
 }
 
 # violations that a detailed route left, counted in its -output_drc report
