@@ -672,18 +672,134 @@ and port 0 south.
      - R0
      - (1,827.12, 548.61)
 
-The spine leaves 181.1 um of height beside the delay table. It is split by
-the cell area of the units planned in each channel at 60%, which gives 53 um
-above the spine macros (accumulation lanes 0 to 2, delay fetch, adder tree)
-and 128 um below (accumulation lanes 3 to 5, time writer and the solver
-lanes). The solver lanes do not fit below (120% of the channel at 60%), so
-the placer takes part of them into the west region. During global placement
-each accumulation lane is held in a 25 um band at its bank's port 0, and
-partial blockages keep the placer out of the channel mouths and the gaps
-between banks. The global router overflows in both spine channels, about
-10,300 tracks above the spine and 8,300 below at the route stage (see the
-design review, L2), which is the open fault of this arrangement; detailed
-routing closes without a violation.
+The spine leaves 181.1 um of height beside the delay table, 52.8 um above it
+and 128.3 um below (73.5 um above the transmit table and the partial sums).
+During global placement each accumulation lane is held in a 25 um band at
+its bank's port 0, and partial blockages keep the placer out of the channel
+mouths and the gaps between banks. The solver lanes do not fit in the channel
+below (120% of it at 60%), so the placer takes part of them into the west
+region.
+
+Channels
+~~~~~~~~
+
+The macros block met1 to met4, so every east-west wire crosses the spine in
+one of its two channels. The buses that run along them, with their widths in
+the synthesized netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - width
+     - channel
+   * - gather write data, loader to each bank's port 0 and lane
+     - 16 a bank and 10 of address and write enable, 58 leaving the west
+       region in each channel
+     - above for banks 0 to 2, below for banks 3 to 5
+   * - bank read data to its accumulation lane
+     - 32 a bank, over the 388 um of the bank's data pins
+     - at each bank
+   * - delay and transmit table reads to the delay fetch
+     - 32 and 9 from the delay table, 32 and 8 from the transmit table
+     - above
+   * - delay fetch to the lanes and banks (address, fraction, flags)
+     - 18 a lane, 108 in all
+     - both
+   * - accumulation lanes to the adder tree
+     - 16 a lane, 96 in all
+     - both, eastwards
+   * - adder tree to and from the partial sums
+     - 35 and 32 written, 32 read
+     - east end, round the partial sums
+   * - voxel drain to the east pins
+     - 34
+     - east end
+   * - ray issue to the solver lanes
+     - 124, to all three lanes
+     - below
+   * - solver lanes to the time writer, time writer to the tables
+     - 27 a lane, 24 data and 17 of address and masks
+     - below
+
+On the routed layout of run R4 the densest vertical cut (x = 800 um) was
+crossed by 211 signal wires in the channel above and 347 below. About 40% of
+them were local wires of units strung along a channel: the accumulation
+lanes in their 540 um bands, the delay fetch, spread from the gap between
+banks 0 and 1 to x 1,590 um, and solver lanes 1 and 2. The rest were the
+gather write data (32 above, 28 below), the lane results bound for the adder
+tree (22 above, 10 below), the ray bus (40 below), the time writer (19
+below) and control.
+
+The horizontal supply is met1 (0.34 um pitch) and met3 (0.68 um pitch). The
+global router keeps 70% of met1 and 90% of met3, from detailed routing's own
+use of them: in the same layout it laid up to 56 met1 wires across a 27.6 um
+gcell, 69% of its tracks. That gives 2.0 met1 and 1.3 met3 tracks a micron,
+179 tracks in the channel above and 434 below. The channel below fits its
+average demand, but not at the west mouth of the spine, where the ray bus,
+the time writer and the south banks' write data enter. The channel above is
+short by about 32 tracks over the delay table and at the mouth of the gap
+between banks 0 and 1, which is where the global router overflows (run L9:
+8,698 tracks at the route stage, 5,945 above the spine and 2,815 below).
+Moving the accumulation lanes into the bank gaps, the delay fetch between
+the tables or into a guide over the transmit table, and splitting the spine
+by the crossing wires (68.5 um above, 112.6 um below) all raised the overflow
+(runs L1 to L4), so the arrangement above stands and the overflow is an open
+item.
+
+Room for the coherence-weighting revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 48% of the 919,436 um2 of free core the revision has about 441,000 um2 of
+cells after scan against the base's 408,578. Its synthesized netlist (before
+scan) is 402,567 um2 against 367,718, and 32,800 um2 of the difference is the
+voxel drain. The room is therefore needed at the east end, near the partial
+sums and the voxel pins. The table gives each region's free area, the base
+cells placed there after repair (run L9), and the cell area that each region
+can still take at the placement's density of 60%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - free (um2)
+     - base cells placed (um2)
+     - room at 60% (um2)
+   * - west region
+     - 316,977
+     - 219,783
+     - none (69.3%)
+   * - corner columns
+     - 106,701
+     - 77,790
+     - none (72.9%)
+   * - channel above the spine
+     - 83,712
+     - 45,417
+     - 4,800
+   * - channel below the spine
+     - 211,068
+     - 120,179
+     - 6,500
+   * - gaps between the spine macros
+     - 59,718
+     - 23,754
+     - 12,100
+   * - gaps between the banks
+     - 86,640
+     - 20,186
+     - 31,800
+
+Scan replacement grew the base netlist by 11%, so the revision should come to
+about 447,000 um2 after scan (48.6%), 39,000 um2 more than the base, and
+about 51,000 um2 more after repair at the base's ratio of routed to scan
+area (1.32). The channels and gaps together have about 55,000 um2 of room at
+60%, most of it in the bank gaps, and the west region and corner columns
+have none. The drain must therefore spread from the channel above into the
+gap between the transmit table and the partial sums and into the gap between
+banks 1 and 2, and the revision's east end will run denser than the base's.
+A placement of the revision's netlist in this
+floorplan has not been run.
 
 Pins
 ~~~~
@@ -725,9 +841,26 @@ Clock tree
 ~~~~~~~~~~
 
 ``core_clk`` enters on the north edge over the gap between banks 1 and 2. A
-trunk of ``clkbuf_16`` buffers, about 250 um apart, runs down that gap into
-the channel above the spine, along it to the spine gap nearest the centre
-of the core clock's sinks, and down that gap to the centre. The tree below
-the trunk's last net is built with a skew bound of 0.15 ns and reaches every
-flop and the clock pins of all nine macros. ``fabric_clk`` has its own tree
-over the register file and its crossings.
+trunk of ``clkbuf_16`` buffers, 500 um apart on met3 and met4, runs down that
+gap into the channel above the spine, along it to the spine gap nearest the
+tap and down that gap to the tap. The tap is the middle of the extent of the
+core clock's sinks, moved clear of the macros, which puts it in the gap
+between the delay and transmit tables. The tree below the trunk's last net is
+built with a skew bound of 0.15 ns and reaches every flop and the clock pins
+of all nine macros. ``fabric_clk`` has its own tree over the register file
+and its crossings. On the routed layout of run L9 ``core_clk`` arrives at
+5.41 ns on average at ss_100C_1v60 (spread 0.27 ns) and 1.98 ns at
+ff_n40C_1v95.
+
+Core reset tree
+~~~~~~~~~~~~~~~
+
+The released core reset leaves the synchronizer through its ``scan_mode``
+select and reaches 887 reset pins through a tree built after scan stitching:
+leaves of at most 16 pins within 300 um, then pairs of buffers up to one
+root, each buffer at the centre of what it drives and beside the macros'
+keep-outs, with a repeater every 400 um on the longer branches. The repairs
+leave the tree as built, because their buffering against crosstalk on nets
+ahead of reset pins had made the reset a chain. On run L9 it arrives 5.0 to
+7.3 ns after the synchronizer's output at ss_100C_1v60, and 1.8 to 2.6 ns at
+ff_n40C_1v95.
