@@ -214,18 +214,22 @@ and each place where the arrangement still falls short.
        where the register file lies, on met2 at a 1.30 um pitch.
      - runs R1 and R2 (routing record); floorplan check, pin sides
    * - L2
-     - Both spine channels still overflow in global routing: 18,824 tracks
-       on the route stage's adjustments, about 10,300 in the channel above the
-       spine (53 um) and 8,300 below (128 um), almost all horizontal,
+     - Both spine channels overflow in global routing: 18,824 tracks on the
+       route stage's adjustments in run R4, about 10,300 in the channel above
+       the spine (53 um) and 8,300 below (128 um), almost all horizontal,
        tightest at the mouth of the gap between banks 0 and 1 (152%). The two
        channels share the 181 um that the frozen outline leaves beside the
-       spine. Detailed routing closes with
-       no violation, so the route stage accepts the congested global routes.
+       spine. Detailed routing closes with no violation, so the route stage
+       accepts the congested global routes.
      - medium
-     - None yet. A channel of 80 or 95 um raised the placement estimate and
-       pushed the solver lanes into the west region (placed WNS -1.95 and
-       -2.05 ns). The target of a global route without overflow is not met.
-     - runs R2 to R4; the route stage's written exception
+     - Partly. met1 is counted at 70% of its tracks, as detailed routing was
+       seen to use it in the channels, which leaves 8,698 tracks at the route
+       stage (run L9). Lanes in the bank gaps, the delay fetch between the
+       tables with the transmit table mirrored, guides for the fetch and the
+       adder tree, and a spine split by the crossing wires all overflowed more
+       (runs L1 to L4). The target of a global route without overflow is not
+       met.
+     - runs R2 to R4, L1 to L9; the route stage's written exception
    * - L3
      - A cell choice of synthesis and repair, ``and2_0``, has a nitride poly
        cut taller than its neighbours' and broke the kit's npc.2 rule beside
@@ -243,11 +247,11 @@ and each place where the arrangement still falls short.
        corner on its own rules.
      - runs R3 and R4
    * - L5
-     - The core reset from ``u_core_reset`` reaches the core domain's flops through
-       a serial chain of about 45 buffers that slew repair strung along one
-       Steiner tree across the die, about 10 ns at the slow corner.
+     - The core reset from ``u_core_reset`` reached the core domain's flops
+       through a serial chain of about 45 buffers that slew repair strung
+       along one Steiner tree across the die, 9.1 ns at the slow corner.
      - low
-     - None yet: recovery and removal are met (2.56 ns and 0.21 ns of slack
-       at the slow and fast corners), but a balanced reset tree would leave
-       more margin and an even release.
-     - run R4, sign-off slack (worst recovery path)
+     - A reset tree is built after scan stitching (leaves of 16 pins, pairs
+       up to one root, repeaters on long branches) and kept from the repairs:
+       at most 7.3 ns and a spread of 2.3 ns at the slow corner (run L9).
+     - runs R4, L5 to L9; sign-off slack (recovery and removal)
