@@ -111,11 +111,103 @@ capacity, summed over all gcell edges). Area is the standard-cell area.
      - 0
      - 408,578 after scan, 543,793 routed (52,715 cells)
      - signoff
+   * - L1
+     - as R4; placement buffers not kept, fetch and adder guides
+     - placement
+     - +0.476
+     - 0
+     -
+     - 30,179 (route adjustments)
+     - not run
+     - 495,958
+     - layout_closure
+   * - L2
+     - as R4; accumulation lanes in the bank gaps
+     - placement
+     - -0.424
+     - -2.177
+     -
+     - 21,950 (route adjustments)
+     - not run
+     - 490,280
+     - layout_closure
+   * - L3
+     - as R4; fetch between the tables, transmit table mirrored, met1 at 0.30
+     - placement
+     - -0.779
+     - -9.923
+     -
+     - 13,180
+     - not run
+     - 490,538
+     - layout_closure
+   * - L4
+     - as R4; spine split by crossing wires, met1 at 0.30
+     - placement
+     - -1.314
+     - -18.943
+     -
+     - 12,487
+     - not run
+     - 491,355
+     - layout_closure
+   * - L5
+     - R4 arrangement, met1 at 0.30, reset tree of threes, 500 um clock trunk
+     - GDS; sign-off slack FAIL
+     - -1.532 (sign-off, shift recovery)
+     -
+     - +0.099 (ff, flow)
+     - 8,765 at the route stage
+     - 0
+     - 539,967 routed
+     - layout_closure
+   * - L6
+     - as L5, reset tree of pairs kept from repair
+     - GDS; 41 pins over slew
+     - +0.142 (flow)
+     - 0
+     - +0.081 (ff, flow)
+     - not kept
+     - 0
+     - 537,621 routed
+     - layout_closure
+   * - L7
+     - as L6, reset repeaters every 400 um
+     - GDS; sign-off electrical FAIL
+     - +0.230 (sign-off)
+     - 0
+     - +0.089 (sign-off)
+     - 7,813 at the route stage
+     - 0
+     - 537,925 routed
+     - layout_closure
+   * - L8
+     - as L7, reset buffers clear of the macros
+     - GDS; sign-off electrical FAIL (one bank input at 0.516 ns)
+     - +0.252 (sign-off)
+     - 0
+     - +0.057 (sign-off)
+     - 8,300 at placement, 8,698 at the route stage
+     - 0
+     - 541,365 routed (54,188 cells)
+     - layout_closure
+   * - L9
+     - as L8, ECO repair aims at 0.47 ns of slew
+     - GDS; sign-off slack, electrical, placement, routing, antenna PASS
+     - +0.253 (sign-off)
+     - 0
+     - +0.057 (sign-off, ff)
+     - 8,300 at placement, 8,698 at the route stage
+     - 0
+     - 541,913 routed (54,283 cells)
+     - layout_closure
 
 Records: ``first_synthesis.rst`` (S1, S2 and the lane count),
 ``placement.rst`` (P1 to P3), ``throughput.rst``, ``routing.rst`` (R1, R2)
-and ``signoff.rst`` (R3, R4, the whole sign-off runs with excerpts of their
-reports). ``signoff.csv`` is written by ``signoff run signoff/harpy_tfm.toml
+``signoff.rst`` (R3, R4, the whole sign-off runs with excerpts of their
+reports) and ``layout_closure.rst`` (L1 to L9: the channels' overflow, the
+repair overhead, the core reset tree and the clock trunk). From L1 on the
+overflow is counted with the route stage's layer adjustments. ``signoff.csv`` is written by ``signoff run signoff/harpy_tfm.toml
 --record`` (run R4) and committed as written; later whole runs compare their
 figures with it.
 
