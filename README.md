@@ -43,7 +43,7 @@ coherence-weighting revision is not started.
 | signal layers | met1 to met4 | 0 nets above met4 | R4, sign-off routing |
 | scan | full scan, chains of one domain and edge, about 600 flops at most | 12 chains, 461 to 553 flops; the shift of every chain of the routed netlist passes | R4, `make scan-sim-routed` |
 | equivalence | netlist equal to the RTL | routed netlist proved equal (scan_en held at 0); sign-off rtl and equiv pass | R4, `make eqcheck-final` |
-| routing | no overflow before detailed routing | **not met**: 18,824 tracks over capacity at the route stage (8,530 in the placement estimate); detailed routing closes with 0 violations | R4 |
+| routing | no overflow before detailed routing | **not met**: 8,698 tracks over capacity at the route stage (18,824 in R4); detailed routing closes with 0 violations | L9 |
 | electrical | slew 0.5 ns, capacitance and fanout limits | 0 pins over; worst slew 0.363 ns | R4, sign-off electrical |
 | static IR drop | 3% per rail | 0.042% (VGND), 0.041% (VPWR), an estimate: supplies fed at every met5 pin, SRAM power from Liberty | R4, sign-off ir |
 | power | | 130.1 mW on the workload at tt (73.2 mW macros), an estimate | R4, sign-off power |
@@ -75,10 +75,15 @@ from a report, a review or a failing test, written in its commit.
 
 Open:
 
-- global routing overflows in the channel above the spine (about 18,800
-  tracks), so the target of a global route without overflow is not met; the
-  route stage accepts the congested routes, with the reason in the flow
-  settings, and detailed routing closes clean;
+- global routing overflows in the two spine channels (8,698 tracks at the
+  route stage of run L9, 5,945 above the spine), so the target of a global
+  route without overflow is not met after three floorplans that moved units
+  out of the channels; the route stage accepts the congested routes, with the
+  reason in the flow settings, and detailed routing closes clean;
+- the layout of run L9 (core reset tree, shorter clock trunk, met1 capacity
+  from the routed track count) passed the sign-off's slack, placement,
+  routing and antenna groups (electrical: see runs/layout_closure.rst); the
+  whole sign-off has not been run on it, so the signed-off record is still R4;
 - the locked goal `bench_tile_cycles` (at most 18,100) is the two-lane figure
   and needs locking again at 17,065 for three lanes (`signoff/pending`); the
   project's throughput check holds the three-lane limit meanwhile;
@@ -90,10 +95,9 @@ Open:
   chains), and the chains are checked by the project's scan shift simulation;
 - IR drop is static, with ideal supplies at the met5 pins; no bump plan was
   given;
-- the released core reset reaches the core domain's flops through a chain of about
-  45 repair buffers (about 10 ns from the reset synchronizer to the farthest
-  flop at ss); recovery is met with 2.56 ns to spare, but it is no balanced
-  reset tree (run R4, sign-off slack, worst recovery path);
+- the released core reset reaches the core domain's flops through a tree
+  built by the flow, at most 7.3 ns after the synchronizer at ss with a
+  spread of 2.3 ns (run L9; a chain of 45 buffers and 9.1 ns in R4);
 - the coherence-weighting revision is not started;
 - flat timing across a hierarchy does not apply, because the block is one
   flat level.
