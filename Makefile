@@ -105,6 +105,15 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb flow/gds.py
 	  --top $(DESIGN) --out $@ > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; rm -f $@; exit 1; }
 	@grep '^gds:' $(BUILD)/logs/gds.log
 
+# clock insertion, spread and slew of both clocks and the core reset's insertion, at each corner
+.PHONY: clock-report
+clock-report: $(BUILD)/final/$(DESIGN).odb
+	@for corner in ss ff; do \
+	  REPORT_STAGE=final REPORT_CORNER=$$corner $(STAGE_ENV) $(PNR) $(PNR_FLAGS) flow/clock_report.tcl \
+	    < /dev/null > $(BUILD)/logs/clock_report_$$corner.log 2>&1 || { tail -20 $(BUILD)/logs/clock_report_$$corner.log; exit 1; }; \
+	  grep -E '^(clock|reset):' $(BUILD)/logs/clock_report_$$corner.log; \
+	done
+
 # scan shift through every chain of the stitched netlist, then of a copy with one chain broken,
 # which must fail
 SCAN_NETLIST ?= $(BUILD)/place/$(DESIGN).v

@@ -7,7 +7,7 @@ global-route overflow (review L2), the cell area that repair adds, the serial
 core reset (review L5) and the long core clock insertion. L1 to L4 are
 placements, judged at the placement's global-route estimate. L5 to L9 go to
 GDS. Every figure below comes from the flow's own logs of the named run, from
-``flow/clock_report.tcl`` on the final database with the kit's extraction,
+``make clock-report`` (``flow/clock_report.tcl``) on the final database with the kit's extraction,
 or, where marked, from the sign-off command.
 
 The placement estimate now uses the route stage's layer adjustments, so that
@@ -137,7 +137,7 @@ placement log's area lines and the database area after each stage:
 The largest class is the buffering that timing-driven global placement does
 at overflows of 0.3 and 0.18 and keeps, mostly on the long nets that cross
 the macro field (11,528 cells named by that pass in R4). L1 turned it off
-and repaired after legalizing instead: electrical repair then added 40,800
+and repaired after legalizing instead: electrical repair then added 40,400
 um2 and setup repair 45,800 um2 on the same nets, so the pass was kept. The
 second largest, the repair on global routes, follows from the detours of the
 congested channels. With the global router's met1 capacity read as detailed

@@ -81,9 +81,9 @@ Open:
   out of the channels; the route stage accepts the congested routes, with the
   reason in the flow settings, and detailed routing closes clean;
 - the layout of run L9 (core reset tree, shorter clock trunk, met1 capacity
-  from the routed track count) passed the sign-off's slack, placement,
-  routing and antenna groups (electrical: see runs/layout_closure.rst); the
-  whole sign-off has not been run on it, so the signed-off record is still R4;
+  from the routed track count) passed the sign-off's slack, electrical,
+  placement, routing and antenna groups; the whole sign-off has not been run
+  on it, so the signed-off record is still R4;
 - the locked goal `bench_tile_cycles` (at most 18,100) is the two-lane figure
   and needs locking again at 17,065 for three lanes (`signoff/pending`); the
   project's throughput check holds the three-lane limit meanwhile;
@@ -126,7 +126,7 @@ own-checks`: `xcheck`, `check-floorplan`, `check-routed`, `scan-sim-routed`,
 `eqcheck-final`, `throughput`), each of which runs even when one before it
 fails. Only the sign-off command's `SIGNOFF PASS` signs the design off.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make clock-report`,
 `make route`, `make eco`, `make final`, `make gds`, `make layout`. Each
 layout stage saves its database under `build/harpy_tfm/REVISION/` and runs
 again only when the content of one of its inputs changes.
