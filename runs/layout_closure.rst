@@ -7,8 +7,8 @@ global-route overflow (review L2), the cell area that repair adds, the serial
 core reset (review L5) and the long core clock insertion. L1 to L4 are
 placements, judged at the placement's global-route estimate. L5 to L9 go to
 GDS. Every figure below comes from the flow's own logs of the named run, from
-``make clock-report`` (``flow/clock_report.tcl``) on the final database with the kit's extraction,
-or, where marked, from the sign-off command.
+``make clock-report`` (``flow/clock_report.tcl``) on the final database with
+the kit's extraction, or, where marked, from the sign-off command.
 
 The placement estimate now uses the route stage's layer adjustments, so that
 it and the route stage report the same quantity. On R4's placement it reads

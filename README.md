@@ -126,8 +126,8 @@ own-checks`: `xcheck`, `check-floorplan`, `check-routed`, `scan-sim-routed`,
 `eqcheck-final`, `throughput`), each of which runs even when one before it
 fails. Only the sign-off command's `SIGNOFF PASS` signs the design off.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make clock-report`,
-`make route`, `make eco`, `make final`, `make gds`, `make layout`. Each
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
+`make clock-report`, `make route`, `make eco`, `make final`, `make gds`, `make layout`. Each
 layout stage saves its database under `build/harpy_tfm/REVISION/` and runs
 again only when the content of one of its inputs changes.
 
