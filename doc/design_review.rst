@@ -323,8 +323,6 @@ write and no cycle claimed twice.
      - The specification states 144 contributions, outside ones included as
        sign 0.
      - the model self-test and the out-of-window case of the revision
-     - change, or reason for none
-     - covered by
 
 Testbench
 ---------
