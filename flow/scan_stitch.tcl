@@ -256,13 +256,36 @@ foreach key $keys {
     lappend tails [take_nearest units [lindex $scan_outputs $index]]
   }
   set units [lsort -integer -index 0 $units]
-  set total [llength $units]
+
+  # stripes are split by flop count, a second stage counting with its first stages
+  proc unit_weight {leaders inst} {
+    set weight 1
+    if {[dict exists $leaders [$inst getName]]} {
+      incr weight [llength [dict get $leaders [$inst getName]]]
+    }
+    return $weight
+  }
+  set weights {}
+  set total 0
+  foreach entry $units {
+    set weight [unit_weight $leaders [lindex $entry 1]]
+    lappend weights $weight
+    incr total $weight
+  }
+  foreach inst [concat $heads $tails] {
+    incr total [unit_weight $leaders $inst]
+  }
+  set unit 0
+  set counted 0
   for {set stripe 0} {$stripe < $stripes} {incr stripe} {
-    set first [expr {$stripe * $total / $stripes}]
-    set last [expr {($stripe + 1) * $total / $stripes - 1}]
+    incr counted [unit_weight $leaders [lindex $heads $stripe]]
+    incr counted [unit_weight $leaders [lindex $tails $stripe]]
+    set bound [expr {($stripe + 1) * $total / $stripes}]
     set members {}
-    foreach entry [lrange $units $first $last] {
-      lappend members [lindex $entry 1]
+    while {$unit < [llength $units] && ($stripe == $stripes - 1 || $counted + [lindex $weights $unit] <= $bound)} {
+      lappend members [lindex $units $unit 1]
+      incr counted [lindex $weights $unit]
+      incr unit
     }
     set half [expr {[llength $members] / 2}]
     set order [concat \

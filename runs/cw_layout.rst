@@ -1,0 +1,44 @@
+Layout and sign-off of revision cw
+==================================
+
+Revision ``cw`` is laid out by the base revision's own stage scripts on its
+own netlist (``make layout REVISION=cw``). The floorplan, macro, pin and grid
+stages read the frozen outline, macro places and pin rules of the base, so
+the outline, the macros, the grid and every pin come out as in the base; the
+sign-off's frozen check compares pins, pin order and outline with the base
+revision's final DEF.
+
+W1: first layout and whole sign-off
+-----------------------------------
+
+Run W1 laid out the netlist of run C1 with the flow of run R4. Scan
+replacement took the cells to 37,742 and 446,706 um2, 48.58% of the 919,436
+um2 of free core, against the revision's target of 48%. Eleven core chains of
+599 or 600 flops and the fabric chain of 461 were stitched. Placement ended at
+-0.607 ns (TNS -9.067 ns), the tree repair at +0.595 ns, and the routed
+database after the ECO stage at +0.145 ns setup and +0.466 ns hold at ss with
+0 router violations and 0 antenna nets. Global routing overflowed as in the
+base (18,108 tracks at the route stage).
+
+The whole sign-off (``signoff run signoff/harpy_tfm_cw.toml -j 8``) passed 29
+checks and failed two::
+
+    FAIL  electrical   15 of 19 items passed
+            fail capacitance/func/ss_100C_1v60: 1 pins over; worst u_delay_table/u_sram/dout1[3] 28.99 fF (at most 27.56)
+            fail capacitance/func/tt_025C_1v80: 1 pins over; worst u_delay_table/u_sram/dout1[3] 27.74 fF (at most 27.56)
+    ERROR record       0 of 1 items passed
+            error run: runs/signoff.csv has no row for harpy_tfm-cw: run once with --record, and commit it
+    SIGNOFF FAIL harpy_tfm-cw (not signed off): 29 passed; failed: electrical, record
+
+The frozen check passed (pins, pin order and outline equal the base's), as
+did bench (16,872 cycles a tile), equivalence, rtl, gate simulation, coverage
+(98.5% of lines, 96.6% of branches), mutants (28 of 30, 19 of 20 in control
+logic), DRC, LVS, IR and slack: setup +0.228 ns and hold +0.460 ns at ss,
+hold +0.099 ns at ff.
+
+The capacitance miss is one read data output of the delay table. Its net
+runs 85 um to a repair buffer and carries an antenna diode, and the flow's
+last repair had read it within the limit. Keeping a tenth of the SRAM
+outputs' limit in hand in the flow's copies of their views was tried: it
+crowded the macro pins, and detailed routing stopped with 577 violations and
+390 antenna nets, so that margin was withdrawn.
