@@ -219,8 +219,16 @@ throughput: $(RTL_FILES) $(DESIGN_JSON)
 SIGNOFF_CONFIG := signoff/$(DESIGN)$(if $(filter cw,$(REVISION)),_cw).toml
 SIGNOFF_JOBS ?= 12
 OWN_CHECKS := xcheck check-floorplan check-routed scan-sim-routed eqcheck-final throughput check-views
-.PHONY: signoff own-checks
-signoff: layout
+.PHONY: signoff signoff-revision own-checks
+
+# both revisions, one whole sign-off at a time; a failure of the first does not stop the second
+signoff:
+	@status=0; \
+	$(MAKE) signoff-revision REVISION=base || status=1; \
+	$(MAKE) signoff-revision REVISION=cw || status=1; \
+	exit $$status
+
+signoff-revision: layout
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) > $(BUILD)/logs/signoff.log 2>&1 || status=1; \
 	tail -3 $(BUILD)/logs/signoff.log; \
