@@ -162,6 +162,10 @@ def unread_inputs(config):
     for entry in settings.get("allow", []):
         if entry.get("what") == "unread_input":
             names.update(entry.get("names", []))
+    # included files count too, relative to the project root
+    included = settings.get("include", [])
+    for path in [included] if isinstance(included, str) else included:
+        names |= unread_inputs(path)
     return names
 
 

@@ -54,9 +54,10 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "eco: $freed reset tree branches freed for repair"
 
-# The repair aims 6% under the slew limit: the sign-off's own extraction read a bank data input
-# at 0.516 ns that this stage had read within 0.5 ns (run L8).
-set_max_transition 0.47 [current_design]
+# The repair aims 10% under the slew limit: the sign-off's own extraction read a bank data input
+# at 0.516 ns that this stage had read within 0.5 ns (run L8), and four pins at up to 0.513 ns that
+# it had read within 0.47 ns (run R5).
+set_max_transition 0.45 [current_design]
 require_hook routed_repair
 cell_area "eco repaired"
 electrical_summary eco repaired

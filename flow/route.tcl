@@ -32,6 +32,45 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 
+# SRAM input diodes
+# Every signal input of an SRAM gets a diode just outside the macro, next to
+# its pin. The layout tool's antenna check read the bank 3 chip select net at
+# a ratio of 108 on met3, where the sign-off read 433 against 400 (run R6),
+# because it counted a far buffer's gate on the pin's met3 piece, so nets into
+# the macros are protected at the pin rather than by that check.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set diodes 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} continue
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [string match clk* [[$iterm getMTerm] getName]]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} continue
+    set offset [expr {round(($macro_halo + 2.0) * $dbu)}]
+    if {$x <= [$box xMin]} {
+      set x [expr {[$box xMin] - $offset}]
+    } elseif {$x >= [$box xMax]} {
+      set x [expr {[$box xMax] + $offset}]
+    } elseif {$y <= [$box yMin]} {
+      set y [expr {[$box yMin] - $offset}]
+    } else {
+      set y [expr {[$box yMax] + $offset}]
+    }
+    set diode [odb::dbInst_create [ord::get_db_block] $diode_master "sram_diode_$diodes"]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm DIODE] connect $net
+    incr diodes
+  }
+}
+detailed_placement
+check_placement
+puts "route: $diodes diodes at SRAM inputs"
+
 # global route
 # The adjustments leave room on met1 and met2 for pin access, which shortens
 # detailed routing. They are set here and not before placement, because the

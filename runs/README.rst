@@ -211,6 +211,36 @@ capacity, summed over all gcell edges). Area is the standard-cell area.
      - 0
      - 541,913 routed (54,283 cells)
      - layout_closure
+   * - W1
+     - revision cw, 37,742 cells after scan, flow of R4
+     - GDS; whole sign-off FAIL (electrical, record)
+     - +0.228 (sign-off)
+     - 0
+     - +0.099 (sign-off, ff)
+     - 18,108 at the route stage
+     - 0
+     - 572,861 routed
+     - cw_layout
+   * - R5
+     - base, flow of L9, scan stripes by flop count
+     - GDS; whole sign-off stopped (electrical, antenna FAIL)
+     - 
+     - 0
+     - 
+     - 10,120 at the route stage
+     - 0
+     - 
+     - signoff
+   * - R6
+     - as R5, ECO repair aims at 0.45 ns of slew
+     - GDS; whole sign-off FAIL (antenna)
+     - +0.162 (sign-off)
+     - 0
+     - +0.067 (sign-off, ff)
+     - 10,120 at the route stage
+     - 0
+     - 546,991 routed
+     - signoff
 
 Records: ``first_synthesis.rst`` (S1, S2 and the lane count),
 ``placement.rst`` (P1 to P3), ``throughput.rst``, ``routing.rst`` (R1, R2)

@@ -195,3 +195,45 @@ them equal; every own check passed.
 A clean build of the same commit in a fresh clone with an empty home (the
 CI command, ``.ci/run``) gave a final DEF and a GDS byte-identical to those
 of this run.
+
+R5: the closure layout, whole sign-off
+--------------------------------------
+
+R5 is the base revision laid out with the closure changes of runs L5 to L9
+(reset tree, four-buffer clock trunk, met1 capacity from the routed track
+count) and the scan stripes split by flop count. Its whole sign-off was
+stopped after the groups below had reported, because electrical had failed::
+
+    FAIL  electrical   17 of 19 items passed
+            fail slew/func/ss_100C_1v60: 4 pins over; worst rebuffer18977/A 0.5132 ns (at most 0.5), load_slew31831/A 0.5129 ns (at most 0.5)
+            fail slew/shift/ss_100C_1v60: 4 pins over; worst rebuffer18977/A 0.5132 ns (at most 0.5), load_slew31831/A 0.5129 ns (at most 0.5)
+    PASS  slack        48 of 48 items passed
+
+The ECO stage aimed its repair at 0.47 ns and read every pin within it, while
+the sign-off's own extraction read four pins at up to 0.513 ns, 9% above.
+The ECO stage now aims at 0.45 ns. DRC, LVS, mutants and the rtl check were
+not reached in R5.
+
+R6: slew margin, antenna miss
+-----------------------------
+
+R6 is R5 with the ECO stage's repair aimed at 0.45 ns. Its whole sign-off
+(``--record``) passed every group but one::
+
+    FAIL  antenna      0 of 1 items passed
+            fail nets: 1 nets break an antenna rule: net15633 on met3 at u_bank_3/u_sram/csb0 (ratio 433.20, at most 400.00)
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        48 of 48 items passed
+    SIGNOFF FAIL harpy_tfm-base (not signed off): 28 passed; failed: antenna
+
+The net runs 478 um from a repair inverter in the north half to the chip
+select of bank 3 in the south row. The layout tool's own check of the same
+database, with ``-verbose``, read the pin's met3 piece at a ratio of 108: it
+counted the gate of a buffer that the net reaches only through met4 on that
+piece, which the sign-off (and the physics of the met3 etch) does not.
+Repairing with a wide margin was no answer, since a margin of 75% marked
+2,276 nets. The route stage now puts a diode next to every signal input of
+the nine SRAMs before global routing (509 diodes), so that the net into a
+macro is protected at its pin whatever the tool's check reads. Slack at ss
+in R6 was +0.162 ns setup and hold +0.067 ns at ff, with 52,980 cells and
+546,991 um2 routed.
