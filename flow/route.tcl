@@ -37,12 +37,17 @@ foreach lib [[ord::get_db] getLibs] {
 # its pin. The layout tool's antenna check read the bank 3 chip select net at
 # a ratio of 108 on met3, where the sign-off read 433 against 400 (run R6),
 # because it counted a far buffer's gate on the pin's met3 piece, so nets into
-# the macros are protected at the pin rather than by that check.
+# the macros are protected at the pin rather than by that check. Revision cw
+# routes without them: with its 509 diodes detailed routing still had 930
+# violations after nine iterations, and its nets into the macros passed the
+# sign-off's antenna check without diodes (run W1).
+set revision [file tail $out_dir]
+set diode_revisions {base}
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
 set diodes 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
+  if {$revision ni $diode_revisions || ![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
