@@ -72,8 +72,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     incr diodes
   }
 }
-detailed_placement
-check_placement
+if {$diodes > 0} {
+  detailed_placement
+  check_placement
+}
 puts "route: $diodes diodes at SRAM inputs"
 
 # global route
