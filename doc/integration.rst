@@ -10,8 +10,10 @@ Harpy-TFM specification and the Harpy-TFM interface specification.
 
 Unless a figure names another source, it was read from the base revision's
 views, written by ``make views REVISION=base`` from the final database of the
-layout signed off in run R4 and checked by ``make check-views`` (16 passed,
-0 failed).
+layout signed off in run R7 and checked by ``make check-views`` (16 passed,
+0 failed). Figures of the scan chains, the power and the IR drop were first
+read on the layout of run R4 and are repeated for R7 and W2 in the run
+records.
 
 Revisions
 ---------
@@ -23,15 +25,11 @@ Software tells them apart by the ``ID`` register at address 0x000, which
 reads 0x48544D01 in ``base`` and 0x48544D02 in ``cw`` (interface
 specification, "Register map").
 
-The ``cw`` revision's views do not exist yet. They are built by the same
-target, ``make views REVISION=cw``, from that revision's own final database
-in ``build/harpy_tfm/cw/final/``, and checked by ``make check-views
-REVISION=cw``. Every figure below that comes from a layout (clock insertion,
-timing models, parasitics, power and IR drop) is the base revision's and must
-be read again from the ``cw`` run before that revision is integrated. The
-outline, pins and straps come from the base floorplan database in both
-revisions. That the ``cw`` layout keeps them must be shown on its own run, by
-comparing its pin order file and abstract with the base's.
+The ``cw`` revision's views are built by the same target, ``make views
+REVISION=cw``, from that revision's own final database (run W2) and pass the
+same check (16 passed). Its clock insertion is given beside the base's below.
+Its outline, pins and pin order are those of the base, as the sign-off's
+frozen check of run W2 shows against the base revision's final DEF.
 
 Outline and pins
 ----------------
@@ -143,41 +141,61 @@ The insertion delay inside the block is large, because the tree of
 table gives the arrival of the rising edge at the clock pins of the
 registers and of the macros, with an ideal edge at the block's pin and the
 5% derates, from a session with one corner loaded
-(``build/harpy_tfm/base/views/clock/CORNER.csv``). The mean over the
+(``build/harpy_tfm/REVISION/views/clock/CORNER.csv``). The mean over the
 registers is the arrival from which the port budgets count.
 
 .. list-table::
    :header-rows: 1
 
-   * - clock and sinks
+   * - revision, clock and sinks
      - ss_100C_1v60 (ns)
      - tt_025C_1v80 (ns)
      - ff_n40C_1v95 (ns)
-   * - ``core_clk``, 6,068 registers, early to late
-     - 5.961 to 6.822
-     - 3.315 to 3.783
-     - 2.192 to 2.500
-   * - ``core_clk``, registers, mean
-     - 6.395
-     - 3.545
-     - 2.347
-   * - ``core_clk``, 18 macro clock pins, early to late
-     - 5.872 to 6.769
-     - 3.267 to 3.745
-     - 2.162 to 2.474
-   * - ``fabric_clk``, 461 registers, early to late
-     - 1.580 to 1.805
-     - 0.858 to 0.995
-     - 0.574 to 0.668
-   * - ``fabric_clk``, registers, mean
-     - 1.689
-     - 0.926
-     - 0.620
+   * - ``base`` (run R7), ``core_clk``, 6,068 registers, early to late
+     - 4.581 to 5.400
+     - 2.526 to 3.008
+     - 1.676 to 1.978
+   * - ``base`` (run R7), ``core_clk``, 6,068 registers, mean
+     - 4.939
+     - 2.733
+     - 1.809
+   * - ``base`` (run R7), ``core_clk``, 18 macro clock pins, early to late
+     - 4.611 to 5.349
+     - 2.531 to 2.965
+     - 1.672 to 1.945
+   * - ``base`` (run R7), ``fabric_clk``, 461 registers, early to late
+     - 1.593 to 1.900
+     - 0.867 to 1.048
+     - 0.578 to 0.698
+   * - ``base`` (run R7), ``fabric_clk``, 461 registers, mean
+     - 1.715
+     - 0.938
+     - 0.626
+   * - ``cw`` (run W2), ``core_clk``, 6,592 registers, early to late
+     - 4.885 to 5.778
+     - 2.687 to 3.162
+     - 1.776 to 2.066
+   * - ``cw`` (run W2), ``core_clk``, 6,592 registers, mean
+     - 5.264
+     - 2.903
+     - 1.924
+   * - ``cw`` (run W2), ``core_clk``, 18 macro clock pins, early to late
+     - 4.884 to 5.553
+     - 2.681 to 3.060
+     - 1.768 to 2.020
+   * - ``cw`` (run W2), ``fabric_clk``, 461 registers, early to late
+     - 1.746 to 2.005
+     - 0.942 to 1.098
+     - 0.627 to 0.731
+   * - ``cw`` (run W2), ``fabric_clk``, 461 registers, mean
+     - 1.868
+     - 1.020
+     - 0.680
 
 The ``core_clk`` figures are estimates at ss and ff, because the macros'
 clock pins load the tree with the capacitance of their typical view at every
 corner. The chip adds its own driver's delay to these figures. The sign-off
-reports a mean ``core_clk`` arrival of 6.69 ns at ss in run R4, measured with
+reports a mean ``core_clk`` arrival of 5.34 ns at ss in run R7 (4.94 ns in the views, with an ideal edge at the pin), and 6.69 ns in run R4, measured with
 the constraints' ``sky130_fd_sc_hd__buf_2`` driving the clock pin.
 
 The chip's clock tree must treat the block's clock pins as sinks with these
@@ -300,9 +318,9 @@ Scan and test mode
      - test clocks; not timed by the sign-off
 
 Every flop is a mux-scan flop. There are 12 chains, each of one clock and
-one edge. Chains 0 to 10 are on ``core_clk`` with 551 to 553 flops, and chain
-11 is on ``fabric_clk`` with 461 flops (``build/harpy_tfm/base/scan/chains.tsv``
-of run R4). Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, and a chip
+one edge. Chains 0 to 10 are on ``core_clk`` with 551 or 552 flops in the base
+revision (run R7) and 599 or 600 in revision cw (run W2), and chain 11 is on
+``fabric_clk`` with 461 flops in both (``build/harpy_tfm/REVISION/scan/chains.tsv``). Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, and a chip
 test controller must shift each chain with its own clock. While ``scan_mode``
 is 1 the SRAM chip selects are held inactive and the clock gates are open in
 shift. ``scan_mode`` and ``scan_en`` must be held at 0 in the chip's
@@ -311,10 +329,10 @@ functional operation.
 Power and IR drop
 -----------------
 
-The sign-off of run R4 gives 130.1 mW on the workload at tt_025C_1v80, of
-which 73.2 mW are the nine macros. With the supplies fed at every one of the
-met5 pin shapes, the static drop inside the block is 0.042% on ``VGND`` and
-0.041% on ``VPWR``. Both figures are estimates, because the macros' power and
+The sign-off of run R7 gives 132.1 mW on the workload at tt_025C_1v80, of
+which 73.2 mW are the nine macros (132.1 mW in revision cw, run W2). With
+the supplies fed at every one of the met5 pin shapes, the worst static drop
+inside the block is 0.042% of the supply in both revisions. Both figures are estimates, because the macros' power and
 the paths through them come from typical-only SRAM views (4 mW a macro for IR).
 
 The limit of 3% per rail is the whole chip's. In a hierarchy the drops of

@@ -241,12 +241,32 @@ capacity, summed over all gcell edges). Area is the standard-cell area.
      - 0
      - 546,991 routed
      - signoff
+   * - R7
+     - as R6, a diode at every SRAM signal input
+     - GDS; whole sign-off PASS (29 passed, recorded)
+     - +0.228 (sign-off)
+     - 0
+     - +0.079 (sign-off, ff)
+     - 19,971 at the route stage
+     - 0
+     - 548,047 routed (53,744 cells)
+     - signoff
+   * - W2
+     - revision cw, flow of R6
+     - GDS; whole sign-off PASS (30 passed, recorded)
+     - +0.275 (sign-off)
+     - 0
+     - +0.060 (sign-off, ff)
+     - 11,348 at the route stage
+     - 0
+     - 580,489 routed (57,462 cells)
+     - cw_layout
 
 Records: ``first_synthesis.rst`` (S1, S2 and the lane count),
 ``placement.rst`` (P1 to P3), ``throughput.rst``, ``routing.rst`` (R1, R2)
 ``signoff.rst`` (R3, R4, the whole sign-off runs with excerpts of their
 reports) and ``cw_synthesis.rst`` (C1, the first synthesis of revision
-``cw``). ``mutant_proofs.rst`` records the proofs tried on the survivors of
+``cw``). ``cw_layout.rst`` (W1, W2) records the layouts and sign-off runs of revision cw. ``mutant_proofs.rst`` records the proofs tried on the survivors of
 the mutation run. ``signoff.csv`` is written by ``signoff run signoff/harpy_tfm.toml
 reports) and ``layout_closure.rst`` (L1 to L9: the channels' overflow, the
 repair overhead, the core reset tree and the clock trunk). From L1 on the

@@ -42,3 +42,34 @@ last repair had read it within the limit. Keeping a tenth of the SRAM
 outputs' limit in hand in the flow's copies of their views was tried: it
 crowded the macro pins, and detailed routing stopped with 577 violations and
 390 antenna nets, so that margin was withdrawn.
+
+W2: the signed-off cw layout
+----------------------------
+
+W2 is the netlist of C1 laid out with the flow of R6: the closure changes of
+L9, scan stripes by flop count and the ECO repair aimed at 0.45 ns. The SRAM
+input diodes of R7 are not used in cw: with them, detailed routing still had
+930 violations after nine iterations and was stopped. The whole sign-off
+(``signoff run signoff/harpy_tfm_cw.toml -j 14 --record``) ends::
+
+    PASS  frozen       3 of 3 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        48 of 48 items passed
+    SIGNOFF PASS harpy_tfm-cw: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Setup slack is +0.275 ns at ss, +2.689 ns at tt and
++3.656 ns at ff; hold +0.394, +0.160 and +0.060 ns. The
+routed layout has 57,462 cells and 580,489 um2, the workload takes
+132.1 mW at tt (an estimate) and the IR drop is 0.042%. Coverage is
+98.5% of lines and 96.6% of branches, and the mutants the
+same three kinds as in the base survive (17, 20 and 100 in this draw).
+
+The own checks on W2 (``make own-checks REVISION=cw``): the four-state reset
+check, the scan shift of every chain of the routed netlist (12 chains), the
+proof of the routed netlist against the cw RTL (equivalent), the throughput
+check (16,872 cycles), the views check (16 passed, once it read the unread
+inputs through the configuration's includes) and the unit tests of the
+weight and the datapath passed. The floorplan and routed checks fail on one
+item each, the starting utilization of 48.58% against 48%, which is listed
+in ``signoff/pending``.

@@ -237,3 +237,47 @@ the nine SRAMs before global routing (509 diodes), so that the net into a
 macro is protected at its pin whatever the tool's check reads. Slack at ss
 in R6 was +0.162 ns setup and hold +0.067 ns at ff, with 52,980 cells and
 546,991 um2 routed.
+
+R7: the signed-off base layout
+------------------------------
+
+R7 is R6 with a diode beside each of the 509 SRAM signal inputs. Its whole
+sign-off (``signoff run signoff/harpy_tfm.toml -j 14 --record``) ends::
+
+    PASS  antenna      1 of 1 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        48 of 48 items passed
+    SIGNOFF PASS harpy_tfm-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R4
+     - R7
+   * - setup, func, ss / tt / ff (ns)
+     - +0.117 / +2.603 / +3.597
+     - +0.228 / +2.745 / +3.675
+   * - hold, ss / tt / ff (ns)
+     - +0.454 / +0.169 / +0.076
+     - +0.357 / +0.193 / +0.079
+   * - core_clk mean arrival at ss, worst clock slew
+     - 6.69 ns, 144.7 ps
+     - 5.34 ns, 131.9 ps
+   * - routed cells, area
+     - 52,715, 543,793 um2
+     - 53,744, 548,047 um2
+   * - global-route overflow at the route stage
+     - 18,824
+     - 19,971
+   * - power at tt, IR drop
+     - 130.1 mW, 0.042%
+     - 132.1 mW, 0.042%
+
+The diodes at the macro edges raised the global router's overflow at the
+route stage from 10,120 (R6) to 19,971, above R4's. Detailed routing closed
+with no violation. The own checks on R7 (``make own-checks``) all passed: the
+four-state reset check, the floorplan and routed checks (88 passed each), the
+scan shift of every chain of the routed netlist, the proof of the routed
+netlist (equivalent), the throughput check (16,872 cycles) and the views
+check (16 passed).

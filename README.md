@@ -2,7 +2,7 @@
 
 Harpy-TFM is the total-focusing-method volume imager of a phased-array
 ultrasonic flaw detector ASIC. A 6x6 matrix probe on a wedge fires four
-sparse transmit elements in turn; for every voxel of a steel volume the block
+sparse transmit elements in turn. For every voxel of a steel volume the block
 sums the 144 transmit-receive A-scans at the focal delay, and finds each
 element's one-way time to the voxel in hardware by bisection on Snell's
 condition at the planar wedge-to-steel interface. It takes gathers on a
@@ -11,102 +11,108 @@ AXI4-Stream to the DRAM writer, and is controlled over AHB-Lite.
 
 The block is one flat level, `harpy_tfm`, in sky130hd at 80 MHz (ss, 1.60 V,
 100 C), with three solver lanes, about 35,000 cells and nine SRAM macros of
-the kit. It is delivered in two revisions in one outline: `base`, and `cw`
-with sign coherence weighting. This tree holds the base revision.
+the kit. It is delivered in two revisions in one outline with the same pins:
+`base`, whose RTL is `rtl/`, and `cw`, which adds sign coherence weighting as
+the patches in `eco/cw/` to a copy of that RTL and its testbench. The ID
+register tells them apart (0x48544D01 and 0x48544D02).
 
-![Routed base revision, run R4](doc/images/route_base_small.png)
+![Routed base revision, run R6](doc/images/route_base_small.png)
 
-*Routed base revision (run R4; [full size](doc/images/route_base.png)): six
-gather banks in two rows, the delay table, transmit table and partial sums
-along the spine, the logic in the west column, the west region, the two
-spine channels and the gaps between the macros; gathers enter on the west
-edge, voxels leave on the east, AHB-Lite, clocks and resets on the north edge
-of the west column, scan on its south edge.*
+*Routed base revision (run R6; [full size](doc/images/route_base.png), and
+revision cw, run W2, [here](doc/images/route_cw.png)), drawn by
+`flow/picture.tcl`: six gather banks in two rows, the delay table, transmit
+table and partial sums along the spine, the logic in the west column, the west
+region, the two spine channels and the gaps between the macros. Gathers enter
+on the west edge and voxels leave on the east; AHB-Lite, clocks and resets are
+on the north edge of the west column, scan on its south edge.*
 
-**The base revision is signed off for this first full pass**: the whole
-sign-off run on the routed, GDS-streamed layout (run R4) ends in
-`SIGNOFF PASS harpy_tfm-base`. Items that stay open are listed below. The
-coherence-weighting revision `cw` has its RTL as a patch in `eco/cw/`, a first
-synthesis proved equal to its RTL (run C1) and unit tests, and is neither laid
-out nor signed off.
+**Both revisions are signed off**: the whole sign-off runs on the routed,
+GDS-streamed layouts end in `SIGNOFF PASS harpy_tfm-base` (run R7, 29 passed)
+and `SIGNOFF PASS harpy_tfm-cw` (run W2, 30 passed, its frozen check
+included), and the own checks of both pass except the cw starting
+utilization, which is listed below. Release 1.0 is not yet made.
 
 ## Targets and results
 
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock | 12.5 ns at ss_100C_1v60, 375 ps setup uncertainty | routed setup WNS +0.117 ns, TNS 0 (func); +0.237 ns (shift, recovery) | R4, sign-off slack |
-| fabric clock | 20 ns, 600 ps setup uncertainty | no endpoint misses at any corner or mode (the slack group reports the worst of both clocks together) | R4, sign-off slack |
-| hold | slack of 0 or more with 50 ps hold uncertainty, every corner | +0.076 ns at ff_n40C_1v95, +0.169 ns at tt, +0.454 ns at ss, both modes | R4, sign-off slack |
-| tile period | 1.01 x max(35,840 / lanes, 16,896) = 17,065 cycles at three lanes | 16,872 cycles | sign-off bench `bench_tile_cycles`; `make throughput` |
-| size | about 36,000 cells; solver lanes 1 to 3 by the lane-count rule | 34,659 cells after scan at three lanes (27,543 at two in the first synthesis, 7,122 a lane) | S1, S2, R4 |
-| utilization | 44.5% (base) | 44.44% of the frozen outline | R4, floorplan check |
-| outline | rectangle near 1.6:1 | core 2,301.38 x 1,430.72 um (aspect 1.609), die 2,312.42 x 1,441.60 um (3.334 mm2) | R4, routed check |
-| pin edges | gathers west, voxels east, AHB-Lite, clocks and resets north, scan south | held on the routed layout (routed check, 88 passed) | R4 |
-| signal layers | met1 to met4 | 0 nets above met4 | R4, sign-off routing |
-| scan | full scan, chains of one domain and edge, about 600 flops at most | 12 chains, 461 to 553 flops; the shift of every chain of the routed netlist passes | R4, `make scan-sim-routed` |
-| equivalence | netlist equal to the RTL | routed netlist proved equal (scan_en held at 0); sign-off rtl and equiv pass | R4, `make eqcheck-final` |
-| routing | no overflow before detailed routing | **not met**: 8,698 tracks over capacity at the route stage (18,824 in R4); detailed routing closes with 0 violations | L9 |
-| electrical | slew 0.5 ns, capacitance and fanout limits | 0 pins over; worst slew 0.363 ns | R4, sign-off electrical |
-| static IR drop | 3% per rail | 0.042% (VGND), 0.041% (VPWR), an estimate: supplies fed at every met5 pin, SRAM power from Liberty | R4, sign-off ir |
-| power | | 130.1 mW on the workload at tt (73.2 mW macros), an estimate | R4, sign-off power |
-| DRC, LVS | clean | 0 DRC violations (236 rules, density not checked), LVS 0 opens, 0 shorts; macros as black boxes | R4, sign-off drc, lvs |
+| target | specification | base | cw | run |
+|---|---|---|---|---|
+| core and fabric clocks | 12.5 ns and 20 ns at ss_100C_1v60, 375 and 600 ps setup uncertainty, 5% OCV | func: setup +0.228 ns at ss, +2.745 ns at tt, +3.675 ns at ff; shift at ss +0.123 ns; TNS 0 | func: setup +0.275 ns at ss, +2.689 ns at tt, +3.656 ns at ff; shift at ss +0.801 ns; TNS 0 | R7, W2: sign-off slack |
+| hold | slack of 0 or more, 50 ps uncertainty, every corner and mode | +0.079 ns at ff, +0.193 ns at tt, +0.357 ns at ss | +0.060 ns at ff, +0.160 ns at tt, +0.394 ns at ss | sign-off slack |
+| tile period | 1.01 x max(35,840 / 3, 16,896) = 17,065 cycles | 16,872 cycles | 16,872 cycles | sign-off bench, goal bench_tile_cycles |
+| size | about 36,000 cells; lanes 1 to 3 by the lane-count rule | 34,659 cells after scan, three lanes | 37,742 cells after scan (+8.9%; about 8% estimated) | C1, sign-off size |
+| starting utilization | 44.5% (base), 48% (cw) of the frozen outline | 44.44% | **48.58%, not met** (target 48% within 0.2 points) | floorplan check |
+| outline | rectangle near 1.6:1, at most 3,333,590 um2 of die | die 2,312.42 x 1,441.60 um (3,333,585 um2), core aspect 1.609 | the same; sign-off frozen check: pins, pin order and outline equal the base's | goal die_area_um2; frozen |
+| pins | gathers west, voxels east, AHB-Lite, clocks, resets north, scan south, met1 to met4 | held (routed check) | held, and equal to the base's | routed check; frozen |
+| scan | full scan, chains of one domain and edge, about 600 flops at most | 12 chains, 461 to 552 flops | 12 chains, 461 to 600 flops | place logs; `make scan-sim-routed` passes for both |
+| equivalence | each netlist equal to its own revision's RTL | sign-off equiv and rtl pass; routed netlist proved equal | the same, against the cw RTL | sign-off equiv, rtl; make eqcheck-final |
+| global routing | no overflow before detailed routing | **not met**: 19,971 tracks at the route stage (10,120 in R6 before the SRAM input diodes, 18,824 in R4) | **not met**: 11,348 tracks | route log |
+| electrical | slew 0.5 ns, capacitance and fanout limits | 0 pins over | 0 pins over | sign-off electrical |
+| antennas | no violation | 0 nets | 0 nets | sign-off antenna |
+| clock tree | propagated, near-mean arrival at port registers | core_clk mean arrival 5.34 ns at ss (6.69 ns in R4), worst clock slew 132 ps | 5.56 ns, 124 ps | sign-off clocks |
+| static IR drop | 3% per rail | 0.042%, an estimate | 0.042%, an estimate | sign-off ir |
+| power |  | 132.1 mW on the workload at tt, an estimate | 132.1 mW, an estimate | sign-off power |
+| coverage, mutants |  | lines 98.4%, branches 96.3%; mutants 28 of 30, 19 of 20 | lines 98.5%, branches 96.6%; mutants 28 of 30, 19 of 20 in control | sign-off coverage, mutants |
+| DRC, LVS | clean | 0 DRC violations, LVS clean; macros as black boxes | 0 DRC violations, LVS clean | sign-off drc, lvs |
+| routed cells |  | 53,744 cells, 548,047 um2 | 57,462 cells, 580,489 um2 | sign-off placement |
 
-S1 to R4 are described in [runs/](runs/README.rst). A figure taken from the
-sign-off command names its check. Paths through the SRAMs, their power and
-the IR drop rest on typical-only SRAM views and are estimates.
+R6 and W2 are the whole sign-off runs of the two revisions on commit
+ba549b0 (the flow and RTL that made them; the base rebuild in a second build folder gave a byte-identical DEF), and the other runs are described in [runs/](runs/README.rst). A
+figure taken from the sign-off command names its check. Paths through the
+SRAMs, their power and the IR drop rest on typical-only SRAM views and are
+estimates.
 
 ## Status
 
 Done and checked:
 
 - specification, interface specification and unit interfaces in `doc/`, with
-  the review table of the plan, the second review and the layout arrangement;
-- the bit-accurate reference model in `model/`, which writes the test cases;
-- the RTL of every unit in `rtl/`, and its testbench in `tb/`: 11 runs, line
-  coverage 98.4% and branch coverage 96.3%, mutants 28 of 30 and 19 of 20 in
-  control logic;
-- constraints for the `func` and `shift` modes in `constraints/`;
-- synthesis, floorplan, macros, pins, power grid, scan, placement, clock
-  trees, routing, the ECO stage on the routed database, the final database,
-  DEF and the GDS merged with the macros';
-- the whole sign-off run on the routed base layout: SIGNOFF PASS (run R4);
-- the hand-off views of the base revision from that layout (`make views`),
-  read back by `make check-views` (16 passed), with the
-  [integration notes](doc/integration.rst).
+  the review tables of the plan, the second review, the layout arrangement,
+  the coherence-weighting drop and the testbench;
+- the bit-accurate reference model in `model/` for both revisions, which
+  writes the test cases of both;
+- the RTL of every unit in `rtl/`, the drop as `eco/cw/rtl.patch`, and the
+  testbench in `tb/` with `eco/cw/tb.patch`: 11 runs in each revision;
+- constraints for the `func` and `shift` modes in `constraints/`, shared by
+  both revisions;
+- synthesis, floorplan, macros, pins, power grid, scan, placement, a designed
+  core reset tree and clock trunk, clock trees, routing, the ECO stage on the
+  routed database, the final database, DEF and the GDS merged with the
+  macros', for each revision;
+- the hand-off views of each revision (`make views`) with their check, and
+  the [integration notes](doc/integration.rst).
 
-**RTL freeze** is declared at the state signed off in R4 (see
-[runs/](runs/README.rst)): from here on every change to `rtl/` needs a reason
-from a report, a review or a failing test, written in its commit.
+**RTL freeze** of the base revision is declared at the state signed off in R4
+(see [runs/](runs/README.rst)): every change to `rtl/` since needs a reason
+from a report, a review or a failing test, written in its commit. There has
+been none.
 
 Open:
 
-- global routing overflows in the two spine channels (8,698 tracks at the
-  route stage of run L9, 5,945 above the spine), so the target of a global
-  route without overflow is not met after three floorplans that moved units
-  out of the channels; the route stage accepts the congested routes, with the
-  reason in the flow settings, and detailed routing closes clean;
-- the layout of run L9 (core reset tree, shorter clock trunk, met1 capacity
-  from the routed track count) passed the sign-off's slack, electrical,
-  placement, routing and antenna groups; the whole sign-off has not been run
-  on it, so the signed-off record is still R4;
-- the locked goal `bench_tile_cycles` (at most 18,100) is the two-lane figure
-  and needs locking again at 17,065 for three lanes (`signoff/pending`); the
-  project's throughput check holds the three-lane limit meanwhile;
-- the mutant survivors (15, 18, 101) are believed to change nothing at the
-  ports, but their proofs against the original RTL (`make mutant-proofs`)
-  end without an answer; the testbench section of the review table gives
-  the reasoning for each;
-- the sign-off's rtl check rests 1,001 of 20,187 compare points on random
-  cycles; the project's own proof of the routed netlist covers all of them;
+- global routing overflows in the two spine channels in both revisions
+  (19,971 tracks at the route stage in R7, 11,348 in W2, 18,824 in R4; the
+  diodes that the base now puts at the SRAM inputs raised it from 10,120), so the target of a global route without overflow is not met; the
+  route stage accepts the congested routes, with the reason in the flow
+  settings, and detailed routing closes clean (`signoff/pending`, review L2);
+- revision cw starts at 48.58% of the base outline's free core, against its
+  target of 48%: the drop came to 9.5% more cell area, not the estimated 8%,
+  and is neither padded nor cut (`signoff/pending`, run C1);
+- the cw layout runs the base revision's floorplan, macro, pin and grid
+  scripts, whose outline, macro places and pins are frozen, on its own
+  netlist; it does not start from the base's saved database. The sign-off's
+  frozen check shows the outline, pins and pin order equal to the base's;
+- the mutant survivors (15, 18, 101 in base; 17, 20, 100 in cw, the same
+  three changes) are believed to change nothing at the ports, but their
+  proofs against the original RTL (`make mutant-proofs`) end without an
+  answer; the testbench section of the review table gives the reasoning;
+- the sign-off's rtl check rests about 1,000 of 20,000 compare points on
+  random cycles in each revision; the project's own proof of each routed
+  netlist (`make eqcheck-final`) covers all of them;
 - the shift mode is not searched by the crossings check (it only shifts
   chains), and the chains are checked by the project's scan shift simulation;
 - IR drop is static, with ideal supplies at the met5 pins; no bump plan was
-  given;
-- the released core reset reaches the core domain's flops through a tree
-  built by the flow, at most 7.3 ns after the synchronizer at ss with a
-  spread of 2.3 ns (run L9; a chain of 45 buffers and 9.1 ns in R4);
-- the views have been used in no chip-level run, and the drop along the
-  block's met5 straps is left to the chip's share of the IR limit;
+  given. The views have been used in no chip-level run;
+- release 1.0 is not made: a `make signoff` from a clean clone and
+  `signoff run --release` of each revision have not been run;
 - flat timing across a hierarchy does not apply, because the block is one
   flat level.
 
@@ -116,25 +122,33 @@ The test command is
 
     make ci
 
-which `.ci/run` calls. It runs the model self-test, the sign-off command's
-function checks (`signoff run signoff/harpy_tfm.toml --only
-lock,design,bench,coverage,mutants`), the unit tests, the four-state reset
-check, synthesis and the flow through placement, the floorplan and scan check
-and its test on bad layouts, the proof of the placed netlist, the scan shift
-simulation, the early sign-off run on the placed layout, then the clock trees,
-routing, ECO and GDS, the routed outline and pin check and its test on bad
-layouts, the scan shift and the proof of the routed netlist, the hand-off
-views with their check and its test on bad views, and the throughput check
-with its test on bad logs, and ends with a count of passed and failed steps.
+which `.ci/run` calls. For the base revision it runs the model self-test,
+the sign-off command's function checks (`signoff run signoff/harpy_tfm.toml
+--only lock,design,bench,coverage,mutants`), the unit tests, the four-state
+reset check, synthesis and the flow through placement, the floorplan and scan
+check and its test on bad layouts, the proof of the placed netlist, the scan
+shift simulation, the early sign-off run on the placed layout, then the clock
+trees, routing, ECO and GDS, the routed outline and pin check and its test on
+bad layouts, the scan shift and the proof of the routed netlist, and the
+hand-off views with their check and its test on bad views. For revision `cw`
+it runs synthesis and the flow through placement, the function checks of
+`signoff/harpy_tfm_cw.toml` with coverage and mutants, the unit tests of the
+weight and the datapath, the four-state reset check, the floorplan and scan
+check, the proof of the placed netlist, the scan shift simulation and the
+early sign-off run. It ends with the throughput check and its test on bad
+logs, and a count of passed and failed steps. Routing, the routed checks and
+the views of `cw` are left to `make signoff`, to keep CI near 20 minutes.
 
     make signoff
 
-rebuilds every stage to GDS, runs the whole sign-off (`signoff run
-signoff/harpy_tfm.toml`) and then the project's own checks (`make
-own-checks`: `xcheck`, `check-floorplan`, `check-routed`, `scan-sim-routed`,
-`eqcheck-final`, `throughput`, `check-views`), each of which runs even when
-one before it fails. Only the sign-off command's `SIGNOFF PASS` signs the
-design off.
+rebuilds every stage of both revisions to GDS, runs the whole sign-off of
+each (`signoff/harpy_tfm.toml` for base, `signoff/harpy_tfm_cw.toml` for cw,
+one at a time) and then each revision's own checks (`make own-checks`:
+`xcheck`, `check-floorplan`, `check-routed`, `scan-sim-routed`,
+`eqcheck-final`, `throughput`, `check-views`, and for cw `units-revision`),
+each of which runs even when one before it fails. `make signoff-revision
+REVISION=cw` does this for one revision. Only the sign-off command's
+`SIGNOFF PASS` signs a revision off.
 
     make views REVISION=base
 
