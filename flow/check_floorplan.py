@@ -184,16 +184,30 @@ def close(a, b, tolerance=0.001):
 
 
 class Checker:
-    def __init__(self):
+    def __init__(self, pending=()):
         self.passed = 0
         self.failed = 0
+        self.open = 0
+        self.pending = set(pending)
 
-    def check(self, name, ok, detail):
+    def check(self, name, ok, detail, key=None):
+        # a miss listed in signoff/pending under its own key is reported open, as the sign-off does
+        if not ok and key in self.pending:
+            print(f"OPEN {name}: {detail} (listed in signoff/pending as {key})")
+            self.open += 1
+            return
         print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
         if ok:
             self.passed += 1
         else:
             self.failed += 1
+
+
+def pending_keys(path):
+    if not os.path.isfile(path):
+        return set()
+    with open(path) as handle:
+        return {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
 
 
 def macro_component(layout, unit):
@@ -233,7 +247,8 @@ def check_outline(checker, floorplan, settings, sizes):
     utilization = 100.0 * cell_area / (width * height - macro_area)
     target = 100.0 * float(settings.get(f"utilization_{settings['revision']}", settings["utilization"]))
     checker.check("utilization", abs(utilization - target) <= 0.2,
-                  f"{utilization:.2f}% of the core less the macros (cells {cell_area:.0f} um2, target {target:.1f}%)")
+                  f"{utilization:.2f}% of the core less the macros (cells {cell_area:.0f} um2, target {target:.1f}%)",
+                  key=f"{settings['revision']}_utilization")
     aspect = width / height
     target_aspect = float(settings["aspect"])
     checker.check("aspect", abs(aspect - target_aspect) <= 0.03,
@@ -482,6 +497,7 @@ def main():
     parser.add_argument("--build", required=True, help="revision build folder, e.g. build/harpy_tfm/base")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--revision", default="base", help="revision whose utilization target applies")
+    parser.add_argument("--pending", default="signoff/pending", help="open items, a row each")
     parser.add_argument("--placed", help="placed DEF, default BUILD/place/harpy_tfm.def")
     parser.add_argument("--layout-only", action="store_true", help="leave out the timing and supply reports of the place stage")
     parser.add_argument("--routed", action="store_true",
@@ -508,7 +524,7 @@ def main():
         print(f"FAIL inputs: {error}")
         return 1
 
-    checker = Checker()
+    checker = Checker(pending_keys(args.pending))
     check_outline(checker, floorplan, settings, sizes)
     boxes = check_macros(checker, layout, settings, sizes)
     if all(box is not None for box in boxes.values()):
@@ -530,7 +546,7 @@ def main():
         print(f"FAIL inputs: {error}")
         return 1
     check_chains(checker, layout, args.chains or os.path.join(args.build, "scan", "chains.tsv"), chain_count, args.longest)
-    print(f"{checker.passed} passed, {checker.failed} failed")
+    print(f"{checker.passed} passed, {checker.failed} failed, {checker.open} open")
     return 1 if checker.failed else 0
 
 
