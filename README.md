@@ -55,8 +55,8 @@ utilization, which is listed below. Release 1.0 is not yet made.
 | DRC, LVS | clean | 0 DRC violations, LVS clean; macros as black boxes | 0 DRC violations, LVS clean | sign-off drc, lvs |
 | routed cells |  | 53,744 cells, 548,047 um2 | 57,462 cells, 580,489 um2 | sign-off placement |
 
-R6 and W2 are the whole sign-off runs of the two revisions on commit
-ba549b0 (the flow and RTL that made them; the base rebuild in a second build folder gave a byte-identical DEF), and the other runs are described in [runs/](runs/README.rst). A
+R7 and W2 are the whole sign-off runs of the two revisions on commit
+9652f12, whose flow, RTL and patches rebuild both layouts exactly (a second build folder of each gave a byte-identical final DEF and GDS; for cw from synthesis on), and the other runs are described in [runs/](runs/README.rst). A
 figure taken from the sign-off command names its check. Paths through the
 SRAMs, their power and the IR drop rest on typical-only SRAM views and are
 estimates.
