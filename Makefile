@@ -38,18 +38,33 @@ PICTURE_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 HOOK_DIR ?= $(PNR_HOOKS)
 HOOKS := $(wildcard $(HOOK_DIR)/*.tcl)
 
-STAGES := floorplan macros pins pdn place cts route eco final
 INPUTS_floorplan := flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl $(NETLIST) $(SRAM_LIBS)
+ifeq ($(REVISION),base)
+STAGES := floorplan macros pins pdn place cts route eco final
 INPUTS_macros := flow/settings.tcl flow/regions.tcl flow/macros.tcl $(BUILD)/floorplan/$(DESIGN).odb
 INPUTS_pins := flow/settings.tcl flow/regions.tcl flow/pins.tcl $(BUILD)/macros/$(DESIGN).odb
 INPUTS_pdn := flow/settings.tcl flow/pdn.tcl $(BUILD)/pins/$(DESIGN).odb
+# the stage where the macros and their keep-outs first stand
+MACRO_STAGE := macros
+else
+# Another revision starts from the base revision's saved database after its
+# power grid: outline, rows, tracks, pins, macros, blockages, taps and grid
+# are read into its own netlist, and the stage fails unless all of them equal
+# the base's.
+BASE_BUILD ?= $(dir $(BUILD_DIR))base
+STAGES := floorplan pdn place cts route eco final
+SCRIPT_pdn := flow/from_base.tcl
+INPUTS_pdn := flow/settings.tcl flow/from_base.tcl $(BUILD)/floorplan/$(DESIGN).odb $(BASE_BUILD)/pdn/$(DESIGN).def
+MACRO_STAGE := pdn
+endif
 INPUTS_place := flow/settings.tcl flow/regions.tcl flow/place.tcl flow/reset_tree.tcl flow/scan_stitch.tcl $(BUILD)/pdn/$(DESIGN).odb $(SDC) constraints/common.tcl $(SRAM_LIBS) $(HOOKS)
 INPUTS_cts := flow/settings.tcl flow/regions.tcl flow/corners.tcl flow/cts.tcl $(BUILD)/place/$(DESIGN).odb $(SDC) constraints/common.tcl $(SRAM_LIBS) $(HOOKS)
 INPUTS_route := flow/settings.tcl flow/corners.tcl flow/route.tcl $(BUILD)/cts/$(DESIGN).odb $(SDC) constraints/common.tcl $(SRAM_LIBS) $(HOOKS)
 INPUTS_eco := flow/settings.tcl flow/corners.tcl flow/eco.tcl $(BUILD)/route/$(DESIGN).odb $(SDC) constraints/common.tcl $(SRAM_LIBS) $(HOOKS)
 INPUTS_final := flow/settings.tcl flow/corners.tcl flow/final.tcl $(BUILD)/eco/$(DESIGN).odb $(SDC) constraints/common.tcl $(SRAM_LIBS) $(HOOKS)
 
-STAGE_ENV = FLOW_OUT=$(BUILD) FLOW_NETLIST=$(NETLIST) FLOW_SDC=$(SDC) FLOW_THREADS=$(THREADS) FLOW_HOOKS=$(HOOK_DIR)
+STAGE_ENV = FLOW_OUT=$(BUILD) FLOW_NETLIST=$(NETLIST) FLOW_SDC=$(SDC) FLOW_THREADS=$(THREADS) FLOW_HOOKS=$(HOOK_DIR) \
+  $(if $(BASE_BUILD),FLOW_BASE=$(BASE_BUILD))
 
 # GDS merge, with the KLayout module
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
@@ -79,7 +94,8 @@ gds: $(BUILD)/final/$(DESIGN).gds
 layout: $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/final.png
 
 check-floorplan: $(BUILD)/place/$(DESIGN).odb
-	$(PYTHON) flow/check_floorplan.py --build $(BUILD) --settings flow/settings.tcl --revision $(REVISION)
+	$(PYTHON) flow/check_floorplan.py --build $(BUILD) --settings flow/settings.tcl --revision $(REVISION) \
+	  --macro-stage $(MACRO_STAGE)
 
 $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).def: $(BUILD)/final/$(DESIGN).odb
 	@test -s $@
@@ -88,7 +104,7 @@ $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).def: $(BUILD)/final/$(DESIGN
 .PHONY: check-routed
 check-routed: $(BUILD)/final/$(DESIGN).odb
 	$(PYTHON) flow/check_floorplan.py --build $(BUILD) --settings flow/settings.tcl --revision $(REVISION) \
-	  --placed $(BUILD)/final/$(DESIGN).def --routed
+	  --macro-stage $(MACRO_STAGE) --placed $(BUILD)/final/$(DESIGN).def --routed
 
 # a stage runs again only when the content of one of its inputs has changed
 $(BUILD)/stamps/%.sha256: FORCE
@@ -100,8 +116,20 @@ $(foreach stage,$(STAGES),$(eval $(BUILD)/stamps/$(stage).sha256: | $(INPUTS_$(s
 $(foreach stage,$(STAGES),$(eval $(BUILD)/$(stage)/$(DESIGN).odb: $(BUILD)/stamps/$(stage).sha256))
 $(BUILD)/%/$(DESIGN).odb:
 	@mkdir -p $(BUILD)/logs $(@D)
-	$(STAGE_ENV) $(PNR) $(PNR_FLAGS) flow/$*.tcl < /dev/null > $(BUILD)/logs/$*.log 2>&1 || { tail -20 $(BUILD)/logs/$*.log; rm -f $@; exit 1; }
-	@grep -E '^(outline|channels|planned|macro|pins|scan|timing|electrical|density|guide|area|cts|reset|route|eco):' $(BUILD)/logs/$*.log || true
+	$(STAGE_ENV) $(PNR) $(PNR_FLAGS) $(or $(SCRIPT_$*),flow/$*.tcl) < /dev/null > $(BUILD)/logs/$*.log 2>&1 || { tail -20 $(BUILD)/logs/$*.log; rm -f $@; exit 1; }
+	@grep -E '^(outline|channels|planned|macro|pins|from_base|scan|timing|electrical|density|guide|area|cts|reset|route|eco):' $(BUILD)/logs/$*.log || true
+
+ifneq ($(REVISION),base)
+# the base's database, built or found up to date by the base's own rules
+$(BASE_BUILD)/pdn/$(DESIGN).def: FORCE
+	$(MAKE) --no-print-directory floorplan REVISION=base BUILD_DIR=$(BASE_BUILD)
+
+# that start fails on a base database with a macro that the netlist lacks
+.PHONY: test-from-base
+test-from-base: $(BUILD)/pdn/$(DESIGN).odb
+	FLOW_BUILD=$(BUILD) FLOW_BASE_BUILD=$(BASE_BUILD) STAGE_SESSION="$(PNR) $(PNR_FLAGS)" \
+	  $(PYTHON) -m unittest -v tests.test_from_base
+endif
 
 PICTURES := $(BUILD)/place/place.png $(BUILD)/route/route.png $(BUILD)/final/final.png
 $(foreach picture,$(PICTURES),$(eval $(picture): $(dir $(picture))$(DESIGN).odb flow/picture.tcl))
@@ -149,6 +177,11 @@ check-views: $(VIEWS)/SHA256SUMS flow/check_views.py flow/views_lef.tcl
 	  --session "$(STAGE_ENV) $(PNR) $(PNR_FLAGS)"
 
 # the views check on good views, on a moved pin and on a missing timing model
+# the routed mode of the floorplan check fails on bad routed layouts of the base revision
+.PHONY: test-check-routed
+test-check-routed: $(BUILD)/final/$(DESIGN).def
+	FLOW_BUILD=$(BUILD) $(PYTHON) -m unittest -v tests.test_check_routed
+
 .PHONY: test-check-views
 test-check-views: $(VIEWS)/SHA256SUMS flow/check_views.py flow/views_lef.tcl tests/test_check_views.py
 	FLOW_BUILD=$(BUILD) VIEWS_SESSION="$(STAGE_ENV) $(PNR) $(PNR_FLAGS)" $(PYTHON) -m unittest -v tests.test_check_views
@@ -236,7 +269,9 @@ signoff-revision: layout
 	exit $$status
 
 ifneq ($(REVISION),base)
-OWN_CHECKS += units-revision
+OWN_CHECKS += units-revision test-from-base
+else
+OWN_CHECKS += test-check-routed test-check-views
 endif
 
 own-checks: $(OWN_CHECKS)

@@ -502,6 +502,8 @@ def main():
     parser.add_argument("--layout-only", action="store_true", help="leave out the timing and supply reports of the place stage")
     parser.add_argument("--routed", action="store_true",
                         help="the DEF given by --placed is the routed one: leave out the place reports and hold it to the frozen outline")
+    parser.add_argument("--macro-stage", default="macros",
+                        help="the stage whose DEF first holds the macros and their keep-outs, default macros")
     parser.add_argument("--chains", help="chain order, default BUILD/scan/chains.tsv")
     parser.add_argument("--package", default="rtl/tfm_pkg.sv", help="the RTL package that gives SCAN_CHAINS")
     parser.add_argument("--longest", type=int, default=600, help="most flops in one chain")
@@ -518,7 +520,7 @@ def main():
     try:
         sizes = read_sizes(lef_paths(settings))
         floorplan = Layout(os.path.join(args.build, "floorplan", f"{DESIGN}.def"))
-        macros_stage = Layout(os.path.join(args.build, "macros", f"{DESIGN}.def"))
+        macros_stage = Layout(os.path.join(args.build, args.macro_stage, f"{DESIGN}.def"))
         layout = Layout(placed_path)
     except (OSError, KeyError, ValueError) as error:
         print(f"FAIL inputs: {error}")

@@ -261,26 +261,27 @@ capacity, summed over all gcell edges). Area is the standard-cell area.
      - 0
      - 580,489 routed (57,462 cells)
      - cw_layout
+   * - W3
+     - revision cw started from the base's database after the grid stage
+     - GDS equal to W2's; W2's sign-off stands
+     - as W2
+     - 0
+     - as W2
+     - as W2
+     - 0
+     - as W2
+     - cw_layout
 
 Records: ``first_synthesis.rst`` (S1, S2 and the lane count),
-``placement.rst`` (P1 to P3), ``throughput.rst``, ``routing.rst`` (R1, R2)
-``signoff.rst`` (R3, R4, the whole sign-off runs with excerpts of their
-reports) and ``cw_synthesis.rst`` (C1, the first synthesis of revision
-``cw``). ``cw_layout.rst`` (W1, W2) records the layouts and sign-off runs of revision cw. ``mutant_proofs.rst`` records the proofs tried on the survivors of
-the mutation run. ``signoff.csv`` is written by ``signoff run signoff/harpy_tfm.toml
-reports) and ``layout_closure.rst`` (L1 to L9: the channels' overflow, the
-repair overhead, the core reset tree and the clock trunk). From L1 on the
-overflow is counted with the route stage's layer adjustments. ``signoff.csv`` is written by ``signoff run signoff/harpy_tfm.toml
---record`` (run R4) and committed as written; later whole runs compare their
-figures with it.
-
-RTL freeze
-----------
-
-The RTL is frozen at the state signed off in R4 (``rtl/`` as last changed by
-commit ae8d55a: three solver lanes, coverage 98.4% of lines and 96.3% of branches in the
-sign-off's coverage group, which CI runs). From here on every change to
-``rtl/`` needs a reason from a report, a review or a failing test, written in
-its commit message. The whole sign-off runs R3 and R4 called for no RTL
-change: their misses were in the constraints, the sign-off configuration,
-the cell choice and the layout flow.
+``placement.rst`` (P1 to P3), ``throughput.rst``, ``routing.rst`` (R1, R2),
+``signoff.rst`` (R3 to R7, the whole sign-off runs with excerpts of their
+reports), ``layout_closure.rst`` (L1 to L9: the channels' overflow, the
+repair overhead, the core reset tree and the clock trunk; from L1 on the
+overflow is counted with the route stage's layer adjustments),
+``cw_synthesis.rst`` (C1, the first synthesis of revision ``cw``) and
+``cw_layout.rst`` (W1 to W3, the layouts and sign-off runs of revision
+``cw``). ``mutant_proofs.rst`` records the proofs tried on the survivors of
+the mutation run. ``signoff.csv`` is written by ``signoff run
+signoff/harpy_tfm.toml --record`` and ``signoff run signoff/harpy_tfm_cw.toml
+--record`` and committed as written; later whole runs compare their figures
+with it.

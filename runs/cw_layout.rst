@@ -1,12 +1,18 @@
 Layout and sign-off of revision cw
 ==================================
 
-Revision ``cw`` is laid out by the base revision's own stage scripts on its
-own netlist (``make layout REVISION=cw``). The floorplan, macro, pin and grid
-stages read the frozen outline, macro places and pin rules of the base, so
-the outline, the macros, the grid and every pin come out as in the base; the
-sign-off's frozen check compares pins, pin order and outline with the base
-revision's final DEF.
+Revision ``cw`` is laid out on the base revision's saved database
+(``make layout REVISION=cw``). Its floorplan stage links the cw netlist and
+swaps in the scan flops, and its next stage (``flow/from_base.tcl``) reads the
+outline, rows, tracks, pins, macros, blockages, taps and power grid of the
+base's database after the grid stage into that netlist. The stage compares
+each of these sections of the DEF that it writes with the base's and stops on
+any difference. Placement, the trees, routing, the ECO stage and the GDS then
+run as in the base. The sign-off's frozen check compares pins, pin order and
+outline with the base revision's final DEF.
+
+Up to W2 the cw flow ran the base's floorplan, macro, pin and grid scripts
+on its own netlist instead (run W3 below).
 
 W1: first layout and whole sign-off
 -----------------------------------
@@ -73,3 +79,26 @@ inputs through the configuration's includes) and the unit tests of the
 weight and the datapath passed. The floorplan and routed checks fail on one
 item each, the starting utilization of 48.58% against 48%, which is listed
 in ``signoff/pending``.
+
+W3: the start from the base's database
+--------------------------------------
+
+W3 rebuilt the W2 layout with the stage that reads the base's database in
+place of the floorplan, macro, pin and grid scripts. Every section that the
+stage compares equalled the base's::
+
+    from_base: rows        equal to the base (1453 lines)
+    from_base: components  equal to the base (11321 lines)
+    from_base: pins        equal to the base (1361 lines)
+    from_base: blockages   equal to the base (19 lines)
+    from_base: specialnets equal to the base (62122 lines)
+    from_base: 11312 taps made from the base's list
+
+The DEF of that stage is the same file as W2's grid stage wrote, and
+placement, the trees, routing, the ECO stage and the GDS merge gave the W2
+files again: the placed DEF, the final DEF and the GDS have W2's SHA-256
+sums. The sign-off of W2 therefore stands for W3 and was not run again. The
+floorplan and routed checks on W3 gave 87 passed and the one open item, the
+starting utilization. ``make test-from-base REVISION=cw`` shows the stage
+failing on a base DEF that has one macro more than the netlist, and passing
+on the base's own.

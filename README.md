@@ -16,10 +16,10 @@ the kit. It is delivered in two revisions in one outline with the same pins:
 the patches in `eco/cw/` to a copy of that RTL and its testbench. The ID
 register tells them apart (0x48544D01 and 0x48544D02).
 
-![Routed base revision, run R6](doc/images/route_base_small.png)
+![Routed base revision, run R7](doc/images/route_base_small.png)
 
-*Routed base revision (run R6; [full size](doc/images/route_base.png), and
-revision cw, run W2, [here](doc/images/route_cw.png)), drawn by
+*Routed base revision (run R7, the final stage; [full size](doc/images/route_base.png), and
+revision cw, runs W2 and W3, [here](doc/images/route_cw.png)), drawn by
 `flow/picture.tcl`: six gather banks in two rows, the delay table, transmit
 table and partial sums along the spine, the logic in the west column, the west
 region, the two spine channels and the gaps between the macros. Gathers enter
@@ -96,10 +96,6 @@ Open:
 - revision cw starts at 48.58% of the base outline's free core, against its
   target of 48%: the drop came to 9.5% more cell area, not the estimated 8%,
   and is neither padded nor cut (`signoff/pending`, run C1);
-- the cw layout runs the base revision's floorplan, macro, pin and grid
-  scripts, whose outline, macro places and pins are frozen, on its own
-  netlist; it does not start from the base's saved database. The sign-off's
-  frozen check shows the outline, pins and pin order equal to the base's;
 - the mutant survivors (15, 18, 101 in base; 17, 20, 100 in cw, the same
   three changes) are believed to change nothing at the ports, but their
   proofs against the original RTL (`make mutant-proofs`) end without an
@@ -127,17 +123,17 @@ the sign-off command's function checks (`signoff run signoff/harpy_tfm.toml
 --only lock,design,bench,coverage,mutants`), the unit tests, the four-state
 reset check, synthesis and the flow through placement, the floorplan and scan
 check and its test on bad layouts, the proof of the placed netlist, the scan
-shift simulation, the early sign-off run on the placed layout, then the clock
-trees, routing, ECO and GDS, the routed outline and pin check and its test on
-bad layouts, the scan shift and the proof of the routed netlist, and the
-hand-off views with their check and its test on bad views. For revision `cw`
-it runs synthesis and the flow through placement, the function checks of
-`signoff/harpy_tfm_cw.toml` with coverage and mutants, the unit tests of the
-weight and the datapath, the four-state reset check, the floorplan and scan
-check, the proof of the placed netlist, the scan shift simulation and the
-early sign-off run. It ends with the throughput check and its test on bad
-logs, and a count of passed and failed steps. Routing, the routed checks and
-the views of `cw` are left to `make signoff`, to keep CI near 20 minutes.
+shift simulation and the early sign-off run on the placed layout. For
+revision `cw` it runs synthesis and the flow through placement, the function
+checks of `signoff/harpy_tfm_cw.toml` with coverage and mutants, the unit
+tests of the weight and the datapath, the four-state reset check, the
+floorplan and scan check, the proof of the placed netlist, the scan shift
+simulation and the early sign-off run. It ends with the throughput check and
+its test on bad logs, and a count of passed and failed steps. CI routes
+neither revision: the clock trees, routing, ECO and GDS, the routed checks,
+the proofs of the routed netlists, the views and the tests of the routed and
+views checks on bad inputs are left to `make signoff`, to keep CI near 20
+minutes.
 
     make signoff
 
@@ -145,7 +141,8 @@ rebuilds every stage of both revisions to GDS, runs the whole sign-off of
 each (`signoff/harpy_tfm.toml` for base, `signoff/harpy_tfm_cw.toml` for cw,
 one at a time) and then each revision's own checks (`make own-checks`:
 `xcheck`, `check-floorplan`, `check-routed`, `scan-sim-routed`,
-`eqcheck-final`, `throughput`, `check-views`, and for cw `units-revision`),
+`eqcheck-final`, `throughput`, `check-views`, for base `test-check-routed`
+and `test-check-views`, and for cw `units-revision` and `test-from-base`),
 each of which runs even when one before it fails. `make signoff-revision
 REVISION=cw` does this for one revision. Only the sign-off command's
 `SIGNOFF PASS` signs a revision off.
@@ -172,7 +169,11 @@ With `REVISION=cw` make writes a copy of `rtl/`, `tb/`, `tests/` and
 `design.json` under `build/harpy_tfm/cw/src/`, applies every `eco/cw/*.patch`
 to it in name order (`flow/revision_source.py`) and builds from the copy's
 `build/harpy_tfm/cw/design.json`, so `make synth REVISION=cw` and the later
-targets take the `cw` RTL while `rtl/` stays the base's. `make units-revision
+targets take the `cw` RTL while `rtl/` stays the base's. The `cw` layout
+starts from the base's saved database after its grid stage, which make builds
+first: outline, rows, tracks, pins, macros, blockages, taps and grid are read
+from it into the `cw` netlist (`flow/from_base.tcl`), and that stage fails
+unless each of them equals the base's. `make units-revision
 REVISION=cw` runs the unit tests of the weight and of the datapath on that
 copy (about five minutes on three processors).
 
