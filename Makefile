@@ -43,7 +43,7 @@ ifeq ($(REVISION),base)
 STAGES := floorplan macros pins pdn place cts route eco final
 INPUTS_macros := flow/settings.tcl flow/regions.tcl flow/macros.tcl $(BUILD)/floorplan/$(DESIGN).odb
 INPUTS_pins := flow/settings.tcl flow/regions.tcl flow/pins.tcl $(BUILD)/macros/$(DESIGN).odb
-INPUTS_pdn := flow/settings.tcl flow/pdn.tcl $(BUILD)/pins/$(DESIGN).odb
+INPUTS_pdn := flow/settings.tcl flow/pdn.tcl flow/supplies.tcl $(BUILD)/pins/$(DESIGN).odb
 # the stage where the macros and their keep-outs first stand
 MACRO_STAGE := macros
 else
@@ -54,7 +54,7 @@ else
 BASE_BUILD ?= $(dir $(BUILD_DIR))base
 STAGES := floorplan pdn place cts route eco final
 SCRIPT_pdn := flow/from_base.tcl
-INPUTS_pdn := flow/settings.tcl flow/from_base.tcl $(BUILD)/floorplan/$(DESIGN).odb $(BASE_BUILD)/pdn/$(DESIGN).def
+INPUTS_pdn := flow/settings.tcl flow/from_base.tcl flow/supplies.tcl $(BUILD)/floorplan/$(DESIGN).odb $(BASE_BUILD)/pdn/$(DESIGN).def
 MACRO_STAGE := pdn
 endif
 INPUTS_place := flow/settings.tcl flow/regions.tcl flow/place.tcl flow/reset_tree.tcl flow/scan_stitch.tcl $(BUILD)/pdn/$(DESIGN).odb $(SDC) constraints/common.tcl $(SRAM_LIBS) $(HOOKS)

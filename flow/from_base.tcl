@@ -143,13 +143,7 @@ foreach {name type} {VPWR POWER VGND GROUND} {
 }
 read_def -floorplan_initialize $floorplan_def
 
-add_global_connection -net VPWR -inst_pattern {.*} -pin_pattern {^VPWR$} -power
-add_global_connection -net VPWR -inst_pattern {.*} -pin_pattern {^VPB$}
-add_global_connection -net VPWR -inst_pattern {.*} -pin_pattern {^vccd1$}
-add_global_connection -net VGND -inst_pattern {.*} -pin_pattern {^VGND$} -ground
-add_global_connection -net VGND -inst_pattern {.*} -pin_pattern {^VNB$}
-add_global_connection -net VGND -inst_pattern {.*} -pin_pattern {^vssd1$}
-global_connect
+source [file join [file dirname [info script]] supplies.tcl]
 foreach net {VPWR VGND} {
   check_power_grid -net $net
 }

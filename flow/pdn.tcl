@@ -6,13 +6,7 @@ read_db $out_dir/pins/$design.odb
 tapcell -distance 14 -tapcell_master $tap_cell -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # supplies
-add_global_connection -net VPWR -inst_pattern {.*} -pin_pattern {^VPWR$} -power
-add_global_connection -net VPWR -inst_pattern {.*} -pin_pattern {^VPB$}
-add_global_connection -net VPWR -inst_pattern {.*} -pin_pattern {^vccd1$}
-add_global_connection -net VGND -inst_pattern {.*} -pin_pattern {^VGND$} -ground
-add_global_connection -net VGND -inst_pattern {.*} -pin_pattern {^VNB$}
-add_global_connection -net VGND -inst_pattern {.*} -pin_pattern {^vssd1$}
-global_connect
+source [file join [file dirname [info script]] supplies.tcl]
 set_voltage_domain -name CORE -power VPWR -ground VGND
 
 # cell grid: met1 rails, met4 straps between the macros, met5 straps over everything as the block pins
