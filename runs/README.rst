@@ -271,6 +271,26 @@ capacity, summed over all gcell edges). Area is the standard-cell area.
      - 0
      - as W2
      - cw_layout
+   * - R8, W4
+     - ``make signoff`` in a clean clone of 55c2a69
+     - GDS of both equal to R7's and W3's; whole sign-off PASS (29 and 30 passed)
+     - as R7, W2
+     - 0
+     - as R7, W2
+     - as R7, W2
+     - 0
+     - as R7, W2
+     - release
+   * - R9, W5
+     - ``signoff run --release`` of both revisions on R8 and W4
+     - release bars PASS (30 and 31 passed)
+     - as R7, W2
+     - 0
+     - as R7, W2
+     - as R7, W2
+     - 0
+     - as R7, W2
+     - release
 
 Records: ``first_synthesis.rst`` (S1, S2 and the lane count),
 ``placement.rst`` (P1 to P3), ``throughput.rst``, ``routing.rst`` (R1, R2),
@@ -280,7 +300,8 @@ repair overhead, the core reset tree and the clock trunk; from L1 on the
 overflow is counted with the route stage's layer adjustments),
 ``cw_synthesis.rst`` (C1, the first synthesis of revision ``cw``) and
 ``cw_layout.rst`` (W1 to W3, the layouts and sign-off runs of revision
-``cw``). ``mutant_proofs.rst`` records the proofs tried on the survivors of
+``cw``). ``release.rst`` records release 1.0 (R8, R9, W4, W5).
+``mutant_proofs.rst`` records the proofs tried on the survivors of
 the mutation run. ``signoff.csv`` is written by ``signoff run
 signoff/harpy_tfm.toml --record`` and ``signoff run signoff/harpy_tfm_cw.toml
 --record`` and committed as written; later whole runs compare their figures

@@ -1,0 +1,88 @@
+Release 1.0
+===========
+
+Release 1.0 is built from commit 55c2a69. A clean clone of that commit,
+with an empty build folder, was given ``make signoff``, which synthesized and
+laid out both revisions to GDS, ran the whole sign-off of each and then each
+revision's own checks (runs R8 for base and W4 for cw). It ended with exit 0
+after 3,027 s on this machine. Each revision was then judged with the release
+bars from the same clone (``signoff run signoff/harpy_tfm.toml --release``,
+run R9, and ``signoff run signoff/harpy_tfm_cw.toml --release``, run W5).
+
+Rebuild
+-------
+
+The final DEF and GDS of both revisions are the files signed off in R7 and
+W2: their SHA-256 sums are equal. The whole sign-off of each ended::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS harpy_tfm-base: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS harpy_tfm-cw: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The lock check had nothing to compare in that clone, since the locked files
+cannot be reached from its folder. The clone was then moved to where they
+can, and the lock check of both release runs ran there and passed. Every figure of the
+README's table was given again: setup slack +0.123 ns (base, the shift mode)
+and +0.275 ns (cw), hold +0.079 and +0.060 ns, 16,872 cycles a tile, 53,744
+and 57,462 routed cells. The record check found all 16 figures of each
+revision within its tolerance of ``runs/signoff.csv``.
+
+The own checks in the same call:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - base
+     - cw
+   * - four-state reset check
+     - pass
+     - pass
+   * - floorplan and scan check
+     - 88 passed
+     - 87 passed, 1 open (starting utilization, listed)
+   * - routed check
+     - 88 passed
+     - 87 passed, 1 open (the same)
+   * - scan shift of the routed netlist
+     - 12 chains, 0 wrong bits
+     - 12 chains, 0 wrong bits
+   * - proof of the routed netlist
+     - equivalent
+     - equivalent
+   * - throughput
+     - 16,872 cycles, limit 17,065
+     - 16,872 cycles, limit 17,065
+   * - views read back
+     - 16 passed
+     - 16 passed
+   * - tests on bad inputs
+     - routed check and views check pass
+     - start from the base database passes
+   * - unit tests
+     -
+     - weight 8 passed, datapath 3 passed
+
+Release bars
+------------
+
+Both release runs passed every check that applies::
+
+    signoff 1.6d: harpy_tfm-base (block, sky130hd); logs in build/signoff/release-base
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 642 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS harpy_tfm-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    signoff 1.6d: harpy_tfm-cw (block, sky130hd); logs in build/signoff/release-cw
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  frozen       3 of 3 items passed, 213 s
+    PASS  drc          3 of 3 items passed, 762 s
+    SIGNOFF PASS harpy_tfm-cw: 31 passed; not applicable: rebuilt, levels, faults
+
+No item of the sign-off is on the pending list. The release carries the
+project's own listed misses in ``signoff/pending``, which the sign-off does
+not judge: the global-route overflow of both revisions and the cw starting
+utilization of 48.58% against 48%. The mutant survivors of both revisions
+are still without a decided proof.

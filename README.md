@@ -30,7 +30,14 @@ on the north edge of the west column, scan on its south edge.*
 GDS-streamed layouts end in `SIGNOFF PASS harpy_tfm-base` (run R7, 29 passed)
 and `SIGNOFF PASS harpy_tfm-cw` (run W2, 30 passed, its frozen check
 included), and the own checks of both pass except the cw starting
-utilization, which is listed below. Release 1.0 is not yet made.
+utilization, which is listed below.
+
+**Release 1.0 is built from commit 55c2a69.** `make signoff` in a clean
+clone of it rebuilt both layouts with the same final DEF and GDS as R7 and
+W2 and signed both off again (runs R8 and W4), and `signoff run --release`
+of each revision ended in `SIGNOFF PASS harpy_tfm-base` (30 passed) and
+`SIGNOFF PASS harpy_tfm-cw` (31 passed), runs R9 and W5
+([record](runs/release.rst)). The release carries the misses listed below.
 
 ## Targets and results
 
@@ -56,7 +63,10 @@ utilization, which is listed below. Release 1.0 is not yet made.
 | routed cells |  | 53,744 cells, 548,047 um2 | 57,462 cells, 580,489 um2 | sign-off placement |
 
 R7 and W2 are the whole sign-off runs of the two revisions on commit
-9652f12, whose flow, RTL and patches rebuild both layouts exactly (a second build folder of each gave a byte-identical final DEF and GDS; for cw from synthesis on), and the other runs are described in [runs/](runs/README.rst). A
+9652f12. The release commit 55c2a69, on which cw starts from the base's saved
+database (run W3), rebuilt both layouts byte for byte from a clean clone and
+gave every figure of this table again (runs R8 and W4), and the other runs
+are described in [runs/](runs/README.rst). A
 figure taken from the sign-off command names its check. Paths through the
 SRAMs, their power and the IR drop rest on typical-only SRAM views and are
 estimates.
@@ -107,8 +117,6 @@ Open:
   chains), and the chains are checked by the project's scan shift simulation;
 - IR drop is static, with ideal supplies at the met5 pins; no bump plan was
   given. The views have been used in no chip-level run;
-- release 1.0 is not made: a `make signoff` from a clean clone and
-  `signoff run --release` of each revision have not been run;
 - flat timing across a hierarchy does not apply, because the block is one
   flat level.
 
