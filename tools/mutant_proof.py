@@ -10,6 +10,7 @@ RTL, which closes the chain from the mutated RTL to the original.
 import argparse
 import os
 import pathlib
+import re
 import shutil
 import subprocess
 import sys
@@ -173,6 +174,8 @@ def main():
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--units", action="store_true",
                         help="prove the units around the mutant, with the others as black boxes")
+    parser.add_argument("--setting", action="append", default=[],
+                        help="another line of the mutant job, such as 'registers: free'")
     parser.add_argument("--gatesyn", default="gatesyn")
     parser.add_argument("--eqcheck", default="eqcheck")
     args = parser.parse_args()
@@ -186,6 +189,8 @@ def main():
         boxes = [pathlib.Path(file).stem for file in args.files
                  if pathlib.Path(file).stem not in kept and not file.endswith("_pkg.sv")]
         name += "_units"
+    if args.setting:
+        name += "_" + "_".join(re.sub(r"\W+", "_", line).strip("_") for line in args.setting)
     out = args.out.resolve() / name
     shutil.rmtree(out, ignore_errors=True)
     out.mkdir(parents=True)
@@ -209,7 +214,7 @@ def main():
         "reset_cycles: 4",
         # both designs are one chip: what no reset sets powers up alike
         "unset_registers: coupled",
-    ])
+    ] + args.setting)
     if args.mutant == "control":
         sys.exit(0 if code == 1 else 1)
     if code:
