@@ -1,0 +1,20 @@
+// the kit's integrated clock gate as its Liberty statetable gives it: the
+// latch is open while CLK is low
+module sky130_fd_sc_hd__sdlclkp_4 (
+  input  logic CLK,
+  input  logic GATE,
+  input  logic SCE,
+  output logic GCLK
+);
+
+  logic enable;
+
+  always_latch begin
+    if (!CLK) begin
+      enable = GATE || SCE;
+    end
+  end
+
+  assign GCLK = CLK && enable;
+
+endmodule

@@ -1,0 +1,277 @@
+#!/usr/bin/env python3
+"""Prove mutation survivors of the sequencer unobservable, by model checking.
+
+The scope is the sequencer, the ray issue, the three solver lanes and the
+time writer; every other unit is an input. Facts of the original scope are
+proved first (solver_lemma, with the lane facts of lane_lemma). A miter of the
+original and the mutated scope then takes those facts as given and proves
+that every output of the scope, and every register but the few that the
+mutant may change, stays equal from reset. Control jobs must fail.
+"""
+
+import argparse
+import json
+import os
+import pathlib
+import re
+import shutil
+import signal
+import subprocess
+import sys
+import time
+
+HERE = pathlib.Path(__file__).resolve().parent
+ROOT = HERE.parent.parent
+
+RTL = ["tfm_pkg.sv", "tfm_sequencer.sv", "tfm_ray_issue.sv", "tfm_solver_lane.sv",
+       "tfm_isqrt_step2.sv", "tfm_time_writer.sv"]
+CONFIG_RTL = ["tfm_pkg.sv", "tfm_sync.sv", "tfm_clock_gate.sv", "tfm_cdc.sv", "tfm_sequencer.sv"]
+
+# file, text, replacement; each text must occur exactly once
+MUTANTS = {
+    "18": [
+        ("tfm_sequencer.sv",
+         "        tx_free[acc_parity] <= 1'b1;\n",
+         "        tx_free[acc_parity] <= 1'b1;\n        tx_free[1] <= 1'b1;\n"),
+    ],
+    "101": [
+        ("tfm_sequencer.sv",
+         "        ABORTING: begin\n",
+         "        ABORTING: begin\n          solver_clear <= 1'b1;\n"),
+        ("tfm_sequencer.sv",
+         "        FIN: begin\n",
+         "        FIN: begin\n          solver_clear <= 1'b1;\n"),
+    ],
+    # the configuration copy is taken on the falling edge (mutant 15): the
+    # configuration facts must fail on it
+    "control_config": [
+        ("tfm_clock_gate.sv",
+         "    .CLK  (clk),\n",
+         "    .CLK  (!clk),\n"),
+    ],
+    # the run is never acknowledged: the miter must find the outputs apart
+    "control": [
+        ("tfm_sequencer.sv",
+         "            run_ack <= 1'b1;\n",
+         ""),
+    ],
+    # an accumulation may start before its tables are written: the facts of
+    # the original must fail on it
+    "control_facts": [
+        ("tfm_sequencer.sv",
+         "                  && delay_present[acc_group[0]]\n                  && tx_present[acc_parity]\n",
+         "\n"),
+    ],
+    # a lane loads a ray into a slot that holds one: the lane facts must fail
+    # on it
+    "control_lane": [
+        ("tfm_solver_lane.sv",
+         "  assign load = !slot_valid[5] && ray_valid;\n",
+         "  assign load = ray_valid;\n"),
+    ],
+}
+
+# registers of the scope that each mutant may change; the miter states how
+EXEMPT = {
+    "18": ["u_sequencer.tx_free"],
+    "101": ["u_sequencer.solver_clear", "u_time_writer.delay_count", "u_time_writer.tx_count"],
+    "control": [],
+}
+
+# the clock gate cell as its Liberty statetable gives it, and a register on
+# the proof's own step, which only the native front end reads
+CONFIG_FILES = ["clock_gate_cell.sv", "config_lemma.sv", "step_delay.v"]
+LANE_FILES = ["ray_class_pkg.sv", "lane_count.sv", "lane_lemma.sv"]
+LEMMA_FILES = ["ray_class_pkg.sv", "lane_count.sv", "solver_scope.sv", "solver_facts.sv",
+               "solver_probe.sv", "solver_environment.sv"]
+
+# name: top, harness files, mutant, whether it must pass, solver; a control
+# runs deeper from reset, so that it fails on a trace rather than on
+# induction. The miters hold both copies of every data path, which z3's
+# rewriting takes apart where yices was seen to stall for minutes
+JOBS = {
+    "config": ("config_lemma", CONFIG_FILES, None, True, "yices"),
+    "config_control": ("config_lemma", CONFIG_FILES, "control_config", False, "yices"),
+    "lane": ("lane_lemma", LANE_FILES, None, True, "yices"),
+    "lane_control": ("lane_lemma", LANE_FILES, "control_lane", False, "yices"),
+    "solver": ("solver_lemma", LEMMA_FILES + ["solver_lemma.sv"], None, True, "yices"),
+    "solver_control": ("solver_lemma", LEMMA_FILES + ["solver_lemma.sv"], "control_facts", False, "yices"),
+    "solver_cover": ("solver_cover", LEMMA_FILES + ["solver_cover.sv"], None, "cover", "yices"),
+    "miter_18": ("miter_18", LEMMA_FILES + ["miter_18.sv"], "18", True, "z3"),
+    "miter_101": ("miter_101", LEMMA_FILES + ["miter_101.sv"], "101", True, "z3"),
+    "miter_control": ("miter_control", LEMMA_FILES + ["miter_control.sv"], "control", False, "z3"),
+}
+
+VERDICTS = {0: "PASS", 2: "FAIL"}
+CONTROL_DEPTH = 20
+# steps from reset to the first one-way time written, with room to spare
+COVER_DEPTH = 130
+
+
+def edit(folder, edits):
+    for name, text, replacement in edits:
+        target = folder / name
+        content = target.read_text()
+        if content.count(text) != 1:
+            sys.exit(f"{name}: the text of the edit occurs {content.count(text)} times")
+        target.write_text(content.replace(text, replacement))
+
+
+def rename_mutated(folder, edits):
+    """Give the edited modules and the scope around them names of their own,
+    so that both copies can stand in one miter."""
+    modules = sorted({name[:-3] for name, _, _ in edits})
+    for name in modules + ["solver_scope"]:
+        path = folder / f"{name}.sv"
+        content = path.read_text()
+        for module in modules + ["solver_scope"]:
+            content = re.sub(rf"(?<=\bmodule ){module}\b", f"{module}_mutant", content)
+            content = re.sub(rf"^(\s*){module}(?=\s*#|\s+\w+\s*\()", rf"\g<1>{module}_mutant", content, flags=re.M)
+        path.with_name(f"{name}_mutant.sv").write_text(content)
+
+
+def scope_registers(src):
+    """Registers, memories and outputs of the original scope, by hierarchical name."""
+    netlist = src / "scope.json"
+    files = [str(src / name) for name in RTL] + [str(src / "solver_scope.sv")]
+    command = ["yosys", "-q", "-p",
+               f"read_slang {' '.join(files)} --top solver_scope; proc; write_json {netlist}"]
+    if subprocess.run(command).returncode:
+        sys.exit("yosys could not read the scope")
+    module = json.loads(netlist.read_text())["modules"]["solver_scope"]
+    names = {}
+    for name, net in module["netnames"].items():
+        for bit in net["bits"]:
+            names.setdefault(bit, []).append(name)
+    registers = set()
+    for cell in module["cells"].values():
+        if "dff" in cell["type"]:
+            for bit in cell["connections"]["Q"]:
+                registers.update(name for name in names.get(bit, []) if not name.startswith("$"))
+    memories = []
+    for name, memory in module.get("memories", {}).items():
+        first = memory.get("start_offset", 0)
+        memories += [f"{name}[{index}]" for index in range(first, first + memory["size"])]
+    outputs = [name for name, port in module["ports"].items() if port["direction"] == "output"]
+    return sorted(registers), memories, outputs
+
+
+def write_equal(src, exempt):
+    registers, memories, outputs = scope_registers(src)
+    missing = [name for name in exempt if name not in registers]
+    if missing:
+        sys.exit(f"no such register in the scope: {', '.join(missing)}")
+    lines = ["  logic coupled = 1'b1;", "",
+             "  always_ff @(posedge clk) begin", "    coupled <= 1'b0;", "  end", "",
+             "  always_comb begin",
+             "    // both copies power up alike"]
+    for name in registers + memories:
+        lines.append(f"    if (coupled) assume (original.{name} == mutant.{name});")
+    lines.append("    // outputs and registers that the mutant leaves alone")
+    for name in outputs:
+        lines.append(f"    assert (original.{name} == mutant.{name});")
+    for name in registers + memories:
+        if name not in exempt:
+            lines.append(f"    assert (original.{name} == mutant.{name});")
+    lines.append("  end")
+    (src / "equal.svh").write_text("\n".join(lines) + "\n")
+    return len(registers) + len(memories), len(outputs)
+
+
+def prepare(job, out, depth, timeout):
+    top, harness, mutant, kind, solver = JOBS[job]
+    mode = "cover" if kind == "cover" else "prove"
+    if kind == "cover":
+        depth = COVER_DEPTH
+    elif not kind:
+        depth = max(depth, CONTROL_DEPTH)
+    folder = out / job
+    shutil.rmtree(folder, ignore_errors=True)
+    src = folder / "src"
+    src.mkdir(parents=True)
+    rtl = CONFIG_RTL if job.startswith("config") else RTL
+    for name in rtl:
+        shutil.copyfile(ROOT / "rtl" / name, src / name)
+    for name in harness:
+        shutil.copyfile(HERE / name, src / name)
+    files = list(rtl)
+    if job.startswith("miter"):
+        edits = MUTANTS[mutant]
+        rename_mutated(src, edits)
+        edit(src, [(name[:-3] + "_mutant.sv", text, replacement) for name, text, replacement in edits])
+        files += sorted({name[:-3] + "_mutant.sv" for name, _, _ in edits}) + ["solver_scope_mutant.sv"]
+        # the facts of the original are proved by the solver job and taken here
+        facts = src / "solver_facts.sv"
+        facts.write_text(facts.read_text().replace("assert (", "assume ("))
+        write_equal(src, EXEMPT[mutant])
+    elif mutant:
+        edit(src, MUTANTS[mutant])
+    native = [name for name in harness if name.endswith(".v")]
+    files = (["tfm_pkg.sv"] + [name for name in files if name != "tfm_pkg.sv"]
+             + [name for name in harness if name not in native])
+    options = ["multiclock on"] if native else []
+    script = [
+        "[options]", f"mode {mode}", f"depth {depth}", f"timeout {timeout}"] + options + ["",
+        "[engines]", f"smtbmc {solver}", "",
+        "[script]"] + [f"read_verilog -formal {name}" for name in native] + [
+        f"read_slang {' '.join(files)} --top {top}",
+        f"hierarchy -top {top}",
+        # the design's own immediate assertions are checked by simulation
+        # and need the units outside the scope
+        "delete t:$check a:src=tfm_* %i",
+        f"prep -top {top}",
+        # one register a bit, so that the data paths drop out of the cone
+        "memory_map", "opt -fast", "opt_clean", "",
+        "[files]"] + [f"src/{name}" for name in files + native]
+    if (src / "equal.svh").exists():
+        script.append("src/equal.svh")
+    (folder / f"{job}.sby").write_text("\n".join(script) + "\n")
+    return folder / f"{job}.sby"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("jobs", nargs="*", help="some of the jobs below; all by default")
+    parser.add_argument("--out", type=pathlib.Path, default=ROOT / "build" / "mutants" / "open")
+    parser.add_argument("--depth", type=int, default=3, help="induction depth")
+    parser.add_argument("--timeout", type=int, default=600, help="wall-clock budget of each job in seconds")
+    parser.add_argument("--cpu", default="0", help="the processor that the solver is pinned to")
+    args = parser.parse_args()
+
+    jobs = args.jobs or list(JOBS)
+    unknown = [job for job in jobs if job not in JOBS]
+    if unknown:
+        parser.error(f"no such job: {', '.join(unknown)}")
+    out = args.out.resolve()
+    out.mkdir(parents=True, exist_ok=True)
+    failed = []
+    for job in jobs:
+        sby = prepare(job, out, args.depth, args.timeout)
+        start = time.time()
+        with open(sby.with_suffix(".log"), "w") as log:
+            # sby was seen to hang after its own time-out, so the whole group is
+            # killed a minute later
+            process = subprocess.Popen(["taskset", "-c", args.cpu, "sby", "-f", sby.name],
+                                       cwd=sby.parent, stdout=log, stderr=subprocess.STDOUT,
+                                       start_new_session=True)
+            try:
+                code = process.wait(timeout=args.timeout + 60)
+            except subprocess.TimeoutExpired:
+                os.killpg(process.pid, signal.SIGKILL)
+                process.wait()
+                code = -1
+        seconds = time.time() - start
+        verdict = VERDICTS.get(code, "no answer")
+        kind = JOBS[job][3]
+        good = verdict == "FAIL" if not kind else verdict == "PASS"
+        role = {True: "proof, must pass", False: "control, must fail", "cover": "every cover must be reached"}[kind]
+        print(f"{job}: sby exit {code}, {verdict} in {seconds:.0f} s, "
+              f"{'as required' if good else 'NOT as required'} ({role})", flush=True)
+        if not good:
+            failed.append(job)
+    print(f"{len(jobs) - len(failed)} passed, {len(failed)} failed")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
