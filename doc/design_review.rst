@@ -329,10 +329,14 @@ Testbench
 
 These entries record the mutants that the sign-off's mutation run leaves
 alive, and what covers the behaviour behind each. A mutant that no input
-sequence is believed to show at the ports is answered by a proof of the
-mutated RTL against the original (``make mutant-proofs``). The same proof
-finds a control mutant, which never raises ``run_ack``, different in 12 s.
-Where the proof of a survivor ends without an answer, the entry stays open.
+sequence is believed to show at the ports needs a proof of the mutated RTL
+against the original. The equivalence checker's proofs of the whole design
+(``make mutant-proofs``) find a control mutant, which never raises
+``run_ack``, different in 12 s, but give no answer on any survivor. The
+model checks of ``make mutant-model-check`` prove the sequencer's mutants on
+the scope of the sequencer, ray issue, solver lanes and time writer, with
+every other unit free, and fail on each of their four controls. The runs are
+recorded in the mutant proofs record of the runs folder.
 
 .. list-table::
    :header-rows: 1
@@ -347,23 +351,14 @@ Where the proof of a survivor ends without an answer, the entry stays open.
      - Mutant 18 sets bit 1 of the sequencer's transmit-half free flag at the
        end of every tile, also while half 1 still holds the next tile's
        transmit times. No run of the testbench shows it, with gaps on
-       ``gather_tvalid``, back-pressure on ``voxel_tready`` or an abort. The
-       reason is that the transmit half never holds the solver back. The
-       solver takes its jobs in a fixed order, TX(n) into transmit half
-       n mod 2 and then RX(n, 0) to RX(n, 5) into the two delay halves in
-       turn. A delay half is freed only at the end of an accumulation group
-       of its own parity, and a group is accumulated only after the time
-       writer has filled its half, so RX(n, 5) is taken only after group 3
-       of tile n has been accumulated. Tile n-1, the last user of transmit
-       half (n+1) mod 2, has ended by then, and its end freed that half.
-       TX(n+1) therefore always finds its half free, and a half set free
-       early changes no job offer. An abort clears every flag at the next
-       START.
+       ``gather_tvalid``, back-pressure on ``voxel_tready`` or an abort,
+       because the flag is read only when a transmit job is on offer, and
+       the half is then always free (T4).
      - low
      - None to the design. The testbench cannot see the flag at the ports.
-     - open: the proof of the mutant against the original
-       (``make mutant-proofs``) gave no answer after 1,044 s and 2,806 s of
-       search; the argument here was worked by hand and is not a proof
+     - proved: ``miter_18`` of ``make mutant-model-check`` (35 s), on the
+       facts of ``solver``; the equivalence checker gave no answer after
+       1,044 s and 2,806 s
    * - T2
      - Mutant 101 holds ``solver_clear`` high through ABORTING and FIN,
        where the RTL pulses it once on entering ABORTING. The ray issue is
@@ -373,20 +368,38 @@ Where the proof of a survivor ends without an answer, the entry stays open.
      - low
      - None to the design. ``abort`` times each abort against the bound of
        600 cycles, which catches a missing clear but not a held one.
-     - open: the proof of the whole design gave no answer after 991 s of
-       search, nor the proof of the sequencer, ray issue and time writer
-       with the other units as black boxes after 846 s and 2,043 s
+     - proved: ``miter_101`` of ``make mutant-model-check`` (118 s), on the
+       facts of ``solver``; the equivalence checker gave no answer on the
+       whole design (991 s) nor on its units (846 s, 2,043 s)
    * - T3
      - Mutant 15 inverts the clock of the configuration copy's clock gate,
        so the copy is taken on the falling edge half a cycle before the
        rising edge that follows ``config_take``. The configuration is held
        from the START write, so the copied value is the same. At that rising
-       edge the run has just left IDLE. The registers that sample
+       edge the run has just left IDLE, and the registers that sample
        ``config_core`` there (the ray issue's position stage and each solver
        lane's product with the velocity ratio) hold data of empty stages and
-       slots, which is never used.
+       slots. A fabric reset asserted in that half cycle clears the
+       configuration after the mutant's copy and before the original's, and
+       the two copies then differ until the next START, but the run is
+       aborted two cycles later, before any job is taken.
      - low
      - None to the design. ``scan_en`` is held at 0 in functional mode, as
        the sign-off holds it for mutants.
-     - open: the proof of the whole design, with ``scan_en`` held at 0, gave
-       no answer after 980 s and 2,796 s of search
+     - open: the equivalence checker gave no answer after 980 s and
+       2,796 s of search, nor after 1,065 s with unpaired registers. The
+       model checks do not cover it (their ``config_control`` fails on this
+       mutant, as the copy changes outside the rising edge), and no test
+       shows it
+   * - T4
+     - The transmit-half free flag could hold the solver back if the solver
+       ran two tiles ahead of the accumulation. It never can. A receive job
+       waits for a free delay half, which only the end of an accumulation
+       group frees, and a group is accumulated only once all its rays are
+       written, so the solver leads the accumulation by at most two receive
+       groups. A transmit job is then offered only after the tile that last
+       used its half has ended.
+     - low
+     - None. The case cannot arise, so no test can reach it.
+     - proved on the original scope: fact ``tx_offered`` of ``solver``
+       (50 s), with the lane and configuration facts it needs

@@ -3,65 +3,190 @@ Mutant proofs
 
 The sign-off's mutation run of the base RTL leaves mutants 15, 18 and 101
 alive. Each is believed to change nothing at the ports, for the reasons in
-the testbench section of the design review, so each was given to the proof
-of ``make mutant-proofs`` (see the tools README): the mutated and the
-original RTL are synthesized alike and their netlists compared from reset,
-with ``scan_en`` held at 0. A control mutant, which never raises the
-sequencer's ``run_ack``, was found different in 12 s, and the proof of the
-original netlist against its own RTL, the second link of the chain, passed.
+the testbench section of the design review. Mutants 18 and 101 are now proved
+to change nothing, by model checks of the sequencer and the units around it.
+Mutant 15 is still open.
 
-No survivor was decided. The checker pairs every register by name but the
-mutated one, and then searches for a relation between the two designs that
-holds in every reachable state. What each mutant needs is a relation that
-holds only in some states (the mutated register may differ while the
-sequencer is out of RUN, or while the other transmit half is the one in
-use), and the search did not find one in either budget:
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - before
+     - now
+   * - 15
+     - clock of the configuration copy's clock gate inverted
+     - open, no answer from the equivalence checker
+     - open, no answer from the equivalence checker; not covered by the
+       model checks
+   * - 18
+     - bit 1 of the transmit-half free flag set at every tile end
+     - open, no answer from the equivalence checker
+     - proved, ``miter_18``
+   * - 101
+     - ``solver_clear`` held through ABORTING and FIN
+     - open, no answer from the equivalence checker
+     - proved, ``miter_101``
+
+Tests
+-----
+
+Before the proofs, each mutant was worked through the cases in which a test
+might show it. For 15, a configuration write right behind START, or any
+later one, gets ERROR, so the configuration is the same on both edges of the
+copy. A core reset clears the copy on both sides, and ``scan_en`` is 0 in
+functional mode. The one case that parts the copies is a fabric reset
+asserted in the half cycle between the falling edge and the rising edge that
+ends ``config_take``. The original then copies the cleared configuration and
+the mutant the one written, but ``run_req`` falls with the reset and the core
+aborts two cycles later. No job is taken in those two cycles, the loader
+discards the gather it started, and the next START copies the configuration
+again on both sides. For 18, gaps on ``gather_tvalid``, back-pressure on
+``voxel_tready`` and aborts only slow the solver or the accumulation, and
+the solver can never lead by two tiles (design review, T4). For 101, a START
+after an abort pulses the clear again, and STATUS during ABORTING and FIN
+reads the fabric's own state. No test was found that shows any of the three,
+so the testbench was not changed.
+
+Equivalence checker
+-------------------
+
+``make mutant-proofs`` synthesizes the original and the mutated RTL alike and
+compares the two netlists from reset (see the tools README). The runs up to
+the sign-off, and the new ones with the options of the tools README:
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - scope
+     - job
      - budget (s)
-     - search ended at (s)
+     - ended at (s)
      - exit
-     - last diagnosis
    * - 15
      - whole design
+     - registers paired by name
      - 1,800 / 3,600
      - 980 / 2,796
      - 2, 2
-     - runs made paired registers differ, but no port showed it
+   * - 15
+     - whole design
+     - registers unpaired
+     - 1,800
+     - 1,065
+     - 2
    * - 18
      - whole design
+     - registers paired by name
      - 1,800 / 3,600
      - 1,044 / 2,806
      - 2, 2
-     - no run was found that reaches a case in which the designs part
    * - 101
      - whole design
+     - registers paired by name
      - 1,800
      - 991
      - 2
-     - runs made paired registers differ, but no port showed it
    * - 101
      - sequencer, ray issue and time writer, other units as black boxes
-     - 900 / 2,400
-     - 846 / 2,043
-     - 2, 2
-     - runs made paired registers differ, but no port showed it
+     - registers paired by name
+     - 300 / 900 / 2,400
+     - 273 / 846 / 2,043
+     - 2, 2, 2
+   * - 101
+     - the same
+     - registers unpaired
+     - 900
+     - 846
+     - 2
    * - control
      - whole design
+     - registers paired by name
      - 1,800
      - 12 (whole run)
      - 1
-     - ``hrdata[3]`` differs, at ``u_sequencer.run_ack``
 
-The longer runs were started by hand with the same script, a larger budget
-and the checker's search share raised to 3,300 s and 2,300 s; ``make
-mutant-proofs`` gives every job 1,800 s. Exit 2 is no answer and counts as a failure, so the
-three mutants stay open. The sign-off run of the bench, coverage and mutants
-on the same RTL and testbench gave 28 of 30 mutants caught and 19 of 20 in
-control logic, line coverage 98.4% and branch coverage 96.3%, with the same
-three survivors. Not tried: a proof with the relation written out as a
-hint, and model checking of the miter by another engine.
+Every survivor ended with no answer (exit 2), which counts as a failure. The
+checker's diagnosis was the same each time: the mutated register differs
+under the pairing, and no run shows a port. The relation that each mutant
+needs holds only in some states (the clear may differ outside RUN, a free
+flag only while the other half is in use), and the checker's search found
+none. Asked for the points that stay open on the scoped job of mutant 101,
+the checker wrote no point and reported the designs apart at
+``solver_clear``, so a hint has nothing to start from. No Lean proof was
+tried.
+
+Model checks
+------------
+
+``make mutant-model-check`` runs ``tests/mutants/prove.py`` (see its README)
+with SymbiYosys, k-induction of depth 3, one processor and a budget of 600 s
+a job. The facts that the miters need are proved first on the original RTL,
+each job taking only the facts of the jobs above it. The figures are those of
+``make mutant-model-check`` on commit a897c3e, which ended in ``10 passed, 0
+failed``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - job
+     - proves
+     - verdict
+     - time (s)
+   * - ``config``
+     - the configuration copy changes only at the rising edge that ends
+       ``config_take``
+     - PASS
+     - 1
+   * - ``lane``
+     - a solver lane hands on exactly the rays that it takes
+     - PASS
+     - 3
+   * - ``solver``
+     - rays in flight, the solver's lead and the transmit half on offer, on
+       the sequencer, ray issue, lanes and time writer
+     - PASS
+     - 50
+   * - ``miter_18``
+     - mutant 18 against the original, every output of the scope
+     - PASS
+     - 35
+   * - ``miter_101``
+     - mutant 101 against the original, every output of the scope
+     - PASS
+     - 118
+   * - ``solver_cover``
+     - a transmit job taken and its first time written under the
+       assumptions of ``solver``
+     - PASS (steps 4 and 101)
+     - 79
+
+Each control failed with a counterexample, as it must: ``config_control``
+(mutant 15 itself, 1 s), ``lane_control`` (1 s), ``solver_control`` (2 s)
+and ``miter_control`` (the mutant without ``run_ack``, 5 s).
+
+Three first attempts ran out of time and changed the method. The first two
+runs of ``solver`` counted the rays in the lanes slot by slot, and their
+induction step ran past the budget of 15 minutes (the first with the lanes'
+data paths still in the model). The lane facts were then proved apart and the
+count taken at the lane's ports, after which ``solver`` took under a minute.
+The base case of ``miter_control`` with yices ran past its budget of 300 s
+on the two copies of the data paths, which z3 settles in seconds, so the
+miters use z3.
+
+Not checked
+-----------
+
+- Mutant 15, which needs a model of both clock edges over every reader of
+  the configuration.
+- The proofs assume the kit's clock gate as its Liberty statetable gives it,
+  both copies powering up alike, functional mode (``scan_en`` at 0, and a
+  core reset that lasts to a rising edge, as the synchronizer gives it), and
+  asynchronous resets as Yosys reads them. They take the RTL's immediate
+  assertions out of the models, and hold for three solver lanes.
+- Revision cw changes none of the files in the scope, so the proofs hold for
+  its mutants 20 and 100, the same changes, but were not run on its copy of
+  the sources.
+- The cover run reaches a transmit job, not a receive job, which comes
+  about 1,200 cycles after reset.

@@ -100,10 +100,14 @@ Open:
   scripts, whose outline, macro places and pins are frozen, on its own
   netlist; it does not start from the base's saved database. The sign-off's
   frozen check shows the outline, pins and pin order equal to the base's;
-- the mutant survivors (15, 18, 101 in base; 17, 20, 100 in cw, the same
-  three changes) are believed to change nothing at the ports, but their
-  proofs against the original RTL (`make mutant-proofs`) end without an
-  answer; the testbench section of the review table gives the reasoning;
+- of the mutant survivors (15, 18, 101 in base; 17, 20, 100 in cw, the same
+  three changes), 18 and 101 are proved to change nothing at the ports by
+  the model checks of `make mutant-model-check` on the sequencer and the
+  units around it, whose RTL revision cw does not change. Mutant 15 (17 in
+  cw) is believed to change nothing too, but its proofs against the original
+  RTL (`make mutant-proofs`) end without an answer and the model checks do
+  not cover it; the testbench section of the review table gives the
+  reasoning;
 - the sign-off's rtl check rests about 1,000 of 20,000 compare points on
   random cycles in each revision; the project's own proof of each routed
   netlist (`make eqcheck-final`) covers all of them;
@@ -179,7 +183,8 @@ copy (about five minutes on three processors).
 The project needs the machine's `signoff` command, which is its sign-off, and
 the synthesis, layout, simulation and equivalence tools named in
 [tools/](tools/README.rst), with OpenROAD, Verilator, KLayout, Python 3 and the
-sky130A kit under `$PDK_ROOT`.
+sky130A kit under `$PDK_ROOT`. The model checks of the mutants need
+SymbiYosys, Yosys with its SystemVerilog reader (`read_slang`), yices and z3.
 
 ## Documents
 
