@@ -132,39 +132,66 @@ failed``:
 
    * - job
      - proves
+     - exit
      - verdict
      - time (s)
    * - ``config``
      - the configuration copy changes only at the rising edge that ends
        ``config_take``
+     - 0
      - PASS
      - 1
    * - ``lane``
      - a solver lane hands on exactly the rays that it takes
+     - 0
      - PASS
      - 3
    * - ``solver``
      - rays in flight, the solver's lead and the transmit half on offer, on
        the sequencer, ray issue, lanes and time writer
+     - 0
      - PASS
      - 50
+   * - ``solver_cover``
+     - a transmit job taken and its first time written under the
+       assumptions of ``solver``
+     - 0
+     - PASS (steps 4 and 101)
+     - 79
    * - ``miter_18``
      - mutant 18 against the original, every output of the scope
+     - 0
      - PASS
      - 35
    * - ``miter_101``
      - mutant 101 against the original, every output of the scope
+     - 0
      - PASS
      - 118
-   * - ``solver_cover``
-     - a transmit job taken and its first time written under the
-       assumptions of ``solver``
-     - PASS (steps 4 and 101)
-     - 79
+   * - ``config_control``
+     - mutant 15 against the configuration fact
+     - 2
+     - FAIL, as required
+     - 1
+   * - ``lane_control``
+     - a lane that loads into a full slot
+     - 2
+     - FAIL, as required
+     - 1
+   * - ``solver_control``
+     - an accumulation that starts before its halves are written
+     - 2
+     - FAIL, as required
+     - 2
+   * - ``miter_control``
+     - the mutant without ``run_ack`` against the original
+     - 2
+     - FAIL, as required
+     - 5
 
-Each control failed with a counterexample, as it must: ``config_control``
-(mutant 15 itself, 1 s), ``lane_control`` (1 s), ``solver_control`` (2 s)
-and ``miter_control`` (the mutant without ``run_ack``, 5 s).
+Each control ended in a counterexample from reset, found within 20 steps.
+An earlier run of the same jobs with a budget of 900 s gave the same
+verdicts in 1 to 99 s.
 
 Three first attempts ran out of time and changed the method. The first two
 runs of ``solver`` counted the rays in the lanes slot by slot, and their
@@ -172,8 +199,9 @@ induction step ran past the budget of 15 minutes (the first with the lanes'
 data paths still in the model). The lane facts were then proved apart and the
 count taken at the lane's ports, after which ``solver`` took under a minute.
 The base case of ``miter_control`` with yices ran past its budget of 300 s
-on the two copies of the data paths, which z3 settles in seconds, so the
-miters use z3.
+(sby exit 8, after which sby did not return until it was stopped) on the two
+copies of the data paths, which z3 settles in seconds, so the miters use z3
+and the script stops a job a minute after its budget.
 
 Not checked
 -----------
