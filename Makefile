@@ -240,6 +240,14 @@ xcheck: $(RTL_FILES) tests/xcheck/tb_xcheck.sv tests/xcheck/drop_reset.py
 scan-sim-routed: $(BUILD)/final/$(DESIGN).odb
 	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/final/$(DESIGN).v SCAN_SIM_DIR=$(BUILD)/scan-sim-routed
 
+# model checks that mutants 18 and 101 change nothing at the ports, with the
+# facts they rest on and a control job for each method, which must fail; one
+# solver at a time, on one processor
+MODEL_CHECK_CPU ?= 0
+.PHONY: mutant-model-check
+mutant-model-check:
+	$(PYTHON) tests/mutants/prove.py --out $(BUILD_DIR)/model-check --rtl $(REVISION_SRC)rtl --cpu $(MODEL_CHECK_CPU)
+
 # the workload's tile period against the specification's throughput limit
 .PHONY: throughput
 throughput: $(RTL_FILES) $(DESIGN_JSON)
@@ -251,7 +259,8 @@ throughput: $(RTL_FILES) $(DESIGN_JSON)
 # the coherence-weighting revision has a configuration of its own, with its frozen table
 SIGNOFF_CONFIG := signoff/$(DESIGN)$(if $(filter cw,$(REVISION)),_cw).toml
 SIGNOFF_JOBS ?= 12
-OWN_CHECKS := xcheck check-floorplan check-routed scan-sim-routed eqcheck-final throughput check-views
+OWN_CHECKS := xcheck check-floorplan check-routed scan-sim-routed eqcheck-final throughput check-views \
+  mutant-model-check
 .PHONY: signoff signoff-revision own-checks
 
 # both revisions, one whole sign-off at a time; a failure of the first does not stop the second

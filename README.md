@@ -106,10 +106,15 @@ Open:
 - revision cw starts at 48.58% of the base outline's free core, against its
   target of 48%: the drop came to 9.5% more cell area, not the estimated 8%,
   and is neither padded nor cut (`signoff/pending`, run C1);
-- the mutant survivors (15, 18, 101 in base; 17, 20, 100 in cw, the same
-  three changes) are believed to change nothing at the ports, but their
-  proofs against the original RTL (`make mutant-proofs`) end without an
-  answer; the testbench section of the review table gives the reasoning;
+- of the mutant survivors (15, 18, 101 in base; 17, 20, 100 in cw, the same
+  three changes), 18 and 101 are proved to change nothing at the ports by
+  the model checks of `make mutant-model-check` on the sequencer and the
+  units around it (in cw, 20 and 100 by the same checks on the cw copy of
+  the RTL, which leaves those units unchanged). Mutant 15 (17 in
+  cw) is believed to change nothing too, but its proofs against the original
+  RTL (`make mutant-proofs`) end without an answer and the model checks do
+  not cover it; the testbench section of the review table gives the
+  reasoning;
 - the sign-off's rtl check rests about 1,000 of 20,000 compare points on
   random cycles in each revision; the project's own proof of each routed
   netlist (`make eqcheck-final`) covers all of them;
@@ -150,7 +155,7 @@ rebuilds every stage of both revisions to GDS, runs the whole sign-off of
 each (`signoff/harpy_tfm.toml` for base, `signoff/harpy_tfm_cw.toml` for cw,
 one at a time) and then each revision's own checks (`make own-checks`:
 `xcheck`, `check-floorplan`, `check-routed`, `scan-sim-routed`,
-`eqcheck-final`, `throughput`, `check-views`, for base `test-check-routed`
+`eqcheck-final`, `throughput`, `check-views`, `mutant-model-check`, for base `test-check-routed`
 and `test-check-views`, and for cw `units-revision` and `test-from-base`),
 each of which runs even when one before it fails. `make signoff-revision
 REVISION=cw` does this for one revision. Only the sign-off command's
@@ -189,7 +194,8 @@ copy (about five minutes on three processors).
 The project needs the machine's `signoff` command, which is its sign-off, and
 the synthesis, layout, simulation and equivalence tools named in
 [tools/](tools/README.rst), with OpenROAD, Verilator, KLayout, Python 3 and the
-sky130A kit under `$PDK_ROOT`.
+sky130A kit under `$PDK_ROOT`. The model checks of the mutants need
+SymbiYosys, Yosys with its SystemVerilog reader (`read_slang`), yices and z3.
 
 ## Documents
 
