@@ -146,8 +146,9 @@ its test on bad logs, and a count of passed and failed steps. CI routes
 neither revision: the clock trees, routing, ECO and GDS, the routed checks,
 the proofs of the routed netlists, the views and the tests of the routed and
 views checks on bad inputs are left to `make signoff`, to keep CI near 20
-minutes. In a clean clone of commit a8dcb7a with an empty home folder,
-`.ci/run` passed all 23 steps in 1,024 s on this machine's 15 cores.
+minutes. In clean clones with an empty home folder, `.ci/run` passed all 23
+steps in 1,024 s (commit a8dcb7a) and 1,184 s (commit dcf8c24, beside other
+jobs) on this machine's 15 cores.
 
     make signoff
 
