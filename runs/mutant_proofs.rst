@@ -221,6 +221,92 @@ Both revisions' model checks are among the own checks of ``make signoff``.
 Survivor 17 of cw, the inverted clock of the configuration copy, is open as
 15 is in the base.
 
+Mutant 15 by model checking
+---------------------------
+
+A proof of mutant 15 by SymbiYosys was attempted in two parts and did not
+finish, so no job was added to ``prove.py`` and the mutant stays open. The
+first part was a two-clock model (``multiclock on``, the kit's gate as in
+the other jobs) of the register file, the core reset synchronizer, the
+sequencer and both configuration copies. It was to prove that the copies
+agree at every rising core edge except the one that ends ``config_take``,
+and that after a take in which the configuration changed between the two
+edges the core sees ``run_req_seen`` low from the second cycle on while
+``run_ack`` is high. The clocks were constrained to one or two rising core
+edges between rising fabric edges, as the specification's periods give, and
+later also to its minimum reset length of 8 fabric periods for each reset
+after the first. The second part was a miter of the solver scope of the
+jobs above, with both copies fed alike except for the configuration. The
+mutant's configuration was free during the take cycle, and after a take
+chosen by the solver it was free until the next take, with
+``run_req_seen`` assumed low from the second cycle while ``run_ack`` is
+high. Data registers of the ray issue and the lanes were compared only
+while their stage holds a ray. The delay fetch, which reads
+``window_start``, was not modelled. Whether it is idle at the take depends
+on ``acc_done`` from the accumulation units, which are outside both scopes.
+Each run below had one processor and yices, unless z3 is named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - run
+     - budget (s)
+     - ended at (s)
+     - sby exit
+     - verdict
+   * - two clocks, clock ratio only
+     - prove, depth 20 and 24
+     - 600
+     - about 30 each (logs not kept)
+     - 4, 4
+     - base case passes; induction fails from an unreachable handshake
+       state (fabric IDLE, core ABORTING, ``run_ack_seen`` high)
+   * - two clocks, clock ratio only
+     - bounded, depth 140
+     - 600
+     - about 150, stopped at step 32
+     - none
+     - no answer, stopped by hand as too slow
+   * - two clocks, clock ratio only
+     - prove, depth 60
+     - 600
+     - 229
+     - 2
+     - base case fails at step 35, after a fabric reset of one step
+   * - two clocks, with the reset lengths
+     - bounded, depth 60
+     - 600
+     - 601
+     - 8
+     - no answer, no counterexample up to step 42
+   * - two clocks, with the reset lengths
+     - prove, depth 24
+     - 600
+     - 23
+     - 4
+     - base case passes; induction fails from an unreachable handshake
+       state (fabric ABORT_WAIT with ``run_req`` high, core IDLE)
+   * - solver scope miter
+     - prove, depth 3, z3
+     - 600 / 1,500
+     - 601 / 1,501
+     - 8, 8
+     - base case passes; induction no answer
+
+In that counterexample a fabric reset shorter than the
+specification allows lets the fabric leave WAIT_IDLE before the core raises
+``run_ack``, and a new START reaches the core while it is still in
+ABORTING. The core still aborts, so the bound on ``run_req_seen`` was
+stronger than the miter needs. Earlier induction runs of the miter failed
+on states that the original cannot reach (a take with a lane's time unit
+busy or an accumulation in flight, ``run_ack`` high in IDLE), and each was
+answered by an assertion on the original in the miter. The two-clock model
+needs invariants of the run handshake that were not written. A proof still
+needs those invariants, an induction of the miter that ends within its
+budget, the delay fetch with the units that drive ``acc_done``, and a
+control for each method. The harnesses were not kept in the repository.
+
 Not checked
 -----------
 
