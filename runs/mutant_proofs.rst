@@ -260,14 +260,14 @@ Each run below had one processor and yices, unless z3 is named.
      - 600
      - about 30 each (logs not kept)
      - 4, 4
-     - base case passes; induction fails from an unreachable handshake
-       state (fabric IDLE, core ABORTING, ``run_ack_seen`` high)
+     - base case passes; induction fails from a handshake state believed
+       unreachable (fabric IDLE, core ABORTING, ``run_ack_seen`` high)
    * - two clocks, clock ratio only
      - bounded, depth 140
      - 600
      - about 150, stopped at step 32
      - none
-     - no answer, stopped by hand as too slow
+     - no answer, stopped as too slow
    * - two clocks, clock ratio only
      - prove, depth 60
      - 600
@@ -285,8 +285,8 @@ Each run below had one processor and yices, unless z3 is named.
      - 600
      - 23
      - 4
-     - base case passes; induction fails from an unreachable handshake
-       state (fabric ABORT_WAIT with ``run_req`` high, core IDLE)
+     - base case passes; induction fails from a handshake state believed
+       unreachable (fabric ABORT_WAIT with ``run_req`` high, core IDLE)
    * - solver scope miter
      - prove, depth 3, z3
      - 600 / 1,500
@@ -299,9 +299,10 @@ specification allows lets the fabric leave WAIT_IDLE before the core raises
 ``run_ack``, and a new START reaches the core while it is still in
 ABORTING. The core still aborts, so the bound on ``run_req_seen`` was
 stronger than the miter needs. Earlier induction runs of the miter failed
-on states that the original cannot reach (a take with a lane's time unit
+on states believed unreachable in the original (a take with a lane's time unit
 busy or an accumulation in flight, ``run_ack`` high in IDLE), and each was
-answered by an assertion on the original in the miter. The two-clock model
+answered by an assertion on the original in the miter, which the base case
+checks but no finished induction proved. The two-clock model
 needs invariants of the run handshake that were not written. A proof still
 needs those invariants, an induction of the miter that ends within its
 budget, the delay fetch with the units that drive ``acc_done``, and a
