@@ -389,8 +389,9 @@ recorded in the mutant proofs record of the runs folder.
      - open: the equivalence checker gave no answer after 980 s and
        2,796 s of search, nor after 1,065 s with unpaired registers. The
        model checks do not cover it (their ``config_control`` fails on this
-       mutant, as the copy changes outside the rising edge), and no test
-       shows it
+       mutant, as the copy changes outside the rising edge). A two-clock
+       model check and a miter of the solver scope were tried for it and
+       did not finish within their budgets, and no test shows it
    * - T4
      - The transmit-half free flag could hold the solver back if the solver
        ran two tiles ahead of the accumulation. It never can. A receive job
