@@ -308,6 +308,13 @@ needs those invariants, an induction of the miter that ends within its
 budget, the delay fetch with the units that drive ``acc_done``, and a
 control for each method. The harnesses were not kept in the repository.
 
+The argument for mutant 15 rests on the specification's clock periods and
+reset lengths, which the two-clock model assumed. By reasoning, with no trace
+found, a fabric clock much faster than the core's could write the
+configuration and START again within half a core cycle, and the core would
+then never see ``run_req`` fall. This is listed as a weakness of the
+argument, not as a fault of the design within its specified clocks.
+
 Not checked
 -----------
 
