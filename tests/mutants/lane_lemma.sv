@@ -52,30 +52,20 @@ module lane_lemma
     first <= 1'b0;
   end
 
-  // the positions that hold a ray: slots 1 to 6, the time unit's input
-  // register, the time unit and the output register
-  logic [8:0]           valid;
-  tfm_tag_t [8:0]       tag;
-  logic [3:0][3:0]      present;
+  logic [3:0][3:0] present;
 
-  always_comb begin
-    for (int k = 1; k <= 6; k++) begin
-      valid[k-1] = lane.slot_valid[k];
-      tag[k-1] = lane.slot_ray[k].tag;
-    end
-    valid[6] = lane.input_full;
-    tag[6] = lane.input_tag;
-    valid[7] = lane.unit_busy;
-    tag[7] = lane.unit_tag;
-    valid[8] = lane.time_valid;
-    tag[8] = lane.time_tag;
-    for (int c = 0; c < 4; c++) begin
-      present[c] = '0;
-      for (int k = 0; k < 9; k++) begin
-        present[c] = present[c] + 4'(valid[k] && ray_class(tag[k])[c]);
-      end
-    end
-  end
+  lane_present positions (
+    .slot_valid (lane.slot_valid),
+    .slot_tag   ({lane.slot_ray[6].tag, lane.slot_ray[5].tag, lane.slot_ray[4].tag,
+                  lane.slot_ray[3].tag, lane.slot_ray[2].tag, lane.slot_ray[1].tag}),
+    .input_full (lane.input_full),
+    .input_tag  (lane.input_tag),
+    .unit_busy  (lane.unit_busy),
+    .unit_tag   (lane.unit_tag),
+    .time_valid (lane.time_valid),
+    .time_tag   (lane.time_tag),
+    .present    (present)
+  );
 
   always_comb begin
     if (first) begin

@@ -24,7 +24,8 @@ HERE = pathlib.Path(__file__).resolve().parent
 ROOT = HERE.parent.parent
 
 RTL = ["tfm_pkg.sv", "tfm_sequencer.sv", "tfm_ray_issue.sv", "tfm_solver_lane.sv",
-       "tfm_isqrt_step2.sv", "tfm_time_writer.sv"]
+       "tfm_isqrt_step2.sv", "tfm_time_writer.sv", "tfm_delay_fetch.sv", "tfm_adder_tree.sv",
+       "tfm_sync.sv"]
 CONFIG_RTL = ["tfm_pkg.sv", "tfm_sync.sv", "tfm_clock_gate.sv", "tfm_cdc.sv", "tfm_sequencer.sv"]
 
 # file, text, replacement; each text must occur exactly once
@@ -48,6 +49,23 @@ MUTANTS = {
         ("tfm_clock_gate.sv",
          "    .CLK  (clk),\n",
          "    .CLK  (!clk),\n"),
+    ],
+    # mutant 15 is modelled by the miter's copies of the configuration, so it
+    # edits no file of the scope
+    "15": [],
+    # the configuration may change inside a take while the run goes on: the
+    # miter must find the outputs apart
+    "control_15": [
+        ("miter_15.sv",
+         "      assume (!run_req);\n",
+         ""),
+    ],
+    # the delay fetch starts at the first gather of a tile, whether or not
+    # an accumulation starts: the accumulation facts must fail on it
+    "control_accumulation": [
+        ("tfm_delay_fetch.sv",
+         "    end else if (acc_start) begin\n      issue_valid <= 1'b1;\n",
+         "    end else if (acc_start || acc_first) begin\n      issue_valid <= 1'b1;\n"),
     ],
     # the run is never acknowledged: the miter must find the outputs apart
     "control": [
@@ -76,14 +94,27 @@ EXEMPT = {
     "18": ["u_sequencer.tx_free"],
     "101": ["u_sequencer.solver_clear", "u_time_writer.delay_count", "u_time_writer.tx_count"],
     "control": [],
+    "15": ["u_sequencer.job_tile_x", "u_sequencer.job_tile_y", "u_sequencer.job_tile_z",
+           "u_ray_issue.element_x", "u_ray_issue.element_y", "u_ray_issue.element_z",
+           "u_ray_issue.voxel_x", "u_ray_issue.voxel_y", "u_ray_issue.voxel_z",
+           "u_ray_issue.distance_x", "u_ray_issue.distance_y", "u_ray_issue.height",
+           "u_ray_issue.depth", "u_ray_issue.square_x_low", "u_ray_issue.square_x_high",
+           "u_ray_issue.square_y_low", "u_ray_issue.square_y_high", "u_ray_issue.square_h_low",
+           "u_ray_issue.square_h_high", "u_ray_issue.square_p_low", "u_ray_issue.square_p_high",
+           "u_ray_issue.d2", "u_ray_issue.h2", "u_ray_issue.p2", "u_ray_issue.ray"]
+          + [f"g_lane[{lane}].u_lane.{name}" for lane in range(3)
+             for name in ("tk_low", "tk_high", "tk_stage4", "right_low", "right_high")],
 }
+EXEMPT["control_15"] = EXEMPT["15"]
 
 # the clock gate cell as its Liberty statetable gives it, and a register on
 # the proof's own step, which only the native front end reads
 CONFIG_FILES = ["clock_gate_cell.sv", "config_lemma.sv", "step_delay.v"]
-LANE_FILES = ["ray_class_pkg.sv", "lane_count.sv", "lane_lemma.sv"]
+LANE_FILES = ["ray_class_pkg.sv", "lane_count.sv", "lane_present.sv", "lane_lemma.sv"]
 LEMMA_FILES = ["ray_class_pkg.sv", "lane_count.sv", "solver_scope.sv", "solver_facts.sv",
                "solver_probe.sv", "solver_environment.sv"]
+ACCUMULATION_FILES = ["lane_present.sv", "accumulation_scope.sv", "accumulation_facts.sv",
+                      "accumulation_probe.sv"]
 
 # name: top, harness files, mutant, whether it must pass, solver; a control
 # runs deeper from reset, so that it fails on a trace rather than on
@@ -100,6 +131,25 @@ JOBS = {
     "miter_18": ("miter_18", LEMMA_FILES + ["miter_18.sv"], "18", True, "z3"),
     "miter_101": ("miter_101", LEMMA_FILES + ["miter_101.sv"], "101", True, "z3"),
     "miter_control": ("miter_control", LEMMA_FILES + ["miter_control.sv"], "control", False, "z3"),
+    "accumulation": ("accumulation_lemma", LEMMA_FILES + ACCUMULATION_FILES + ["accumulation_lemma.sv"],
+                     None, True, "yices"),
+    "accumulation_control": ("accumulation_lemma",
+                             LEMMA_FILES + ACCUMULATION_FILES + ["accumulation_lemma.sv"],
+                             "control_accumulation", False, "yices"),
+    "miter_15": ("miter_15", LEMMA_FILES + ACCUMULATION_FILES + ["miter_15.sv"], "15", True, "z3"),
+    "miter_15_control": ("miter_15", LEMMA_FILES + ACCUMULATION_FILES + ["miter_15.sv"], "control_15",
+                         False, "z3"),
+}
+
+# facts that a job takes as given, each proved by a job above it
+TAKEN = {
+    "accumulation": ["solver_facts.sv"],
+    "accumulation_control": ["solver_facts.sv"],
+    "miter_18": ["solver_facts.sv"],
+    "miter_101": ["solver_facts.sv"],
+    "miter_control": ["solver_facts.sv"],
+    "miter_15": ["solver_facts.sv", "accumulation_facts.sv"],
+    "miter_15_control": ["solver_facts.sv", "accumulation_facts.sv"],
 }
 
 VERDICTS = {0: "PASS", 2: "FAIL"}
@@ -130,15 +180,15 @@ def rename_mutated(folder, edits):
         path.with_name(f"{name}_mutant.sv").write_text(content)
 
 
-def scope_registers(src):
-    """Registers, memories and outputs of the original scope, by hierarchical name."""
-    netlist = src / "scope.json"
-    files = [str(src / name) for name in RTL] + [str(src / "solver_scope.sv")]
+def scope_registers(src, scope):
+    """Registers, memories and outputs of a scope, by hierarchical name."""
+    netlist = src / f"{scope}.json"
+    files = [str(src / name) for name in RTL] + [str(src / f"{scope}.sv")]
     command = ["yosys", "-q", "-p",
-               f"read_slang {' '.join(files)} --top solver_scope; proc; write_json {netlist}"]
+               f"read_slang {' '.join(files)} --top {scope}; proc; write_json {netlist}"]
     if subprocess.run(command).returncode:
-        sys.exit("yosys could not read the scope")
-    module = json.loads(netlist.read_text())["modules"]["solver_scope"]
+        sys.exit(f"yosys could not read {scope}")
+    module = json.loads(netlist.read_text())["modules"][scope]
     names = {}
     for name, net in module["netnames"].items():
         for bit in net["bits"]:
@@ -156,26 +206,39 @@ def scope_registers(src):
     return sorted(registers), memories, outputs
 
 
-def write_equal(src, exempt):
-    registers, memories, outputs = scope_registers(src)
-    missing = [name for name in exempt if name not in registers]
-    if missing:
-        sys.exit(f"no such register in the scope: {', '.join(missing)}")
+def write_equal(src, scopes):
+    """Equality of the two copies of each scope: scope module, the original's
+    and the mutant's instance, and the registers that the mutant may change."""
     lines = ["  logic coupled = 1'b1;", "",
              "  always_ff @(posedge clk) begin", "    coupled <= 1'b0;", "  end", "",
-             "  always_comb begin",
-             "    // both copies power up alike"]
-    for name in registers + memories:
-        lines.append(f"    if (coupled) assume (original.{name} == mutant.{name});")
-    lines.append("    // outputs and registers that the mutant leaves alone")
-    for name in outputs:
-        lines.append(f"    assert (original.{name} == mutant.{name});")
-    for name in registers + memories:
-        if name not in exempt:
-            lines.append(f"    assert (original.{name} == mutant.{name});")
+             "  always_comb begin"]
+    for scope, original, mutant, exempt in scopes:
+        registers, memories, outputs = scope_registers(src, scope)
+        missing = [name for name in exempt if name not in registers]
+        if missing:
+            sys.exit(f"no such register in {scope}: {', '.join(missing)}")
+        lines.append("    // both copies power up alike")
+        for name in registers + memories:
+            lines.append(f"    if (coupled) assume ({original}.{name} == {mutant}.{name});")
+        lines.append("    // outputs and registers that the mutant leaves alone")
+        for name in outputs:
+            lines.append(f"    assert ({original}.{name} == {mutant}.{name});")
+        for name in registers + memories:
+            if name not in exempt:
+                lines.append(f"    assert ({original}.{name} == {mutant}.{name});")
     lines.append("  end")
     (src / "equal.svh").write_text("\n".join(lines) + "\n")
-    return len(registers) + len(memories), len(outputs)
+
+
+def done_stage(src):
+    """The adder tree's stage whose last request raises acc_done, which differs
+    between revisions."""
+    latency = int(re.search(r"LANE_LATENCY = (\d+);", (src / "tfm_pkg.sv").read_text()).group(1))
+    tree = (src / "tfm_adder_tree.sv").read_text() if (src / "tfm_adder_tree.sv").exists() else ""
+    stages = {name: latency + int(offset or 0)
+              for name, offset in re.findall(r"localparam int (\w+) = LANE_LATENCY(?: \+ (\d+))?;", tree)}
+    match = re.search(r"acc_done <= tag_valid\[(\w+)\]", tree)
+    return stages[match.group(1)] if match else latency
 
 
 def prepare(job, out, depth, timeout, rtl_dir):
@@ -195,36 +258,57 @@ def prepare(job, out, depth, timeout, rtl_dir):
     for name in harness:
         shutil.copyfile(HERE / name, src / name)
     files = list(rtl)
-    if job.startswith("miter"):
+    for name in TAKEN.get(job, []):
+        facts = src / name
+        facts.write_text(facts.read_text().replace("assert (", "assume ("))
+    if job.startswith("miter_15"):
+        # both copies are the original scope, fed with the two copies of the
+        # configuration that the miter models
+        edit(src, MUTANTS[mutant])
+        write_equal(src, [("solver_scope", "original", "mutant", EXEMPT[mutant]),
+                          ("accumulation_scope", "original_accumulation", "mutant_accumulation", [])])
+    elif job.startswith("miter"):
         edits = MUTANTS[mutant]
         rename_mutated(src, edits)
         edit(src, [(name[:-3] + "_mutant.sv", text, replacement) for name, text, replacement in edits])
         files += sorted({name[:-3] + "_mutant.sv" for name, _, _ in edits}) + ["solver_scope_mutant.sv"]
-        # the facts of the original are proved by the solver job and taken here
-        facts = src / "solver_facts.sv"
-        facts.write_text(facts.read_text().replace("assert (", "assume ("))
-        write_equal(src, EXEMPT[mutant])
+        write_equal(src, [("solver_scope", "original", "mutant", EXEMPT[mutant])])
     elif mutant:
         edit(src, MUTANTS[mutant])
     native = [name for name in harness if name.endswith(".v")]
     files = (["tfm_pkg.sv"] + [name for name in files if name != "tfm_pkg.sv"]
              + [name for name in harness if name not in native])
     options = ["multiclock on"] if native else []
-    script = [
-        "[options]", f"mode {mode}", f"depth {depth}", f"timeout {timeout}"] + options + ["",
-        "[engines]", f"smtbmc {solver}", "",
-        "[script]"] + [f"read_verilog -formal {name}" for name in native] + [
-        f"read_slang {' '.join(files)} --top {top}",
+    front = [f"read_verilog -formal {name}" for name in native] + [
+        f"read_slang -D DONE_STAGE={done_stage(rtl_dir)} {' '.join(files)} --top {top}",
         f"hierarchy -top {top}",
         # the design's own immediate assertions are checked by simulation
         # and need the units outside the scope
         "delete t:$check a:src=tfm_* %i",
         f"prep -top {top}",
         # one register a bit, so that the data paths drop out of the cone
-        "memory_map", "opt -fast", "opt_clean", "",
-        "[files]"] + [f"src/{name}" for name in files + native]
+        "memory_map", "opt -fast", "opt_clean"]
+    inputs = [f"src/{name}" for name in files + native]
     if (src / "equal.svh").exists():
-        script.append("src/equal.svh")
+        inputs.append("src/equal.svh")
+    if job.startswith("miter_15"):
+        # the copies' data paths differ in slots that hold no ray, so their
+        # equality holds only under a condition, which the solver would have
+        # to prove through two multipliers; each operator of the mutant copy
+        # takes its twin's result when the operands agree
+        netlist = src / "flat.json"
+        if subprocess.run(["yosys", "-q", "-p", "; ".join(front + [f"write_json {netlist.name}"])],
+                          cwd=src).returncode:
+            sys.exit(f"{job}: yosys could not read the miter")
+        if subprocess.run([sys.executable, str(HERE / "twin_operators.py"), str(netlist),
+                           str(src / "model.json"), "--top", top]).returncode:
+            sys.exit(f"{job}: the operators could not be paired")
+        front = ["read_json model.json", f"hierarchy -top {top}"]
+        inputs = ["src/model.json"]
+    script = [
+        "[options]", f"mode {mode}", f"depth {depth}", f"timeout {timeout}"] + options + ["",
+        "[engines]", f"smtbmc {solver}", "",
+        "[script]"] + front + ["", "[files]"] + inputs
     (folder / f"{job}.sby").write_text("\n".join(script) + "\n")
     return folder / f"{job}.sby"
 
