@@ -26,6 +26,8 @@ ROOT = HERE.parent.parent
 RTL = ["tfm_pkg.sv", "tfm_sequencer.sv", "tfm_ray_issue.sv", "tfm_solver_lane.sv",
        "tfm_isqrt_step2.sv", "tfm_time_writer.sv"]
 CONFIG_RTL = ["tfm_pkg.sv", "tfm_sync.sv", "tfm_clock_gate.sv", "tfm_cdc.sv", "tfm_sequencer.sv"]
+FABRIC_RTL = ["tfm_pkg.sv", "tfm_sync.sv", "tfm_reset_sync.sv", "tfm_clock_gate.sv", "tfm_cdc.sv",
+              "tfm_regs.sv", "tfm_sequencer.sv"]
 
 # file, text, replacement; each text must occur exactly once
 MUTANTS = {
@@ -48,6 +50,18 @@ MUTANTS = {
         ("tfm_clock_gate.sv",
          "    .CLK  (clk),\n",
          "    .CLK  (!clk),\n"),
+    ],
+    # mutant 15 itself, for the facts of its falling-edge copy
+    "15": [
+        ("tfm_clock_gate.sv",
+         "    .CLK  (clk),\n",
+         "    .CLK  (!clk),\n"),
+    ],
+    # configuration writes are taken in REQ: the fabric facts must fail on it
+    "control_regs": [
+        ("tfm_regs.sv",
+         "  assign run_locked = state_next == REQ || state_next == RUN;\n",
+         "  assign run_locked = state_next == RUN;\n"),
     ],
     # the run is never acknowledged: the miter must find the outputs apart
     "control": [
@@ -81,6 +95,8 @@ EXEMPT = {
 # the clock gate cell as its Liberty statetable gives it, and a register on
 # the proof's own step, which only the native front end reads
 CONFIG_FILES = ["clock_gate_cell.sv", "config_lemma.sv", "step_delay.v"]
+CONFIG_MUTANT_FILES = ["clock_gate_cell.sv", "config_mutant_lemma.sv", "step_delay.v"]
+FABRIC_FILES = ["clock_gate_cell.sv", "fabric_lemma.sv", "step_delay.v"]
 LANE_FILES = ["ray_class_pkg.sv", "lane_count.sv", "lane_lemma.sv"]
 LEMMA_FILES = ["ray_class_pkg.sv", "lane_count.sv", "solver_scope.sv", "solver_facts.sv",
                "solver_probe.sv", "solver_environment.sv"]
@@ -92,6 +108,11 @@ LEMMA_FILES = ["ray_class_pkg.sv", "lane_count.sv", "solver_scope.sv", "solver_f
 JOBS = {
     "config": ("config_lemma", CONFIG_FILES, None, True, "yices"),
     "config_control": ("config_lemma", CONFIG_FILES, "control_config", False, "yices"),
+    "config_mutant": ("config_mutant_lemma", CONFIG_MUTANT_FILES, "15", True, "yices"),
+    "config_mutant_control": ("config_mutant_lemma", CONFIG_MUTANT_FILES, None, False, "yices"),
+    "fabric": ("fabric_lemma", FABRIC_FILES, None, True, "yices"),
+    "fabric_control": ("fabric_lemma", FABRIC_FILES, "control_regs", False, "yices"),
+    "fabric_cover": ("fabric_lemma", FABRIC_FILES, None, "cover", "yices"),
     "lane": ("lane_lemma", LANE_FILES, None, True, "yices"),
     "lane_control": ("lane_lemma", LANE_FILES, "control_lane", False, "yices"),
     "solver": ("solver_lemma", LEMMA_FILES + ["solver_lemma.sv"], None, True, "yices"),
@@ -117,14 +138,14 @@ def edit(folder, edits):
         target.write_text(content.replace(text, replacement))
 
 
-def rename_mutated(folder, edits):
+def rename_mutated(folder, edits, scope="solver_scope"):
     """Give the edited modules and the scope around them names of their own,
     so that both copies can stand in one miter."""
     modules = sorted({name[:-3] for name, _, _ in edits})
-    for name in modules + ["solver_scope"]:
+    for name in modules + [scope]:
         path = folder / f"{name}.sv"
         content = path.read_text()
-        for module in modules + ["solver_scope"]:
+        for module in modules + [scope]:
             content = re.sub(rf"(?<=\bmodule ){module}\b", f"{module}_mutant", content)
             content = re.sub(rf"^(\s*){module}(?=\s*#|\s+\w+\s*\()", rf"\g<1>{module}_mutant", content, flags=re.M)
         path.with_name(f"{name}_mutant.sv").write_text(content)
@@ -189,7 +210,7 @@ def prepare(job, out, depth, timeout, rtl_dir):
     shutil.rmtree(folder, ignore_errors=True)
     src = folder / "src"
     src.mkdir(parents=True)
-    rtl = CONFIG_RTL if job.startswith("config") else RTL
+    rtl = CONFIG_RTL if job.startswith("config") else FABRIC_RTL if job.startswith("fabric") else RTL
     for name in rtl:
         shutil.copyfile(rtl_dir / name, src / name)
     for name in harness:
@@ -204,6 +225,13 @@ def prepare(job, out, depth, timeout, rtl_dir):
         facts = src / "solver_facts.sv"
         facts.write_text(facts.read_text().replace("assert (", "assume ("))
         write_equal(src, EXEMPT[mutant])
+    elif job.startswith("fabric"):
+        # the mutated configuration copy stands beside the original
+        rename_mutated(src, MUTANTS["15"], "tfm_cdc")
+        edit(src, [(name[:-3] + "_mutant.sv", text, replacement) for name, text, replacement in MUTANTS["15"]])
+        files += ["tfm_clock_gate_mutant.sv", "tfm_cdc_mutant.sv"]
+        if mutant:
+            edit(src, MUTANTS[mutant])
     elif mutant:
         edit(src, MUTANTS[mutant])
     native = [name for name in harness if name.endswith(".v")]
