@@ -27,6 +27,8 @@ RTL = ["tfm_pkg.sv", "tfm_sequencer.sv", "tfm_ray_issue.sv", "tfm_solver_lane.sv
        "tfm_isqrt_step2.sv", "tfm_time_writer.sv", "tfm_delay_fetch.sv", "tfm_adder_tree.sv",
        "tfm_sync.sv"]
 CONFIG_RTL = ["tfm_pkg.sv", "tfm_sync.sv", "tfm_clock_gate.sv", "tfm_cdc.sv", "tfm_sequencer.sv"]
+FABRIC_RTL = ["tfm_pkg.sv", "tfm_sync.sv", "tfm_reset_sync.sv", "tfm_clock_gate.sv", "tfm_cdc.sv",
+              "tfm_regs.sv", "tfm_sequencer.sv"]
 
 # file, text, replacement; each text must occur exactly once
 MUTANTS = {
@@ -50,9 +52,21 @@ MUTANTS = {
          "    .CLK  (clk),\n",
          "    .CLK  (!clk),\n"),
     ],
+    # mutant 15 itself, for the facts of its falling-edge copy
+    "15": [
+        ("tfm_clock_gate.sv",
+         "    .CLK  (clk),\n",
+         "    .CLK  (!clk),\n"),
+    ],
+    # configuration writes are taken in REQ: the fabric facts must fail on it
+    "control_regs": [
+        ("tfm_regs.sv",
+         "  assign run_locked = state_next == REQ || state_next == RUN;\n",
+         "  assign run_locked = state_next == RUN;\n"),
+    ],
     # mutant 15 is modelled by the miter's copies of the configuration, so it
     # edits no file of the scope
-    "15": [],
+    "model_15": [],
     # the configuration may change inside a take while the run goes on: the
     # miter must find the outputs apart
     "control_15": [
@@ -94,7 +108,7 @@ EXEMPT = {
     "18": ["u_sequencer.tx_free"],
     "101": ["u_sequencer.solver_clear", "u_time_writer.delay_count", "u_time_writer.tx_count"],
     "control": [],
-    "15": ["u_sequencer.job_tile_x", "u_sequencer.job_tile_y", "u_sequencer.job_tile_z",
+    "model_15": ["u_sequencer.job_tile_x", "u_sequencer.job_tile_y", "u_sequencer.job_tile_z",
            "u_ray_issue.element_x", "u_ray_issue.element_y", "u_ray_issue.element_z",
            "u_ray_issue.voxel_x", "u_ray_issue.voxel_y", "u_ray_issue.voxel_z",
            "u_ray_issue.distance_x", "u_ray_issue.distance_y", "u_ray_issue.height",
@@ -105,11 +119,13 @@ EXEMPT = {
           + [f"g_lane[{lane}].u_lane.{name}" for lane in range(3)
              for name in ("tk_low", "tk_high", "tk_stage4", "right_low", "right_high")],
 }
-EXEMPT["control_15"] = EXEMPT["15"]
+EXEMPT["control_15"] = EXEMPT["model_15"]
 
 # the clock gate cell as its Liberty statetable gives it, and a register on
 # the proof's own step, which only the native front end reads
 CONFIG_FILES = ["clock_gate_cell.sv", "config_lemma.sv", "step_delay.v"]
+CONFIG_MUTANT_FILES = ["clock_gate_cell.sv", "config_mutant_lemma.sv", "step_delay.v"]
+FABRIC_FILES = ["clock_gate_cell.sv", "fabric_lemma.sv", "step_delay.v"]
 LANE_FILES = ["ray_class_pkg.sv", "lane_count.sv", "lane_present.sv", "lane_lemma.sv"]
 LEMMA_FILES = ["ray_class_pkg.sv", "lane_count.sv", "solver_scope.sv", "solver_facts.sv",
                "solver_probe.sv", "solver_environment.sv"]
@@ -123,6 +139,11 @@ ACCUMULATION_FILES = ["lane_present.sv", "accumulation_scope.sv", "accumulation_
 JOBS = {
     "config": ("config_lemma", CONFIG_FILES, None, True, "yices"),
     "config_control": ("config_lemma", CONFIG_FILES, "control_config", False, "yices"),
+    "config_mutant": ("config_mutant_lemma", CONFIG_MUTANT_FILES, "15", True, "yices"),
+    "config_mutant_control": ("config_mutant_lemma", CONFIG_MUTANT_FILES, None, False, "yices"),
+    "fabric": ("fabric_lemma", FABRIC_FILES, None, True, "yices"),
+    "fabric_control": ("fabric_lemma", FABRIC_FILES, "control_regs", False, "yices"),
+    "fabric_cover": ("fabric_lemma", FABRIC_FILES, None, "cover", "yices"),
     "lane": ("lane_lemma", LANE_FILES, None, True, "yices"),
     "lane_control": ("lane_lemma", LANE_FILES, "control_lane", False, "yices"),
     "solver": ("solver_lemma", LEMMA_FILES + ["solver_lemma.sv"], None, True, "yices"),
@@ -136,7 +157,7 @@ JOBS = {
     "accumulation_control": ("accumulation_lemma",
                              LEMMA_FILES + ACCUMULATION_FILES + ["accumulation_lemma.sv"],
                              "control_accumulation", False, "yices"),
-    "miter_15": ("miter_15", LEMMA_FILES + ACCUMULATION_FILES + ["miter_15.sv"], "15", True, "z3"),
+    "miter_15": ("miter_15", LEMMA_FILES + ACCUMULATION_FILES + ["miter_15.sv"], "model_15", True, "z3"),
     "miter_15_control": ("miter_15", LEMMA_FILES + ACCUMULATION_FILES + ["miter_15.sv"], "control_15",
                          False, "z3"),
 }
@@ -167,14 +188,14 @@ def edit(folder, edits):
         target.write_text(content.replace(text, replacement))
 
 
-def rename_mutated(folder, edits):
+def rename_mutated(folder, edits, scope="solver_scope"):
     """Give the edited modules and the scope around them names of their own,
     so that both copies can stand in one miter."""
     modules = sorted({name[:-3] for name, _, _ in edits})
-    for name in modules + ["solver_scope"]:
+    for name in modules + [scope]:
         path = folder / f"{name}.sv"
         content = path.read_text()
-        for module in modules + ["solver_scope"]:
+        for module in modules + [scope]:
             content = re.sub(rf"(?<=\bmodule ){module}\b", f"{module}_mutant", content)
             content = re.sub(rf"^(\s*){module}(?=\s*#|\s+\w+\s*\()", rf"\g<1>{module}_mutant", content, flags=re.M)
         path.with_name(f"{name}_mutant.sv").write_text(content)
@@ -252,7 +273,7 @@ def prepare(job, out, depth, timeout, rtl_dir):
     shutil.rmtree(folder, ignore_errors=True)
     src = folder / "src"
     src.mkdir(parents=True)
-    rtl = CONFIG_RTL if job.startswith("config") else RTL
+    rtl = CONFIG_RTL if job.startswith("config") else FABRIC_RTL if job.startswith("fabric") else RTL
     for name in rtl:
         shutil.copyfile(rtl_dir / name, src / name)
     for name in harness:
@@ -273,6 +294,13 @@ def prepare(job, out, depth, timeout, rtl_dir):
         edit(src, [(name[:-3] + "_mutant.sv", text, replacement) for name, text, replacement in edits])
         files += sorted({name[:-3] + "_mutant.sv" for name, _, _ in edits}) + ["solver_scope_mutant.sv"]
         write_equal(src, [("solver_scope", "original", "mutant", EXEMPT[mutant])])
+    elif job.startswith("fabric"):
+        # the mutated configuration copy stands beside the original
+        rename_mutated(src, MUTANTS["15"], "tfm_cdc")
+        edit(src, [(name[:-3] + "_mutant.sv", text, replacement) for name, text, replacement in MUTANTS["15"]])
+        files += ["tfm_clock_gate_mutant.sv", "tfm_cdc_mutant.sv"]
+        if mutant:
+            edit(src, MUTANTS[mutant])
     elif mutant:
         edit(src, MUTANTS[mutant])
     native = [name for name in harness if name.endswith(".v")]
