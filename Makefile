@@ -240,9 +240,9 @@ xcheck: $(RTL_FILES) tests/xcheck/tb_xcheck.sv tests/xcheck/drop_reset.py
 scan-sim-routed: $(BUILD)/final/$(DESIGN).odb
 	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/final/$(DESIGN).v SCAN_SIM_DIR=$(BUILD)/scan-sim-routed
 
-# model checks that mutants 18 and 101 change nothing at the ports, with the
-# facts they rest on and a control job for each method, which must fail; one
-# solver at a time, on one processor
+# model checks that mutants 15, 18 and 101 change nothing at the ports, with
+# the facts they rest on and a control job for each method, which must fail;
+# one solver at a time, on one processor
 MODEL_CHECK_CPU ?= 0
 .PHONY: mutant-model-check
 mutant-model-check:

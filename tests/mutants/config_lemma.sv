@@ -1,6 +1,9 @@
 module config_lemma
   import tfm_pkg::*;
-(
+#(
+  // the facts of mutant 15's copy, taken at the falling edge
+  parameter bit FALLING = 1'b0
+) (
   input logic        core_clk,
   input logic        core_rst_sync_n,
   input logic        core_rst_n,
@@ -105,7 +108,10 @@ module config_lemma
   logic        take_before;
   logic        reset_before;
   tfm_config_t config_before;
+  logic [5:0]  fabric_spare;
+  tfm_config_t fabric_before;
   logic        enable;
+  logic        falling;
   logic        rising;
 
   step_delay delay (
@@ -113,23 +119,36 @@ module config_lemma
     .q ({first, spare, clock_before, take_before, reset_before, config_before})
   );
 
+  step_delay fabric_delay (
+    .d ({6'd0, config_fabric}),
+    .q ({fabric_spare, fabric_before})
+  );
+
   assign enable = cdc.u_config_gate.u_cell.enable;
+  assign falling = !core_clk && clock_before;
   assign rising = core_clk && !clock_before;
 
   always_comb begin
     if (first) begin
       assume (!core_rst_sync_n);
     end else begin
+      // with the gate's clock inverted the copy is taken at the falling edge,
+      // from the configuration of the step before that edge
       if (config_core != config_before) begin
-        assert ((rising && take_before) || !core_rst_sync_n || reset_before);
+        if (FALLING) begin
+          copy_changes: assert ((falling && take_before && config_core == fabric_before)
+                                || !core_rst_sync_n || reset_before);
+        end else begin
+          copy_rises: assert ((rising && take_before) || !core_rst_sync_n || reset_before);
+        end
       end
 
       // the take is a register on core_clk, and the gate's latch is open
       // while the clock is low
       if (!rising && core_rst_sync_n && !reset_before) begin
-        assert (config_take == take_before);
+        take_changes: assert (config_take == take_before);
       end
-      if (!core_clk) begin
+      if (!FALLING && !core_clk) begin
         assert (enable == config_take);
       end
     end

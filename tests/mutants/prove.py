@@ -1,12 +1,15 @@
 #!/usr/bin/env python3
-"""Prove mutation survivors of the sequencer unobservable, by model checking.
+"""Prove mutation survivors unobservable, by model checking.
 
-The scope is the sequencer, the ray issue, the three solver lanes and the
-time writer; every other unit is an input. Facts of the original scope are
-proved first (solver_lemma, with the lane facts of lane_lemma). A miter of the
-original and the mutated scope then takes those facts as given and proves
-that every output of the scope, and every register but the few that the
-mutant may change, stays equal from reset. Control jobs must fail.
+The sequencer's survivors are proved on the scope of the sequencer, the ray
+issue, the three solver lanes and the time writer; every other unit is an
+input. Facts of the original scope are proved first (solver_lemma, with the
+lane facts of lane_lemma). A miter of the original and the mutated scope then
+takes those facts as given and proves that every output of the scope, and
+every register but the few that the mutant may change, stays equal from
+reset. Survivor 15, the configuration copy taken at the falling edge, is
+proved in two-clock models of the copy and a miter of the scope with the
+delay fetch and the adder tree. Control jobs must fail.
 """
 
 import argparse
@@ -124,7 +127,6 @@ EXEMPT["control_15"] = EXEMPT["model_15"]
 # the clock gate cell as its Liberty statetable gives it, and a register on
 # the proof's own step, which only the native front end reads
 CONFIG_FILES = ["clock_gate_cell.sv", "config_lemma.sv", "step_delay.v"]
-CONFIG_MUTANT_FILES = ["clock_gate_cell.sv", "config_mutant_lemma.sv", "step_delay.v"]
 FABRIC_FILES = ["clock_gate_cell.sv", "fabric_lemma.sv", "step_delay.v"]
 LANE_FILES = ["ray_class_pkg.sv", "lane_count.sv", "lane_present.sv", "lane_lemma.sv"]
 LEMMA_FILES = ["ray_class_pkg.sv", "lane_count.sv", "solver_scope.sv", "solver_facts.sv",
@@ -139,8 +141,8 @@ ACCUMULATION_FILES = ["lane_present.sv", "accumulation_scope.sv", "accumulation_
 JOBS = {
     "config": ("config_lemma", CONFIG_FILES, None, True, "yices"),
     "config_control": ("config_lemma", CONFIG_FILES, "control_config", False, "yices"),
-    "config_mutant": ("config_mutant_lemma", CONFIG_MUTANT_FILES, "15", True, "yices"),
-    "config_mutant_control": ("config_mutant_lemma", CONFIG_MUTANT_FILES, None, False, "yices"),
+    "config_mutant": ("config_lemma", CONFIG_FILES, "15", True, "yices"),
+    "config_mutant_control": ("config_lemma", CONFIG_FILES, None, False, "yices"),
     "fabric": ("fabric_lemma", FABRIC_FILES, None, True, "yices"),
     "fabric_control": ("fabric_lemma", FABRIC_FILES, "control_regs", False, "yices"),
     "fabric_cover": ("fabric_lemma", FABRIC_FILES, None, "cover", "yices"),
@@ -172,6 +174,9 @@ TAKEN = {
     "miter_15": ["solver_facts.sv", "accumulation_facts.sv"],
     "miter_15_control": ["solver_facts.sv", "accumulation_facts.sv"],
 }
+
+# parameters of a job's top
+PARAMETERS = {"config_mutant": "FALLING=1", "config_mutant_control": "FALLING=1"}
 
 VERDICTS = {0: "PASS", 2: "FAIL"}
 CONTROL_DEPTH = 20
@@ -308,7 +313,8 @@ def prepare(job, out, depth, timeout, rtl_dir):
              + [name for name in harness if name not in native])
     options = ["multiclock on"] if native else []
     front = [f"read_verilog -formal {name}" for name in native] + [
-        f"read_slang -D DONE_STAGE={done_stage(rtl_dir)} {' '.join(files)} --top {top}",
+        f"read_slang -D DONE_STAGE={done_stage(rtl_dir)}"
+        + (f" -G {PARAMETERS[job]}" if job in PARAMETERS else "") + f" {' '.join(files)} --top {top}",
         f"hierarchy -top {top}",
         # the design's own immediate assertions are checked by simulation
         # and need the units outside the scope
