@@ -334,8 +334,9 @@ against the original. The equivalence checker's proofs of the whole design
 (``make mutant-proofs``) find a control mutant, which never raises
 ``run_ack``, different in 12 s, but give no answer on any survivor. The
 model checks of ``make mutant-model-check`` prove the sequencer's mutants on
-the scope of the sequencer, ray issue, solver lanes and time writer, with
-every other unit free, and fail on each of their four controls. The runs are
+the scope of the sequencer, ray issue, solver lanes and time writer, and
+mutant 15 on that scope with the delay fetch and the adder tree, with every
+other unit free, and fail on each of their controls. The runs are
 recorded in the mutant proofs record of the runs folder.
 
 .. list-table::
@@ -386,12 +387,13 @@ recorded in the mutant proofs record of the runs folder.
      - low
      - None to the design. ``scan_en`` is held at 0 in functional mode, as
        the sign-off holds it for mutants.
-     - open: the equivalence checker gave no answer after 980 s and
-       2,796 s of search, nor after 1,065 s with unpaired registers. The
-       model checks do not cover it (their ``config_control`` fails on this
-       mutant, as the copy changes outside the rising edge). A two-clock
-       model check and a miter of the solver scope were tried for it and
-       did not finish within their budgets, and no test shows it
+     - proved: ``miter_15`` of ``make mutant-model-check`` on the scope of
+       the sequencer, ray issue, lanes, time writer, delay fetch and adder
+       tree, with the mutated copy (``config_mutant``) and the fabric side
+       of the take (``fabric``) proved in two-clock models under the
+       specification's clock ratio and reset lengths; the equivalence
+       checker gave no answer after 980 s and 2,796 s, nor after 1,065 s
+       with unpaired registers
    * - T4
      - The transmit-half free flag could hold the solver back if the solver
        ran two tiles ahead of the accumulation. It never can. A receive job

@@ -300,9 +300,10 @@ repair overhead, the core reset tree and the clock trunk; from L1 on the
 overflow is counted with the route stage's layer adjustments),
 ``cw_synthesis.rst`` (C1, the first synthesis of revision ``cw``) and
 ``cw_layout.rst`` (W1 to W3, the layouts and sign-off runs of revision
-``cw``). ``release.rst`` records release 1.0 (R8, R9, W4, W5).
-``mutant_proofs.rst`` records the proofs tried on the survivors of
-the mutation run. ``signoff.csv`` is written by ``signoff run
+``cw``). ``release.rst`` records release 1.0 (R8, R9, W4, W5) and its
+rebuild on a replaced machine (R10, W6). ``mutant_proofs.rst`` records the
+proofs tried on the survivors of the mutation run and the model checks that
+prove them (M1 for base, M2 for cw). ``signoff.csv`` is written by ``signoff run
 signoff/harpy_tfm.toml --record`` and ``signoff run signoff/harpy_tfm_cw.toml
 --record`` and committed as written; later whole runs compare their figures
 with it.

@@ -3,9 +3,11 @@ Mutant proofs
 
 The sign-off's mutation run of the base RTL leaves mutants 15, 18 and 101
 alive. Each is believed to change nothing at the ports, for the reasons in
-the testbench section of the design review. Mutants 18 and 101 are now proved
-to change nothing, by model checks of the sequencer and the units around it.
-Mutant 15 is still open.
+the testbench section of the design review. All three are now proved to
+change nothing at the ports, by model checks of the units that read what
+each mutant changes (run M1 for the base, M2 for revision cw). The proof of
+15 takes two facts proved in two-clock models, which assume the
+specification's clock ratio and reset lengths.
 
 .. list-table::
    :header-rows: 1
@@ -17,8 +19,8 @@ Mutant 15 is still open.
    * - 15
      - clock of the configuration copy's clock gate inverted
      - open, no answer from the equivalence checker
-     - open, no answer from the equivalence checker; not covered by the
-       model checks
+     - proved, ``miter_15`` with ``accumulation``, ``config_mutant`` and
+       ``fabric``
    * - 18
      - bit 1 of the transmit-half free flag set at every tile end
      - open, no answer from the equivalence checker
@@ -124,8 +126,8 @@ Model checks
 with SymbiYosys, k-induction of depth 3, one processor and a budget of 600 s
 a job. The facts that the miters need are proved first on the original RTL,
 each job taking only the facts of the jobs above it. The figures are those of
-``make mutant-model-check`` on commit a897c3e, which ended in ``10 passed, 0
-failed``:
+run M1, ``make mutant-model-check`` on commit f197473, which ended in ``19
+passed, 0 failed``:
 
 .. list-table::
    :header-rows: 1
@@ -141,55 +143,110 @@ failed``:
      - 0
      - PASS
      - 1
+   * - ``config_mutant``
+     - mutant 15's copy changes only at a falling edge inside
+       ``config_take``, to the configuration of the step before
+     - 0
+     - PASS
+     - 1
+   * - ``fabric``
+     - after the rising edge that ends a take, mutant 15's copy equals the
+       original's unless the ``run_req`` synchronizer has just taken a 0,
+       and the configuration changes inside the take only in a fabric reset
+     - 0
+     - PASS
+     - 2
+   * - ``fabric_cover``
+     - both outcomes of ``fabric`` are reached
+     - 0
+     - PASS (step 22)
+     - 4
    * - ``lane``
      - a solver lane hands on exactly the rays that it takes
      - 0
      - PASS
-     - 3
+     - 2
    * - ``solver``
      - rays in flight, the solver's lead and the transmit half on offer, on
        the sequencer, ray issue, lanes and time writer
      - 0
      - PASS
-     - 50
+     - 41
    * - ``solver_cover``
      - a transmit job taken and its first time written under the
        assumptions of ``solver``
      - 0
-     - PASS (steps 4 and 101)
-     - 79
+     - PASS
+     - 73
    * - ``miter_18``
      - mutant 18 against the original, every output of the scope
      - 0
      - PASS
-     - 35
+     - 31
    * - ``miter_101``
      - mutant 101 against the original, every output of the scope
      - 0
      - PASS
-     - 118
+     - 86
+   * - ``accumulation``
+     - the delay fetch runs only inside an accumulation, and nothing is
+       loaded or accumulated in IDLE or at the take
+     - 0
+     - PASS
+     - 2
+   * - ``miter_15``
+     - mutant 15's copy against the original's, every output of the scope
+       with the delay fetch and the adder tree
+     - 0
+     - PASS
+     - 73
    * - ``config_control``
      - mutant 15 against the configuration fact
      - 2
-     - FAIL, as required
+     - FAIL, as required (step 1)
      - 1
+   * - ``config_mutant_control``
+     - the original RTL against the fact of mutant 15's copy
+     - 2
+     - FAIL, as required (step 8)
+     - 1
+   * - ``fabric_control``
+     - a register file that takes configuration writes in REQ
+     - 2
+     - FAIL, as required (step 15)
+     - 2
    * - ``lane_control``
      - a lane that loads into a full slot
      - 2
-     - FAIL, as required
+     - FAIL, as required (step 8)
      - 1
    * - ``solver_control``
      - an accumulation that starts before its halves are written
      - 2
-     - FAIL, as required
+     - FAIL, as required (step 5)
      - 2
    * - ``miter_control``
      - the mutant without ``run_ack`` against the original
      - 2
-     - FAIL, as required
-     - 5
+     - FAIL, as required (step 2)
+     - 4
+   * - ``accumulation_control``
+     - a delay fetch that starts without an accumulation
+     - 2
+     - FAIL, as required (step 2)
+     - 1
+   * - ``miter_15_control``
+     - ``miter_15`` without the assumption that a changed configuration
+       comes with ``run_req`` low
+     - 2
+     - FAIL, as required (step 5)
+     - 4
 
 Each control ended in a counterexample from reset, found within 20 steps.
+``miter_15_control`` fails on the miter's own claim that a take with a
+changed configuration ends the run, at step 5, before the copies could part
+at an output (a job needs the run to go on, and a time reaches the writer
+after about 80 cycles).
 An earlier run of the same jobs with a budget of 900 s gave the same
 verdicts in 1 to 99 s.
 
@@ -206,26 +263,83 @@ and the script stops a job a minute after its budget.
 Revision cw
 -----------
 
-The cw patches change none of the RTL files in the scope (each is the same
-file in the cw copy of the sources), and the survivors 20 and 100 of the cw
-mutation run are the same edits as 18 and 101. ``make mutant-model-check
-REVISION=cw``, which reads the cw copy, gave the same ten verdicts as the
-base (``miter_18`` 29 s and ``miter_101`` 78 s, every control failing)::
+Of the files of the scopes, the cw patches change only the adder tree, whose
+``acc_done`` comes one stage later (``prove.py`` reads the stage from the
+RTL), and the ID value in the register file. The survivors 17, 20 and 100 of
+the cw mutation run are the same edits as 15, 18 and 101. Run M2, ``make
+mutant-model-check REVISION=cw`` on commit f197473 as an own check of
+``make signoff``, read the cw copy of the RTL and gave the same 19
+verdicts as M1::
 
-    miter_18: sby exit 0, PASS in 29 s, as required (proof, must pass)
-    miter_101: sby exit 0, PASS in 78 s, as required (proof, must pass)
-    miter_control: sby exit 2, FAIL in 4 s, as required (control, must fail)
-    10 passed, 0 failed
+    miter_18: sby exit 0, PASS in 31 s, as required (proof, must pass)
+    miter_101: sby exit 0, PASS in 85 s, as required (proof, must pass)
+    accumulation: sby exit 0, PASS in 2 s, as required (proof, must pass)
+    miter_15: sby exit 0, PASS in 87 s, as required (proof, must pass)
+    miter_15_control: sby exit 2, FAIL in 4 s, as required (control, must fail)
+    19 passed, 0 failed
 
-Both revisions' model checks are among the own checks of ``make signoff``.
-Survivor 17 of cw, the inverted clock of the configuration copy, is open as
-15 is in the base.
+In the same ``make signoff`` the base revision's model check ran while
+``prove.py`` was being changed, and its ``miter_15`` (before the operator
+twins) had no answer in 602 s. That run is not a record; M1 repeated the
+check on the committed script.
 
-Mutant 15 by model checking
----------------------------
+Mutant 15
+---------
 
-A proof of mutant 15 by SymbiYosys was attempted in two parts and did not
-finish, so no job was added to ``prove.py`` and the mutant stays open. The
+Mutant 15 takes the configuration copy at the falling edge inside the cycle
+of ``config_take``, half a cycle before the original takes it at the rising
+edge that ends the cycle. The proof is split at the copy. Two two-clock
+jobs describe the copies. ``config`` and ``config_mutant`` give the edge and
+the value of each, and ``fabric`` shows, on the register file, the reset
+synchronizer, the sequencer and both copies side by side, that after the
+rising edge the copies are equal unless the first stage of the ``run_req``
+synchronizer has just taken a 0. That needed 34 invariants of the run
+handshake, written as assertions of the same job. A single-clock miter,
+``miter_15``, then runs two copies of the core scope, one fed with each
+copy. Its scope adds the delay fetch, which reads ``window_start``, and the
+adder tree, whose ``acc_done`` ends the fetch's accumulation, to the scope of
+the other miters, so that it holds every reader of the configuration.
+``accumulation`` first proves on the original that the fetch runs only
+inside an accumulation and that no gather is loaded or accumulated in IDLE,
+at the take or in the cycle after it.
+
+The miter claims more than equal outputs. While the copies differ no job is
+offered and the solver and the fetch are empty. After a take whose
+configuration changed between the two edges, the core aborts two cycles
+later without taking a job. The data that the copies compute from the
+configuration (the job's tile origin, the five stages of the ray issue,
+each lane's products with the velocity ratio) are compared only where they
+hold a ray, and every other register is equal.
+
+The first runs of ``miter_15`` had no answer. With z3 the induction step ran
+into the 600 s budget at depth 3, and runs at depth 1 and 2 had no answer
+when they were stopped after 4 minutes. yices had not finished the second
+step of the base case when it was stopped after 5 minutes, and ABC's PDR
+ran into a budget of 1,500 s with one output proved. In the step the data registers
+of the two copies are equal only under a condition, so the solver has to
+prove two multipliers equal bit by bit. ``twin_operators.py`` now gives each
+arithmetic operator of the mutant copy the result of its twin in the
+original copy whenever their operands are equal, which changes no value,
+and the same job then passed in 70 s (73 s in M1). A copy of the miter in
+which both copies read the original configuration passed the same way, as a
+check that the rewrite leaves the miter's claims intact.
+
+The translation between the two parts is an argument, not a job: every core
+register that reads the configuration does so at a rising edge of
+``core_clk``, so the miter gives each copy the value that the two-clock jobs
+show at those edges. ``fabric`` assumes at least one rising core edge
+between two rising fabric edges (the specification's 80 MHz against 50 MHz)
+and uses 3 rising fabric edges of a fabric reset and 4 of a core reset,
+where the specification's 160 ns spans 8. With shorter resets bounded runs
+find a configuration write inside the take, and the core still aborts.
+Without the clock ratio a bounded run finds a configuration write and a
+START inside half a core cycle, the weakness listed below.
+
+First attempt on mutant 15
+--------------------------
+
+A proof of mutant 15 by SymbiYosys was first attempted in two parts and did
+not finish, and no job was kept. The
 first part was a two-clock model (``multiclock on``, the kit's gate as in
 the other jobs) of the register file, the core reset synchronizer, the
 sequencer and both configuration copies. It was to prove that the copies
@@ -308,18 +422,19 @@ needs those invariants, an induction of the miter that ends within its
 budget, the delay fetch with the units that drive ``acc_done``, and a
 control for each method. The harnesses were not kept in the repository.
 
-The argument for mutant 15 rests on the specification's clock periods and
-reset lengths, which the two-clock model assumed. By reasoning, with no trace
-found, a fabric clock much faster than the core's could write the
-configuration and START again within half a core cycle, and the core would
-then never see ``run_req`` fall. This is listed as a weakness of the
-argument, not as a fault of the design within its specified clocks.
+The proof of mutant 15 rests on the specification's clock periods and reset
+lengths, which the two-clock jobs assume. A fabric clock much faster than
+the core's could write the configuration and START again within half a core
+cycle (a bounded run of ``fabric`` without the clock ratio finds such a
+trace), and the core would then never see ``run_req`` fall. This is listed
+as a weakness of the proof, not as a fault of the design within its
+specified clocks.
 
 Not checked
 -----------
 
-- Mutant 15, which needs a model of both clock edges over every reader of
-  the configuration.
+- The step from the two-clock facts of mutant 15 to the single-clock copies
+  of ``miter_15`` is an argument, not a job.
 - The proofs assume the kit's clock gate as its Liberty statetable gives it,
   both copies powering up alike, functional mode (``scan_en`` at 0, and a
   core reset that lasts to a rising edge, as the synchronizer gives it), and

@@ -86,3 +86,28 @@ project's own listed misses in ``signoff/pending``, which the sign-off does
 not judge: the global-route overflow of both revisions and the cw starting
 utilization of 48.58% against 48%. The mutant survivors of both revisions
 are still without a decided proof.
+
+Rebuild on a replaced machine
+-----------------------------
+
+The machine was later replaced by one of the same installation, and ``make
+signoff`` was run from commit 6dc2692 with an empty build folder. No file
+that the layouts read changed after the release commit, only tests and
+documents. Both layouts were rebuilt to GDS and both whole sign-offs passed,
+with the lock check applied (run R10 for base, W6 for cw)::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS harpy_tfm-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS harpy_tfm-cw: 31 passed; not applicable: rebuilt, levels, faults
+
+The record check found every figure of both revisions within its tolerance
+of ``runs/signoff.csv`` (setup slack +0.123 ns for base in the shift mode
+and +0.275 ns for cw, hold +0.079 and +0.060 ns, 16,872 cycles a tile).
+The sums of the DEF and GDS of release 1.0 were not kept, so byte equality
+with R7 and W2 was not checked on this machine. The own checks gave the
+table above again, except the model check of the mutants: in the base it
+ran while its script was being changed and is not a record, and in cw it
+ran the new checks of mutant 15 (run M2 in the mutant proofs record, 19
+passed). The mutant survivors of both revisions are now proved to change
+nothing at the ports (runs M1 and M2).

@@ -65,7 +65,8 @@ of each revision ended in `SIGNOFF PASS harpy_tfm-base` (30 passed) and
 R7 and W2 are the whole sign-off runs of the two revisions on commit
 9652f12. The release commit 55c2a69, on which cw starts from the base's saved
 database (run W3), rebuilt both layouts byte for byte from a clean clone and
-gave every figure of this table again (runs R8 and W4), and the other runs
+gave every figure of this table again (runs R8 and W4), as did a rebuild
+from commit 6dc2692 on a replaced machine (runs R10 and W6), and the other runs
 are described in [runs/](runs/README.rst). A
 figure taken from the sign-off command names its check. Paths through the
 SRAMs, their power and the IR drop rest on typical-only SRAM views and are
@@ -89,7 +90,14 @@ Done and checked:
   routed database, the final database, DEF and the GDS merged with the
   macros', for each revision;
 - the hand-off views of each revision (`make views`) with their check, and
-  the [integration notes](doc/integration.rst).
+  the [integration notes](doc/integration.rst);
+- the mutant survivors of the sign-off (15, 18, 101 in base; 17, 20, 100 in
+  cw, the same three changes), each proved to change nothing at the ports by
+  the model checks of `make mutant-model-check` on the units that read what
+  the mutant changes, in both revisions. The proof of 15 rests on two-clock
+  facts that assume the specification's clock ratio and reset lengths
+  ([record](runs/mutant_proofs.rst)); the equivalence checker gave no answer
+  on any survivor.
 
 **RTL freeze** of the base revision is declared at the state signed off in R4
 (see [runs/](runs/README.rst)): every change to `rtl/` since needs a reason
@@ -106,15 +114,6 @@ Open:
 - revision cw starts at 48.58% of the base outline's free core, against its
   target of 48%: the drop came to 9.5% more cell area, not the estimated 8%,
   and is neither padded nor cut (`signoff/pending`, run C1);
-- of the mutant survivors (15, 18, 101 in base; 17, 20, 100 in cw, the same
-  three changes), 18 and 101 are proved to change nothing at the ports by
-  the model checks of `make mutant-model-check` on the sequencer and the
-  units around it (in cw, 20 and 100 by the same checks on the cw copy of
-  the RTL, which leaves those units unchanged). Mutant 15 (17 in
-  cw) is believed to change nothing too, but its proofs against the original
-  RTL (`make mutant-proofs`) end without an answer and the model checks do
-  not cover it; the testbench section of the review table gives the
-  reasoning;
 - the sign-off's rtl check rests about 1,000 of 20,000 compare points on
   random cycles in each revision; the project's own proof of each routed
   netlist (`make eqcheck-final`) covers all of them;
