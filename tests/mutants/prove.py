@@ -151,9 +151,9 @@ JOBS = {
     "solver": ("solver_lemma", LEMMA_FILES + ["solver_lemma.sv"], None, True, "yices"),
     "solver_control": ("solver_lemma", LEMMA_FILES + ["solver_lemma.sv"], "control_facts", False, "yices"),
     "solver_cover": ("solver_cover", LEMMA_FILES + ["solver_cover.sv"], None, "cover", "yices"),
-    "miter_18": ("miter_18", LEMMA_FILES + ["miter_18.sv"], "18", True, "z3"),
-    "miter_101": ("miter_101", LEMMA_FILES + ["miter_101.sv"], "101", True, "z3"),
-    "miter_control": ("miter_control", LEMMA_FILES + ["miter_control.sv"], "control", False, "z3"),
+    "miter_18": ("solver_miter", LEMMA_FILES + ["solver_miter.sv"], "18", True, "z3"),
+    "miter_101": ("solver_miter", LEMMA_FILES + ["solver_miter.sv"], "101", True, "z3"),
+    "miter_control": ("solver_miter", LEMMA_FILES + ["solver_miter.sv"], "control", False, "z3"),
     "accumulation": ("accumulation_lemma", LEMMA_FILES + ACCUMULATION_FILES + ["accumulation_lemma.sv"],
                      None, True, "yices"),
     "accumulation_control": ("accumulation_lemma",
@@ -163,6 +163,9 @@ JOBS = {
     "miter_15_control": ("miter_15", LEMMA_FILES + ACCUMULATION_FILES + ["miter_15.sv"], "control_15",
                          False, "z3"),
 }
+
+# what a mutant of the sequencer may change, stated in the miter
+CLAIMS = {"miter_18": "claims_18.svh", "miter_101": "claims_101.svh"}
 
 # facts that a job takes as given, each proved by a job above it
 TAKEN = {
@@ -299,6 +302,8 @@ def prepare(job, out, depth, timeout, rtl_dir):
         edit(src, [(name[:-3] + "_mutant.sv", text, replacement) for name, text, replacement in edits])
         files += sorted({name[:-3] + "_mutant.sv" for name, _, _ in edits}) + ["solver_scope_mutant.sv"]
         write_equal(src, [("solver_scope", "original", "mutant", EXEMPT[mutant])])
+        claims = HERE / CLAIMS[job] if job in CLAIMS else None
+        (src / "claims.svh").write_text(claims.read_text() if claims else "")
     elif job.startswith("fabric"):
         # the mutated configuration copy stands beside the original
         rename_mutated(src, MUTANTS["15"], "tfm_cdc")
@@ -323,8 +328,9 @@ def prepare(job, out, depth, timeout, rtl_dir):
         # one register a bit, so that the data paths drop out of the cone
         "memory_map", "opt -fast", "opt_clean"]
     inputs = [f"src/{name}" for name in files + native]
-    if (src / "equal.svh").exists():
-        inputs.append("src/equal.svh")
+    for header in ("equal.svh", "claims.svh"):
+        if (src / header).exists():
+            inputs.append(f"src/{header}")
     if job.startswith("miter_15"):
         # the copies' data paths differ in slots that hold no ray, so their
         # equality holds only under a condition, which the solver would have

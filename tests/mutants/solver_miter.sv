@@ -1,4 +1,4 @@
-module miter_control
+module solver_miter
   import tfm_pkg::*;
 (
   input logic        clk,
@@ -66,5 +66,8 @@ module miter_control
   );
 
   `include "equal.svh"
+
+  // what the mutant may change, and how
+  `include "claims.svh"
 
 endmodule
