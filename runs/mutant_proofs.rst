@@ -126,7 +126,7 @@ Model checks
 with SymbiYosys, k-induction of depth 3, one processor and a budget of 600 s
 a job. The facts that the miters need are proved first on the original RTL,
 each job taking only the facts of the jobs above it. The figures are those of
-run M1, ``make mutant-model-check`` on commit f197473, which ended in ``19
+run M1, ``make mutant-model-check`` on commit a080c1c, which ended in ``19
 passed, 0 failed``:
 
 .. list-table::
@@ -171,23 +171,23 @@ passed, 0 failed``:
        the sequencer, ray issue, lanes and time writer
      - 0
      - PASS
-     - 41
+     - 43
    * - ``solver_cover``
      - a transmit job taken and its first time written under the
        assumptions of ``solver``
      - 0
      - PASS
-     - 73
+     - 85
    * - ``miter_18``
      - mutant 18 against the original, every output of the scope
      - 0
      - PASS
-     - 31
+     - 38
    * - ``miter_101``
      - mutant 101 against the original, every output of the scope
      - 0
      - PASS
-     - 86
+     - 109
    * - ``accumulation``
      - the delay fetch runs only inside an accumulation, and nothing is
        loaded or accumulated in IDLE or at the take
@@ -229,12 +229,12 @@ passed, 0 failed``:
      - the mutant without ``run_ack`` against the original
      - 2
      - FAIL, as required (step 2)
-     - 4
+     - 5
    * - ``accumulation_control``
      - a delay fetch that starts without an accumulation
      - 2
      - FAIL, as required (step 2)
-     - 1
+     - 2
    * - ``miter_15_control``
      - ``miter_15`` without the assumption that a changed configuration
        comes with ``run_req`` low
@@ -267,18 +267,20 @@ Of the files of the scopes, the cw patches change only the adder tree, whose
 ``acc_done`` comes one stage later (``prove.py`` reads the stage from the
 RTL), and the ID value in the register file. The survivors 17, 20 and 100 of
 the cw mutation run are the same edits as 15, 18 and 101. Run M2, ``make
-mutant-model-check REVISION=cw`` on commit f197473 as an own check of
-``make signoff``, read the cw copy of the RTL and gave the same 19
-verdicts as M1::
+mutant-model-check REVISION=cw`` on commit a080c1c, read the cw copy of the
+RTL and gave the same 19 verdicts as M1::
 
-    miter_18: sby exit 0, PASS in 31 s, as required (proof, must pass)
-    miter_101: sby exit 0, PASS in 85 s, as required (proof, must pass)
+    miter_18: sby exit 0, PASS in 38 s, as required (proof, must pass)
+    miter_101: sby exit 0, PASS in 108 s, as required (proof, must pass)
     accumulation: sby exit 0, PASS in 2 s, as required (proof, must pass)
-    miter_15: sby exit 0, PASS in 87 s, as required (proof, must pass)
-    miter_15_control: sby exit 2, FAIL in 4 s, as required (control, must fail)
+    miter_15: sby exit 0, PASS in 94 s, as required (proof, must pass)
+    miter_15_control: sby exit 2, FAIL in 5 s, as required (control, must fail)
     19 passed, 0 failed
 
-In the same ``make signoff`` the base revision's model check ran while
+The same checks on commit f197473, run as an own check of ``make signoff``
+(run W6), had also passed 19 jobs, ``miter_15`` in 87 s.
+
+In that ``make signoff`` the base revision's model check ran while
 ``prove.py`` was being changed, and its ``miter_15`` (before the operator
 twins) had no answer in 602 s. That run is not a record; M1 repeated the
 check on the committed script.

@@ -108,6 +108,6 @@ The sums of the DEF and GDS of release 1.0 were not kept, so byte equality
 with R7 and W2 was not checked on this machine. The own checks gave the
 table above again, except the model check of the mutants: in the base it
 ran while its script was being changed and is not a record, and in cw it
-ran the new checks of mutant 15 (run M2 in the mutant proofs record, 19
-passed). The mutant survivors of both revisions are now proved to change
+ran the new checks of mutant 15 on commit f197473 (19 passed; the mutant
+proofs record gives run M2, the same checks repeated on a later commit). The mutant survivors of both revisions are now proved to change
 nothing at the ports (runs M1 and M2).
