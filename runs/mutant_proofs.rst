@@ -432,6 +432,19 @@ trace), and the core would then never see ``run_req`` fall. This is listed
 as a weakness of the proof, not as a fault of the design within its
 specified clocks.
 
+Two traces of bounded runs of ``fabric`` with resets shorter than the
+specification allows are listed as weaknesses too. With a core reset over 3
+fabric edges (about 60 ns), a START decided before the fabric sees the reset
+is reported LOST, yet the core leaves reset in time to take the request, and
+a configuration write lands inside that take; the core aborts two cycles
+later. With a fabric reset over 2 fabric edges, the fabric leaves WAIT_IDLE
+on a ``run_ack`` that its synchronizer had not yet seen rise, and a new
+START goes to RUN on the stale acknowledge. Both rest on each domain's
+synchronizers being reset by their own domain's reset alone, as the
+specification's clocking section chooses, and neither was searched for
+within the specified reset length beyond the two facts that ``fabric``
+proves.
+
 Not checked
 -----------
 
