@@ -441,7 +441,7 @@ later. With a fabric reset over 2 fabric edges, the fabric leaves WAIT_IDLE
 on a ``run_ack`` that its synchronizer had not yet seen rise, and a new
 START goes to RUN on the stale acknowledge. Both rest on each domain's
 synchronizers being reset by their own domain's reset alone, as the
-specification's clocking section chooses, and neither was searched for
+specification's section on clocks, resets and modes chooses, and neither was searched for
 within the specified reset length beyond the two facts that ``fabric``
 proves.
 
