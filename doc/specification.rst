@@ -262,30 +262,96 @@ between ``A`` and 0, so it needs no saturation. ``A`` itself never exceeds
 two samples, so its low 24 bits carry it whole and the product takes at most
 41 bits. The voxel word is ``out`` as a 32-bit two's complement number.
 
-The weight is pipelined at 80 MHz and takes a new voxel every cycle, in
-eleven stages: the square, the constant multiply with ``u``, the square root
-by the restoring method in eight stages of two result bits each (the top bit
-pair holds only bit 16 of ``u`` and leaves no remainder, so it needs no
-stage), and the product in two stages, formed as ``A * 65,536 - A * r`` and
-then rounded. It runs
-in the drain, after the partial-sum reads, so it adds latency to the drain
-and not to the accumulation. The read-modify-write takes two of the three
+The weight unit takes one voxel at a time. The drain offers it at most one
+voxel every six cycles while the next tile accumulates (two reads a voxel in
+one read cycle of three), and the tile period leaves the drain of 64 voxels
+more than 16,000 cycles, so the unit is sequential and shares one multiplier
+and one subtractor between the steps above. It takes 13 cycles a voxel:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+     - multiplier (signed 24 bits by unsigned 9 bits)
+     - subtractor (41 bits)
+   * - 0 (the cycle in which the unit takes ``A`` and ``S``)
+     - square
+     - ``|S| * |S|`` = ``q``, kept in the root register
+     -
+   * - 1
+     - constant product, low part
+     - ``25,891 * q[8:0]``
+     - ``acc = 536,879,103 - P``
+   * - 2
+     - constant product, high part
+     - ``25,891 * q[14:9]``
+     - ``acc = acc - P * 512``; then ``u = acc[29:13]``
+   * - 3 to 10
+     - square root, step ``k`` = 1 to 8
+     -
+     - the root step, two result bits a cycle
+   * - 11
+     - final product, low part
+     - ``A * r[8:0]``
+     - ``acc = A * 65,536 + 32,768 - P``
+   * - 12
+     - final product, high part
+     - ``A * r[16:9]``
+     - ``acc = acc - P * 512``; ``out = acc[39:16]``
+
+The constant product and the complement are one subtraction: with ``x = q *
+25,891``, ``(2^29 + 8,191 - x) >> 13`` equals ``65,536 - (x >> 13)`` for every
+``x`` (write ``x = 8,192 a + b`` with ``0 <= b < 8,192``; the left side is
+``65,536 - a``), so ``u`` follows without forming ``m``. The value is never
+negative, since ``x`` is at most 20,736 x 25,891 = 2^29 + 4,864. Splitting a
+product into a low part of 9 bits and a high part weighted 512 changes no
+bit, since the parts add exactly. The square root is the restoring method of
+two result bits a step on the radicand ``u * 65,536``: its top bit pair
+holds only ``u[16]`` and leaves no remainder, so ``u[16]`` is the partial
+root that step 1 starts from; steps 1 to 4 take the bits of ``u[15:0]``, four
+a step, and steps 5 to 8 take zeros. One root step of the widest case (a
+15-bit remainder and partial root) serves all eight steps, the narrower ones
+with leading zeros. The final product is ``A * w + 32,768`` formed as ``A *
+65,536 + 32,768 - A * r``, so ``w`` itself is never formed. Each step equals
+the formulas above bit for bit.
+
+The unit has a valid and ready handshake on each side. After cycle 12 it
+offers its result, and it is ready for a voxel when it is idle or when that
+result is taken in the same cycle; that cycle is then the next voxel's cycle
+0, so back-to-back voxels take 13 cycles each. Its result waits in the accumulator until the
+drain's output register is free (``voxel_tvalid`` low, or high with
+``voxel_tready``); a stalled writer therefore stops the unit, and the unit
+stops the drain's reads, and nothing is dropped or repeated.
+
+The drain reads a voxel's two words into a pair register (``A``, 24 bits,
+and ``S``, 9 bits) while the unit works on the voxel before, and reads the
+next voxel's word 0 only once the unit has taken the pair. A voxel therefore
+waits for the unit and never for the read port: the two reads take at most
+six cycles under accumulation, against the unit's 13. The output register
+takes each result from the unit; the base's four-entry word buffer is not
+needed and is left out. The read-modify-write takes two of the three
 read-port cycles of each voxel (word 0, then word 1) and writes each word two
-cycles after its own read. The drain keeps the third cycle and
-takes two reads a voxel, so while the next tile accumulates it drains a voxel
-in six cycles, 384 cycles a tile plus the pipeline latency, far below the
-tile period: the tile rate is that of the base revision.
+cycles after its own read.
+
+The drain takes 64 x 13 = 832 cycles a tile plus the first voxel's reads and
+the output register, about 840 cycles, 5% of the tile period of 16,872
+cycles, whether or not the next tile accumulates meanwhile. The tile rate is
+that of the base revision, and the next tile but one, which waits for the
+drain before it writes the same half, never waits. The unit adds latency to
+the drain and none to the accumulation.
 
 The sign-sum logic sits with the adder tree beside the partial sums, and the
-weight pipeline with the voxel drain between the partial sums' read port and
-the voxel pins on the east edge. The floorplan section gives the room for
-both.
+weight unit with the voxel drain between the partial sums' read port and the
+voxel pins on the east edge. The floorplan section gives the room for both.
 
 An abort or a core reset in mid-tile leaves words 0 and 1 of the half in use
-as they are. A drain that has started finishes its packet, the voxels in its
-pipeline included, as in the base revision; a core reset clears the pipeline
-with the rest of the drain. They are never drained, and the first gather of the next tile
-in that half writes both words without reading them.
+as they are. A drain that has started finishes its packet, the voxel in the
+unit and the one in the pair register included, as in the base revision; a
+core reset clears the unit's state and the drain's with the rest of the
+core, and the unit starts idle. The half's words are never drained, and the
+first gather of the next tile in that half writes both words without reading
+them.
 
 Units
 -----

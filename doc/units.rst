@@ -327,20 +327,25 @@ write meets a read of the same address.
 
 The drain reads two words a voxel, word 0 then word 1, with
 ``drain_read_address`` = ``{half, voxel[5:0], word}`` and the handshake of the
-base. It pairs the returned words in order and hands ``A`` (bits 23:0 of word
-0) and ``S`` (bits 8:0 of word 1) to the weight unit, which gives the
-weighted word 11 cycles later. Voxels in the weight unit count against the
-four-entry word buffer from the grant of their word 0 read, so no result finds
-the buffer full and a word 1 read never waits for a place. The drain asserts
-that word 0 carries its sum in 24 bits and word 1 a sign-extended ``S``, and
-the weight unit that ``S`` lies between -144 and +144.
+base. It keeps the returned words in a pair register, ``A`` (bits 23:0 of
+word 0) and ``S`` (bits 8:0 of word 1), and offers the pair to the weight
+unit. A voxel's word 0 read is made only while no earlier voxel is claimed,
+that is, from the grant of its word 0 read until the unit takes its pair, so
+the pair register is never written while it is full. The result goes from the
+unit straight into the output register when that is free (``voxel_tvalid``
+low, or ``voxel_tready`` high); the base's word buffer and its count of
+voxels in flight are not used in this revision. The drain asserts that word 0
+carries its sum in 24 bits and word 1 a sign-extended ``S``, that a drain
+starts only with the unit idle and no pair held, and that the pair register
+is never written while full; the weight unit asserts that ``S`` lies between
+-144 and +144.
 
-While the next tile accumulates, the drain gets one read cycle in three and
-so takes six cycles a voxel, which four places in flight sustain. With the
-read port free, a voxel's word 1 data arrives three cycles after its word 0
-grant and enters the output register 12 cycles later, so the four places
-allow four voxels in about 16 cycles. The voxel stream keeps the handshake
-and packets of the base.
+With the read port free, a voxel's word 0 is granted in the cycle after the
+unit took the voxel before, and its pair is complete three cycles later.
+While the next tile accumulates, the two reads take at most six cycles. Both
+are less than the unit's 13 cycles, so the drain takes 13 cycles a voxel in
+either case, and a packet takes about 840 cycles from ``drain_start``. The
+voxel stream keeps the handshake and packets of the base.
 
 .. list-table::
    :header-rows: 1
@@ -353,21 +358,39 @@ and packets of the base.
      - clock and reset of the core
    * - ``in_valid``, ``in_amplitude[23:0]``, ``in_sign_sum[8:0]``
      - in
-     - one voxel's ``A`` and ``S``, two's complement, at most one a cycle
+     - one voxel's ``A`` and ``S``, two's complement, held until taken
+   * - ``in_ready``
+     - out
+     - the unit takes the voxel in a cycle with ``in_valid`` and ``in_ready``
    * - ``out_valid``, ``out_amplitude[23:0]``
      - out
-     - the weighted word, exactly 11 cycles after its input, in input order
+     - the weighted word, held until taken, in input order
+   * - ``out_ready``
+     - in
+     - the result is taken in a cycle with ``out_valid`` and ``out_ready``
+   * - ``idle``
+     - out
+     - no voxel in the unit
 
-The unit squares ``S`` (cycle 1), forms ``u = 65,536 - m`` (cycle 2), takes
-the square root of ``u * 65,536`` in eight stages of ``tfm_weight_root_step``
-(cycles 3 to 10), and forms the two halves of the product and the rounded sum
-(cycle 11). The top bit pair of the radicand holds ``u[16]`` alone and always
-leaves a zero remainder, so it needs no stage. ``A * w`` is formed as
-``A * 65,536 - A * r``, so no stage is spent on ``w``.
+``in_ready`` is high when the unit is idle, or when it offers a result and
+``out_ready`` is high. A voxel taken in cycle 0 gives ``out_valid`` from
+cycle 13 on, and a result is offered until taken; with ``out_ready`` high
+throughout, voxels go in and results come out every 13 cycles. The unit
+squares ``|S|`` in cycle 0, forms ``u`` in cycles 1 and 2 by one subtraction
+from 536,879,103 of the two parts of ``25,891 * q``, takes the square root of
+``u * 65,536`` in cycles 3 to 10 with one ``tfm_weight_root_step`` of width
+15, and forms ``A * 65,536 + 32,768 - A * r`` in cycles 11 and 12, as the
+specification's section on sign coherence weighting gives. ``in_ready`` and
+``out_valid`` are functions of the unit's state and of ``out_ready`` alone,
+never of ``in_valid``. A core reset leaves the unit idle with ``out_valid``
+low. The unit holds ``A``, the accumulator, the root with the square ``q``
+before it, the remainder and a step count; it asserts that no voxel is
+offered a result while it is busy and that the step count stays in its range.
 
 ``tfm_weight_root_step`` has the parameter ``WIDTH`` and takes the
 remainder and partial root of ``WIDTH`` bits and four radicand bits, and
-gives two root bits and the next remainder of ``WIDTH + 2`` bits.
+gives two root bits and the next remainder of ``WIDTH + 2`` bits. With
+leading zeros on its inputs it gives the result of a narrower step.
 
 Memory wrappers
 ---------------

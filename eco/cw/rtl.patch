@@ -1,6 +1,6 @@
 diff -ruN a/rtl/tfm_adder_tree.sv b/rtl/tfm_adder_tree.sv
---- a/rtl/tfm_adder_tree.sv
-+++ b/rtl/tfm_adder_tree.sv
+--- a/rtl/tfm_adder_tree.sv	2026-12-24 06:50:11.401276379 +0000
++++ b/rtl/tfm_adder_tree.sv	2026-12-24 06:50:11.403030581 +0000
 @@ -34,13 +34,14 @@
    localparam int READ_STAGE = LANE_LATENCY - 1;
    localparam int SUM_STAGE = LANE_LATENCY;
@@ -168,207 +168,192 @@ diff -ruN a/rtl/tfm_adder_tree.sv b/rtl/tfm_adder_tree.sv
          if (core_rst_sync_n) begin
            assert (!(drain_grant && tag_valid[s] && drain_read_address[7] == tag_half[s]));
 diff -ruN a/rtl/tfm_coherence_weight.sv b/rtl/tfm_coherence_weight.sv
---- a/rtl/tfm_coherence_weight.sv
-+++ b/rtl/tfm_coherence_weight.sv
-@@ -0,0 +1,195 @@
+--- a/rtl/tfm_coherence_weight.sv	1970-01-01 00:00:00.000000000 +0000
++++ b/rtl/tfm_coherence_weight.sv	2026-12-24 06:50:11.404897729 +0000
+@@ -0,0 +1,180 @@
 +module tfm_coherence_weight (
 +  input  logic        core_clk,
 +  input  logic        core_rst_sync_n,
 +
 +  input  logic        in_valid,
++  output logic        in_ready,
 +  input  logic [23:0] in_amplitude,
 +  input  logic [8:0]  in_sign_sum,
 +
 +  output logic        out_valid,
-+  output logic [23:0] out_amplitude
++  input  logic        out_ready,
++  output logic [23:0] out_amplitude,
++  output logic        idle
 +);
 +
-+  localparam int ROOT_STAGES = 8;
-+  localparam int LATENCY = ROOT_STAGES + 3;
++  // steps after the cycle that takes a voxel and squares its sign sum
++  localparam logic [3:0] CONSTANT_LOW = 4'd0;
++  localparam logic [3:0] CONSTANT_HIGH = 4'd1;
++  localparam logic [3:0] ROOT_FIRST = 4'd2;
++  localparam logic [3:0] ROOT_LAST = 4'd9;
++  localparam logic [3:0] PRODUCT_LOW = 4'd10;
++  localparam logic [3:0] PRODUCT_HIGH = 4'd11;
++  localparam logic [3:0] RESULT = 4'd12;
 +
-+  // valid of every register stage, stage 0 is the input
-+  logic [LATENCY:0] valid;
++  // 2^29 + 8,191: (BASE - q * 25,891) >> 13 is 65,536 - ((q * 25,891) >> 13)
++  localparam logic signed [40:0] CONSTANT_BASE = 41'sd536879103;
++  localparam logic signed [23:0] SCALE = 24'sd25891;
 +
-+  assign valid[0] = in_valid;
++  // step control
++  logic       busy;
++  logic [3:0] step;
++  logic       take;
++  logic       give;
++  logic       root_step;
++  logic       accumulate;
++
++  assign out_valid = busy && step == RESULT;
++  assign give = out_valid && out_ready;
++  assign in_ready = !busy || give;
++  assign take = in_valid && in_ready;
++  assign idle = !busy;
++  assign root_step = busy && step >= ROOT_FIRST && step <= ROOT_LAST;
++  assign accumulate = busy && (step == CONSTANT_LOW || step == CONSTANT_HIGH
++                               || step == PRODUCT_LOW || step == PRODUCT_HIGH);
 +
 +  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
 +    if (!core_rst_sync_n) begin
-+      valid[LATENCY:1] <= '0;
-+    end else begin
-+      valid[LATENCY:1] <= valid[LATENCY-1:0];
++      busy <= 1'b0;
++      step <= CONSTANT_LOW;
++    end else if (take) begin
++      busy <= 1'b1;
++      step <= CONSTANT_LOW;
++    end else if (give) begin
++      busy <= 1'b0;
++    end else if (busy && step != RESULT) begin
++      step <= step + 4'd1;
 +    end
 +  end
 +
-+  // the amplitude follows its weight
-+  logic [LATENCY-1:0][23:0] amplitude;
-+
-+  assign amplitude[0] = in_amplitude;
-+
-+  always_ff @(posedge core_clk) begin
-+    for (int s = 1; s < LATENCY; s++) begin
-+      if (valid[s-1]) begin
-+        amplitude[s] <= amplitude[s-1];
-+      end
-+    end
-+  end
-+
-+  // square of the sign sum
-+  logic [8:0]  magnitude;
-+  logic [15:0] square_full;
-+  logic        unused_square_bits;
-+  logic [14:0] square_value;
-+  logic [14:0] square;
++  // shared multiplier
++  logic        [8:0]  magnitude;
++  logic signed [23:0] amplitude;
++  logic        [16:0] root;
++  logic signed [23:0] factor_wide;
++  logic        [8:0]  factor_narrow;
++  logic signed [33:0] product;
 +
 +  assign magnitude = in_sign_sum[8] ? 9'd0 - in_sign_sum : in_sign_sum;
-+  assign square_full = magnitude[7:0] * magnitude[7:0];
-+  assign unused_square_bits = magnitude[8] | square_full[15];
-+  assign square_value = square_full[14:0];
 +
-+  always_ff @(posedge core_clk) begin
-+    if (valid[0]) begin
-+      square <= square_value;
++  always_comb begin
++    if (!busy || step == RESULT) begin
++      factor_wide = 24'(magnitude[7:0]);
++      factor_narrow = {1'b0, magnitude[7:0]};
++    end else if (step == CONSTANT_LOW || step == CONSTANT_HIGH) begin
++      factor_wide = SCALE;
++      factor_narrow = step == CONSTANT_LOW ? root[8:0] : {1'b0, root[16:9]};
++    end else begin
++      factor_wide = amplitude;
++      factor_narrow = step == PRODUCT_LOW ? root[8:0] : {1'b0, root[16:9]};
 +    end
 +  end
 +
-+  // squared mean sign and its complement
-+  // 25,891 / 8,192 stands for 65,536 / 20,736 and gives exactly 65,536 at a sum of 144
-+  logic [29:0] scaled;
-+  logic [16:0] mean_square;
-+  logic [12:0] unused_scaled_bits;
-+  logic [16:0] complement;
-+
-+  assign scaled = 30'(square) * 30'd25891;
-+  assign {mean_square, unused_scaled_bits} = scaled;
++  assign product = factor_wide * $signed({1'b0, factor_narrow});
 +
 +  always_ff @(posedge core_clk) begin
-+    if (valid[1]) begin
-+      complement <= 17'd65536 - mean_square;
++    if (take) begin
++      amplitude <= in_amplitude;
 +    end
 +  end
 +
-+  // square root of complement * 65,536, two bits a stage
-+  // the first bit pair holds complement[16] alone and always leaves a zero remainder,
-+  // so it takes no stage and no register
-+  generate
-+    for (genvar k = 1; k <= ROOT_STAGES; k++) begin : g_root
-+      localparam int WIDTH = 2 * k - 1;
++  // accumulator: the low part of a product from its base, then the high part weighted 512
++  logic signed [40:0] acc;
++  logic signed [40:0] base;
++  logic signed [40:0] subtrahend;
 +
-+      logic [3:0]       radicand_bits;
-+      logic [WIDTH-1:0] remainder_in;
-+      logic [WIDTH-1:0] root_in;
-+      logic [WIDTH+1:0] remainder_next;
-+      logic [1:0]       digit;
-+      logic [WIDTH+1:0] root_out;
++  always_comb begin
++    case (step)
++      CONSTANT_LOW: base = CONSTANT_BASE;
++      PRODUCT_LOW: base = {amplitude[23], amplitude, 16'h8000};
++      default: base = acc;
++    endcase
++  end
 +
-+      if (k == 1) begin : g_first
-+        assign radicand_bits = complement[15:12];
-+        assign remainder_in = 1'b0;
-+        assign root_in = complement[16];
-+      end else begin : g_next
-+        assign remainder_in = g_root[k-1].g_remainder.remainder;
-+        assign root_in = g_root[k-1].root_out;
-+        if (k <= 4) begin : g_radicand_bits
-+          assign radicand_bits = g_root[k-1].g_radicand.radicand[19-4*k:16-4*k];
-+        end else begin : g_zero_bits
-+          assign radicand_bits = 4'd0;
-+        end
-+      end
-+
-+      tfm_weight_root_step #(
-+        .WIDTH(WIDTH)
-+      ) u_step (
-+        .radicand_bits (radicand_bits),
-+        .remainder     (remainder_in),
-+        .root          (root_in),
-+        .remainder_next(remainder_next),
-+        .digit         (digit)
-+      );
-+
-+      always_ff @(posedge core_clk) begin
-+        if (valid[k+1]) begin
-+          root_out <= {root_in, digit};
-+        end
-+      end
-+
-+      if (k < ROOT_STAGES) begin : g_remainder
-+        logic [WIDTH+1:0] remainder;
-+
-+        always_ff @(posedge core_clk) begin
-+          if (valid[k+1]) begin
-+            remainder <= remainder_next;
-+          end
-+        end
-+      end else begin : g_last
-+        logic [WIDTH+1:0] unused_remainder;
-+
-+        assign unused_remainder = remainder_next;
-+      end
-+
-+      // radicand bits still to come
-+      if (k < 4) begin : g_radicand
-+        logic [15-4*k:0] radicand_in;
-+        logic [15-4*k:0] radicand;
-+
-+        if (k == 1) begin : g_from_complement
-+          assign radicand_in = complement[11:0];
-+        end else begin : g_from_stage
-+          assign radicand_in = g_root[k-1].g_radicand.radicand[15-4*k:0];
-+        end
-+
-+        always_ff @(posedge core_clk) begin
-+          if (valid[k+1]) begin
-+            radicand <= radicand_in;
-+          end
-+        end
-+      end
-+    end
-+  endgenerate
-+
-+  // A * w taken as A * 65,536 - A * r, so that no stage is spent on w = 65,536 - r
-+  logic signed [23:0] amplitude_last;
-+  logic        [16:0] root_final;
-+  logic signed [33:0] product_low;
-+  logic signed [32:0] product_high;
-+  logic signed [40:0] rounded_low;
-+  logic        [30:0] partial;
-+  logic        [30:0] product_high_part;
-+  logic               unused_product_bits;
-+  logic        [9:0]  unused_rounded_bits;
-+
-+  assign amplitude_last = amplitude[LATENCY-1];
-+  assign root_final = g_root[ROOT_STAGES].root_out;
-+  assign product_low = amplitude_last * $signed({1'b0, root_final[8:0]});
-+  assign product_high = amplitude_last * $signed({1'b0, root_final[16:9]});
-+  assign rounded_low = (41'(amplitude_last) <<< 16) + 41'sd32768 - 41'(product_low);
-+  assign unused_product_bits = ^product_high[32:31];
-+  assign unused_rounded_bits = {rounded_low[40], rounded_low[8:0]};
++  assign subtrahend = step == CONSTANT_HIGH || step == PRODUCT_HIGH ? 41'(product) <<< 9 : 41'(product);
 +
 +  always_ff @(posedge core_clk) begin
-+    if (valid[LATENCY-1]) begin
-+      partial <= rounded_low[39:9];
-+      product_high_part <= product_high[30:0];
++    if (accumulate) begin
++      acc <= base - subtrahend;
 +    end
 +  end
 +
-+  // bits 8:0 of the sum take no part in the result, so the last subtraction starts at bit 9
-+  logic [30:0] sum;
-+  logic [6:0]  unused_sum_bits;
++  // square root of u * 65,536, u = acc[29:13], two bits a step
++  // the top bit pair holds u[16] alone and leaves no remainder, so u[16] is the first partial root
++  logic [3:0]  radicand_bits;
++  logic [14:0] root_in;
++  logic [14:0] remainder;
++  logic [14:0] remainder_in;
++  logic [16:0] remainder_next;
++  logic [1:0]  digit;
 +
-+  assign sum = partial - product_high_part;
-+  assign {out_amplitude, unused_sum_bits} = sum;
-+  assign out_valid = valid[LATENCY];
++  always_comb begin
++    case (step)
++      4'd2: radicand_bits = acc[28:25];
++      4'd3: radicand_bits = acc[24:21];
++      4'd4: radicand_bits = acc[20:17];
++      4'd5: radicand_bits = acc[16:13];
++      default: radicand_bits = 4'd0;
++    endcase
++  end
 +
-+  // the sign sum of a voxel lies between -144 and +144
++  assign root_in = step == ROOT_FIRST ? {14'd0, acc[29]} : root[14:0];
++  assign remainder_in = step == ROOT_FIRST ? 15'd0 : remainder;
++
++  tfm_weight_root_step #(
++    .WIDTH(15)
++  ) u_root_step (
++    .radicand_bits (radicand_bits),
++    .remainder     (remainder_in),
++    .root          (root_in),
++    .remainder_next(remainder_next),
++    .digit         (digit)
++  );
++
++  // the root register holds q = |S| * |S| until the root steps begin
 +  always_ff @(posedge core_clk) begin
-+    if (core_rst_sync_n && in_valid) begin
-+      assert ($signed(in_sign_sum) >= -9'sd144 && $signed(in_sign_sum) <= 9'sd144);
++    if (take) begin
++      root <= {2'b00, product[14:0]};
++    end else if (root_step) begin
++      root <= {root_in, digit};
++      remainder <= remainder_next[14:0];
++    end
++  end
++
++  // result
++  logic [2:0] unused_bits;
++
++  assign out_amplitude = acc[39:16];
++  assign unused_bits = {magnitude[8], remainder_next[16:15]};
++
++  // ranges
++  always_ff @(posedge core_clk) begin
++    if (core_rst_sync_n) begin
++      if (take) begin
++        assert ($signed(in_sign_sum) >= -9'sd144 && $signed(in_sign_sum) <= 9'sd144);
++      end
++      assert (!busy || step <= RESULT);
++      assert (!(take && busy && step != RESULT));
++      if (busy && step == ROOT_FIRST) begin
++        assert (acc[40:30] == '0 && acc[29:13] <= 17'd65536);
++      end
++      if (root_step && step != ROOT_LAST) begin
++        assert (remainder_next[16:15] == 2'b00);
++      end
++      if (out_valid) begin
++        assert (acc[40] == acc[39]);
++      end
 +    end
 +  end
 +
 +endmodule
 diff -ruN a/rtl/tfm_regs.sv b/rtl/tfm_regs.sv
---- a/rtl/tfm_regs.sv
-+++ b/rtl/tfm_regs.sv
+--- a/rtl/tfm_regs.sv	2026-12-24 06:50:11.406396033 +0000
++++ b/rtl/tfm_regs.sv	2026-12-24 06:50:11.407888489 +0000
 @@ -34,7 +34,7 @@
    input  logic [15:0] gather_errors
  );
@@ -379,35 +364,39 @@ diff -ruN a/rtl/tfm_regs.sv b/rtl/tfm_regs.sv
    // word addresses
    localparam logic [9:0] WORD_ID = 10'h000;
 diff -ruN a/rtl/tfm_voxel_drain.sv b/rtl/tfm_voxel_drain.sv
---- a/rtl/tfm_voxel_drain.sv
-+++ b/rtl/tfm_voxel_drain.sv
-@@ -21,18 +21,21 @@
+--- a/rtl/tfm_voxel_drain.sv	2026-12-24 06:50:11.409532644 +0000
++++ b/rtl/tfm_voxel_drain.sv	2026-12-24 06:50:11.410658885 +0000
+@@ -19,20 +19,21 @@
+   output logic        voxel_tlast
+ );
  
-   localparam int DEPTH = 4;
- 
+-  localparam int DEPTH = 4;
+-
 -  // packet state
 +  // packet state, two reads a voxel
    logic       active;
    logic       half;
 -  logic [6:0] read_count;
+-  logic [2:0] outstanding;
 +  logic [7:0] read_count;
-   logic [2:0] outstanding;
++  logic       claimed;
    logic       grant;
+-  logic       pop;
 +  logic       voxel_grant;
-   logic       pop;
    logic       sent_last;
  
 -  assign drain_read_valid = active && !read_count[6] && outstanding != 3'(DEPTH);
 -  assign drain_read_address = {half, read_count[5:0], 1'b0};
-+  // word 0 takes the voxel's place in the buffer, so word 1 never waits for one
-+  assign drain_read_valid = active && !read_count[7] && (read_count[0] || outstanding != 3'(DEPTH));
++  // a voxel's word 0 is read only after the unit has taken the pair before, so the pair
++  // register is never written while full
++  assign drain_read_valid = active && !read_count[7] && (read_count[0] || !claimed);
 +  assign drain_read_address = {half, read_count[6:0]};
    assign grant = drain_read_valid && drain_read_ready;
 +  assign voxel_grant = grant && !read_count[0];
    assign sent_last = voxel_tvalid && voxel_tready && voxel_tlast;
  
    always_ff @(posedge core_clk) begin
-@@ -45,34 +48,87 @@
+@@ -45,72 +46,101 @@
      if (!core_rst_sync_n) begin
        active <= 1'b0;
        half <= 1'b0;
@@ -430,49 +419,82 @@ diff -ruN a/rtl/tfm_voxel_drain.sv b/rtl/tfm_voxel_drain.sv
    end
  
 -  // reads granted and words not yet in the output register
-+  // voxels granted and not yet in the output register, the weight pipeline included
-   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
-     if (!core_rst_sync_n) begin
-       outstanding <= 3'd0;
+-  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+-    if (!core_rst_sync_n) begin
+-      outstanding <= 3'd0;
 -    end else if (grant && !pop) begin
-+    end else if (voxel_grant && !pop) begin
-       outstanding <= outstanding + 3'd1;
+-      outstanding <= outstanding + 3'd1;
 -    end else if (pop && !grant) begin
-+    end else if (pop && !voxel_grant) begin
-       outstanding <= outstanding - 3'd1;
-     end
-   end
- 
+-      outstanding <= outstanding - 3'd1;
+-    end
+-  end
+-
 -  // word buffer, sized so that no granted read can find it full
 -  logic [DEPTH-1:0][31:0] buffer;
-+  // word pairs, word 0 the sum A and word 1 the sign sum S
+-  logic [1:0]             write_pointer;
+-  logic [1:0]             read_pointer;
+-  logic [2:0]             count;
+-
+-  assign pop = count != 3'd0 && (!voxel_tvalid || voxel_tready);
++  // pair register, word 0 the sum A and word 1 the sign sum S
 +  logic        sign_word;
-+  logic [31:0] amplitude_word;
 +  logic [23:0] amplitude;
++  logic [8:0]  sign_sum;
 +  logic        pair_valid;
++  logic        pair_taken;
++  logic        weight_ready;
 +  logic [7:0]  unused_amplitude_bits;
 +  logic [22:0] unused_sign_bits;
 +
-+  assign pair_valid = drain_data_valid && sign_word;
-+  assign unused_amplitude_bits = amplitude_word[31:24];
++  assign pair_taken = pair_valid && weight_ready;
++  assign unused_amplitude_bits = drain_data[31:24];
 +  assign unused_sign_bits = drain_data[31:9];
-+
-+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
-+    if (!core_rst_sync_n) begin
+ 
+   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+     if (!core_rst_sync_n) begin
+-      write_pointer <= 2'd0;
+-      read_pointer <= 2'd0;
+-      count <= 3'd0;
 +      sign_word <= 1'b0;
-+    end else if (drain_data_valid) begin
-+      sign_word <= !sign_word;
-+    end
-+  end
-+
-+  assign amplitude_word = drain_data;
-+
-+  always_ff @(posedge core_clk) begin
++      pair_valid <= 1'b0;
++      claimed <= 1'b0;
+     end else begin
+       if (drain_data_valid) begin
+-        write_pointer <= write_pointer + 2'd1;
++        sign_word <= !sign_word;
+       end
+-      if (pop) begin
+-        read_pointer <= read_pointer + 2'd1;
++      if (drain_data_valid && sign_word) begin
++        pair_valid <= 1'b1;
++      end else if (pair_taken) begin
++        pair_valid <= 1'b0;
+       end
+-      if (drain_data_valid && !pop) begin
+-        count <= count + 3'd1;
+-      end else if (pop && !drain_data_valid) begin
+-        count <= count - 3'd1;
++      if (voxel_grant) begin
++        claimed <= 1'b1;
++      end else if (pair_taken) begin
++        claimed <= 1'b0;
+       end
+     end
+   end
+ 
+   always_ff @(posedge core_clk) begin
+-    if (drain_data_valid) begin
+-      buffer[write_pointer] <= drain_data;
 +    if (drain_data_valid && !sign_word) begin
-+      amplitude <= amplitude_word[23:0];
++      amplitude <= drain_data[23:0];
 +    end
-+  end
-+
++    if (drain_data_valid && sign_word) begin
++      sign_sum <= drain_data[8:0];
+     end
+   end
+ 
+-  // output word
+-  logic [31:0] output_word;
 +  // the sum never exceeds 144 x 32,768 in magnitude and so takes 24 bits, and S is sign-extended
 +  always_ff @(posedge core_clk) begin
 +    if (core_rst_sync_n && drain_data_valid) begin
@@ -483,73 +505,68 @@ diff -ruN a/rtl/tfm_voxel_drain.sv b/rtl/tfm_voxel_drain.sv
 +      end
 +    end
 +  end
-+
+ 
+-  assign output_word = buffer[read_pointer];
 +  // coherence weight
 +  logic        weight_valid;
++  logic        weight_idle;
 +  logic [23:0] weighted;
++  logic        output_free;
++  logic        load;
++
++  assign output_free = !voxel_tvalid || voxel_tready;
++  assign load = weight_valid && output_free;
 +
 +  tfm_coherence_weight u_weight (
 +    .core_clk       (core_clk),
 +    .core_rst_sync_n(core_rst_sync_n),
 +    .in_valid       (pair_valid),
++    .in_ready       (weight_ready),
 +    .in_amplitude   (amplitude),
-+    .in_sign_sum    (drain_data[8:0]),
++    .in_sign_sum    (sign_sum),
 +    .out_valid      (weight_valid),
-+    .out_amplitude  (weighted)
++    .out_ready      (output_free),
++    .out_amplitude  (weighted),
++    .idle           (weight_idle)
 +  );
-+
-+  // word buffer, one place for every voxel counted in outstanding, so no voxel finds it full
-+  logic [DEPTH-1:0][23:0] buffer;
-   logic [1:0]             write_pointer;
-   logic [1:0]             read_pointer;
-   logic [2:0]             count;
-@@ -85,30 +141,37 @@
-       read_pointer <= 2'd0;
-       count <= 3'd0;
-     end else begin
--      if (drain_data_valid) begin
-+      if (weight_valid) begin
-         write_pointer <= write_pointer + 2'd1;
-       end
-       if (pop) begin
-         read_pointer <= read_pointer + 2'd1;
-       end
--      if (drain_data_valid && !pop) begin
-+      if (weight_valid && !pop) begin
-         count <= count + 3'd1;
--      end else if (pop && !drain_data_valid) begin
-+      end else if (pop && !weight_valid) begin
-         count <= count - 3'd1;
-       end
+ 
+-  // output register
++  // output register, tlast on the 64th result of the packet
+   logic [5:0] beat;
+ 
+   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+@@ -119,9 +149,9 @@
+       voxel_tdata <= 32'd0;
+       voxel_tlast <= 1'b0;
+       beat <= 6'd0;
+-    end else if (pop) begin
++    end else if (load) begin
+       voxel_tvalid <= 1'b1;
+-      voxel_tdata <= output_word;
++      voxel_tdata <= {{8{weighted[23]}}, weighted};
+       voxel_tlast <= beat == 6'd63;
+       beat <= beat + 6'd1;
+     end else if (voxel_tready) begin
+@@ -129,6 +159,16 @@
      end
    end
  
-   always_ff @(posedge core_clk) begin
--    if (drain_data_valid) begin
--      buffer[write_pointer] <= drain_data;
-+    if (weight_valid) begin
-+      buffer[write_pointer] <= weighted;
++  always_ff @(posedge core_clk) begin
++    if (core_rst_sync_n) begin
++      assert (!(drain_data_valid && sign_word && pair_valid));
++      assert (!(drain_start && (sign_word || pair_valid || claimed || !weight_idle || beat != 6'd0)));
++      if (load && beat == 6'd63) begin
++        assert (read_count == 8'd128 && !pair_valid && !claimed);
++      end
 +    end
 +  end
 +
-+  always_ff @(posedge core_clk) begin
-+    if (core_rst_sync_n) begin
-+      assert (!(weight_valid && count == 3'(DEPTH)));
-+      assert (!(drain_start && sign_word));
-     end
-   end
+   assign drain_idle = !active;
  
-   // output word
-   logic [31:0] output_word;
- 
--  assign output_word = buffer[read_pointer];
-+  assign output_word = {{8{buffer[read_pointer][23]}}, buffer[read_pointer]};
- 
-   // output register
-   logic [5:0] beat;
+   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
 diff -ruN a/rtl/tfm_weight_root_step.sv b/rtl/tfm_weight_root_step.sv
---- a/rtl/tfm_weight_root_step.sv
-+++ b/rtl/tfm_weight_root_step.sv
+--- a/rtl/tfm_weight_root_step.sv	1970-01-01 00:00:00.000000000 +0000
++++ b/rtl/tfm_weight_root_step.sv	2026-12-24 06:50:11.411716063 +0000
 @@ -0,0 +1,43 @@
 +module tfm_weight_root_step #(
 +  parameter int WIDTH = 1
