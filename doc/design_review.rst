@@ -324,6 +324,104 @@ write and no cycle claimed twice.
        sign 0.
      - the model self-test and the out-of-window case of the revision
 
+Sequential coherence weight
+---------------------------
+
+Revision ``cw`` first weighted a voxel a cycle in an eleven-stage pipeline,
+although the drain offers a voxel at most every six cycles. Its area
+recovery replaces the pipeline with a sequential unit and gives the drain a
+pair register in place of its word buffer. That change of the architecture,
+with a unit of 13 cycles a voxel, was reviewed against the requirements and the
+specification by working concrete cases through the new section on sign
+coherence weighting and the unit's contract. These held: the identity that
+forms ``u`` by one subtraction for every ``q * 25,891`` up to 2^29 + 4,864;
+the whole schedule against the formulas for every ``|S|`` from 0 to 144 and
+every ``A`` from -4,718,592 to +4,718,592; ``S`` of 0, 1 and 144 at the
+largest ``A`` of either sign; zero and outside contributions; widths (``q``
+in 15 bits, ``r[16:9]`` at most 128, the final sum under 2^39); back-to-back
+voxels at 13 cycles; 200 random patterns of ``voxel_tready`` stalls and
+read-port use with 64 voxels in order each; an abort and a core reset while
+the unit iterates; the last voxel of one drain before the next
+``drain_start``; and a drain of 838 to 842 cycles, which meets no
+read-modify-write read in steady state, so the interval between two
+``voxel_tlast`` beats stays 16,872 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - U1
+     - The schedule put the square root on the shared subtractor. Two root
+       bits a cycle need two dependent trial subtractions, so one
+       subtractor gives 21 cycles a voxel, and writing ``acc`` in step 1
+       destroys ``u[11:0]`` (0xFF4 at ``S = 2``) before steps 2 to 4 read
+       it.
+     - medium
+     - The root step has its own two trial subtractions, ``acc`` holds
+       ``u`` through cycle 10, and step 1 starts from ``acc[29]`` and a
+       remainder of 0.
+     - the weight unit test (every ``S``) and its root test over every
+       ``u``
+   * - U2
+     - The root step's contract gave its values as ``WIDTH + 2`` bits. The
+       second trial value needs ``WIDTH + 3`` (262,080 in step 8 at
+       ``S = 2``); at 17 bits ``r`` is 65,528 for 65,529, and ``out`` is 576
+       for 504 at ``A`` = 4,718,592, for 51 of the 145 values of ``|S|``.
+     - medium
+     - The contract gives the trial width and the inputs it holds for. The
+       step forms its trials in ``WIDTH + 4`` bits.
+     - the root test over every ``u`` from 0 to 65,536
+   * - U3
+     - With the word buffer's count gone, nothing said where ``voxel_tlast``
+       comes from. Taken from the read count, it marks voxel 62, since voxel
+       63's reads end in cycle 810 and voxel 62's result enters the output
+       register in cycle 823, giving a packet of 63 beats and a stray beat.
+     - medium
+     - The drain counts results into the output register and marks the
+       64th, and asserts that all 128 reads were made by then.
+     - the datapath unit test (``voxel_tlast`` on voxel 63 of each packet)
+       and the top-level testbench's packets
+   * - U4
+     - The unit's assertion read "no voxel is offered a result while it is
+       busy". Read as no ``in_valid`` while busy, it fires in 8 of every 13
+       cycles, since the pair register offers the next voxel early.
+     - medium
+     - The unit asserts that no voxel is taken in cycles 1 to 12, with the
+       step count in range.
+     - the weight unit test with random gaps and stalls
+   * - U5
+     - The contract made ``out_valid`` a function of ``out_ready``, which
+       would drop a result's valid while the writer stalls.
+     - low
+     - ``out_valid`` depends on the unit's state alone, ``in_ready`` on the
+       state and ``out_ready``.
+     - the weight unit test's hold check under ``out_ready`` stalls
+   * - U6
+     - The floorplan section still sized the revision by the pipelined unit
+       (32,800 um2 in the drain, 48.6% after scan), while the sequential unit
+       comes to about 11,000 um2.
+     - low
+     - The section gives the figures of the sequential unit's first
+       synthesis (run C3) and its starting utilization.
+     - the revision's floorplan check (run W7)
+   * - U7
+     - Found by the first placement of the revision (run W7), not by the
+       review: the reviewed schedule multiplied and subtracted the product
+       in one cycle. The path from the step register through the operand
+       select, the 24 x 9 multiply and the 41-bit subtraction arrived at
+       15.9 ns, -3.38 ns of slack at ss, and the tree stage's repair closed
+       it only by growing the cells from 513,467 to 534,324 um2.
+     - medium
+     - The product is registered and the step register is one-hot, so a
+       multiply and its subtraction fall in consecutive cycles. The unit
+       takes 15 cycles a voxel and the drain about 970 cycles a tile.
+     - the revision's placement and sign-off slack, the weight unit test
+
 Testbench
 ---------
 

@@ -265,40 +265,56 @@ two samples, so its low 24 bits carry it whole and the product takes at most
 The weight unit takes one voxel at a time. The drain offers it at most one
 voxel every six cycles while the next tile accumulates (two reads a voxel in
 one read cycle of three), and the tile period leaves the drain of 64 voxels
-more than 16,000 cycles, so the unit is sequential and shares one multiplier
-and one subtractor between the steps above. It takes 13 cycles a voxel:
+more than 16,000 cycles, so the unit is sequential. One multiplier and one
+subtractor serve the square, the constant product and the final product, and
+the square root has its own root step of two trial subtractions. The
+multiplier's product is registered (``P``), so that a multiply and the
+subtraction that uses it fall in consecutive cycles. The unit takes 15
+cycles a voxel:
 
 .. list-table::
    :header-rows: 1
 
    * - cycle
      - step
-     - multiplier (signed 24 bits by unsigned 9 bits)
-     - subtractor (41 bits)
+     - multiplier (signed 24 bits by unsigned 9 bits) into ``P``
+     - subtractor (41 bits) into ``acc``
    * - 0 (the cycle in which the unit takes ``A`` and ``S``)
      - square
-     - ``|S| * |S|`` = ``q``, kept in the root register
+     - ``|S| * |S|`` = ``q``
      -
    * - 1
-     - constant product, low part
+     - constant product, low part; ``q`` kept in the root register
      - ``25,891 * q[8:0]``
-     - ``acc = 536,879,103 - P``
+     -
    * - 2
      - constant product, high part
      - ``25,891 * q[14:9]``
+     - ``acc = 536,879,103 - P``
+   * - 3
+     - complement
+     -
      - ``acc = acc - P * 512``; then ``u = acc[29:13]``
-   * - 3 to 10
+   * - 4 to 11
      - square root, step ``k`` = 1 to 8
      -
-     - the root step, two result bits a cycle
-   * - 11
+     - idle, ``acc`` holds ``u``
+   * - 12
      - final product, low part
      - ``A * r[8:0]``
-     - ``acc = A * 65,536 + 32,768 - P``
-   * - 12
+     -
+   * - 13
      - final product, high part
      - ``A * r[16:9]``
-     - ``acc = acc - P * 512``; ``out = acc[39:16]``
+     - ``acc = A * 65,536 + 32,768 - P``
+   * - 14
+     - final product, sum
+     -
+     - ``acc = acc - P * 512``
+   * - 15
+     - result, ``out = acc[39:16]``; the next voxel's cycle 0
+     -
+     -
 
 The constant product and the complement are one subtraction: with ``x = q *
 25,891``, ``(2^29 + 8,191 - x) >> 13`` equals ``65,536 - (x >> 13)`` for every
@@ -308,18 +324,20 @@ negative, since ``x`` is at most 20,736 x 25,891 = 2^29 + 4,864. Splitting a
 product into a low part of 9 bits and a high part weighted 512 changes no
 bit, since the parts add exactly. The square root is the restoring method of
 two result bits a step on the radicand ``u * 65,536``: its top bit pair
-holds only ``u[16]`` and leaves no remainder, so ``u[16]`` is the partial
-root that step 1 starts from; steps 1 to 4 take the bits of ``u[15:0]``, four
-a step, and steps 5 to 8 take zeros. One root step of the widest case (a
-15-bit remainder and partial root) serves all eight steps, the narrower ones
-with leading zeros. The final product is ``A * w + 32,768`` formed as ``A *
+holds only ``u[16]`` and leaves no remainder, so step 1 starts from the
+partial root ``u[16]`` (``acc[29]``) and a remainder of 0. Steps 1 to 4 take
+the bits of ``u[15:0]`` from ``acc``, four a step, and steps 5 to 8 take
+zeros, so ``acc`` must hold ``u`` unchanged until step 4. One root step of the
+widest case (a 15-bit remainder and partial root) serves all eight steps, the
+narrower ones with leading zeros. Its second trial value needs 18 bits (for
+example 262,080 in step 8 at ``S = 2``). The final product is ``A * w + 32,768`` formed as ``A *
 65,536 + 32,768 - A * r``, so ``w`` itself is never formed. Each step equals
 the formulas above bit for bit.
 
-The unit has a valid and ready handshake on each side. After cycle 12 it
+The unit has a valid and ready handshake on each side. In cycle 15 it
 offers its result, and it is ready for a voxel when it is idle or when that
 result is taken in the same cycle; that cycle is then the next voxel's cycle
-0, so back-to-back voxels take 13 cycles each. Its result waits in the accumulator until the
+0, so back-to-back voxels take 15 cycles each. Its result waits in the accumulator until the
 drain's output register is free (``voxel_tvalid`` low, or high with
 ``voxel_tready``); a stalled writer therefore stops the unit, and the unit
 stops the drain's reads, and nothing is dropped or repeated.
@@ -328,14 +346,14 @@ The drain reads a voxel's two words into a pair register (``A``, 24 bits,
 and ``S``, 9 bits) while the unit works on the voxel before, and reads the
 next voxel's word 0 only once the unit has taken the pair. A voxel therefore
 waits for the unit and never for the read port: the two reads take at most
-six cycles under accumulation, against the unit's 13. The output register
+six cycles under accumulation, against the unit's 15. The output register
 takes each result from the unit; the base's four-entry word buffer is not
 needed and is left out. The read-modify-write takes two of the three
 read-port cycles of each voxel (word 0, then word 1) and writes each word two
 cycles after its own read.
 
-The drain takes 64 x 13 = 832 cycles a tile plus the first voxel's reads and
-the output register, about 840 cycles, 5% of the tile period of 16,872
+The drain takes 64 x 15 = 960 cycles a tile plus the first voxel's reads and
+the output register, about 970 cycles, 6% of the tile period of 16,872
 cycles, whether or not the next tile accumulates meanwhile. The tile rate is
 that of the base revision, and the next tile but one, which waits for the
 drain before it writes the same half, never waits. The unit adds latency to

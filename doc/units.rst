@@ -334,17 +334,19 @@ that is, from the grant of its word 0 read until the unit takes its pair, so
 the pair register is never written while it is full. The result goes from the
 unit straight into the output register when that is free (``voxel_tvalid``
 low, or ``voxel_tready`` high); the base's word buffer and its count of
-voxels in flight are not used in this revision. The drain asserts that word 0
+voxels in flight are not used in this revision. The drain counts the results
+that enter the output register and sets ``voxel_tlast`` on the 64th, since
+the next voxel's reads are made while the unit works on the one before. The drain asserts that word 0
 carries its sum in 24 bits and word 1 a sign-extended ``S``, that a drain
-starts only with the unit idle and no pair held, and that the pair register
-is never written while full; the weight unit asserts that ``S`` lies between
--144 and +144.
+starts only with the unit idle and no pair held, that the pair register
+is never written while full, and that the 64th result comes after all 128
+reads with no pair held.
 
 With the read port free, a voxel's word 0 is granted in the cycle after the
 unit took the voxel before, and its pair is complete three cycles later.
 While the next tile accumulates, the two reads take at most six cycles. Both
-are less than the unit's 13 cycles, so the drain takes 13 cycles a voxel in
-either case, and a packet takes about 840 cycles from ``drain_start``. The
+are less than the unit's 15 cycles, so the drain takes 15 cycles a voxel in
+either case, and a packet takes about 970 cycles from ``drain_start``. The
 voxel stream keeps the handshake and packets of the base.
 
 .. list-table::
@@ -374,23 +376,32 @@ voxel stream keeps the handshake and packets of the base.
 
 ``in_ready`` is high when the unit is idle, or when it offers a result and
 ``out_ready`` is high. A voxel taken in cycle 0 gives ``out_valid`` from
-cycle 13 on, and a result is offered until taken; with ``out_ready`` high
-throughout, voxels go in and results come out every 13 cycles. The unit
-squares ``|S|`` in cycle 0, forms ``u`` in cycles 1 and 2 by one subtraction
-from 536,879,103 of the two parts of ``25,891 * q``, takes the square root of
-``u * 65,536`` in cycles 3 to 10 with one ``tfm_weight_root_step`` of width
-15, and forms ``A * 65,536 + 32,768 - A * r`` in cycles 11 and 12, as the
-specification's section on sign coherence weighting gives. ``in_ready`` and
-``out_valid`` are functions of the unit's state and of ``out_ready`` alone,
-never of ``in_valid``. A core reset leaves the unit idle with ``out_valid``
-low. The unit holds ``A``, the accumulator, the root with the square ``q``
-before it, the remainder and a step count; it asserts that no voxel is
-offered a result while it is busy and that the step count stays in its range.
+cycle 15 on, and a result is offered until taken; with ``out_ready`` high
+throughout, voxels go in and results come out every 15 cycles. The unit
+squares ``|S|`` in cycle 0, forms ``u`` in cycles 1 to 3 by subtracting the
+two parts of ``25,891 * q`` from 536,879,103, takes the square root of ``u *
+65,536`` in cycles 4 to 11 with one ``tfm_weight_root_step`` of width 15, and
+forms ``A * 65,536 + 32,768 - A * r`` in cycles 12 to 14, as the
+specification's section on sign coherence weighting gives. The product of
+the shared multiplier is registered, and the multiplier squares the offered
+``S`` in every cycle in which the unit could take it, so that the square is
+ready in cycle 1. ``out_valid`` is a function of the unit's state alone, and
+``in_ready`` of the state and ``out_ready``, never of ``in_valid``. A core
+reset leaves the unit idle with ``out_valid`` low. The unit holds ``A``, the
+product, the accumulator (``u`` through the root steps), the root with the
+square ``q`` before it, the remainder and a one-hot step register. It
+asserts that ``S`` lies between -144 and +144, that no voxel is taken in
+cycles 1 to 14, that the step register is one-hot or clear, that ``u`` is at
+most 65,536, that the remainder of root steps 1 to 7 fits 15 bits, and that
+the result fits 24 bits.
 
 ``tfm_weight_root_step`` has the parameter ``WIDTH`` and takes the
-remainder and partial root of ``WIDTH`` bits and four radicand bits, and
-gives two root bits and the next remainder of ``WIDTH + 2`` bits. With
-leading zeros on its inputs it gives the result of a narrower step.
+remainder ``R`` and partial root ``p`` of ``WIDTH`` bits and four radicand
+bits, and gives two root bits and the next remainder of ``WIDTH + 2`` bits.
+It holds for ``p`` at most ``2^(WIDTH-1)`` and ``R`` at most ``2p``, which
+the restoring method keeps; its trial values take ``WIDTH + 3`` bits, and it
+forms them in ``WIDTH + 4``. With leading zeros on its inputs it gives the
+result of a narrower step.
 
 Memory wrappers
 ---------------

@@ -230,6 +230,14 @@ def macro_boxes(layout, sizes):
     return boxes
 
 
+def utilization_holds(revision, utilization, target):
+    # the base outline was sized at its target, and a revision in that frozen outline
+    # may fill less of it but never more
+    if revision == "base":
+        return abs(utilization - target) <= 0.2
+    return utilization <= target
+
+
 def check_outline(checker, floorplan, settings, sizes):
     x0, y0, x1, y1 = floorplan.core
     width, height = x1 - x0, y1 - y0
@@ -246,8 +254,9 @@ def check_outline(checker, floorplan, settings, sizes):
             cell_area += size[0] * size[1]
     utilization = 100.0 * cell_area / (width * height - macro_area)
     target = 100.0 * float(settings.get(f"utilization_{settings['revision']}", settings["utilization"]))
-    checker.check("utilization", abs(utilization - target) <= 0.2,
-                  f"{utilization:.2f}% of the core less the macros (cells {cell_area:.0f} um2, target {target:.1f}%)",
+    bound = "within 0.2 points of" if settings["revision"] == "base" else "at most"
+    checker.check("utilization", utilization_holds(settings["revision"], utilization, target),
+                  f"{utilization:.2f}% of the core less the macros (cells {cell_area:.0f} um2, {bound} {target:.1f}%)",
                   key=f"{settings['revision']}_utilization")
     aspect = width / height
     target_aspect = float(settings["aspect"])

@@ -24,7 +24,7 @@ set dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd
 
 # floorplan targets
 set utilization 0.445
-# the coherence-weighting revision fills the same outline
+# the coherence-weighting revision fills the same outline, to at most this
 set utilization_cw 0.48
 set aspect 1.6
 

@@ -29,6 +29,24 @@ def move_pin_east(text, pin):
     return moved
 
 
+class UtilizationRuleTest(unittest.TestCase):
+    def setUp(self):
+        sys.path.insert(0, os.path.join(ROOT, "flow"))
+        import check_floorplan
+        self.holds = check_floorplan.utilization_holds
+
+    def test_base_within_two_tenths(self):
+        self.assertTrue(self.holds("base", 44.44, 44.5))
+        self.assertFalse(self.holds("base", 44.75, 44.5))
+        self.assertFalse(self.holds("base", 44.25, 44.5))
+
+    def test_revision_at_most_its_target(self):
+        self.assertTrue(self.holds("cw", 45.92, 48.0))
+        self.assertTrue(self.holds("cw", 48.0, 48.0))
+        self.assertFalse(self.holds("cw", 48.58, 48.0))
+        self.assertFalse(self.holds("cw", 48.05, 48.0))
+
+
 class CheckFloorplanTest(unittest.TestCase):
     def setUp(self):
         if not os.path.exists(PLACED):

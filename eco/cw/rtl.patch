@@ -169,8 +169,8 @@ diff -ruN a/rtl/tfm_adder_tree.sv b/rtl/tfm_adder_tree.sv
            assert (!(drain_grant && tag_valid[s] && drain_read_address[7] == tag_half[s]));
 diff -ruN a/rtl/tfm_coherence_weight.sv b/rtl/tfm_coherence_weight.sv
 --- a/rtl/tfm_coherence_weight.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/tfm_coherence_weight.sv	2026-12-24 06:50:11.404897729 +0000
-@@ -0,0 +1,180 @@
++++ b/rtl/tfm_coherence_weight.sv	2026-12-24 06:55:50.980107199 +0000
+@@ -0,0 +1,195 @@
 +module tfm_coherence_weight (
 +  input  logic        core_clk,
 +  input  logic        core_rst_sync_n,
@@ -186,51 +186,53 @@ diff -ruN a/rtl/tfm_coherence_weight.sv b/rtl/tfm_coherence_weight.sv
 +  output logic        idle
 +);
 +
-+  // steps after the cycle that takes a voxel and squares its sign sum
-+  localparam logic [3:0] CONSTANT_LOW = 4'd0;
-+  localparam logic [3:0] CONSTANT_HIGH = 4'd1;
-+  localparam logic [3:0] ROOT_FIRST = 4'd2;
-+  localparam logic [3:0] ROOT_LAST = 4'd9;
-+  localparam logic [3:0] PRODUCT_LOW = 4'd10;
-+  localparam logic [3:0] PRODUCT_HIGH = 4'd11;
-+  localparam logic [3:0] RESULT = 4'd12;
++  // steps after the cycle that takes a voxel, one-hot
++  localparam int CONSTANT_LOW = 0;
++  localparam int CONSTANT_HIGH = 1;
++  localparam int CONSTANT_SUM = 2;
++  localparam int ROOT_FIRST = 3;
++  localparam int ROOT_LAST = 10;
++  localparam int PRODUCT_LOW = 11;
++  localparam int PRODUCT_HIGH = 12;
++  localparam int PRODUCT_SUM = 13;
++  localparam int RESULT = 14;
 +
 +  // 2^29 + 8,191: (BASE - q * 25,891) >> 13 is 65,536 - ((q * 25,891) >> 13)
 +  localparam logic signed [40:0] CONSTANT_BASE = 41'sd536879103;
 +  localparam logic signed [23:0] SCALE = 24'sd25891;
 +
 +  // step control
-+  logic       busy;
-+  logic [3:0] step;
-+  logic       take;
-+  logic       give;
-+  logic       root_step;
-+  logic       accumulate;
++  logic [RESULT:0] stage;
++  logic            busy;
++  logic            open;
++  logic            take;
++  logic            give;
++  logic            root_step;
 +
-+  assign out_valid = busy && step == RESULT;
++  assign busy = |stage;
++  assign open = !busy || stage[RESULT];
++  assign out_valid = stage[RESULT];
 +  assign give = out_valid && out_ready;
 +  assign in_ready = !busy || give;
 +  assign take = in_valid && in_ready;
 +  assign idle = !busy;
-+  assign root_step = busy && step >= ROOT_FIRST && step <= ROOT_LAST;
-+  assign accumulate = busy && (step == CONSTANT_LOW || step == CONSTANT_HIGH
-+                               || step == PRODUCT_LOW || step == PRODUCT_HIGH);
++  assign root_step = |stage[ROOT_LAST:ROOT_FIRST];
 +
 +  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
 +    if (!core_rst_sync_n) begin
-+      busy <= 1'b0;
-+      step <= CONSTANT_LOW;
++      stage <= '0;
 +    end else if (take) begin
-+      busy <= 1'b1;
-+      step <= CONSTANT_LOW;
++      stage <= (RESULT + 1)'(1);
 +    end else if (give) begin
-+      busy <= 1'b0;
-+    end else if (busy && step != RESULT) begin
-+      step <= step + 4'd1;
++      stage <= '0;
++    end else if (busy && !stage[RESULT]) begin
++      stage <= stage << 1;
 +    end
 +  end
 +
-+  // shared multiplier
++  // shared multiplier, its product registered
++  // while the unit is open it squares the offered sign sum, so that a voxel taken finds its
++  // square in the product register one cycle later
 +  logic        [8:0]  magnitude;
 +  logic signed [23:0] amplitude;
 +  logic        [16:0] root;
@@ -241,22 +243,27 @@ diff -ruN a/rtl/tfm_coherence_weight.sv b/rtl/tfm_coherence_weight.sv
 +  assign magnitude = in_sign_sum[8] ? 9'd0 - in_sign_sum : in_sign_sum;
 +
 +  always_comb begin
-+    if (!busy || step == RESULT) begin
++    if (stage[CONSTANT_LOW]) begin
++      factor_wide = SCALE;
++      factor_narrow = product[8:0];
++    end else if (stage[CONSTANT_HIGH]) begin
++      factor_wide = SCALE;
++      factor_narrow = {1'b0, root[16:9]};
++    end else if (stage[PRODUCT_LOW]) begin
++      factor_wide = amplitude;
++      factor_narrow = root[8:0];
++    end else if (stage[PRODUCT_HIGH]) begin
++      factor_wide = amplitude;
++      factor_narrow = {1'b0, root[16:9]};
++    end else begin
 +      factor_wide = 24'(magnitude[7:0]);
 +      factor_narrow = {1'b0, magnitude[7:0]};
-+    end else if (step == CONSTANT_LOW || step == CONSTANT_HIGH) begin
-+      factor_wide = SCALE;
-+      factor_narrow = step == CONSTANT_LOW ? root[8:0] : {1'b0, root[16:9]};
-+    end else begin
-+      factor_wide = amplitude;
-+      factor_narrow = step == PRODUCT_LOW ? root[8:0] : {1'b0, root[16:9]};
 +    end
 +  end
 +
-+  assign product = factor_wide * $signed({1'b0, factor_narrow});
-+
 +  always_ff @(posedge core_clk) begin
-+    if (take) begin
++    product <= factor_wide * $signed({1'b0, factor_narrow});
++    if (open) begin
 +      amplitude <= in_amplitude;
 +    end
 +  end
@@ -267,17 +274,19 @@ diff -ruN a/rtl/tfm_coherence_weight.sv b/rtl/tfm_coherence_weight.sv
 +  logic signed [40:0] subtrahend;
 +
 +  always_comb begin
-+    case (step)
-+      CONSTANT_LOW: base = CONSTANT_BASE;
-+      PRODUCT_LOW: base = {amplitude[23], amplitude, 16'h8000};
-+      default: base = acc;
-+    endcase
++    if (stage[CONSTANT_HIGH]) begin
++      base = CONSTANT_BASE;
++    end else if (stage[PRODUCT_HIGH]) begin
++      base = {amplitude[23], amplitude, 16'h8000};
++    end else begin
++      base = acc;
++    end
 +  end
 +
-+  assign subtrahend = step == CONSTANT_HIGH || step == PRODUCT_HIGH ? 41'(product) <<< 9 : 41'(product);
++  assign subtrahend = stage[CONSTANT_SUM] || stage[PRODUCT_SUM] ? 41'(product) <<< 9 : 41'(product);
 +
 +  always_ff @(posedge core_clk) begin
-+    if (accumulate) begin
++    if (stage[CONSTANT_HIGH] || stage[CONSTANT_SUM] || stage[PRODUCT_HIGH] || stage[PRODUCT_SUM]) begin
 +      acc <= base - subtrahend;
 +    end
 +  end
@@ -292,17 +301,23 @@ diff -ruN a/rtl/tfm_coherence_weight.sv b/rtl/tfm_coherence_weight.sv
 +  logic [1:0]  digit;
 +
 +  always_comb begin
-+    case (step)
-+      4'd2: radicand_bits = acc[28:25];
-+      4'd3: radicand_bits = acc[24:21];
-+      4'd4: radicand_bits = acc[20:17];
-+      4'd5: radicand_bits = acc[16:13];
-+      default: radicand_bits = 4'd0;
-+    endcase
++    radicand_bits = 4'd0;
++    if (stage[ROOT_FIRST]) begin
++      radicand_bits = acc[28:25];
++    end
++    if (stage[ROOT_FIRST + 1]) begin
++      radicand_bits = acc[24:21];
++    end
++    if (stage[ROOT_FIRST + 2]) begin
++      radicand_bits = acc[20:17];
++    end
++    if (stage[ROOT_FIRST + 3]) begin
++      radicand_bits = acc[16:13];
++    end
 +  end
 +
-+  assign root_in = step == ROOT_FIRST ? {14'd0, acc[29]} : root[14:0];
-+  assign remainder_in = step == ROOT_FIRST ? 15'd0 : remainder;
++  assign root_in = stage[ROOT_FIRST] ? {14'd0, acc[29]} : root[14:0];
++  assign remainder_in = stage[ROOT_FIRST] ? 15'd0 : remainder;
 +
 +  tfm_weight_root_step #(
 +    .WIDTH(15)
@@ -316,7 +331,7 @@ diff -ruN a/rtl/tfm_coherence_weight.sv b/rtl/tfm_coherence_weight.sv
 +
 +  // the root register holds q = |S| * |S| until the root steps begin
 +  always_ff @(posedge core_clk) begin
-+    if (take) begin
++    if (stage[CONSTANT_LOW]) begin
 +      root <= {2'b00, product[14:0]};
 +    end else if (root_step) begin
 +      root <= {root_in, digit};
@@ -336,12 +351,12 @@ diff -ruN a/rtl/tfm_coherence_weight.sv b/rtl/tfm_coherence_weight.sv
 +      if (take) begin
 +        assert ($signed(in_sign_sum) >= -9'sd144 && $signed(in_sign_sum) <= 9'sd144);
 +      end
-+      assert (!busy || step <= RESULT);
-+      assert (!(take && busy && step != RESULT));
-+      if (busy && step == ROOT_FIRST) begin
++      assert ($onehot0(stage));
++      assert (!(take && busy && !stage[RESULT]));
++      if (stage[ROOT_FIRST]) begin
 +        assert (acc[40:30] == '0 && acc[29:13] <= 17'd65536);
 +      end
-+      if (root_step && step != ROOT_LAST) begin
++      if (root_step && !stage[ROOT_LAST]) begin
 +        assert (remainder_next[16:15] == 2'b00);
 +      end
 +      if (out_valid) begin
