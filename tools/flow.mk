@@ -21,7 +21,7 @@ SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_LIBS := $(BUILD_DIR)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
              $(BUILD_DIR)/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 
-.PHONY: synth sram-libs eqcheck-synth eqcheck-place eqcheck-final
+.PHONY: synth sram-libs prove-synth prove-place prove-final
 
 sram-libs: $(SRAM_LIBS)
 
@@ -38,14 +38,14 @@ $(SYNTH_NETLIST): tools/synth.tcl constraints/func.sdc constraints/common.tcl $(
 	grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log
 
 # proof of the synthesized netlist, before scan
-eqcheck-synth: $(SYNTH_NETLIST)
+prove-synth: $(SYNTH_NETLIST)
 	$(PYTHON) tools/eqcheck_job.py --gatesyn $(SYNTH) --eqcheck $(EQCHECK) \
 	  --netlist $(SYNTH_NETLIST) --hints $(SYNTH_DIR)/hints --out $(EQCHECK_DIR)/synth $(RTL_FILES)
 
 # proof of the placed netlist, with its scan chains held in functional mode
 PLACED_NETLIST := $(BUILD_DIR)/place/harpy_tfm.v
 
-eqcheck-place: $(PLACED_NETLIST)
+prove-place: $(PLACED_NETLIST)
 	$(PYTHON) tools/eqcheck_job.py --gatesyn $(SYNTH) --eqcheck $(EQCHECK) --scan \
 	  --netlist $(PLACED_NETLIST) --hints $(SYNTH_DIR)/hints --out $(EQCHECK_DIR)/place $(RTL_FILES)
 
@@ -53,7 +53,7 @@ eqcheck-place: $(PLACED_NETLIST)
 # proof of the routed netlist, with its scan chains held in functional mode
 FINAL_NETLIST := $(BUILD_DIR)/final/harpy_tfm.v
 
-eqcheck-final: $(FINAL_NETLIST)
+prove-final: $(FINAL_NETLIST)
 	$(PYTHON) tools/eqcheck_job.py --gatesyn $(SYNTH) --eqcheck $(EQCHECK) --scan \
 	  --netlist $(FINAL_NETLIST) --hints $(SYNTH_DIR)/hints --out $(EQCHECK_DIR)/final $(RTL_FILES)
 
