@@ -259,7 +259,7 @@ throughput: $(RTL_FILES) $(DESIGN_JSON)
 # the coherence-weighting revision has a configuration of its own, with its frozen table
 SIGNOFF_CONFIG := signoff/$(DESIGN)$(if $(filter cw,$(REVISION)),_cw).toml
 SIGNOFF_JOBS ?= 12
-OWN_CHECKS := xcheck check-floorplan check-routed scan-sim-routed eqcheck-final throughput check-views \
+OWN_CHECKS := xcheck check-floorplan check-routed scan-sim-routed prove-final throughput check-views \
   mutant-model-check
 .PHONY: signoff signoff-revision own-checks
 

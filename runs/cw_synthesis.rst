@@ -115,7 +115,7 @@ none in the weight unit or the drain.
 Equivalence
 -----------
 
-``make eqcheck-synth REVISION=cw`` proved the C1 netlist equal to the ``cw``
+The proof of the synthesized netlist showed the C1 netlist equal to the ``cw``
 RTL of the copy, with the same job settings as the base (both clocks,
 ``control_rule: off``, macros compared at their pins). The verdict line:
 

@@ -301,7 +301,7 @@ repair aims at 0.47 ns. The same command on L9 passed all five groups::
      - 543,793 um2
      - 541,910 um2
 
-The project's proof of the routed netlist (``make eqcheck-final``) found it
+The project's proof of the routed netlist found it
 equivalent to the RTL, and the scan shift of every chain of the routed
 netlist (``make scan-sim-routed``) passed, with both broken copies failing.
 ``make check-floorplan`` and ``make check-routed`` passed (88 checks each).

@@ -162,7 +162,7 @@ Notes of this run that limit what it shows:
 
 - rtl: ``not a full proof: 1001 of 20187 compare points rest on 20000 random
   cycles`` (solver lane multiplier registers). The project's own proof of the
-  routed netlist against the RTL (``make eqcheck-final``) proved all of it
+  routed netlist against the RTL proved all of it
   equal, with scan_en held at 0.
 - crossings: the shift mode only shifts scan chains and was not searched.
 - mutants: survivors 15, 18 and 101, as the review table lists.

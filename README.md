@@ -51,7 +51,7 @@ of each revision ended in `SIGNOFF PASS harpy_tfm-base` (30 passed) and
 | outline | rectangle near 1.6:1, at most 3,333,590 um2 of die | die 2,312.42 x 1,441.60 um (3,333,585 um2), core aspect 1.609 | the same; sign-off frozen check: pins, pin order and outline equal the base's | goal die_area_um2; frozen |
 | pins | gathers west, voxels east, AHB-Lite, clocks, resets north, scan south, met1 to met4 | held (routed check) | held, and equal to the base's | routed check; frozen |
 | scan | full scan, chains of one domain and edge, about 600 flops at most | 12 chains, 461 to 552 flops | 12 chains, 461 to 600 flops | place logs; `make scan-sim-routed` passes for both |
-| equivalence | each netlist equal to its own revision's RTL | sign-off equiv and rtl pass; routed netlist proved equal | the same, against the cw RTL | sign-off equiv, rtl; make eqcheck-final |
+| equivalence | each netlist equal to its own revision's RTL | sign-off equiv and rtl pass; routed netlist proved equal | the same, against the cw RTL | sign-off equiv, rtl; make prove-final |
 | global routing | no overflow before detailed routing | **not met**: 19,971 tracks at the route stage (10,120 in R6 before the SRAM input diodes, 18,824 in R4) | **not met**: 11,348 tracks | route log |
 | electrical | slew 0.5 ns, capacitance and fanout limits | 0 pins over | 0 pins over | sign-off electrical |
 | antennas | no violation | 0 nets | 0 nets | sign-off antenna |
@@ -116,7 +116,7 @@ Open:
   and is neither padded nor cut (`signoff/pending`, run C1);
 - the sign-off's rtl check rests about 1,000 of 20,000 compare points on
   random cycles in each revision; the project's own proof of each routed
-  netlist (`make eqcheck-final`) covers all of them;
+  netlist (`make prove-final`) covers all of them;
 - the shift mode is not searched by the crossings check (it only shifts
   chains), and the chains are checked by the project's scan shift simulation;
 - IR drop is static, with ideal supplies at the met5 pins; no bump plan was
@@ -155,7 +155,7 @@ rebuilds every stage of both revisions to GDS, runs the whole sign-off of
 each (`signoff/harpy_tfm.toml` for base, `signoff/harpy_tfm_cw.toml` for cw,
 one at a time) and then each revision's own checks (`make own-checks`:
 `xcheck`, `check-floorplan`, `check-routed`, `scan-sim-routed`,
-`eqcheck-final`, `throughput`, `check-views`, `mutant-model-check`, for base `test-check-routed`
+`prove-final`, `throughput`, `check-views`, `mutant-model-check`, for base `test-check-routed`
 and `test-check-views`, and for cw `units-revision` and `test-from-base`),
 each of which runs even when one before it fails. `make signoff-revision
 REVISION=cw` does this for one revision. Only the sign-off command's
