@@ -331,9 +331,10 @@ Revision ``cw`` first weighted a voxel a cycle in an eleven-stage pipeline,
 although the drain offers a voxel at most every six cycles. Its area
 recovery replaces the pipeline with a sequential unit and gives the drain a
 pair register in place of its word buffer. That change of the architecture,
-with a unit of 13 cycles a voxel, was reviewed against the requirements and the
-specification by working concrete cases through the new section on sign
-coherence weighting and the unit's contract. These held: the identity that
+with a unit of 13 cycles a voxel, was reviewed against the requirements and
+the specification by working concrete cases through the new section on sign
+coherence weighting and the unit's contract, and the 15-cycle schedule of U7
+was later worked through again cycle by cycle (U8). These held: the identity that
 forms ``u`` by one subtraction for every ``q * 25,891`` up to 2^29 + 4,864;
 the whole schedule against the formulas for every ``|S|`` from 0 to 144 and
 every ``A`` from -4,718,592 to +4,718,592; ``S`` of 0, 1 and 144 at the
@@ -344,7 +345,13 @@ read-port use with 64 voxels in order each; an abort and a core reset while
 the unit iterates; the last voxel of one drain before the next
 ``drain_start``; and a drain of 838 to 842 cycles, which meets no
 read-modify-write read in steady state, so the interval between two
-``voxel_tlast`` beats stays 16,872 cycles.
+``voxel_tlast`` beats stays 16,872 cycles. For the 15-cycle schedule these
+held again: the register contents of every cycle at ``S`` of 0, 1, 2 and 144
+at the largest ``A``, all 289 values of ``S``, the overlap of one voxel's
+result cycle with the next one's square, results held under ``voxel_tready``
+low from 2% to 100% of cycles, a core reset in each of the first 1,000 cycles
+of a packet, and a drain of 965 to 972 cycles that still meets no
+read-modify-write read.
 
 .. list-table::
    :header-rows: 1
@@ -421,6 +428,16 @@ read-modify-write read in steady state, so the interval between two
        multiply and its subtraction fall in consecutive cycles. The unit
        takes 15 cycles a voxel and the drain about 970 cycles a tile.
      - the revision's placement and sign-off slack, the weight unit test
+   * - U8
+     - Found when the 15-cycle schedule was worked through again: the root
+       step's contract allowed ``p = 2^(WIDTH-1)`` with ``R`` up to ``2p``.
+       At width 15, ``p`` = 16,384, ``R`` = 16,384 and radicand bits 0011
+       give a remainder of 131,074, which needs 18 bits, so the 17-bit
+       output holds 2. In the unit ``p`` reaches 16,384 only in step 8 at
+       ``S = 0``, with ``R = 0``, so no voxel is wrong.
+     - low
+     - The contract allows ``p = 2^(WIDTH-1)`` only with ``R = 0``.
+     - the root test over every ``u``, which stays inside the contract
 
 Testbench
 ---------

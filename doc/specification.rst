@@ -857,13 +857,21 @@ item.
 Room for the coherence-weighting revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At 48% of the 919,436 um2 of free core the revision has about 441,000 um2 of
-cells after scan against the base's 408,578. Its synthesized netlist (before
-scan) is 402,567 um2 against 367,718, and 32,800 um2 of the difference is the
-voxel drain. The room is therefore needed at the east end, near the partial
-sums and the voxel pins. The table gives each region's free area, the base
-cells placed there after repair (run L9), and the cell area that each region
-can still take at the placement's density of 60%.
+The revision may fill at most 48% of the 919,436 um2 of free core, about
+441,000 um2 of cells after scan against the base's 408,578. With the
+sequential weight unit its synthesized netlist (before scan, run C3) is
+376,400 um2 against the base's 367,718. The weight unit takes 12,521 um2 and
+the drain around it 3,048 um2, against 32,192 and 7,351 um2 with the
+pipelined unit of the first synthesis (run C1). Its parts, synthesized on
+their own (run C2), gave about 11,000 um2 for the unit before its RTL was
+written: 3,937 for the multiplier, 2,606 for the 41-bit accumulator with its
+registers, 1,519 for the root step, 20 a register bit for the other 61 and
+about 1,100 for the operand multiplexers and control. The registered product
+and the one-hot step register add 45 register bits. The new logic belongs at
+the east end, near the partial sums and the voxel pins. The table gives each
+region's free area, the base cells placed there after repair (run L9), and
+the cell area that each region can still take at the placement's density of
+60%.
 
 .. list-table::
    :header-rows: 1
@@ -897,16 +905,13 @@ can still take at the placement's density of 60%.
      - 20,186
      - 31,800
 
-Scan replacement grew the base netlist by 11%, so the revision should come to
-about 447,000 um2 after scan (48.6%), 39,000 um2 more than the base, and
-about 51,000 um2 more after repair at the base's ratio of routed to scan
-area (1.32). The channels and gaps together have about 55,000 um2 of room at
-60%, most of it in the bank gaps, and the west region and corner columns
-have none. The drain must therefore spread from the channel above into the
-gap between the transmit table and the partial sums and into the gap between
-banks 1 and 2, and the revision's east end will run denser than the base's.
-A placement of the revision's netlist in this
-floorplan has not been run.
+After scan replacement the revision has 417,648 um2 of cells, 45.42% of the
+free core (run W8), 9,070 um2 more than the base, and about 12,000 um2 more
+after repair at the base's ratio of routed to scan area (1.32). The channel
+above the spine and the gaps between the spine macros have about 17,000 um2
+of room at 60%, so the drain and the weight unit fit beside the partial
+sums without spreading into the bank gaps. The pipelined unit of runs C1 and
+W2 came to 446,706 um2 after scan (48.58%), over the revision's limit.
 
 Pins
 ~~~~

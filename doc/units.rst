@@ -384,8 +384,10 @@ two parts of ``25,891 * q`` from 536,879,103, takes the square root of ``u *
 forms ``A * 65,536 + 32,768 - A * r`` in cycles 12 to 14, as the
 specification's section on sign coherence weighting gives. The product of
 the shared multiplier is registered, and the multiplier squares the offered
-``S`` in every cycle in which the unit could take it, so that the square is
-ready in cycle 1. ``out_valid`` is a function of the unit's state alone, and
+``S`` in every cycle in which the unit is idle or offers its result, so that
+the square is ready in cycle 1. That choice follows the state alone and not
+``in_ready``, which would bring the ``voxel_tready`` input into the
+multiplier's path. ``out_valid`` is a function of the unit's state alone, and
 ``in_ready`` of the state and ``out_ready``, never of ``in_valid``. A core
 reset leaves the unit idle with ``out_valid`` low. The unit holds ``A``, the
 product, the accumulator (``u`` through the root steps), the root with the
@@ -398,9 +400,9 @@ the result fits 24 bits.
 ``tfm_weight_root_step`` has the parameter ``WIDTH`` and takes the
 remainder ``R`` and partial root ``p`` of ``WIDTH`` bits and four radicand
 bits, and gives two root bits and the next remainder of ``WIDTH + 2`` bits.
-It holds for ``p`` at most ``2^(WIDTH-1)`` and ``R`` at most ``2p``, which
-the restoring method keeps; its trial values take ``WIDTH + 3`` bits, and it
-forms them in ``WIDTH + 4``. With leading zeros on its inputs it gives the
+It holds for ``R`` at most ``2p`` and ``p`` below ``2^(WIDTH-1)``, or equal
+to it only with ``R = 0``, which the restoring method keeps; its trial values
+then take ``WIDTH + 3`` bits, and it forms them in ``WIDTH + 4``. With leading zeros on its inputs it gives the
 result of a narrower step.
 
 Memory wrappers
