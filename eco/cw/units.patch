@@ -28,9 +28,9 @@ diff -ruN a/tests/units/README.rst b/tests/units/README.rst
 +     - 0, the weight of 2 (half rounded up, so 16,384 gives 1 and -16,384
 +       gives 0), and ``A`` itself
 +   * - 24 voxels with ``in_valid`` and ``out_ready`` high throughout
-+     - a voxel taken and a result given every 13 cycles, measured
++     - a voxel taken and a result given every 15 cycles, measured
 +   * - every voxel
-+     - its result first offered 13 cycles after the take
++     - its result first offered 15 cycles after the take
 +   * - every cycle
 +     - a result held until taken, ``in_ready`` equal to ``idle`` or a result
 +       taken, ``idle`` exactly when no voxel is in the unit
@@ -248,7 +248,7 @@ diff -ruN a/tests/units/run_weight.sh b/tests/units/run_weight.sh
 +take_held|tfm_coherence_weight.sv|s/assign in_ready = !busy .. give;/assign in_ready = !(busy \&\& !out_valid);/|weight
 +give_unready|tfm_coherence_weight.sv|s/assign give = out_valid \&\& out_ready;/assign give = out_valid;/|weight
 +ready_valid|tfm_coherence_weight.sv|s/assign in_ready = !busy .. give;/assign in_ready = in_valid \&\& !(busy \&\& !give);/|weight
-+reset_busy|tfm_coherence_weight.sv|/if (!core_rst_sync_n) begin/,/end else if/s/busy <= 1'b0;/busy <= 1'b1;/|weight
++reset_busy|tfm_coherence_weight.sv|/if (!core_rst_sync_n) begin/,/end else if/s/stage <= '0;/stage <= (RESULT + 1)'(1);/|weight
 +zero_sign|tfm_adder_tree.sv|s/ \&\& sample\[lane\] != 16'h0000;/;/|datapath
 +sign_first|tfm_adder_tree.sv|s/tag_first\[SIGN_WRITE_STAGE\] ? 9'(lane_sign_late) : /1'b0 ? 9'(lane_sign_late) : /|datapath
 +overwrite|tfm_voxel_drain.sv|s/assign output_free = !voxel_tvalid .. voxel_tready;/assign output_free = 1'b1;/|datapath
@@ -266,7 +266,7 @@ diff -ruN a/tests/units/tb_coherence_weight.sv b/tests/units/tb_coherence_weight
 +module tb_coherence_weight;
 +
 +  localparam int WATCHDOG_CYCLES = 400000;
-+  localparam int UNIT_CYCLES = 13;
++  localparam int UNIT_CYCLES = 15;
 +  localparam int RANDOM_AMPLITUDES = 6;
 +  localparam int STEP_SAMPLES = 200000;
 +  localparam longint REACHABLE = 4718592;
@@ -566,7 +566,7 @@ diff -ruN a/tests/units/tb_coherence_weight.sv b/tests/units/tb_coherence_weight
 +        after_reset = 0;
 +      end
 +
-+      // first offer exactly 13 cycles after the take
++      // first offer exactly 15 cycles after the take
 +      if (pending_take >= 0) begin
 +        if (out_valid) begin
 +          if (cycle - pending_take < UNIT_CYCLES) begin
@@ -697,7 +697,7 @@ diff -ruN a/tests/units/tb_coherence_weight.sv b/tests/units/tb_coherence_weight
 +    #1;
 +    check(!$isunknown({in_ready, out_valid, idle}) && idle && in_ready && !out_valid, "idle and ready after reset");
 +
-+    // steady stream: one voxel every 13 cycles
++    // steady stream: one voxel every 15 cycles
 +    gap_percent = 0;
 +    ready_percent = 100;
 +    repeat (4) @(posedge core_clk);
@@ -721,7 +721,7 @@ diff -ruN a/tests/units/tb_coherence_weight.sv b/tests/units/tb_coherence_weight
 +    end
 +    $display("steady stream: %0d voxels, %0d to %0d cycles between voxels", take_cycles.size() - first_take, min_interval, max_interval);
 +    check(take_cycles.size() - first_take == 24 && min_interval == UNIT_CYCLES && max_interval == UNIT_CYCLES,
-+          "steady stream: a voxel every 13 cycles in and out");
++          "steady stream: a voxel every 15 cycles in and out");
 +
 +    // the exact ends: S of 0, +-1 and +-144
 +    foreach (ends[i]) begin
@@ -791,7 +791,7 @@ diff -ruN a/tests/units/tb_coherence_weight.sv b/tests/units/tb_coherence_weight
 +    check(unheld == 0, "results held until taken");
 +    check(ready_rule == 0, "in_ready high exactly when idle or a result is taken");
 +    check(idle_rule == 0, "idle exactly when no voxel is in the unit");
-+    check(early_results == 0 && late_results == 0, "every result offered 13 cycles after its take");
++    check(early_results == 0 && late_results == 0, "every result offered 15 cycles after its take");
 +    check(in_valid_paths == 0, $sformatf("in_ready, out_valid and idle independent of in_valid, %0d cycles not", in_valid_paths));
 +    check(out_ready_paths == 0, $sformatf("out_valid and idle independent of out_ready, %0d cycles not", out_ready_paths));
 +    check(stalled_results > 1000, $sformatf("results stalled by out_ready in %0d cycles", stalled_results));
