@@ -521,3 +521,13 @@ recorded in the mutant proofs record of the runs folder.
      - None. The case cannot arise, so no test can reach it.
      - proved on the original scope: fact ``tx_offered`` of ``solver``
        (50 s), with the lane and configuration facts it needs
+   * - T5
+     - In revision cw with the sequential weight, the mutation run keeps a
+       mutant of the gather loader alive: ``state != SYNC`` stuck at 0 in
+       the logic of ``at_beat_0``. The flag is then copied from each beat
+       in every state, but it is read only in SYNC, and every way into SYNC
+       starts with it set, so no input sequence from reset shows it.
+     - low
+     - None to the design. No test at the loader's ports can see it.
+     - proved: ``miter_gather`` of ``make mutant-model-check`` (2 s), with
+       every input of the loader free; its control fails

@@ -285,6 +285,23 @@ In that ``make signoff`` the base revision's model check ran while
 twins) had no answer in 602 s. That run is not a record; M1 repeated the
 check on the committed script.
 
+Revision cw after its area recovery
+-----------------------------------
+
+The mutation run of run W9 (the sequential weight) kept four survivors in
+revision cw: 17 and 20, the edits of 15 and 18; 99, the edit of 101; and
+110, new to this draw, ``state != SYNC`` stuck at 0 in the logic of the
+gather loader's ``at_beat_0``. No survivor lies in the weight unit or the
+drain. For 110, ``miter_gather`` and its control were added to
+``prove.py`` and run on the cw copy of the RTL (run M3)::
+
+    miter_gather: sby exit 0, PASS in 2 s, as required (proof, must pass)
+    miter_gather_control: sby exit 2, FAIL in 1 s, as required (control, must fail)
+
+The control fails at step 5 on the claim that ``at_beat_0`` is set in IDLE,
+FILL and at beat 0 of LOAD. The whole set of model checks of cw runs as an
+own check of the release's ``make signoff`` (release record).
+
 Mutant 15
 ---------
 

@@ -9,7 +9,8 @@ takes those facts as given and proves that every output of the scope, and
 every register but the few that the mutant may change, stays equal from
 reset. Survivor 15, the configuration copy taken at the falling edge, is
 proved in two-clock models of the copy and a miter of the scope with the
-delay fetch and the adder tree. Control jobs must fail.
+delay fetch and the adder tree. The gather loader's survivor of revision
+cw is proved on a miter of the loader alone. Control jobs must fail.
 """
 
 import argparse
@@ -32,6 +33,7 @@ RTL = ["tfm_pkg.sv", "tfm_sequencer.sv", "tfm_ray_issue.sv", "tfm_solver_lane.sv
 CONFIG_RTL = ["tfm_pkg.sv", "tfm_sync.sv", "tfm_clock_gate.sv", "tfm_cdc.sv", "tfm_sequencer.sv"]
 FABRIC_RTL = ["tfm_pkg.sv", "tfm_sync.sv", "tfm_reset_sync.sv", "tfm_clock_gate.sv", "tfm_cdc.sv",
               "tfm_regs.sv", "tfm_sequencer.sv"]
+GATHER_RTL = ["tfm_pkg.sv", "tfm_gather_load.sv"]
 
 # file, text, replacement; each text must occur exactly once
 MUTANTS = {
@@ -97,6 +99,18 @@ MUTANTS = {
          "                  && delay_present[acc_group[0]]\n                  && tx_present[acc_parity]\n",
          "\n"),
     ],
+    # survivor of revision cw's draw: at_beat_0 no longer set outside SYNC
+    "gather_sync": [
+        ("tfm_gather_load.sv",
+         "      if (state != SYNC) begin\n        at_beat_0 <= 1'b1;\n",
+         "      if (1'b0) begin\n        at_beat_0 <= 1'b1;\n"),
+    ],
+    # at_beat_0 held outside SYNC, which a second volume start can see
+    "control_gather": [
+        ("tfm_gather_load.sv",
+         "      if (state != SYNC) begin\n        at_beat_0 <= 1'b1;\n",
+         "      if (state != SYNC) begin\n        at_beat_0 <= at_beat_0;\n"),
+    ],
     # a lane loads a ray into a slot that holds one: the lane facts must fail
     # on it
     "control_lane": [
@@ -111,6 +125,8 @@ EXEMPT = {
     "18": ["u_sequencer.tx_free"],
     "101": ["u_sequencer.solver_clear", "u_time_writer.delay_count", "u_time_writer.tx_count"],
     "control": [],
+    "gather_sync": ["at_beat_0"],
+    "control_gather": ["at_beat_0"],
     "model_15": ["u_sequencer.job_tile_x", "u_sequencer.job_tile_y", "u_sequencer.job_tile_z",
            "u_ray_issue.element_x", "u_ray_issue.element_y", "u_ray_issue.element_z",
            "u_ray_issue.voxel_x", "u_ray_issue.voxel_y", "u_ray_issue.voxel_z",
@@ -162,7 +178,12 @@ JOBS = {
     "miter_15": ("miter_15", LEMMA_FILES + ACCUMULATION_FILES + ["miter_15.sv"], "model_15", True, "z3"),
     "miter_15_control": ("miter_15", LEMMA_FILES + ACCUMULATION_FILES + ["miter_15.sv"], "control_15",
                          False, "z3"),
+    "miter_gather": ("gather_miter", ["gather_miter.sv"], "gather_sync", True, "yices"),
+    "miter_gather_control": ("gather_miter", ["gather_miter.sv"], "control_gather", False, "yices"),
 }
+
+# induction depth of a job, where the default is too short
+DEPTHS = {"miter_gather": 8}
 
 # what a mutant of the sequencer may change, stated in the miter
 CLAIMS = {"miter_18": "claims_18.svh", "miter_101": "claims_101.svh"}
@@ -209,10 +230,10 @@ def rename_mutated(folder, edits, scope="solver_scope"):
         path.with_name(f"{name}_mutant.sv").write_text(content)
 
 
-def scope_registers(src, scope):
+def scope_registers(src, scope, rtl):
     """Registers, memories and outputs of a scope, by hierarchical name."""
     netlist = src / f"{scope}.json"
-    files = [str(src / name) for name in RTL] + [str(src / f"{scope}.sv")]
+    files = [str(src / name) for name in rtl if name != f"{scope}.sv"] + [str(src / f"{scope}.sv")]
     command = ["yosys", "-q", "-p",
                f"read_slang {' '.join(files)} --top {scope}; proc; write_json {netlist}"]
     if subprocess.run(command).returncode:
@@ -235,14 +256,14 @@ def scope_registers(src, scope):
     return sorted(registers), memories, outputs
 
 
-def write_equal(src, scopes):
+def write_equal(src, scopes, rtl=RTL):
     """Equality of the two copies of each scope: scope module, the original's
     and the mutant's instance, and the registers that the mutant may change."""
     lines = ["  logic coupled = 1'b1;", "",
              "  always_ff @(posedge clk) begin", "    coupled <= 1'b0;", "  end", "",
              "  always_comb begin"]
     for scope, original, mutant, exempt in scopes:
-        registers, memories, outputs = scope_registers(src, scope)
+        registers, memories, outputs = scope_registers(src, scope, rtl)
         missing = [name for name in exempt if name not in registers]
         if missing:
             sys.exit(f"no such register in {scope}: {', '.join(missing)}")
@@ -273,6 +294,7 @@ def done_stage(src):
 def prepare(job, out, depth, timeout, rtl_dir):
     top, harness, mutant, kind, solver = JOBS[job]
     mode = "cover" if kind == "cover" else "prove"
+    depth = DEPTHS.get(job, depth)
     if kind == "cover":
         depth = COVER_DEPTH
     elif not kind:
@@ -281,7 +303,8 @@ def prepare(job, out, depth, timeout, rtl_dir):
     shutil.rmtree(folder, ignore_errors=True)
     src = folder / "src"
     src.mkdir(parents=True)
-    rtl = CONFIG_RTL if job.startswith("config") else FABRIC_RTL if job.startswith("fabric") else RTL
+    rtl = (CONFIG_RTL if job.startswith("config") else FABRIC_RTL if job.startswith("fabric")
+           else GATHER_RTL if job.startswith("miter_gather") else RTL)
     for name in rtl:
         shutil.copyfile(rtl_dir / name, src / name)
     for name in harness:
@@ -296,6 +319,12 @@ def prepare(job, out, depth, timeout, rtl_dir):
         edit(src, MUTANTS[mutant])
         write_equal(src, [("solver_scope", "original", "mutant", EXEMPT[mutant]),
                           ("accumulation_scope", "original_accumulation", "mutant_accumulation", [])])
+    elif job.startswith("miter_gather"):
+        # the mutated loader stands beside the original, with every input free
+        rename_mutated(src, MUTANTS[mutant], "tfm_gather_load")
+        edit(src, [(name[:-3] + "_mutant.sv", text, replacement) for name, text, replacement in MUTANTS[mutant]])
+        files += ["tfm_gather_load_mutant.sv"]
+        write_equal(src, [("tfm_gather_load", "original", "mutant", EXEMPT[mutant])], rtl)
     elif job.startswith("miter"):
         edits = MUTANTS[mutant]
         rename_mutated(src, edits)
