@@ -291,6 +291,76 @@ capacity, summed over all gcell edges). Area is the standard-cell area.
      - 0
      - as R7, W2
      - release
+   * - C2
+     - parts of the sequential weight, each on its own
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - about 10,400 estimated for the unit
+     - cw_area
+   * - C3
+     - revision cw, sequential weight, 35,698 cells
+     - synthesis
+     - +0.04 (estimate)
+     -
+     -
+     -
+     -
+     - 376,400 before scan
+     - cw_area
+   * - W7
+     - revision cw, first sequential RTL (multiply and subtract in one cycle)
+     - route stage, stopped
+     - -3.380 (placement)
+     - -175.658
+     -
+     - 10,831 at the route stage
+     - not run
+     - 422,187 after scan (45.92%)
+     - cw_area
+   * - W8
+     - C3, flow of W2, from the base's database
+     - GDS; whole sign-off FAIL (electrical, record)
+     - +0.269 (sign-off)
+     - 0
+     - +0.086 (sign-off, ff)
+     - 11,045 at the route stage
+     - 0
+     - 417,648 after scan (45.42%), 546,766 routed
+     - cw_area
+   * - W9
+     - W8 with the revision's repeater round in the ECO stage
+     - GDS; whole sign-off PASS (30 passed, recorded)
+     - +0.269 (sign-off)
+     - 0
+     - +0.086 (sign-off, ff)
+     - 11,045 at the route stage
+     - 0
+     - 546,841 routed (55,008 cells)
+     - cw_area
+   * - D1
+     - cw RTL of C3, workload run with a monitor on the drain
+     - simulation: 967 cycles a packet, 15 a voxel, 16,872 a tile
+     -
+     -
+     -
+     -
+     -
+     -
+     - cw_area
+   * - M3
+     - ``miter_gather`` on the cw RTL
+     - model check PASS, control FAIL as required
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutant_proofs
 
 Records: ``first_synthesis.rst`` (S1, S2 and the lane count),
 ``placement.rst`` (P1 to P3), ``throughput.rst``, ``routing.rst`` (R1, R2),
@@ -300,7 +370,7 @@ repair overhead, the core reset tree and the clock trunk; from L1 on the
 overflow is counted with the route stage's layer adjustments),
 ``cw_synthesis.rst`` (C1, the first synthesis of revision ``cw``) and
 ``cw_layout.rst`` (W1 to W3, the layouts and sign-off runs of revision
-``cw``). ``release.rst`` records release 1.0 (R8, R9, W4, W5) and its
+``cw``), ``cw_area.rst`` (C2, C3, W7 to W9, the area recovery of ``cw``). ``release.rst`` records release 1.0 (R8, R9, W4, W5) and its
 rebuild on a replaced machine (R10, W6). ``mutant_proofs.rst`` records the
 proofs tried on the survivors of the mutation run and the model checks that
 prove them (M1 for base, M2 for cw). ``signoff.csv`` is written by ``signoff run

@@ -121,3 +121,89 @@ repeater in the crowded rows along these wires. The revision's ECO stage
 therefore adds a scripted round (``flow/eco_wires.tcl``): a pin over the
 slew target at the end of a wire of 200 um or more gets repeaters spaced
 along the wire, and the touched wires are routed again.
+
+W9: the signed-off layout
+-------------------------
+
+W9 is W8 with the revision's ECO round. It placed five repeaters, two on the
+1,150 um wire and one each on three wires of 204 to 276 um to bank 4's data
+inputs, and 125 cells gave way to them. Two adder-tree pins at 0.487 ns on
+the layout's extraction lie 38 and 46 um from their driver and were left to
+the repair; the sign-off read them under 0.5 ns::
+
+    eco: round 1, 4 long wires over the slew target
+    eco: round 2, 0 long wires over the slew target
+    eco: 5 repeaters, 0 router violations, 0 antenna nets
+
+The whole sign-off (``signoff run signoff/harpy_tfm_cw.toml -j 12
+--record``) ended::
+
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        48 of 48 items passed
+    PASS  frozen       3 of 3 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF PASS harpy_tfm-cw: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The bench measured 16,872 cycles a tile, as in the base. Run D1 measured the
+drain on the same workload: the throughput check's build of the top-level
+testbench on the cw RTL, with a monitor bound into the drain
+(``tests/throughput/check_throughput.py --design
+build/harpy_tfm/cw/design.json --top build/harpy_tfm/cw/src/rtl/harpy_tfm.sv
+--monitor tests/throughput/drain_monitor.sv``; the testbench itself is
+unchanged). Each of the three packets, the last one's included, which meets
+no accumulation, took the same time::
+
+    FIGURE drain_cycles 967 packet 0, 64 beats, 15.00 cycles a voxel from the first beat
+    FIGURE drain_cycles 967 packet 1, 64 beats, 15.00 cycles a voxel from the first beat
+    FIGURE drain_cycles 967 packet 2, 64 beats, 15.00 cycles a voxel from the first beat
+    FIGURE tile_cycles 16872
+
+The drain takes 967 cycles from ``drain_start`` to the ``voxel_tlast`` beat,
+5.7% of the tile period, and 15 cycles a voxel. The mutation run
+caught 28 of 30 (18 of 20 in control logic); its survivors are in the mutant
+proofs record, none in the weight unit or the drain. Coverage was 98.5% of
+lines and 96.7% of branches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - W2 (pipelined unit)
+     - W9 (sequential unit)
+   * - weight unit, synthesis
+     - 2,824 cells, 32,192 um2
+     - 1,417 cells, 12,521 um2
+   * - cells after scan
+     - 37,742 cells, 446,706 um2
+     - 35,689 cells, 417,648 um2
+   * - starting utilization (limit 48%)
+     - 48.58%
+     - 45.42%
+   * - routed cells
+     - 57,462 cells, 580,489 um2
+     - 55,008 cells, 546,841 um2
+   * - setup, ss, func / shift
+     - +0.275 / +0.801 ns
+     - +0.269 / +0.282 ns
+   * - setup, ff, func / shift
+     - +3.656 ns / not recorded
+     - +3.768 / +8.027 ns
+   * - hold, ss, func and shift
+     - +0.394 ns
+     - +0.431 ns
+   * - hold, ff, func and shift
+     - +0.060 ns
+     - +0.086 ns
+   * - global-route overflow at the route stage
+     - 11,348 tracks
+     - 11,045 tracks
+   * - power on the workload, tt (an estimate)
+     - 132.1 mW
+     - 129.7 mW
+
+The freed room did not let the route stage run without accepting congestion:
+its global route still overflows by 11,045 tracks, almost all in the two
+spine channels as in the base, so ``-allow_congestion`` stays and the row
+``global_route_overflow`` of ``signoff/pending`` carries the new figure.
+Detailed routing closed with 0 violations. The routed checks and the own
+checks of W9 ran in the release's ``make signoff`` (release record).

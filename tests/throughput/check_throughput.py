@@ -30,10 +30,10 @@ def lane_count(top):
     return int(match.group(1))
 
 
-def run_workload(build, design_file):
+def run_workload(build, design_file, extra=()):
     with open(design_file) as handle:
         design = json.load(handle)
-    files = [os.path.join(ROOT, name) for name in design["files"] + design["bench"]["files"]]
+    files = [os.path.join(ROOT, name) for name in design["files"] + design["bench"]["files"]] + list(extra)
     # the clock gate is the kit's cell, with its functional model; the macros are the stand-ins of
     # the unit tests, since the kit's models capture their inputs with blocking assignments
     cells = os.path.join(os.environ["PDK_ROOT"], "sky130A", "libs.ref", "sky130_fd_sc_hd", "verilog")
@@ -80,6 +80,8 @@ def judge(text, lanes):
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--log", help="judge this workload output instead of running the test")
+    parser.add_argument("--monitor", action="append", default=[],
+                        help="a further file for the build, such as tests/throughput/drain_monitor.sv")
     parser.add_argument("--top", default=os.path.join(ROOT, "rtl", "harpy_tfm.sv"))
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "throughput"))
     parser.add_argument("--design", default=os.path.join(ROOT, "design.json"),
@@ -91,7 +93,7 @@ def main():
             with open(args.log) as handle:
                 text = handle.read()
         else:
-            text = run_workload(args.build, args.design)
+            text = run_workload(args.build, args.design, [os.path.abspath(name) for name in args.monitor])
     except (OSError, KeyError, ValueError, RuntimeError, subprocess.TimeoutExpired) as error:
         print(f"FAIL throughput: {error}")
         return 1
