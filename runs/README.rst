@@ -361,6 +361,26 @@ capacity, summed over all gcell edges). Area is the standard-cell area.
      -
      -
      - mutant_proofs
+   * - R11, W10
+     - ``make signoff`` in a clean clone of c37bf05 (release 1.1)
+     - base DEF and GDS equal to release 1.0's rebuild, cw's to W9's; whole sign-off PASS (30 and 31 passed)
+     - as R7, W9
+     - 0
+     - as R7, W9
+     - as R7, W9
+     - 0
+     - as R7, W9
+     - release
+   * - R12, W11
+     - ``signoff run --release`` of both revisions on R11 and W10
+     - release bars PASS (30 and 31 passed)
+     - as R7, W9
+     - 0
+     - as R7, W9
+     - as R7, W9
+     - 0
+     - as R7, W9
+     - release
 
 Records: ``first_synthesis.rst`` (S1, S2 and the lane count),
 ``placement.rst`` (P1 to P3), ``throughput.rst``, ``routing.rst`` (R1, R2),
@@ -370,7 +390,7 @@ repair overhead, the core reset tree and the clock trunk; from L1 on the
 overflow is counted with the route stage's layer adjustments),
 ``cw_synthesis.rst`` (C1, the first synthesis of revision ``cw``) and
 ``cw_layout.rst`` (W1 to W3, the layouts and sign-off runs of revision
-``cw``), ``cw_area.rst`` (C2, C3, W7 to W9, the area recovery of ``cw``). ``release.rst`` records release 1.0 (R8, R9, W4, W5) and its
+``cw``), ``cw_area.rst`` (C2, C3, W7 to W9, the area recovery of ``cw``). ``release.rst`` records release 1.1 (R11, R12, W10, W11), release 1.0 (R8, R9, W4, W5) and its
 rebuild on a replaced machine (R10, W6). ``mutant_proofs.rst`` records the
 proofs tried on the survivors of the mutation run and the model checks that
 prove them (M1 for base, M2 for cw). ``signoff.csv`` is written by ``signoff run

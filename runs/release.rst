@@ -1,3 +1,119 @@
+Release 1.1
+===========
+
+Release 1.1 is built from commit c37bf05. It differs from release 1.0 in
+revision cw alone: the sequential coherence weight, the drain's pair
+register, the revision's repeater round in its ECO stage (run records C2,
+C3, W7 to W9 of the area recovery), its unit tests, the floorplan check's
+rule for a revision in the frozen outline, the model check of the new
+gather-loader survivor, and the make targets of the netlist proofs named
+after their step. No file of the base's RTL, constraints or layout scripts
+changed.
+
+A clean clone of that commit at a path from which the locked files can be
+reached, with an empty build folder, was given ``make signoff``. It
+synthesized and laid out both revisions to GDS, ran the whole sign-off of
+each with the lock check and then each revision's own checks, and ended
+with exit 0 after 3,292 s (runs R11 for base and W10 for cw)::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS harpy_tfm-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS harpy_tfm-cw: 31 passed; not applicable: rebuilt, levels, faults
+
+The record check found every figure of both revisions within its tolerance
+of ``runs/signoff.csv``, whose cw rows were written by run W9. Every figure
+of the README's table was given again.
+
+Rebuild of the base
+-------------------
+
+The SHA-256 sums of run R7's final DEF and GDS were not kept, so the base
+was rebuilt from the release 1.0 commit 55c2a69 in a clean clone on this
+machine (``make layout REVISION=base``), which gave R7's 53,744 cells and
+548,047 um2, and its sums were compared with those of R11:
+
+.. code-block:: text
+
+   9839df5a7155ef268f23b885b214054445c645f25896a078c44e931e71b2f86c  harpy_tfm.def
+   ab2472d18336d2031e791d6bf0ab157f6b1f112c8630c572cb1dc36b1b3fb55f  harpy_tfm.gds
+
+Both are the same files byte for byte in release 1.0's rebuild, in R11 and
+in a build of the base from the working tree before the release. The cw
+final DEF and GDS of W10 equal those of W9.
+
+Own checks of R11 and W10
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - base
+     - cw
+   * - four-state reset check
+     - pass
+     - pass
+   * - floorplan and scan check
+     - 88 passed (44.44%, within 0.2 points of 44.5%)
+     - 88 passed (45.42%, at most 48%)
+   * - routed check
+     - 88 passed
+     - 88 passed
+   * - scan shift of the routed netlist
+     - 12 chains, 0 wrong bits
+     - 12 chains, 0 wrong bits
+   * - proof of the routed netlist
+     - equivalent
+     - equivalent
+   * - throughput
+     - 16,872 cycles, limit 17,065
+     - 16,872 cycles, limit 17,065
+   * - views read back
+     - 16 passed
+     - 16 passed
+   * - model checks of the mutants
+     - 21 passed
+     - 21 passed
+   * - tests on bad inputs
+     - routed check and views check pass
+     - start from the base database passes
+   * - unit tests
+     -
+     - weight 14 passed, datapath 3 passed
+
+Release bars
+------------
+
+Each revision was then judged with the release bars from the same clone
+(``signoff run signoff/harpy_tfm.toml --release``, run R12, and ``signoff
+run signoff/harpy_tfm_cw.toml --release``, run W11), with the lock check
+applied::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 660 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS harpy_tfm-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       3 of 3 items passed, 158 s
+    PASS  drc          3 of 3 items passed, 682 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS harpy_tfm-cw: 31 passed; not applicable: rebuilt, levels, faults
+
+A release run does not write the record, so ``runs/signoff.csv`` keeps the
+base rows of release 1.0 and the cw rows written by run W9 (``--record``),
+and both release runs found their figures within its tolerance. No item of
+the sign-off is on the pending list. The release carries one listed miss of
+the project's own, which the sign-off does not judge: the global-route
+overflow of the spine channels (19,971 tracks in the base, 11,045 in cw).
+
+CI
+--
+
+``.ci/run`` in a clean clone of commit 54f4c8a (the release commit with the
+drain measurement and records) with an empty home folder passed all 23 steps
+in 950 s, while the cw half of the release's ``make signoff`` ran beside it.
+
 Release 1.0
 ===========
 

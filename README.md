@@ -33,7 +33,21 @@ included). Revision cw weights voxels with a sequential unit of 15 cycles a
 voxel since its area recovery ([record](runs/cw_area.rst)), which took its
 starting utilization from 48.58% (W2) to 45.42%, under its limit of 48%.
 
-**Release 1.0 is built from commit 55c2a69.** `make signoff` in a clean
+**Release 1.1 is built from commit c37bf05.** Against release 1.0 it
+changes revision cw alone: the coherence weight is a sequential unit of 15
+cycles a voxel that shares one multiplier and one subtractor, behind a pair
+register in the drain, which cut the unit from 32,192 to 12,521 um2 and the
+starting utilization from 48.58% to 45.42% with the arithmetic, pins, tile
+period and base unchanged; the revision's ECO stage adds repeaters on long
+wires left over the slew target; the new mutant survivor of its draw is
+proved unobservable; and the netlist proofs' make targets are named
+`prove-synth`, `prove-place` and `prove-final`. `make signoff` in a clean
+clone of it rebuilt the base's final DEF and GDS byte for byte as release
+1.0's and cw's as W9's, and signed both off again with the lock check
+(runs R11 and W10); `signoff run --release` of each revision ended in `SIGNOFF PASS harpy_tfm-base` (30 passed) and `SIGNOFF PASS harpy_tfm-cw` (31 passed), runs R12 and W11 ([record](runs/release.rst)). Still
+open: the global-route overflow of the spine channels, listed below.
+
+**Release 1.0 was built from commit 55c2a69.** `make signoff` in a clean
 clone of it rebuilt both layouts with the same final DEF and GDS as R7 and
 W2 and signed both off again (runs R8 and W4), and `signoff run --release`
 of each revision ended in `SIGNOFF PASS harpy_tfm-base` (30 passed) and
@@ -145,8 +159,9 @@ neither revision: the clock trees, routing, ECO and GDS, the routed checks,
 the proofs of the routed netlists, the views and the tests of the routed and
 views checks on bad inputs are left to `make signoff`, to keep CI near 20
 minutes. In clean clones with an empty home folder, `.ci/run` passed all 23
-steps in 1,024 s (commit a8dcb7a) and 1,184 s (commit dcf8c24, beside other
-jobs) on this machine's 15 cores.
+steps in 1,024 s (commit a8dcb7a), 1,184 s (commit dcf8c24, beside other
+jobs) and 950 s (commit 54f4c8a, beside the release 1.1 build) on this
+machine's 15 cores.
 
     make signoff
 
@@ -188,7 +203,7 @@ first: outline, rows, tracks, pins, macros, blockages, taps and grid are read
 from it into the `cw` netlist (`flow/from_base.tcl`), and that stage fails
 unless each of them equals the base's. `make units-revision
 REVISION=cw` runs the unit tests of the weight and of the datapath on that
-copy (about five minutes on three processors).
+copy (about four minutes on three processors).
 
 The project needs the machine's `signoff` command, which is its sign-off, and
 the synthesis, layout, simulation and equivalence tools named in
