@@ -61,6 +61,16 @@ set rtl_clock_gates [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_h
 puts "clock gates of the RTL: [llength $rtl_clock_gates]"
 set_dont_touch $rtl_clock_gates
 
+# The ID register's revision field comes from one tie cell a bit, which stay
+# so that a metal change can move a bit; the read logic then takes each bit
+# as a signal.
+set id_ties [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__conb_1"]
+puts "tie cells of the RTL: [llength $id_ties]"
+if {[llength $id_ties] != 8} {
+    error "the RTL should instantiate 8 tie cells, for the ID register's revision field"
+}
+set_dont_touch $id_ties
+
 # The constraints source the sign-off helper for the port budgets.
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
