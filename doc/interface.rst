@@ -187,9 +187,10 @@ zero and ignore writes. Configuration fields of 16 bits take
    * - 0x000
      - ``ID``
      - RO
-     - 0x48544D01 (``base``), 0x48544D02 (``cw``)
-     - bits 31:8 the block identity 0x48544D, bits 7:0 the revision: 0x01
-       ``base``, 0x02 ``cw``
+     - 0x48544D01 (``base``), 0x48544D02 (``cw``), 0x48544D11 (``m1``)
+     - bits 31:8 the block identity 0x48544D, bits 7:0 the revision field:
+       bits 7:4 the metal step and 3:0 the revision; 0x01 ``base``, 0x02
+       ``cw``, 0x11 ``m1``
    * - 0x004
      - ``CONTROL``
      - WO, reads 0
@@ -206,12 +207,13 @@ zero and ignore writes. Configuration fields of 16 bits take
      - ``IRQ_STATUS``
      - R/W1C
      - 0
-     - bit 0 DONE, bit 1 ABORTED, bit 2 LOST
+     - bit 0 DONE, bit 1 ABORTED, bit 2 LOST; in ``m1`` also bit 3
+       GATHER_ERROR
    * - 0x010
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - bits 2:0, as ``IRQ_STATUS``
+     - bits 2:0, as ``IRQ_STATUS``; bits 3:0 in ``m1``
    * - 0x014
      - ``OOW_COUNT``
      - RO
@@ -420,6 +422,42 @@ reading it. The abort of a run takes up to the rest of the gather in flight
 and the rest of the voxel packet in flight, so it depends on both neighbours. BUSY stays
 set until ``run_ack`` is seen low, also after a fabric reset, so a new START
 can never meet a core that is still aborting.
+
+Interrupt for gather errors (revision m1)
+-----------------------------------------
+
+In revision ``m1`` a run that completes with gather errors raises an
+interrupt of its own, so that firmware learns of a corrupted acquisition
+before it uses the volume. In ``base`` and ``cw`` bit 3 of ``IRQ_STATUS``
+and ``IRQ_ENABLE`` reads 0 and ignores writes.
+
+* ``IRQ_STATUS`` bit 3 GATHER_ERROR is set in the fabric cycle in which the
+  run state moves from RUN to DONE_WAIT, which is the cycle in which the
+  counters are copied, if the copied ``GATHER_ERRORS`` is not zero; a
+  saturated count (0xFFFF) sets it too. It stays set until a write of 1 to
+  bit 3 clears it or the fabric reset; a later run without gather errors
+  leaves it set.
+* A read sees the value after the edge that ends its address phase, as for
+  the other bits: a read whose address phase falls in the copy cycle
+  returns GATHER_ERROR set and the new ``GATHER_ERRORS``.
+* GATHER_ERROR is set on entering DONE_WAIT and DONE on leaving it, when
+  ``run_ack`` is seen low, so GATHER_ERROR comes at least one fabric cycle
+  before DONE, never in the same cycle; each is cleared by its own bit.
+* Where the setting of GATHER_ERROR and a write of 1 to bit 3 fall in one
+  cycle, the bit is set (the set wins), as for the other bits.
+* ``IRQ_ENABLE`` bit 3 enables GATHER_ERROR into ``irq``. ``irq`` is the
+  output of a flop, one fabric cycle after any bit of ``IRQ_STATUS AND
+  IRQ_ENABLE`` is set; an enable written while GATHER_ERROR is set raises
+  ``irq`` one cycle after the write takes effect, and clearing either bit
+  lowers it one cycle after the clear.
+* An aborted run (ABORTED) and a lost run (LOST) copy no counters and never
+  set GATHER_ERROR, also where ``run_fin`` and an ABORT meet in RUN.
+* A core reset leaves GATHER_ERROR and its enable as they are; a core reset
+  seen in DONE_WAIT ends the run with DONE as in the base, and GATHER_ERROR
+  stays as set on entering DONE_WAIT. A fabric reset clears both bits at
+  once; a transfer in the first fabric cycle after its release reads both as
+  0 and ``ID`` as 0x48544D11. A transfer in the first cycle after the core
+  reset's release reads them unchanged.
 
 Resets
 ------

@@ -21,9 +21,11 @@ Harpy-TFM interface specification. This document gives the function, the
 arithmetic, the units, the memories, the clocking and resets, test and the
 floorplan.
 
-Two revisions are delivered in one outline: ``base``, and ``cw``, which adds
-sign coherence weighting at the output. Both have the same pins, macros and
-power grid.
+Three revisions are delivered in one outline: ``base``; ``cw``, which adds
+sign coherence weighting at the output; and ``m1``, the base with an
+interrupt for gather errors, made in metal on the base's layout (section
+"Metal changes"). All have the same pins, macros and power grid, and ``base``
+and ``cw`` carry spare cells for later changes in metal.
 
 Processing order
 ----------------
@@ -701,13 +703,104 @@ Modes
 Design for test
 ---------------
 
-Every flop is a mux-scan flop in a chain of one clock domain and one edge.
+Every flop of the design is a mux-scan flop in a chain of one clock domain and
+one edge; the spare flops (section "Spare cells") are plain flops outside the
+chains.
 Clock gates are the kit's ``sdlclkp`` behind ``tfm_clock_gate``, with the test
 enable on ``scan_en``. The chains are stitched by location after the first
 global placement, none longer than about 600 flops and none ending on a
 synchronizer's first stage. The top declares ``SCAN_CHAINS`` chain inputs
 ``scan_in`` and outputs ``scan_out``; the RTL ties the outputs low and the
 flow connects them.
+
+Metal changes
+-------------
+
+A change after the base layers are fixed is made in metal alone: spare cells
+that every layout carries are wired into the logic, and tie cells change the
+output they drive. No cell is added, removed, moved or resized, fill
+included.
+
+Revision field
+~~~~~~~~~~~~~~
+
+``ID`` bits 7:0 are the revision field: bits 7:4 the metal step, 0 for a
+layout of its own, and bits 3:0 the revision. ``tfm_id_strap`` makes each
+bit from a tie cell of its own (``sky130_fd_sc_hd__conb_1``), from its high
+output for a 1 and its low output for a 0. Synthesis and layout keep the
+eight cells, and the read logic takes each bit as a signal, so a metal change
+moves a bit by moving its wire from one output of the cell to the other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - ``ID``
+     - metal step, revision
+   * - ``base``
+     - 0x48544D01
+     - 0, 1
+   * - ``cw``
+     - 0x48544D02
+     - 0, 2
+   * - ``m1``
+     - 0x48544D11
+     - 1, 1 (the base's layers)
+
+Revision m1
+~~~~~~~~~~~
+
+Revision ``m1`` is the base with one change of function: an interrupt for a
+run that completed with gather errors, so that firmware learns of a corrupted
+acquisition before it uses the volume. ``IRQ_STATUS`` bit 3 ``GATHER_ERROR``
+is set when the register file copies the counters on entering DONE_WAIT and
+the copied ``GATHER_ERRORS`` is not zero; ``IRQ_ENABLE`` bit 3 enables it
+into ``irq``; ``ID`` reads 0x48544D11. The register behaviour is in the
+interface specification (Register map, Interrupt for gather errors). The
+change is made on the base's routed database from the spare cells nearest
+the register file and from the tie cell of ``ID`` bit 4; its two new register
+bits are spare flops on ``fabric_clk``, outside the scan chains. Revision
+``cw`` does not carry this change.
+
+The change takes 18 spare cells from at least five clusters, since each
+cluster holds one ``nor4_1``. Each new gate reads nets of the base's routed
+netlist, named in the change's mapping beside its script.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - spare cells
+     - reads
+   * - count not zero
+     - 4 ``nor4_1``, ``nand4_1``
+     - the sequencer's ``gather_errors`` bits
+   * - set
+     - ``nand2_1``
+     - the enable of the counters' clock gate (the copy), count not zero
+   * - held or cleared
+     - ``inv_1``, ``o21ai_1``
+     - ``hwdata[3]``, the select of a write to ``IRQ_STATUS``, GATHER_ERROR
+   * - next GATHER_ERROR
+     - ``nand2_1``
+     - set, held or cleared
+   * - next enable
+     - ``mux2_1``
+     - ``hwdata[3]``, the select of a write to ``IRQ_ENABLE``, the enable
+   * - register bits
+     - 2 ``dfrtp_1``
+     - a ``fabric_clk`` leaf net of the register file, the ``fabric_rst_n``
+       net of its flops
+   * - interrupt
+     - ``a21oi_1``, ``inv_1``
+     - GATHER_ERROR and its enable, the former D input of the ``irq`` flop
+   * - read data bit 3
+     - 2 ``mux2_1``, ``nor4_1``, ``inv_1``
+     - the address-phase selects of ``IRQ_STATUS`` and ``IRQ_ENABLE``, the
+       next GATHER_ERROR and enable, the former D input of ``hrdata[3]``
+   * - ``ID`` bit 4
+     - none
+     - its tie cell's high output in place of the low one
 
 Floorplan
 ---------
@@ -912,6 +1005,93 @@ above the spine and the gaps between the spine macros have about 17,000 um2
 of room at 60%, so the drain and the weight unit fit beside the partial
 sums without spreading into the bank gaps. The pipelined unit of runs C1 and
 W2 came to 446,706 um2 after scan (48.58%), over the revision's limit.
+
+Spare cells
+~~~~~~~~~~~
+
+``base`` and ``cw`` carry clusters of spare cells for changes in metal. One
+cluster holds 16 cells, 117.6 um2, chosen for the changes that a register
+file, a sequencer or a datapath most often needs: gating or inverting a
+signal, a term of a wider condition, a select, a register bit, a repeater, a
+tie and an antenna diode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - area (um2)
+     - serves
+   * - ``nand2_1``, ``nor2_1``, ``inv_1``
+     - 2 each
+     - 22.52
+     - AND, OR and inversion, by two-input gates
+   * - ``nand4_1``, ``nor4_1``
+     - 1 each
+     - 12.51
+     - a term of four signals, such as a flag on a counter or a decode
+   * - ``mux2_1``
+     - 1
+     - 11.26
+     - a select, or a register bit's load enable
+   * - ``a21oi_1``, ``o21ai_1``
+     - 1 each
+     - 10.01
+     - an AND-OR or OR-AND term in one stage
+   * - ``buf_2``
+     - 1
+     - 5.00
+     - a repeater on a new long wire
+   * - ``dfrtp_1``
+     - 2
+     - 50.05
+     - register bits with an asynchronous reset, on either clock
+   * - ``conb_1``
+     - 1
+     - 3.75
+     - the cluster's ties, and a new constant
+   * - ``diode_2``
+     - 1
+     - 2.50
+     - an antenna diode for a new wire, where no new diode can be placed
+
+Each cluster's inputs are tied inactive through its own tie cell: every gate
+input, each flop's D and CLK, and the multiplexer's select to the low output,
+each flop's RESET_B to the high output. Outputs are open, the diode's pin is
+open, and every name starts with ``spare_``. A spare flop therefore holds an
+unknown state and drives nothing. In a metal change a spare flop takes its
+clock from the nearest leaf net of its clock's tree (a clock tree leaf of
+``fabric_clk`` for the register file) and its reset from the net that resets
+the flops it joins (the ``fabric_rst_n`` net for the register file), and the
+tie wires of its D, CLK and RESET_B are removed.
+
+The clusters are placed on a grid of windows of 200 x 200 um from the core's
+lower left corner, after the first global placement, by the placed logic:
+each window that holds logic cells gets one cluster for each 20,000 um2 of
+cell area in it or part of that (one cluster up to half a window's area, two
+in the dense windows of the west column and the west region), at the logic
+cell nearest the centre of that share of its cells. So the clusters follow
+the data flow and the density: the register file, sequencer and solver lanes
+in the west column, the gather loader and accumulation lanes in the west
+region, the adder tree and the drain along the spine channels. On the base's
+placement of run R7 that rule gives 64 clusters, 7,527 um2 and 1.84% of the
+cell area after scan. The cells of a cluster stand within 30 um of the
+cluster's centre. They are fixed once legalized, kept from every later
+repair, and added after scan stitching, so they are in no chain.
+
+A logic cell and its window's cluster lie in one window, so the Manhattan
+distance from any logic cell in a window with a cluster to that cluster's
+centre is at most 200 + 200 + 30 = 430 um. The floorplan and scan check
+holds the layout to that bound for every placed logic cell, measured to the
+nearest cluster that still has a free flop and a free two-input gate, and to
+the cluster count by type. A new wire of that length may need the cluster's
+buffer: the ECO stage of ``cw`` puts one repeater every 400 um on wires that
+miss the slew target.
+
+The starting utilization stays the figure of the design's netlist after
+scan, without the spares; the floorplan check reports the spares beside it,
+by type, with their area and their share of the free core, as it reports the
+tap cells.
 
 Pins
 ~~~~
