@@ -9,6 +9,7 @@
     "rtl/tfm_clock_gate.sv",
     "rtl/tfm_delay_fetch.sv",
     "rtl/tfm_gather_load.sv",
+    "rtl/tfm_id_strap.sv",
     "rtl/tfm_isqrt_step2.sv",
     "rtl/tfm_ray_issue.sv",
     "rtl/tfm_regs.sv",

@@ -34,7 +34,16 @@ module tfm_regs
   input  logic [15:0] gather_errors
 );
 
-  localparam logic [31:0] IDENTITY = 32'h48544D01;
+  // ID: bits 31:8 name the block; bits 7:0 are the revision field, bits 7:4
+  // the metal step and 3:0 the revision, each bit from a tie cell of its own
+  localparam logic [23:0] BLOCK_ID = 24'h48544D;
+  localparam logic [7:0] REVISION_FIELD = 8'h01;
+
+  logic [7:0] revision_field;
+
+  tfm_id_strap #(.VALUE(REVISION_FIELD)) u_id_strap (
+    .value (revision_field)
+  );
 
   // word addresses
   localparam logic [9:0] WORD_ID = 10'h000;
@@ -347,7 +356,7 @@ module tfm_regs
   always_comb begin
     read_value = '0;
     case (word)
-      WORD_ID: read_value = IDENTITY;
+      WORD_ID: read_value = {BLOCK_ID, revision_field};
       WORD_STATUS: read_value[3:0] = {run_ack_seen, core_reset_seen, state_next == RUN, state_next != IDLE};
       WORD_IRQ_STATUS: read_value[2:0] = irq_status_next;
       WORD_IRQ_ENABLE: read_value[2:0] = irq_enable_next;

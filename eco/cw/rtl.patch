@@ -1,6 +1,25 @@
-diff -ruN a/rtl/tfm_adder_tree.sv b/rtl/tfm_adder_tree.sv
---- a/rtl/tfm_adder_tree.sv	2026-12-24 06:50:11.401276379 +0000
-+++ b/rtl/tfm_adder_tree.sv	2026-12-24 06:50:11.403030581 +0000
+--- a/design.json	2026-12-24 11:08:57.121131865 +0000
++++ b/design.json	2026-12-24 11:09:06.168813758 +0000
+@@ -7,6 +7,7 @@
+     "rtl/tfm_adder_tree.sv",
+     "rtl/tfm_cdc.sv",
+     "rtl/tfm_clock_gate.sv",
++    "rtl/tfm_coherence_weight.sv",
+     "rtl/tfm_delay_fetch.sv",
+     "rtl/tfm_gather_load.sv",
+     "rtl/tfm_id_strap.sv",
+@@ -20,7 +21,8 @@
+     "rtl/tfm_sram_512x32.sv",
+     "rtl/tfm_sync.sv",
+     "rtl/tfm_time_writer.sv",
+-    "rtl/tfm_voxel_drain.sv"
++    "rtl/tfm_voxel_drain.sv",
++    "rtl/tfm_weight_root_step.sv"
+   ],
+   "inc": [],
+   "clocks": [
+--- a/rtl/tfm_adder_tree.sv	2026-12-24 11:08:57.120720026 +0000
++++ b/rtl/tfm_adder_tree.sv	2026-12-24 11:09:06.167795795 +0000
 @@ -34,13 +34,14 @@
    localparam int READ_STAGE = LANE_LATENCY - 1;
    localparam int SUM_STAGE = LANE_LATENCY;
@@ -167,9 +186,8 @@ diff -ruN a/rtl/tfm_adder_tree.sv b/rtl/tfm_adder_tree.sv
        always_ff @(posedge core_clk) begin
          if (core_rst_sync_n) begin
            assert (!(drain_grant && tag_valid[s] && drain_read_address[7] == tag_half[s]));
-diff -ruN a/rtl/tfm_coherence_weight.sv b/rtl/tfm_coherence_weight.sv
 --- a/rtl/tfm_coherence_weight.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/tfm_coherence_weight.sv	2026-12-24 06:55:50.980107199 +0000
++++ b/rtl/tfm_coherence_weight.sv	2026-12-24 11:09:06.168028851 +0000
 @@ -0,0 +1,195 @@
 +module tfm_coherence_weight (
 +  input  logic        core_clk,
@@ -366,21 +384,19 @@ diff -ruN a/rtl/tfm_coherence_weight.sv b/rtl/tfm_coherence_weight.sv
 +  end
 +
 +endmodule
-diff -ruN a/rtl/tfm_regs.sv b/rtl/tfm_regs.sv
---- a/rtl/tfm_regs.sv	2026-12-24 06:50:11.406396033 +0000
-+++ b/rtl/tfm_regs.sv	2026-12-24 06:50:11.407888489 +0000
-@@ -34,7 +34,7 @@
-   input  logic [15:0] gather_errors
- );
+--- a/rtl/tfm_regs.sv	2026-12-24 11:08:57.120935742 +0000
++++ b/rtl/tfm_regs.sv	2026-12-24 11:09:08.115059595 +0000
+@@ -37,7 +37,7 @@
+   // ID: bits 31:8 name the block; bits 7:0 are the revision field, bits 7:4
+   // the metal step and 3:0 the revision, each bit from a tie cell of its own
+   localparam logic [23:0] BLOCK_ID = 24'h48544D;
+-  localparam logic [7:0] REVISION_FIELD = 8'h01;
++  localparam logic [7:0] REVISION_FIELD = 8'h02;
  
--  localparam logic [31:0] IDENTITY = 32'h48544D01;
-+  localparam logic [31:0] IDENTITY = 32'h48544D02;
+   logic [7:0] revision_field;
  
-   // word addresses
-   localparam logic [9:0] WORD_ID = 10'h000;
-diff -ruN a/rtl/tfm_voxel_drain.sv b/rtl/tfm_voxel_drain.sv
---- a/rtl/tfm_voxel_drain.sv	2026-12-24 06:50:11.409532644 +0000
-+++ b/rtl/tfm_voxel_drain.sv	2026-12-24 06:50:11.410658885 +0000
+--- a/rtl/tfm_voxel_drain.sv	2026-12-24 11:08:57.121107427 +0000
++++ b/rtl/tfm_voxel_drain.sv	2026-12-24 11:09:06.168554902 +0000
 @@ -19,20 +19,21 @@
    output logic        voxel_tlast
  );
@@ -579,9 +595,8 @@ diff -ruN a/rtl/tfm_voxel_drain.sv b/rtl/tfm_voxel_drain.sv
    assign drain_idle = !active;
  
    always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
-diff -ruN a/rtl/tfm_weight_root_step.sv b/rtl/tfm_weight_root_step.sv
 --- a/rtl/tfm_weight_root_step.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/tfm_weight_root_step.sv	2026-12-24 06:50:11.411716063 +0000
++++ b/rtl/tfm_weight_root_step.sv	2026-12-24 11:09:06.168669783 +0000
 @@ -0,0 +1,43 @@
 +module tfm_weight_root_step #(
 +  parameter int WIDTH = 1
@@ -626,23 +641,3 @@ diff -ruN a/rtl/tfm_weight_root_step.sv b/rtl/tfm_weight_root_step.sv
 +  assign digit = {fits_first, fits_second};
 +
 +endmodule
---- a/design.json
-+++ b/design.json
-@@ -7,6 +7,7 @@
-     "rtl/tfm_adder_tree.sv",
-     "rtl/tfm_cdc.sv",
-     "rtl/tfm_clock_gate.sv",
-+    "rtl/tfm_coherence_weight.sv",
-     "rtl/tfm_delay_fetch.sv",
-     "rtl/tfm_gather_load.sv",
-     "rtl/tfm_isqrt_step2.sv",
-@@ -19,7 +20,8 @@
-     "rtl/tfm_sram_512x32.sv",
-     "rtl/tfm_sync.sv",
-     "rtl/tfm_time_writer.sv",
--    "rtl/tfm_voxel_drain.sv"
-+    "rtl/tfm_voxel_drain.sv",
-+    "rtl/tfm_weight_root_step.sv"
-   ],
-   "inc": [],
-   "clocks": [
