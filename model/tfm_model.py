@@ -211,9 +211,67 @@ def focal_sample(samples, transmit_time, receive_time, window_start):
     return samples[i] + (((samples[i + 1] - samples[i]) * f) >> 7), False
 
 
+# revisions and their interrupt bits
+
+REVISIONS = ("base", "cw", "m1")
+IDS = {"base": 0x48544D01, "cw": 0x48544D02, "m1": 0x48544D11}
+DONE = 0x1
+ABORTED = 0x2
+LOST = 0x4
+GATHER_ERROR = 0x8
+INTERRUPT_BITS = {"base": 0x7, "cw": 0x7, "m1": 0xF}
+GATHER_ERRORS_MAX = 0xFFFF
+
+
+def irq_status_after_run(gather_errors, revision):
+    flags = DONE
+    if revision == "m1" and gather_errors != 0:
+        flags |= GATHER_ERROR
+    return flags
+
+
+def interrupt_edge(status, set_bits, clear_bits):
+    return (status & ~clear_bits) | set_bits
+
+
+# IRQ_STATUS, IRQ_ENABLE, GATHER_ERRORS and irq, one fabric_clk edge a step
+class Interrupts:
+
+    def __init__(self, revision="base"):
+        self.revision = revision
+        self.bits = INTERRUPT_BITS[revision]
+        self.fabric_reset()
+
+    def fabric_reset(self):
+        self.status = 0
+        self.enable = 0
+        self.gather_errors = 0
+        self.irq = 0
+
+    # the run state moves, at most once an edge: "done_wait" (RUN to DONE_WAIT,
+    # with the core's count), "done", "aborted" or "lost"
+    def step(self, move=None, count=0, clear=0, enable=None):
+        self.irq = int(self.status & self.enable != 0)
+        set_bits = 0
+        if move == "done_wait":
+            self.gather_errors = min(count, GATHER_ERRORS_MAX)
+            if self.revision == "m1" and self.gather_errors != 0:
+                set_bits = GATHER_ERROR
+        elif move == "done":
+            set_bits = DONE
+        elif move == "aborted":
+            set_bits = ABORTED
+        elif move == "lost":
+            set_bits = LOST
+        elif move is not None:
+            raise ValueError("run state move %r" % move)
+        self.status = interrupt_edge(self.status, set_bits, clear & self.bits)
+        if enable is not None:
+            self.enable = enable & self.bits
+
+
 # sign coherence weighting
 
-REVISIONS = ("base", "cw")
 SIGNS_IN_FULL = GATHERS_PER_TILE * RECEIVERS
 WEIGHT_ONE = 65536
 
@@ -234,6 +292,13 @@ def weighted_voxel(amplitude, sign_sum):
     return (amplitude * coherence_weight(sign_sum) + 32768) >> 16
 
 
+def count_gather_errors(beats, count):
+    gathers, errors = load_gathers(beats, count, keep=False)
+    if len(gathers) < count:
+        raise ValueError("stream ends after %d of %d gathers" % (len(gathers), count))
+    return min(errors, GATHER_ERRORS_MAX)
+
+
 def voxel_word(amplitude_sum, sign_sum, revision):
     if revision == "cw":
         return weighted_voxel(signed32(amplitude_sum), sign_sum) & 0xFFFFFFFF
@@ -242,7 +307,7 @@ def voxel_word(amplitude_sum, sign_sum, revision):
 
 # gather stream, a beat being (samples, tlast, tuser) with receiver 0 first
 
-def load_gathers(beats, count):
+def load_gathers(beats, count, keep=True):
     gathers = []
     errors = 0
     started = False
@@ -267,10 +332,11 @@ def load_gathers(beats, count):
             continue
 
         if current is None:
-            current = [[0] * BEATS for _ in range(RECEIVERS)]
+            current = [[0] * BEATS for _ in range(RECEIVERS)] if keep else []
             n = 0
-        for r in range(RECEIVERS):
-            current[r][n] = samples[r]
+        if keep:
+            for r in range(RECEIVERS):
+                current[r][n] = samples[r]
 
         if n == BEATS - 1:
             if not tlast:
@@ -306,7 +372,7 @@ def run(config, beats, time_function=None, revision="base"):
     if len(gathers) < GATHERS_PER_TILE * len(tiles):
         raise ValueError("stream ends after %d of %d gathers" % (len(gathers), GATHERS_PER_TILE * len(tiles)))
 
-    result = Result(gather_errors=min(errors, 0xFFFF))
+    result = Result(gather_errors=min(errors, GATHER_ERRORS_MAX))
     outside_count = 0
     for n, tile in enumerate(tiles):
         if time_function is None:
@@ -346,6 +412,7 @@ EARLY_TLAST = 1
 MISSING_TLAST = 2
 STRAY_TUSER = 3
 SIGN_PATTERN = 4
+EARLY_TLAST_FROM = 5
 
 AS_GENERATED = 0
 NON_NEGATIVE = 1
@@ -400,12 +467,18 @@ class Event:
 def stream(seed, shift, stale, gathers, events=()):
     by_gather = {event.gather: event for event in events}
     pattern = 0
+    cut = None
     for index in range(stale + gathers):
         event = by_gather.get(index)
         if event and event.kind == SIGN_PATTERN:
             pattern = event.extra
+        if event and event.kind == EARLY_TLAST_FROM:
+            cut = event.beat
         length = BEATS
         last = BEATS - 1
+        if cut is not None:
+            length = cut + 1
+            last = cut
         if event and event.kind == EARLY_TLAST:
             length = event.beat + 1
             last = event.beat

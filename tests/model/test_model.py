@@ -14,7 +14,8 @@ import tfm_model as model  # noqa: E402
 import make_cases  # noqa: E402
 import cross_check  # noqa: E402
 import schedule  # noqa: E402
-from tfm_model import Config, Event, EARLY_TLAST, MISSING_TLAST, STRAY_TUSER, SIGN_PATTERN  # noqa: E402
+from tfm_model import Config, Event, EARLY_TLAST, MISSING_TLAST, STRAY_TUSER, SIGN_PATTERN, EARLY_TLAST_FROM  # noqa: E402
+from tfm_model import DONE, ABORTED, LOST, GATHER_ERROR  # noqa: E402
 from tfm_model import AS_GENERATED, NON_NEGATIVE, NEGATIVE  # noqa: E402
 
 
@@ -78,7 +79,18 @@ def negating_force_sign(sample, mode):
     return sample
 
 
+def clearing_interrupt_edge(status, set_bits, clear_bits):
+    return (status | set_bits) & ~clear_bits
+
+
+def wrapping_gather_errors(beats, count):
+    gathers, errors = model.load_gathers(beats, count, keep=False)
+    return errors & 0xFFFF
+
+
 MUTANTS = {
+    "clear-wins": ("interrupt_edge", clearing_interrupt_edge),
+    "wrap-errors": ("count_gather_errors", wrapping_gather_errors),
     "unmarked": ("focal_sample", unmarked_focal_sample),
     "wrap": ("one_way_time", wrapping_one_way_time),
     "truncate": ("focal_sample", truncating_focal_sample),
@@ -308,6 +320,82 @@ def test_run():
         pass
     else:
         raise AssertionError("a short stream must raise")
+
+
+# revision m1
+
+def test_m1_run_flags():
+    assert model.irq_status_after_run(0, "m1") == DONE
+    assert model.irq_status_after_run(5, "m1") == DONE | GATHER_ERROR
+    assert model.irq_status_after_run(0xFFFF, "m1") == DONE | GATHER_ERROR
+    for revision in ("base", "cw"):
+        assert model.irq_status_after_run(5, revision) == DONE
+        assert model.irq_status_after_run(0xFFFF, revision) == DONE
+    assert model.IDS["m1"] == 0x48544D11 and model.INTERRUPT_BITS["m1"] == 0xF
+
+
+def test_m1_saturated_count():
+    """Fails with --mutant wrap-errors."""
+    beats = model.stream(1, 0, 0, 7, [Event(2, EARLY_TLAST_FROM, beat=4)])
+    assert model.count_gather_errors(beats, 7) == 5
+    beats = list(model.stream(1, 0, 0, 3, [Event(0, EARLY_TLAST_FROM, beat=0), Event(1, EARLY_TLAST, beat=9)]))
+    assert [beat[1] for beat in beats] == [True] + [False] * 9 + [True, True]
+    case = make_cases.case_saturated()
+    result = make_cases.expected_counters(case)
+    gathers = model.GATHERS_PER_TILE * len(model.tile_order(case["config"]))
+    assert gathers > 0xFFFF and gathers & 0xFFFF != 0xFFFF
+    assert result.gather_errors == 0xFFFF
+    assert model.irq_status_after_run(result.gather_errors, "m1") == DONE | GATHER_ERROR
+
+
+def test_m1_interrupt_order():
+    """Fails with --mutant clear-wins."""
+    registers = model.Interrupts("m1")
+
+    # set and write of one in one cycle: the set wins, the next write clears
+    registers.step(move="done_wait", count=3, clear=GATHER_ERROR)
+    assert registers.status == GATHER_ERROR and registers.gather_errors == 3
+    registers.step(clear=GATHER_ERROR)
+    assert registers.status == 0
+
+    # DONE comes on a later edge and each bit is cleared by its own write
+    registers.step(move="done_wait", count=1)
+    registers.step()
+    registers.step(move="done")
+    assert registers.status == DONE | GATHER_ERROR
+    registers.step(clear=DONE)
+    assert registers.status == GATHER_ERROR
+    registers.step(clear=0)
+    assert registers.status == GATHER_ERROR
+    registers.step(move="done_wait", count=0)
+    assert registers.status == GATHER_ERROR and registers.gather_errors == 0
+    registers.step(clear=GATHER_ERROR)
+    assert registers.status == 0
+
+    # irq follows status and enable one edge late
+    registers.step(move="done_wait", count=70000)
+    assert registers.gather_errors == 0xFFFF and registers.status == GATHER_ERROR
+    registers.step(enable=GATHER_ERROR)
+    assert registers.irq == 0
+    registers.step()
+    assert registers.irq == 1
+    registers.step(clear=GATHER_ERROR)
+    assert registers.irq == 1
+    registers.step()
+    assert registers.irq == 0
+
+    # aborted and lost runs copy nothing
+    registers.step(move="aborted")
+    registers.step(move="lost")
+    assert registers.status == ABORTED | LOST and registers.gather_errors == 0xFFFF
+    registers.fabric_reset()
+    assert (registers.status, registers.enable, registers.gather_errors, registers.irq) == (0, 0, 0, 0)
+
+    # the base revision keeps bit 3 at zero
+    base = model.Interrupts("base")
+    base.step(move="done_wait", count=5, enable=0xF)
+    base.step(move="done")
+    assert base.status == DONE and base.enable == 0x7 and base.gather_errors == 5
 
 
 # sign coherence weighting
