@@ -46,6 +46,20 @@ INPUTS_pins := flow/settings.tcl flow/regions.tcl flow/pins.tcl $(BUILD)/macros/
 INPUTS_pdn := flow/settings.tcl flow/pdn.tcl flow/supplies.tcl $(BUILD)/pins/$(DESIGN).odb
 # the stage where the macros and their keep-outs first stand
 MACRO_STAGE := macros
+else ifeq ($(REVISION),m1)
+# A change in metal starts from the base revision's routed database: spare cells and tie outputs are
+# wired by its mapping and only the touched nets are routed again. The final stage reports it as it
+# does the other revisions.
+BASE_BUILD ?= $(dir $(BUILD_DIR))base
+STAGES := eco final
+SCRIPT_eco := flow/metal_eco.tcl
+ECO_MAPPING := eco/m1/mapping.tsv
+INPUTS_eco := flow/settings.tcl flow/corners.tcl flow/metal_eco.tcl $(ECO_MAPPING) $(BASE_BUILD)/final/$(DESIGN).odb \
+  $(SDC) constraints/common.tcl $(SRAM_LIBS)
+# the floorplan, the chains and the spare plan are the base's
+FLOORPLAN_BUILD := $(BASE_BUILD)
+SCAN_CHAINS := $(BASE_BUILD)/scan/chains.tsv
+MACRO_STAGE := macros
 else
 # Another revision starts from the base revision's saved database after its
 # power grid: outline, rows, tracks, pins, macros, blockages, taps and grid
@@ -54,19 +68,18 @@ else
 BASE_BUILD ?= $(dir $(BUILD_DIR))base
 STAGES := floorplan pdn place cts route eco final
 SCRIPT_pdn := flow/from_base.tcl
-# its ECO stage also puts repeaters on the wires that the routed repair leaves over the slew target
-SCRIPT_eco := flow/eco_wires.tcl
 INPUTS_pdn := flow/settings.tcl flow/from_base.tcl flow/supplies.tcl $(BUILD)/floorplan/$(DESIGN).odb $(BASE_BUILD)/pdn/$(DESIGN).def
 MACRO_STAGE := pdn
 endif
-INPUTS_place := flow/settings.tcl flow/regions.tcl flow/place.tcl flow/reset_tree.tcl flow/scan_stitch.tcl $(BUILD)/pdn/$(DESIGN).odb $(SDC) constraints/common.tcl $(SRAM_LIBS) $(HOOKS)
+INPUTS_place := flow/settings.tcl flow/regions.tcl flow/place.tcl flow/reset_tree.tcl flow/scan_stitch.tcl flow/spares.tcl $(BUILD)/pdn/$(DESIGN).odb $(SDC) constraints/common.tcl $(SRAM_LIBS) $(HOOKS)
 INPUTS_cts := flow/settings.tcl flow/regions.tcl flow/corners.tcl flow/cts.tcl $(BUILD)/place/$(DESIGN).odb $(SDC) constraints/common.tcl $(SRAM_LIBS) $(HOOKS)
 INPUTS_route := flow/settings.tcl flow/corners.tcl flow/route.tcl $(BUILD)/cts/$(DESIGN).odb $(SDC) constraints/common.tcl $(SRAM_LIBS) $(HOOKS)
-INPUTS_eco := flow/settings.tcl flow/corners.tcl flow/eco.tcl $(SCRIPT_eco) $(BUILD)/route/$(DESIGN).odb $(SDC) constraints/common.tcl $(SRAM_LIBS) $(HOOKS)
+INPUTS_eco ?= flow/settings.tcl flow/corners.tcl flow/eco.tcl $(BUILD)/route/$(DESIGN).odb $(SDC) constraints/common.tcl $(SRAM_LIBS) $(HOOKS)
 INPUTS_final := flow/settings.tcl flow/corners.tcl flow/final.tcl $(BUILD)/eco/$(DESIGN).odb $(SDC) constraints/common.tcl $(SRAM_LIBS) $(HOOKS)
 
 STAGE_ENV = FLOW_OUT=$(BUILD) FLOW_NETLIST=$(NETLIST) FLOW_SDC=$(SDC) FLOW_THREADS=$(THREADS) FLOW_HOOKS=$(HOOK_DIR) \
-  $(if $(BASE_BUILD),FLOW_BASE=$(BASE_BUILD))
+  $(if $(BASE_BUILD),FLOW_BASE=$(BASE_BUILD)) $(if $(ECO_MAPPING),FLOW_ECO_MAPPING=$(ECO_MAPPING))
+FLOORPLAN_BUILD ?= $(BUILD)
 
 # GDS merge, with the KLayout module
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
@@ -105,7 +118,7 @@ $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).def: $(BUILD)/final/$(DESIGN
 # the routed layout against the frozen outline, the aspect ratio, the pin sides and the chains
 .PHONY: check-routed
 check-routed: $(BUILD)/final/$(DESIGN).odb
-	$(PYTHON) flow/check_floorplan.py --build $(BUILD) --settings flow/settings.tcl --revision $(REVISION) \
+	$(PYTHON) flow/check_floorplan.py --build $(FLOORPLAN_BUILD) --settings flow/settings.tcl --revision $(REVISION) \
 	  --macro-stage $(MACRO_STAGE) --placed $(BUILD)/final/$(DESIGN).def --routed
 
 # a stage runs again only when the content of one of its inputs has changed
@@ -121,7 +134,11 @@ $(BUILD)/%/$(DESIGN).odb:
 	$(STAGE_ENV) $(PNR) $(PNR_FLAGS) $(or $(SCRIPT_$*),flow/$*.tcl) < /dev/null > $(BUILD)/logs/$*.log 2>&1 || { tail -20 $(BUILD)/logs/$*.log; rm -f $@; exit 1; }
 	@grep -E '^(outline|channels|planned|macro|pins|from_base|scan|timing|electrical|density|guide|area|cts|reset|route|eco):' $(BUILD)/logs/$*.log || true
 
-ifneq ($(REVISION),base)
+ifeq ($(REVISION),m1)
+# the base's routed database, built or found up to date by the base's own rules
+$(BASE_BUILD)/final/$(DESIGN).odb: FORCE
+	$(MAKE) --no-print-directory layout REVISION=base BUILD_DIR=$(BASE_BUILD)
+else ifneq ($(REVISION),base)
 # the base's database, built or found up to date by the base's own rules
 $(BASE_BUILD)/pdn/$(DESIGN).def: FORCE
 	$(MAKE) --no-print-directory floorplan REVISION=base BUILD_DIR=$(BASE_BUILD)
@@ -259,16 +276,31 @@ throughput: $(RTL_FILES) $(DESIGN_JSON)
 # every stage to GDS, the whole sign-off and the project's own checks; each stage restarts only
 # when the content of its inputs has changed, and every check runs even when one before it fails
 # the coherence-weighting revision has a configuration of its own, with its frozen table
-SIGNOFF_CONFIG := signoff/$(DESIGN)$(if $(filter cw,$(REVISION)),_cw).toml
+SIGNOFF_CONFIG := signoff/$(DESIGN)$(if $(filter-out base,$(REVISION)),_$(REVISION)).toml
 SIGNOFF_JOBS ?= 12
 OWN_CHECKS := xcheck check-floorplan check-routed scan-sim-routed prove-final throughput check-views \
   mutant-model-check
 .PHONY: signoff signoff-revision own-checks
 
-# both revisions, one whole sign-off at a time; a failure of the first does not stop the second
+# a change in metal against the layout that it starts from: layers whose shapes changed, and a
+# failure if a cell instance or a layer below the routing differs; it must fail on the base against cw
+.PHONY: compare-layers test-compare-layers
+compare-layers: $(BUILD)/final/$(DESIGN).gds
+	$(KLAYOUT_PYTHON) flow/compare_layers.py $(BASE_BUILD)/final/$(DESIGN).gds $< > $(BUILD)/logs/compare_layers.log 2>&1 \
+	  || { tail -12 $(BUILD)/logs/compare_layers.log; exit 1; }
+	@grep '^compare: layer\|^PASS' $(BUILD)/logs/compare_layers.log
+
+test-compare-layers:
+	@if $(KLAYOUT_PYTHON) flow/compare_layers.py build/$(DESIGN)/base/final/$(DESIGN).gds build/$(DESIGN)/cw/final/$(DESIGN).gds \
+	  > build/$(DESIGN)/compare_base_cw.log 2>&1; then echo "compare: base against cw passed"; exit 1; fi
+	@grep '^FAIL' build/$(DESIGN)/compare_base_cw.log
+
+# the three revisions, one whole sign-off at a time; a failure of one does not stop the next, and
+# m1 follows the base, whose routed database it starts from
 signoff:
 	@status=0; \
 	$(MAKE) signoff-revision REVISION=base || status=1; \
+	$(MAKE) signoff-revision REVISION=m1 || status=1; \
 	$(MAKE) signoff-revision REVISION=cw || status=1; \
 	exit $$status
 
@@ -279,7 +311,9 @@ signoff-revision: layout
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
-ifneq ($(REVISION),base)
+ifeq ($(REVISION),m1)
+OWN_CHECKS := xcheck check-routed scan-sim-routed prove-final throughput check-views mutant-model-check compare-layers
+else ifneq ($(REVISION),base)
 OWN_CHECKS += units-revision test-from-base
 else
 OWN_CHECKS += test-check-routed test-check-views

@@ -512,5 +512,10 @@ Requests that meet
        clears when the core is idle
    * - core reset and a START, ABORT or end of the run in the same cycle
      - LOST when the state was REQ or RUN
+   * - in ``m1``, the setting of GATHER_ERROR and a write of 1 to
+       ``IRQ_STATUS`` bit 3
+     - GATHER_ERROR is set
+   * - in ``m1``, end of the volume and fabric reset
+     - as in the base, and GATHER_ERROR is not set: no counters are copied
    * - two requests on one memory
      - as the specification's table of requests that meet on one memory

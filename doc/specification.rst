@@ -762,9 +762,30 @@ the register file and from the tie cell of ``ID`` bit 4; its two new register
 bits are spare flops on ``fabric_clk``, outside the scan chains. Revision
 ``cw`` does not carry this change.
 
-The change takes 18 spare cells from at least five clusters, since each
-cluster holds one ``nor4_1``. Each new gate reads nets of the base's routed
-netlist, named in the change's mapping beside its script.
+The set reads the core's ``gather_errors`` bits, as the copy into
+``GATHER_ERRORS`` does, through the count-not-zero gates and then the copy
+enable. It is held data: the counters stop at the core edge at which
+``run_fin`` rises, the copy enable follows ``run_fin`` through two
+synchronizer stages, so the bits have stood still for at least two fabric
+periods when they are sampled, and they change again only after the next
+start, which needs ``run_req`` high.
+
+The new register bits take the ungated ``fabric_clk`` leaf net and the
+``fabric_rst_n`` branch of ``irq_status[0]``, so that GATHER_ERROR and its
+enable are clocked in every cycle, as the existing bits are. A metal change
+leaves them outside the scan chains: scan can neither set nor observe the
+new flops or the gates around them, and the scan flops ``irq`` and
+``hrdata[3]`` now capture through logic from unscanned flops, so patterns of
+the base that observe these two flops must mask them. A functional test
+covers the change instead: write and read back ``IRQ_ENABLE`` bit 3, run a
+short volume with a gather error, see ``irq`` rise, clear the bit and read
+``ID`` as 0x48544D11.
+
+The change takes spare cells from four clusters of the west column, the
+count-not-zero gates from all four (each cluster holds one ``nor4_1``), and
+uses the clusters' buffers as repeaters on its longer wires. Each new gate
+reads nets of the base's routed netlist, named in the change's mapping
+beside its script, and the run record lists the cells used.
 
 .. list-table::
    :header-rows: 1
@@ -795,7 +816,7 @@ netlist, named in the change's mapping beside its script.
      - ``a21oi_1``, ``inv_1``
      - GATHER_ERROR and its enable, the former D input of the ``irq`` flop
    * - read data bit 3
-     - 2 ``mux2_1``, ``nor4_1``, ``inv_1``
+     - 2 ``mux2_1``, ``nor2_1``, ``nand2_1``, ``inv_1``
      - the address-phase selects of ``IRQ_STATUS`` and ``IRQ_ENABLE``, the
        next GATHER_ERROR and enable, the former D input of ``hrdata[3]``
    * - ``ID`` bit 4
@@ -1066,26 +1087,40 @@ the flops it joins (the ``fabric_rst_n`` net for the register file), and the
 tie wires of its D, CLK and RESET_B are removed.
 
 The clusters are placed on a grid of windows of 200 x 200 um from the core's
-lower left corner, after the first global placement, by the placed logic:
-each window that holds logic cells gets one cluster for each 20,000 um2 of
-cell area in it or part of that (one cluster up to half a window's area, two
-in the dense windows of the west column and the west region), at the logic
-cell nearest the centre of that share of its cells. So the clusters follow
-the data flow and the density: the register file, sequencer and solver lanes
-in the west column, the gather loader and accumulation lanes in the west
-region, the adder tree and the drain along the spine channels. On the base's
-placement of run R7 that rule gives 64 clusters, 7,527 um2 and 1.84% of the
-cell area after scan. The cells of a cluster stand within 30 um of the
-cluster's centre. They are fixed once legalized, kept from every later
+lower left corner, after the first global placement and the legalization of
+the reset tree, by the placed logic: each window that holds logic cells gets
+one cluster for each 20,000 um2 of cell area in it or part of that (one
+cluster up to half a window's area, two in the dense windows of the west
+column and the west region), at the logic cell nearest the centre of that
+share of its cells. So the clusters follow the data flow and the density: the
+register file, sequencer and solver lanes in the west column, the gather
+loader and accumulation lanes in the west region, the adder tree and the
+drain along the spine channels. The cells of a cluster stand within 30 um of
+the cluster's centre. They are fixed once legalized, kept from every later
 repair, and added after scan stitching, so they are in no chain.
 
-A logic cell and its window's cluster lie in one window, so the Manhattan
-distance from any logic cell in a window with a cluster to that cluster's
-centre is at most 200 + 200 + 30 = 430 um. The floorplan and scan check
-holds the layout to that bound for every placed logic cell, measured to the
-nearest cluster that still has a free flop and a free two-input gate, and to
-the cluster count by type. A new wire of that length may need the cluster's
-buffer: the ECO stage of ``cw`` puts one repeater every 400 um on wires that
+Two exceptions keep the clusters out of the global router's worst overflow.
+A row boundary of the grid runs along the channel above the spine, which gave
+it two clusters in every window column (14 in all), so its cells count with
+the window row that holds its lower edge. And no cluster stands in the
+channel above the delay table, 52.8 um high: two clusters there left
+revision ``cw`` with 658 router violations around them (run S2), and the
+same two moved to the nearest cells outside it stood at the mouths of the
+gaps beside it and left 631 (run S3). A share whose cells all lie in that
+stretch gets no cluster. On the base's placement this gives 55 clusters, 880
+cells and 6,469 um2, 1.58% of the cell area after scan (run S4).
+
+A logic cell and its window's cluster lie in one window, and the window row
+that takes the channel above the spine reaches 10.2 um above its edge, so the
+Manhattan distance from a logic cell to its window's cluster is at most 200 +
+200 + 11 + 30 = 441 um. The cells of the channel above the delay table have
+no cluster in their windows, so for them the bound is not derived but
+checked: in run S4 the farthest logic cell of the layout, in accumulation
+lane 1 above the delay table, lies 306 um from a cluster. The floorplan and
+scan check holds the layout to 441 um for every placed logic cell, measured
+to the nearest cluster that still has a free flop and a free two-input gate,
+and holds every cluster to the mix. A new wire of that length may need the
+cluster's buffer: the ECO stage puts one repeater every 400 um on wires that
 miss the slew target.
 
 The starting utilization stays the figure of the design's netlist after

@@ -447,6 +447,113 @@ def check_routed(checker, floorplan, layout, settings, sizes):
     checker.check("routed wires present", bool(wired), f"signal wires on {', '.join(sorted(wired)) or 'no layer'}")
 
 
+# one spare cluster (specification, Floorplan, Spare cells)
+SPARE_MIX = {
+    "nand2_1": 2, "nor2_1": 2, "inv_1": 2, "nand4_1": 1, "nor4_1": 1, "mux2_1": 1,
+    "a21oi_1": 1, "o21ai_1": 1, "buf_2": 1, "dfrtp_1": 2, "conb_1": 1, "diode_2": 1,
+}
+SPARE_WINDOW = 200.0
+SPARE_SPREAD = 30.0
+# a logic cell and its window's cluster lie in one window, and the window row that takes the
+# channel above the spine reaches this far above its edge
+SPARE_CHANNEL_REACH = 11.0
+SPARE_BOUND = 2 * SPARE_WINDOW + SPARE_CHANNEL_REACH + SPARE_SPREAD
+SPARE_FLOP = "dfrtp_1"
+SPARE_TWO_INPUT = ("nand2_1", "nor2_1")
+
+
+def spare_outputs_wired(path):
+    """Spare cells whose output pin is on a net, from the DEF's NETS section."""
+    with open(path) as handle:
+        text = handle.read()
+    match = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
+    if not match:
+        raise ValueError(f"{path}: no NETS section")
+    return set(re.findall(r"\(\s*(spare_\S+)\s+(?:Q|Y|X)\s*\)", match.group(1)))
+
+
+def read_spare_plan(path):
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if not lines or lines[0].split("\t") != ["cluster", "window_column", "window_row", "anchor_x", "anchor_y"]:
+        raise ValueError(f"{path}: not a spare plan")
+    return [int(line.split("\t")[0]) for line in lines[1:] if line.strip()]
+
+
+def check_spares(checker, layout, floorplan, sizes, plan_path):
+    try:
+        plan = read_spare_plan(plan_path)
+        wired = spare_outputs_wired(layout.path)
+    except (OSError, ValueError) as error:
+        checker.check("spare cells read", False, str(error))
+        return
+    clusters = {}
+    for name, component in layout.components.items():
+        match = re.match(r"spare_(\d+)_", name)
+        if match:
+            clusters.setdefault(int(match.group(1)), {})[name] = component
+    checker.check("spare clusters", sorted(clusters) == sorted(plan),
+                  f"{len(clusters)} clusters placed, {len(plan)} planned"
+                  + ("" if sorted(clusters) == sorted(plan)
+                     else f", missing {sorted(set(plan) - set(clusters))[:8]}, unplanned {sorted(set(clusters) - set(plan))[:8]}"))
+
+    # mix, spread and free cells of each cluster
+    counts = {}
+    wrong_mix = []
+    spread = []
+    centres = []
+    area = 0.0
+    for number, cells in sorted(clusters.items()):
+        mix = {}
+        points = []
+        for name, component in cells.items():
+            kind = component["master"].replace("sky130_fd_sc_hd__", "")
+            mix[kind] = mix.get(kind, 0) + 1
+            counts[kind] = counts.get(kind, 0) + 1
+            width, height = sizes[component["master"]]
+            area += width * height
+            points.append((name, kind, component["x"] + width / 2, component["y"] + height / 2))
+        if mix != SPARE_MIX:
+            wrong_mix.append(number)
+        centre_x = sum(point[2] for point in points) / len(points)
+        centre_y = sum(point[3] for point in points) / len(points)
+        far = max(abs(x - centre_x) + abs(y - centre_y) for _, _, x, y in points)
+        if far > SPARE_SPREAD:
+            spread.append((number, round(far, 1)))
+        free = {kind for name, kind, _, _ in points if name not in wired}
+        if SPARE_FLOP in free and free & set(SPARE_TWO_INPUT):
+            centres.append((number, centre_x, centre_y))
+    checker.check("spare mix", not wrong_mix and bool(clusters),
+                  "every cluster holds " + ", ".join(f"{count} {kind}" for kind, count in SPARE_MIX.items())
+                  if not wrong_mix else f"clusters {wrong_mix[:8]} differ")
+    checker.check("spare spread", not spread, f"every cell within {SPARE_SPREAD:.0f} um of its cluster's centre"
+                  if not spread else f"clusters {spread[:8]} spread wider")
+    x0, y0, x1, y1 = floorplan.core
+    macro_area = sum(sizes[component["master"]][0] * sizes[component["master"]][1]
+                     for component in floorplan.components.values() if component["master"].startswith("sky130_sram_"))
+    free_core = (x1 - x0) * (y1 - y0) - macro_area
+    print(f"FIGURE spare_cells {sum(counts.values())} cells, {area:.0f} um2, {100.0 * area / free_core:.2f}% of the "
+          f"free core: " + ", ".join(f"{kind} {counts[kind]}" for kind in sorted(counts)))
+
+    # distance from each logic cell to the nearest cluster with a free flop and a free two-input gate
+    worst = (0.0, None, None)
+    for name, component in layout.components.items():
+        master = component["master"]
+        if name.startswith("spare_") or master.startswith("sky130_sram_") or FILL_MASTERS.match(master) \
+                or component["x"] is None:
+            continue
+        width, height = sizes.get(master, (0.0, 0.0))
+        x = component["x"] + width / 2
+        y = component["y"] + height / 2
+        nearest = min(((abs(x - cx) + abs(y - cy)), number) for number, cx, cy in centres) if centres else (float("inf"), None)
+        if nearest[0] > worst[0]:
+            worst = (nearest[0], name, nearest[1])
+    checker.check("spare distance", worst[0] <= SPARE_BOUND,
+                  f"largest distance from a logic cell to a cluster with a free flop and a free two-input gate "
+                  f"{worst[0]:.0f} um ({worst[1]} to cluster {worst[2]}), bound {SPARE_BOUND:.0f} um, "
+                  f"{len(centres)} clusters free")
+
+
 def check_placement(checker, layout):
     unplaced = sorted(name for name, component in layout.components.items() if component["status"] == "UNPLACED")
     checker.check("cells placed", not unplaced,
@@ -516,6 +623,7 @@ def main():
     parser.add_argument("--chains", help="chain order, default BUILD/scan/chains.tsv")
     parser.add_argument("--package", default="rtl/tfm_pkg.sv", help="the RTL package that gives SCAN_CHAINS")
     parser.add_argument("--longest", type=int, default=600, help="most flops in one chain")
+    parser.add_argument("--spares", help="spare cluster plan, default BUILD/place/spares.tsv")
     args = parser.parse_args()
 
     placed_path = args.placed or os.path.join(args.build, "place", f"{DESIGN}.def")
@@ -557,6 +665,7 @@ def main():
         print(f"FAIL inputs: {error}")
         return 1
     check_chains(checker, layout, args.chains or os.path.join(args.build, "scan", "chains.tsv"), chain_count, args.longest)
+    check_spares(checker, layout, floorplan, sizes, args.spares or os.path.join(args.build, "place", "spares.tsv"))
     print(f"{checker.passed} passed, {checker.failed} failed, {checker.open} open")
     return 1 if checker.failed else 0
 

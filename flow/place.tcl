@@ -43,6 +43,14 @@ build_reset_tree $reset_net
 detailed_placement
 cell_area "place reset tree"
 
+# spare cell clusters, at legal places of the logic and after stitching, so that no spare flop
+# joins a chain
+source [file join [file dirname [info script]] spares.tcl]
+place_spares
+detailed_placement
+fix_spares
+cell_area "place spares"
+
 # electrical repair; scan_en sits under case analysis and still needs its buffer tree, which the
 # installed tool's hook asks for
 set repair_options {}

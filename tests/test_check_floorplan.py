@@ -91,6 +91,17 @@ class CheckFloorplanTest(unittest.TestCase):
         self.assertEqual(result.returncode, 1, result.stdout)
         self.assertIn("FAIL scan chains hold every scan flop once", result.stdout)
 
+    def test_cluster_removed_fails(self):
+        text, count = re.subn(r"^ *- spare_5_\S+ sky130_fd_sc_hd__\S+ .*?;\n", "", self.text, flags=re.M)
+        self.assertEqual(count, 16, "cluster 5 should have 16 cells")
+        with tempfile.TemporaryDirectory() as folder:
+            bad = os.path.join(folder, "harpy_tfm.def")
+            with open(bad, "w") as handle:
+                handle.write(text)
+            result = run_check(bad)
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertIn("FAIL spare clusters: 63 clusters placed, 64 planned, missing [5]", result.stdout)
+
 
 if __name__ == "__main__":
     unittest.main()
