@@ -3,7 +3,7 @@
 # where its new repeaters landed beside a macro and their wires went round it (two scan enable pins in
 # the first layout with the ECO stage); a fresh call, which starts from the wires as they now lie, has
 # mended them, so up to three calls are made while a miss is left, and up to five while each call
-# still gains setup slack (the third call of run S5 took the base from -0.247 to -0.143 ns).
+# still gains setup slack (the third call of run K5 took the base from -0.247 to -0.143 ns).
 set last_setup -inf
 for {set call 1} {$call <= 5} {incr call} {
   repair_routed_timing -rounds $::eco_rounds -more_rounds -setup_margin $::eco_setup_margin \
