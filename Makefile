@@ -68,7 +68,7 @@ else
 BASE_BUILD ?= $(dir $(BUILD_DIR))base
 STAGES := floorplan pdn place cts route eco final
 SCRIPT_pdn := flow/from_base.tcl
-INPUTS_pdn := flow/settings.tcl flow/from_base.tcl flow/supplies.tcl $(BUILD)/floorplan/$(DESIGN).odb $(BASE_BUILD)/pdn/$(DESIGN).def
+INPUTS_pdn := flow/settings.tcl flow/from_base.tcl flow/supplies.tcl flow/regions.tcl $(BUILD)/floorplan/$(DESIGN).odb $(BASE_BUILD)/pdn/$(DESIGN).def
 MACRO_STAGE := pdn
 endif
 INPUTS_place := flow/settings.tcl flow/regions.tcl flow/place.tcl flow/reset_tree.tcl flow/scan_stitch.tcl flow/spares.tcl $(BUILD)/pdn/$(DESIGN).odb $(SDC) constraints/common.tcl $(SRAM_LIBS) $(HOOKS)

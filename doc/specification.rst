@@ -771,7 +771,7 @@ periods when they are sampled, and they change again only after the next
 start, which needs ``run_req`` high.
 
 The new register bits take the ungated ``fabric_clk`` leaf net and the
-``fabric_rst_n`` branch of ``irq_status[0]``, so that GATHER_ERROR and its
+``fabric_rst_n`` branch of the ``irq`` flop, so that GATHER_ERROR and its
 enable are clocked in every cycle, as the existing bits are. A metal change
 leaves them outside the scan chains: scan can neither set nor observe the
 new flops or the gates around them, and the scan flops ``irq`` and
@@ -781,46 +781,67 @@ covers the change instead: write and read back ``IRQ_ENABLE`` bit 3, run a
 short volume with a gather error, see ``irq`` rise, clear the bit and read
 ``ID`` as 0x48544D11.
 
-The change takes spare cells from four clusters of the west column, the
-count-not-zero gates from all four (each cluster holds one ``nor4_1``), and
-uses the clusters' buffers as repeaters on its longer wires. Each new gate
-reads nets of the base's routed netlist, named in the change's mapping
-beside its script, and the run record lists the cells used.
+The change takes 31 spare cells from clusters 8, 9 and 10 of the west
+column, beside the register file and the sequencer's counter, and the tie
+cell of ``ID`` bit 4. A one-drive gate meets the 0.5 ns slew target only over
+a short wire, so a new wire that leaves its cluster starts at a buffer, a
+multiplexer or a flop. Each new gate reads nets of the base's routed
+netlist, named in the change's mapping beside its script.
 
 .. list-table::
    :header-rows: 1
 
    * - function
      - spare cells
+     - cluster
      - reads
-   * - count not zero
-     - 4 ``nor4_1``, ``nand4_1``
+   * - count not zero, bits 0 to 7
+     - 2 ``nor2_1``, ``a21oi_1`` and ``o21ai_1`` as two-input NORs,
+       ``nand4_1``
+     - 8
      - the sequencer's ``gather_errors`` bits
+   * - bits 9 and 11, whose flops drive weakly
+     - ``mux2_1`` as an OR
+     - 8
+     - the two bits beside their wires
+   * - zero of those ten bits
+     - ``nor4_1``, ``buf_2``
+     - 8
+     -
+   * - bits 8, 10 and 12 to 15, and the whole count
+     - 2 ``nor2_1``, ``o21ai_1``, ``nand4_1``
+     - 9
+     - bit 15 after its load buffer
    * - set
-     - ``nand2_1``
-     - the enable of the counters' clock gate (the copy), count not zero
-   * - held or cleared
-     - ``inv_1``, ``o21ai_1``
-     - ``hwdata[3]``, the select of a write to ``IRQ_STATUS``, GATHER_ERROR
-   * - next GATHER_ERROR
-     - ``nand2_1``
-     - set, held or cleared
+     - ``nand2_1``, ``inv_1``
+     - 9
+     - the enable of the counters' clock gate (the copy)
+   * - kept unless cleared, next GATHER_ERROR
+     - ``inv_1``, 2 ``nand2_1``, ``a21oi_1``
+     - 10
+     - ``hwdata[3]``, the select of a write to ``IRQ_STATUS``
    * - next enable
      - ``mux2_1``
-     - ``hwdata[3]``, the select of a write to ``IRQ_ENABLE``, the enable
+     - 10
+     - ``hwdata[3]``, the select of a write to ``IRQ_ENABLE``
    * - register bits
      - 2 ``dfrtp_1``
-     - a ``fabric_clk`` leaf net of the register file, the ``fabric_rst_n``
-       net of its flops
+     - 10
+     - the ``fabric_clk`` leaf and ``fabric_rst_n`` branch of the ``irq``
+       flop
    * - interrupt
-     - ``a21oi_1``, ``inv_1``
-     - GATHER_ERROR and its enable, the former D input of the ``irq`` flop
+     - ``a21oi_1``, ``nand2_1``
+     - 9
+     - the former D input of the ``irq`` flop
    * - read data bit 3
-     - 2 ``mux2_1``, ``nor2_1``, ``nand2_1``, ``inv_1``
+     - 2 ``nor2_1``, ``inv_1``, ``o21ai_1``, ``buf_2`` in 10; ``buf_2`` in
+       9; ``inv_1``, ``nand2_1`` in 8
+     - 10, 9, 8
      - the address-phase selects of ``IRQ_STATUS`` and ``IRQ_ENABLE``, the
-       next GATHER_ERROR and enable, the former D input of ``hrdata[3]``
+       former D input of ``hrdata[3]``
    * - ``ID`` bit 4
      - none
+     -
      - its tie cell's high output in place of the low one
 
 Floorplan
@@ -858,7 +879,10 @@ multiple of 6.9 um, where columns of these macros were seen to route.
      - 44.44% of 919,436 um2 of free core (44.50% at the freeze)
 
 The coherence-weighting revision keeps this outline, so its utilization is
-its own cell area over the same free core.
+its own cell area over the same free core. Its global placement holds the
+channel above the delay table to 45% with a partial blockage, which the base
+does not need: with the spare cells, the repairs filled that stretch to 55%
+and its detailed routing stopped at 548 to 1,098 violations (runs K1 to K5).
 
 Macros
 ~~~~~~
@@ -1104,18 +1128,18 @@ A row boundary of the grid runs along the channel above the spine, which gave
 it two clusters in every window column (14 in all), so its cells count with
 the window row that holds its lower edge. And no cluster stands in the
 channel above the delay table, 52.8 um high: two clusters there left
-revision ``cw`` with 658 router violations around them (run S2), and the
+revision ``cw`` with 658 router violations around them (run K2), and the
 same two moved to the nearest cells outside it stood at the mouths of the
-gaps beside it and left 631 (run S3). A share whose cells all lie in that
+gaps beside it and left 631 (run K3). A share whose cells all lie in that
 stretch gets no cluster. On the base's placement this gives 55 clusters, 880
-cells and 6,469 um2, 1.58% of the cell area after scan (run S4).
+cells and 6,469 um2, 1.58% of the cell area after scan (run K4).
 
 A logic cell and its window's cluster lie in one window, and the window row
 that takes the channel above the spine reaches 10.2 um above its edge, so the
 Manhattan distance from a logic cell to its window's cluster is at most 200 +
 200 + 11 + 30 = 441 um. The cells of the channel above the delay table have
 no cluster in their windows, so for them the bound is not derived but
-checked: in run S4 the farthest logic cell of the layout, in accumulation
+checked: in run K4 the farthest logic cell of the layout, in accumulation
 lane 1 above the delay table, lies 306 um from a cluster. The floorplan and
 scan check holds the layout to 441 um for every placed logic cell, measured
 to the nearest cluster that still has a free flop and a free two-input gate,
@@ -1178,6 +1202,12 @@ of all nine macros. ``fabric_clk`` has its own tree over the register file
 and its crossings. On the routed layout of run L9 ``core_clk`` arrives at
 5.41 ns on average at ss_100C_1v60 (spread 0.27 ns) and 1.98 ns at
 ff_n40C_1v95.
+
+Where an SRAM's data inputs still miss setup after the routed repair, while
+the paths from its outputs have at least 2 ns to spare and its inputs 0.2 ns
+of hold at the fast corner, the ECO stage puts a ``clkbuf_2`` ahead of its
+clock pin, so that it samples later. In the base this serves the partial
+sums, whose write data runs round the macro to its south port.
 
 Core reset tree
 ~~~~~~~~~~~~~~~

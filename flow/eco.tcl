@@ -60,7 +60,7 @@ puts "eco: $freed reset tree branches freed for repair"
 set_max_transition 0.45 [current_design]
 # The SRAM outputs are held 15% under their capacitance limit, for the same reason: the sign-off
 # read a transmit table output at 28.97 fF, over its 27.56 fF, that this stage read at 25.7 fF
-# (run S5).
+# (run K5).
 set_max_capacitance 0.0234 [get_pins -hierarchical */u_sram/dout*]
 require_hook routed_repair
 cell_area "eco repaired"
@@ -108,7 +108,62 @@ for {set round 1} {$round <= 3} {incr round} {
     lappend wires [list $pin $length $driver_x $driver_y $load_x $load_y]
   }
   puts "eco: round $round, [llength $wires] long wires over the slew target"
-  if {![llength $wires]} break
+
+  # An SRAM whose data inputs still miss setup, while the paths from its outputs have 2 ns to spare
+  # and its inputs 0.2 ns of hold at the fast corner, gets its clock later by a buffer at its clock
+  # pin. The partial sums' write data came round the macro 0.13 ns late in run K6, with 4.8 ns to
+  # spare on its read data.
+  set late_clocks {}
+  if {$round == 1} {
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      set name [$inst getName]
+      set inputs [get_pins $name/din*]
+      set capture_path [find_timing_paths -to $inputs -path_delay max -corner ss -group_path_count 1]
+      if {![llength $capture_path] || [get_property $capture_path slack] >= 0} continue
+      set launch_path [find_timing_paths -through [get_pins $name/dout*] -path_delay max -corner ss -group_path_count 1]
+      set hold_path [find_timing_paths -to [get_pins $name/*] -path_delay min -corner ff -group_path_count 1]
+      if {[get_property $launch_path slack] < 2.0 || [get_property $hold_path slack] < 0.2} continue
+      puts "eco: $name misses setup at its inputs by [format %.3f [expr {-[get_property $capture_path slack]}]] ns, its clock is delayed"
+      lappend late_clocks [get_pins $name/clk0]
+    }
+  }
+
+  # A clock leaf whose register clock pins see more than 0.23 ns of slew here is split, a clkbuf_8 at
+  # the middle of the sinks on each side of its driver. The sign-off holds clock slew to 0.15 ns at
+  # the typical corner, and read 0.166 ns on a leaf of the configuration copy that runs 450 um along
+  # the channel above the spine, which this stage read at 0.256 ns (run K7), so 0.23 ns here is its
+  # limit. At 0.21 ns eight leaves were split and the cells that gave way cost 0.7 ns of setup (K8).
+  set split_leaves {}
+  if {$round == 1} {
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match sky130_fd_sc_hd__clkbuf_* [[[$driver getInst] getMaster] getName]]} continue
+      set worst 0.0
+      set sinks {}
+      set leaf 1
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        # only the register clock pins of a leaf count, as the sign-off counts them
+        if {[string match sky130_fd_sc_hd__clkbuf_* [[[$iterm getInst] getMaster] getName]]
+            || [string match sky130_fd_sc_hd__*lclkp_* [[[$iterm getInst] getMaster] getName]]
+            || [[[$iterm getInst] getMaster] isBlock]} {
+          set leaf 0
+          break
+        }
+        set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {[llength $pin] != 1} continue
+        set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+        lappend sinks $iterm
+      }
+      if {$leaf && $worst > 0.23 && [llength $sinks] >= 4} {
+        puts "eco: clock leaf [$net getName] reaches [format %.3f $worst] ns of slew at [llength $sinks] sinks, split"
+        lappend split_leaves [list $net $driver $sinks]
+      }
+    }
+  }
+  if {![llength $wires] && ![llength $late_clocks] && ![llength $split_leaves]} break
 
   remove_fillers
   global_route -start_incremental
@@ -130,6 +185,45 @@ for {set round 1} {$round <= 3} {incr round} {
       set pin [get_pins [get_full_name $buffer]/A]
       incr repeaters
     }
+  }
+  foreach leaf $split_leaves {
+    lassign $leaf net driver sinks
+    lappend touched [$net getName]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set sides [dict create west {} east {}]
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] found x y
+      dict lappend sides [expr {$x < $driver_x ? "west" : "east"}] $iterm
+    }
+    dict for {side members} $sides {
+      if {[llength $members] < 2} continue
+      set sum_x 0.0
+      set sum_y 0.0
+      set pins {}
+      foreach iterm $members {
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+      set x [expr {$sum_x / [llength $members] / 1000.0}]
+      set y [expr {$sum_y / [llength $members] / 1000.0}]
+      set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins $pins -location [list $x $y] \
+        -buffer_name eco_leaf -net_name eco_leaf]
+      lappend touched [[[sta::sta_to_db_pin [get_pins [get_full_name $buffer]/X]] getNet] getName]
+      puts "eco: clock buffer [get_full_name $buffer] at [format "%.1f %.1f" $x $y] for [llength $members] sinks"
+      incr repeaters
+    }
+  }
+  foreach pin $late_clocks {
+    set iterm [sta::sta_to_db_pin $pin]
+    lappend touched [[$iterm getNet] getName]
+    lassign [$iterm getAvgXY] found x y
+    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins $pin -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name eco_clock -net_name eco_clock]
+    lappend touched [[[sta::sta_to_db_pin [get_pins [get_full_name $buffer]/X]] getNet] getName]
+    puts "eco: clock buffer [get_full_name $buffer] ahead of [get_full_name $pin]"
+    incr repeaters
   }
 
   # the placer keeps legal cells where they are, but for those that give way to a repeater

@@ -174,3 +174,16 @@ if {[llength $differ]} {
   file delete $out_dir/pdn/$design.odb
   error "the floorplan read from $base_def differs from it in: $differ"
 }
+
+# The channel above the delay table is held to 45% during this revision's global placement (the
+# place stage removes the partial blockages after it). With the spare cells its detailed routing
+# stopped at 1,098, 658, 631 and 548 violations there, where the repairs had filled it to 55%
+# (runs K1 to K5); the base routes it without. Added after the comparison, so that the floorplan
+# written stays the base's.
+source [file join [file dirname [info script]] regions.tcl]
+lassign [macro_box u_delay_table] channel_x0 - channel_x1 channel_y0
+lassign [macro_box u_bank_0] - channel_y1 - -
+create_blockage -region [list $channel_x0 [expr {$channel_y0 + $macro_halo}] $channel_x1 [expr {$channel_y1 - $macro_halo}]] \
+  -max_density 45
+write_db $out_dir/pdn/$design.odb
+puts "from_base: the channel above the delay table held to 45% for global placement"

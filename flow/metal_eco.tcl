@@ -5,6 +5,12 @@ source [file join [file dirname [info script]] corners.tcl]
 # into the logic by the change's mapping, and only the nets that it touches are routed again. No
 # cell is added, removed, moved or resized, fill included.
 read_db $::env(FLOW_BASE)/final/$design.odb
+
+# the base's run-time copies of the SRAM abstracts, with their antenna gate areas, serve the checks
+file mkdir $out_dir/lef
+foreach lef [glob $::env(FLOW_BASE)/lef/*.lef] {
+  file copy -force $lef $out_dir/lef/
+}
 read_corner_views
 set ::clock_tree_built 1
 read_sdc $sdc_file

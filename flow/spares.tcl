@@ -70,7 +70,7 @@ proc spare_allowed {cell box} {
 
 # anchors: one for each share of a window's cell area, at the cell nearest the centre of that share
 # In the channel above the spine the units hug the spine's pins (the partial sums' adder under
-# cluster 50 lost 0.5 ns in run S4), so a cluster there stands in the channel's top rows, against
+# cluster 50 lost 0.5 ns in run K4), so a cluster there stands in the channel's top rows, against
 # the north banks' keep-out.
 proc spare_anchors {} {
   set anchors {}

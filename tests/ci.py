@@ -9,6 +9,7 @@ BUILD = os.path.join("build", "harpy_tfm", "base")
 CONFIG = "signoff/harpy_tfm.toml"
 CW_BUILD = os.path.join("build", "harpy_tfm", "cw")
 CW_CONFIG = "signoff/harpy_tfm_cw.toml"
+M1_CONFIG = "signoff/harpy_tfm_m1.toml"
 THREADS = "8"
 
 # each step is a name and a command, run from the repository root in order
@@ -42,6 +43,11 @@ STEPS = [
     ("cw: early sign-off on the placed layout",
      ["signoff", "run", CW_CONFIG, "-j", THREADS, "--early", os.path.join(CW_BUILD, "place", "harpy_tfm.def"),
       "--out", "build/signoff/ci-early-cw"]),
+    ("m1: patched sources and synthesis", ["make", "synth", "REVISION=m1"]),
+    ("m1: sign-off function: lock, design, bench, coverage, mutants",
+     ["signoff", "run", M1_CONFIG, "-j", THREADS, "--only", "lock,design,bench,coverage,mutants",
+      "--out", "build/signoff/ci-function-m1"]),
+    ("m1: four-state reset check", ["make", "xcheck", "REVISION=m1"]),
     ("throughput against its limit", ["make", "throughput"]),
     ("throughput check fails on bad logs", [PYTHON, "-m", "unittest", "-v", "tests.throughput.test_check_throughput"]),
 ]

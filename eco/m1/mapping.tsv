@@ -3,7 +3,7 @@
 # clusters 8, 9 and 10 of the west column; every new wire leaves a buffer, a multiplexer or a flop,
 # or stays in its cluster, because the one-drive gates miss the 0.5 ns slew target beyond it
 
-# count not zero, bits 0 to 7 in cluster 8: a zero term for each pair, then a nand4, buffered to cluster 9
+# count not zero, bits 0 to 7 in cluster 8: a zero term for each pair, then a nand4
 spare_8_nor2_1_0	A	pin:u_sequencer/gather_errors\[0\]$_DFFE_PP_/Q
 spare_8_nor2_1_0	B	pin:u_sequencer/gather_errors\[1\]$_DFFE_PP_/Q
 spare_8_nor2_1_0	Y	new:zero_0_1
@@ -23,10 +23,14 @@ spare_8_nand4_1_0	B	new:zero_2_3
 spare_8_nand4_1_0	C	new:zero_4_5
 spare_8_nand4_1_0	D	new:zero_6_7
 spare_8_nand4_1_0	Y	new:count_0_7_local
-spare_8_buf_2_0	A	new:count_0_7_local
-spare_8_buf_2_0	X	new:count_0_7
+spare_8_nor4_1_0	A	new:count_0_7_local
+spare_8_nor4_1_0	B	new:count_9_11
+spare_8_nor4_1_0	Y	new:zero_0_7_9_11_local
+spare_8_buf_2_0	A	new:zero_0_7_9_11_local
+spare_8_buf_2_0	X	new:zero_0_7_9_11
 
-# bits 9 and 11, whose flops drive weakly, in cluster 8 beside their wires: an OR by the multiplexer
+# bits 9 and 11, whose flops drive weakly, in cluster 8 beside their wires: an OR by the multiplexer,
+# and the zero term of all ten bits, buffered to cluster 9
 spare_8_mux2_1_0	A0	pin:u_sequencer/gather_errors\[9\]$_DFFE_PP_/Q
 spare_8_mux2_1_0	A1	spare_8_high
 spare_8_mux2_1_0	S	pin:u_sequencer/gather_errors\[11\]$_DFFE_PP_/Q
@@ -43,12 +47,6 @@ spare_9_o21ai_1_0	A1	pin:u_sequencer/gather_errors\[14\]$_DFFE_PP_/Q
 spare_9_o21ai_1_0	A2	pin:load_slew15825/X
 spare_9_o21ai_1_0	B1	spare_9_high
 spare_9_o21ai_1_0	Y	new:zero_14_15
-spare_9_mux2_1_0	A0	new:count_0_7
-spare_9_mux2_1_0	A1	spare_9_high
-spare_9_mux2_1_0	S	new:count_9_11
-spare_9_mux2_1_0	X	new:count_0_7_9_11
-spare_9_inv_1_0	A	new:count_0_7_9_11
-spare_9_inv_1_0	Y	new:zero_0_7_9_11
 spare_9_nand4_1_0	A	new:zero_8_10
 spare_9_nand4_1_0	B	new:zero_12_13
 spare_9_nand4_1_0	C	new:zero_14_15
@@ -66,7 +64,7 @@ spare_9_inv_1_1	Y	new:set
 spare_10_inv_1_0	A	u_regs/_0189_
 spare_10_inv_1_0	Y	new:write_irq_status
 spare_10_nand2_1_0	A	new:write_irq_status
-spare_10_nand2_1_0	B	pin:u_regs/config_fabric\[3\]$_DFFE_PN0P_/D
+spare_10_nand2_1_0	B	pin:u_regs/rebuffer1041/A
 spare_10_nand2_1_0	Y	new:kept
 spare_10_a21oi_1_0	A1	new:gather_error
 spare_10_a21oi_1_0	A2	new:kept
@@ -81,7 +79,7 @@ spare_10_dfrtp_1_0	RESET_B	pin:u_regs/irq$_DFF_PN0_/RESET_B
 spare_10_dfrtp_1_0	Q	new:gather_error
 
 # its enable in cluster 10: hwdata[3] on a write to IRQ_ENABLE, else kept
-spare_10_mux2_1_0	A0	pin:u_regs/config_fabric\[3\]$_DFFE_PN0P_/D
+spare_10_mux2_1_0	A0	pin:u_regs/rebuffer1041/A
 spare_10_mux2_1_0	A1	new:gather_error_enable
 spare_10_mux2_1_0	S	u_regs/_0204_
 spare_10_mux2_1_0	X	new:gather_error_enable_next
