@@ -32,7 +32,7 @@ RTL = ["tfm_pkg.sv", "tfm_sequencer.sv", "tfm_ray_issue.sv", "tfm_solver_lane.sv
        "tfm_sync.sv"]
 CONFIG_RTL = ["tfm_pkg.sv", "tfm_sync.sv", "tfm_clock_gate.sv", "tfm_cdc.sv", "tfm_sequencer.sv"]
 FABRIC_RTL = ["tfm_pkg.sv", "tfm_sync.sv", "tfm_reset_sync.sv", "tfm_clock_gate.sv", "tfm_cdc.sv",
-              "tfm_regs.sv", "tfm_sequencer.sv"]
+              "tfm_id_strap.sv", "tfm_regs.sv", "tfm_sequencer.sv"]
 GATHER_RTL = ["tfm_pkg.sv", "tfm_gather_load.sv"]
 
 # file, text, replacement; each text must occur exactly once
@@ -143,7 +143,7 @@ EXEMPT["control_15"] = EXEMPT["model_15"]
 # the clock gate cell as its Liberty statetable gives it, and a register on
 # the proof's own step, which only the native front end reads
 CONFIG_FILES = ["clock_gate_cell.sv", "config_lemma.sv", "step_delay.v"]
-FABRIC_FILES = ["clock_gate_cell.sv", "fabric_lemma.sv", "step_delay.v"]
+FABRIC_FILES = ["clock_gate_cell.sv", "tie_cell.sv", "fabric_lemma.sv", "step_delay.v"]
 LANE_FILES = ["ray_class_pkg.sv", "lane_count.sv", "lane_present.sv", "lane_lemma.sv"]
 LEMMA_FILES = ["ray_class_pkg.sv", "lane_count.sv", "solver_scope.sv", "solver_facts.sv",
                "solver_probe.sv", "solver_environment.sv"]
