@@ -439,6 +439,107 @@ read-modify-write read.
      - The contract allows ``p = 2^(WIDTH-1)`` only with ``R = 0``.
      - the root test over every ``u``, which stays inside the contract
 
+Metal change of revision m1
+---------------------------
+
+The gather-error interrupt of revision ``m1`` was reviewed against the
+requirements, the specification's sections on metal changes and spare cells,
+the interface specification and the RTL patch, by working cases cycle by
+cycle on ``fabric_clk``, and for its fit against the placed base of run K5
+and its spare cluster plan. A unit testbench of the register file with the
+patch applied, driving the handshake inputs directly, passed its 87 checks,
+and failed 17 of them on the base register file. No case showed a
+difference between the RTL patch and the specification. These held: a run
+with five gather errors and one without, a count of 0xFFFF, GATHER_ERROR set
+at the copy edge and DONE at least one edge later, clearing the two apart in
+either order with one or both enabled, a set meeting a write of 1 (for bit 3
+and for DONE), an enable written while the status is set, the ABORT and
+``run_fin`` meeting, a lost run, a core reset seen in DONE_WAIT, reads in the
+copy cycle and right after a write, a clean run after one with errors, and
+the first cycles after a fabric reset. The findings are about the change in
+metal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - M1
+     - The new flops were to take "a ``fabric_clk`` leaf of the register
+       file". The register file has 29 clock gates, and the flops nearest
+       the planned clusters (``gather_errors_register``) are clocked only at
+       the counters' copy, so on such a leaf a write of 1 to bit 3 would act
+       only at the next copy and an ``IRQ_ENABLE`` write would be lost.
+     - high
+     - The specification names the ungated leaf, and the mapping takes the
+       clock and reset nets of the ``irq`` flop's pins.
+     - the m1 bench (clear with no run after it, enable read back); the
+       sign-off's equivalence and rtl checks of the routed netlist
+   * - M2
+     - The gate table had no repeaters, and one-drive gates on the planned
+       wires of 330 to 490 um miss the slew target several times over.
+     - high
+     - Each cluster's buffer repeats a wire that leaves it, and the
+       mapping keeps the other new wires within a cluster. The remaining
+       slew misses are listed in the run record of the metal change.
+     - the sign-off's electrical check of m1
+   * - M3
+     - A fifth cluster was needed only because of the choice of ``nor4``
+       gates for the count.
+     - low
+     - The count uses two-input terms and the ``nand4`` of clusters 8 and 9;
+       the change uses clusters 8, 9 and 10 only.
+     - the mapping; the run record lists the cells used
+   * - M4
+     - The router's antenna repair adds diodes, which a metal change may not.
+     - medium
+     - The change's script fails on any antenna violation, and the spare
+       diodes are named for the purpose. The routed change had none.
+     - the script's antenna check and the sign-off's antenna check
+   * - M5
+     - Hold on the new paths cannot be repaired with new cells.
+     - medium
+     - The new flops share the ``irq`` flop's leaf, and hold is read at the
+       fast corner on the routed change.
+     - the sign-off's slack check of m1 at ff_n40C_1v95
+   * - M6
+     - What a metal change leaves untested was not stated: the new flops and
+       their gates are outside the scan chains, and ``irq`` and
+       ``hrdata[3]`` now capture through them.
+     - medium
+     - The specification states it and gives the functional test that
+       covers the change.
+     - none in the layout; the m1 bench covers the function
+   * - M7
+     - The set reads the core's counter bits through gates before the copy
+       enable, unlike the copy into ``GATHER_ERRORS``.
+     - low
+     - None to the design: the bits stand still for at least two fabric
+       periods before the copy edge. The specification gives the reason.
+     - the sign-off's crossings check of m1
+   * - M8
+     - "The ``fabric_rst_n`` net" is a buffered tree.
+     - low
+     - The mapping names the branch of the flop that the new bits join.
+     - the mapping; the m1 bench (fabric reset with bit 3 set)
+   * - M9
+     - The interface's table of requests that meet had no rows for the set
+       meeting a write of 1, nor for the end of a run meeting a fabric
+       reset.
+     - low
+     - Both rows added.
+     - the m1 bench (set against clear; fabric reset in mid-run)
+   * - M10
+     - The clock leaf, hold and the wires cannot be judged on a placed
+       layout.
+     - low
+     - The change is made and judged on the routed database.
+     - the run record of the metal change
+
 Testbench
 ---------
 

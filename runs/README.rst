@@ -341,6 +341,39 @@ capacity, summed over all gcell edges). Area is the standard-cell area.
      - 0
      - 546,841 routed (55,008 cells)
      - cw_area
+   * - K1 to K5
+     - both revisions with spare clusters and the revision field, five rules
+       for where the clusters stand
+     - GDS (base); cw stopped at route, 535 to 1,098 violations
+     - -0.566 to -0.074 (base)
+     -
+     -
+     -
+     - as left
+     -
+     - spares
+   * - K9
+     - base and cw with 55 clusters and the ECO stage's last steps; cw's
+       channel above the delay table at 45% in global placement
+     - GDS; whole sign-off PASS for both (29 and 30 passed, recorded)
+     - +0.090 base, +0.365 cw (sign-off)
+     - 0
+     - +0.062 base, +0.111 cw (sign-off, ff)
+     - 20,386 and 11,071 at the route stage
+     - 0
+     - 542,629 (53,282 cells) and 566,540 (57,543)
+     - spares
+   * - E1
+     - m1: 31 spare cells and a tie output rewired on K9's base
+     - GDS; whole sign-off FAIL on electrical (17 pins over the slew target),
+       29 passed
+     - +0.090 (sign-off)
+     - 0
+     - +0.062 (sign-off, ff)
+     - the base's
+     - 0
+     - the base's
+     - metal_change
    * - D1
      - cw RTL of C3, workload run with a monitor on the drain
      - simulation: 967 cycles a packet, 15 a voxel, 16,872 a tile
@@ -382,7 +415,9 @@ capacity, summed over all gcell edges). Area is the standard-cell area.
      - as R7, W9
      - release
 
-Records: ``first_synthesis.rst`` (S1, S2 and the lane count),
+Records: ``spares.rst`` (K1 to K9, both revisions laid out again with spare
+cells and the revision field, and signed off in K9), ``metal_change.rst``
+(E1, revision m1 made in metal on K9's base), ``first_synthesis.rst`` (S1, S2 and the lane count),
 ``placement.rst`` (P1 to P3), ``throughput.rst``, ``routing.rst`` (R1, R2),
 ``signoff.rst`` (R3 to R7, the whole sign-off runs with excerpts of their
 reports), ``layout_closure.rst`` (L1 to L9: the channels' overflow, the

@@ -118,7 +118,8 @@ spine, 1,000 um east of its lane. The second is a bank data input 280 um
 from its driver, which the layout's own extraction read at 0.45 ns. The
 routed repair of the ECO stage had left both, since it could not place a
 repeater in the crowded rows along these wires. The revision's ECO stage
-therefore adds a scripted round (``flow/eco_wires.tcl``): a pin over the
+therefore adds a scripted round (``flow/eco_wires.tcl``, since merged into the ECO stage
+of both revisions, ``flow/eco.tcl``): a pin over the
 slew target at the end of a wire of 200 um or more gets repeaters spaced
 along the wire, and the touched wires are routed again.
 

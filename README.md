@@ -11,27 +11,34 @@ AXI4-Stream to the DRAM writer, and is controlled over AHB-Lite.
 
 The block is one flat level, `harpy_tfm`, in sky130hd at 80 MHz (ss, 1.60 V,
 100 C), with three solver lanes, about 35,000 cells and nine SRAM macros of
-the kit. It is delivered in two revisions in one outline with the same pins:
-`base`, whose RTL is `rtl/`, and `cw`, which adds sign coherence weighting as
-the patches in `eco/cw/` to a copy of that RTL and its testbench. The ID
-register tells them apart (0x48544D01 and 0x48544D02).
+the kit. It is delivered in three revisions in one outline with the same pins:
+`base`, whose RTL is `rtl/`; `cw`, which adds sign coherence weighting as the
+patches in `eco/cw/` to a copy of that RTL and its testbench; and `m1`, the
+base with an interrupt for gather errors, made in metal on the base's routed
+database from spare cells (`eco/m1/`). Both `base` and `cw` carry 55 clusters
+of spare cells. The ID register tells the revisions apart (0x48544D01,
+0x48544D02 and 0x48544D11; bits 7:4 are the metal step).
 
-![Routed base revision, run R7](doc/images/route_base_small.png)
+![Routed base revision, run K9](doc/images/route_base_small.png)
 
-*Routed base revision (run R7, the final stage; [full size](doc/images/route_base.png), and
-revision cw, run W9, [here](doc/images/route_cw.png)), drawn by
-`flow/picture.tcl`: six gather banks in two rows, the delay table, transmit
-table and partial sums along the spine, the logic in the west column, the west
+*Routed base revision with its spare cells (run K9, the final stage; [full
+size](doc/images/route_base.png), and revision cw, run K9,
+[here](doc/images/route_cw.png)), drawn by `flow/picture.tcl` and copied
+from the build: six gather banks in two rows, the delay table, transmit table
+and partial sums along the spine, the logic in the west column, the west
 region, the two spine channels and the gaps between the macros. Gathers enter
-on the west edge and voxels leave on the east; AHB-Lite, clocks and resets are
-on the north edge of the west column, scan on its south edge.*
+on the west edge and voxels leave on the east; AHB-Lite, clocks and resets
+are on the north edge of the west column, scan on its south edge.*
 
-**Both revisions are signed off**: the whole sign-off runs on the routed,
-GDS-streamed layouts end in `SIGNOFF PASS harpy_tfm-base` (run R7, 29 passed)
-and `SIGNOFF PASS harpy_tfm-cw` (run W9, 30 passed, its frozen check
-included). Revision cw weights voxels with a sequential unit of 15 cycles a
-voxel since its area recovery ([record](runs/cw_area.rst)), which took its
-starting utilization from 48.58% (W2) to 45.42%, under its limit of 48%.
+**Base and cw are signed off with their spare cells; m1 is not.** The whole
+sign-off runs end in `SIGNOFF PASS harpy_tfm-base` (run K9, 29 passed) and
+`SIGNOFF PASS harpy_tfm-cw` (run K9, 30 passed, its frozen check included),
+both recorded ([record](runs/spares.rst)). Revision m1's change in metal
+(run E1, [record](runs/metal_change.rst)) adds, removes, moves and resizes no
+cell, and its function passes the bench, equivalence and rtl checks, but its
+sign-off ends in `SIGNOFF FAIL harpy_tfm-m1` on electrical: 17 pins on four
+nets over the 0.5 ns slew target, worst 0.662 ns, two of them counter bits
+whose flops drive weakly. Release 1.2 is therefore not built.
 
 **Release 1.1 is built from commit c37bf05.** Against release 1.0 it
 changes revision cw alone: the coherence weight is a sequential unit of 15
@@ -56,28 +63,32 @@ of each revision ended in `SIGNOFF PASS harpy_tfm-base` (30 passed) and
 
 ## Targets and results
 
-| target | specification | base | cw | run |
-|---|---|---|---|---|
-| core and fabric clocks | 12.5 ns and 20 ns at ss_100C_1v60, 375 and 600 ps setup uncertainty, 5% OCV | func: setup +0.228 ns at ss, +2.745 ns at tt, +3.675 ns at ff; shift at ss +0.123 ns; TNS 0 | func: setup +0.269 ns at ss, +2.802 ns at tt, +3.768 ns at ff; shift at ss +0.282 ns; TNS 0 | R7, W9: sign-off slack |
-| hold | slack of 0 or more, 50 ps uncertainty, every corner and mode | +0.079 ns at ff, +0.193 ns at tt, +0.357 ns at ss | +0.086 ns at ff, +0.205 ns at tt, +0.431 ns at ss | sign-off slack |
-| tile period | 1.01 x max(35,840 / 3, 16,896) = 17,065 cycles | 16,872 cycles | 16,872 cycles; the drain 967 cycles a tile, 15 a voxel (D1) | sign-off bench, goal bench_tile_cycles |
-| size | about 36,000 cells; lanes 1 to 3 by the lane-count rule | 34,659 cells after scan, three lanes | 35,689 cells after scan (+3.0%); weight unit 1,417 cells, 12,521 um2 (2,824 and 32,192 um2 pipelined, C1) | C3, sign-off size |
-| starting utilization | 44.5% within 0.2 points (base), at most 48% (cw) of the frozen outline | 44.44% | 45.42% (at most 48%; 48.58% in W2 before the area recovery) | floorplan check |
-| outline | rectangle near 1.6:1, at most 3,333,590 um2 of die | die 2,312.42 x 1,441.60 um (3,333,585 um2), core aspect 1.609 | the same; sign-off frozen check: pins, pin order and outline equal the base's | goal die_area_um2; frozen |
-| pins | gathers west, voxels east, AHB-Lite, clocks, resets north, scan south, met1 to met4 | held (routed check) | held, and equal to the base's | routed check; frozen |
-| scan | full scan, chains of one domain and edge, about 600 flops at most | 12 chains, 461 to 552 flops | 12 chains, 461 to 554 flops | place logs; `make scan-sim-routed` passes for both |
-| equivalence | each netlist equal to its own revision's RTL | sign-off equiv and rtl pass; routed netlist proved equal | the same, against the cw RTL | sign-off equiv, rtl; make prove-final |
-| global routing | no overflow before detailed routing | **not met**: 19,971 tracks at the route stage (10,120 in R6 before the SRAM input diodes, 18,824 in R4) | **not met**: 11,045 tracks (11,348 in W2) | route log |
-| electrical | slew 0.5 ns, capacitance and fanout limits | 0 pins over | 0 pins over | sign-off electrical |
-| antennas | no violation | 0 nets | 0 nets | sign-off antenna |
-| clock tree | propagated, near-mean arrival at port registers | core_clk mean arrival 5.34 ns at ss (6.69 ns in R4), worst clock slew 132 ps | 4.70 ns, 105 ps | sign-off clocks |
-| static IR drop | 3% per rail | 0.042%, an estimate | 0.042%, an estimate | sign-off ir |
-| power |  | 132.1 mW on the workload at tt, an estimate | 129.7 mW, an estimate | sign-off power |
-| coverage, mutants |  | lines 98.4%, branches 96.3%; mutants 28 of 30, 19 of 20 | lines 98.5%, branches 96.7%; mutants 28 of 30, 18 of 20 in control | sign-off coverage, mutants |
-| DRC, LVS | clean | 0 DRC violations, LVS clean; macros as black boxes | 0 DRC violations, LVS clean | sign-off drc, lvs |
-| routed cells |  | 53,744 cells, 548,047 um2 | 55,008 cells, 546,841 um2 | sign-off placement |
+| target | specification | base | cw | m1 | run |
+|---|---|---|---|---|---|
+| core and fabric clocks | 12.5 ns and 20 ns at ss_100C_1v60, 375 and 600 ps setup uncertainty, 5% OCV | func: setup +0.090 ns at ss, +2.752 ns at tt, +3.725 ns at ff; shift at ss +0.129 ns; TNS 0 | func: setup +0.365 ns at ss, +2.763 ns at tt, +3.656 ns at ff; shift at ss +0.292 ns; TNS 0 | func: setup +0.090 ns at ss, +2.752 ns at tt, +3.725 ns at ff; shift at ss +0.128 ns; TNS 0 | K9, E1: sign-off slack |
+| hold | slack of 0 or more, 50 ps uncertainty, every corner and mode | +0.062 ns at ff, +0.140 ns at tt, +0.407 ns at ss | +0.111 ns at ff, +0.216 ns at tt, +0.422 ns at ss | +0.062 ns at ff, +0.140 ns at tt, +0.408 ns at ss | sign-off slack |
+| tile period | 1.01 x max(35,840 / 3, 16,896) = 17,065 cycles | 16,872 cycles | 16,872 cycles; the drain 967 cycles a tile, 15 a voxel (D1) | 16,872 cycles | sign-off bench, goal bench_tile_cycles |
+| size | about 36,000 cells; lanes 1 to 3 by the lane-count rule | 34,700 cells after scan, three lanes | 36,050 cells after scan; weight unit 1,417 cells, 12,521 um2 (C3) | the base's netlist and 31 spare cells | sign-off size |
+| starting utilization | 44.5% within 0.2 points (base), at most 48% (cw) of the frozen outline | 44.40%; spare cells beside it 6,469 um2, 0.70% of the free core | 45.59%; spare cells as the base | the base's | floorplan check |
+| spare cells | clusters by the data flow and density, 1% to 2% of the cell area, within a derived reach | 55 clusters, 880 cells, 1.58% of the cell area after scan; farthest logic cell 320 um from a free cluster (bound 441 um) | 55 clusters, 880 cells; 307 um | 31 of the base's spare cells used, in clusters 8, 9 and 10 | floorplan check |
+| outline | rectangle near 1.6:1, at most 3,333,590 um2 of die | die 2,312.42 x 1,441.60 um (3,333,585 um2), core aspect 1.609 | the same; sign-off frozen check: pins, pin order and outline equal the base's | frozen check: base layers, pins, pin order and outline equal the base's | goal die_area_um2; frozen |
+| pins | gathers west, voxels east, AHB-Lite, clocks, resets north, scan south, met1 to met4 | held (routed check) | held, and equal to the base's | the base's | routed check; frozen |
+| scan | full scan, chains of one domain and edge, about 600 flops at most | 12 chains, 461 to 552 flops | 12 chains, 461 to 554 flops | the base's chains; the two new flops are outside them | place logs; `make scan-sim-routed` |
+| equivalence | each netlist equal to its own revision's RTL | sign-off equiv and rtl pass | the same, against the cw RTL | sign-off equiv (against the resynthesised m1 RTL) and rtl pass | sign-off equiv, rtl |
+| global routing | no overflow before detailed routing | **not met**: 20,386 tracks at the route stage (19,971 in R7 without spare cells) | **not met**: 11,071 tracks (11,045 in W9) | the base's routes; the frozen check counts 198 nets rerouted, 64 of them the change's | route log |
+| electrical | slew 0.5 ns, capacitance and fanout limits | 0 pins over | 0 pins over | **not met**: 17 pins over the slew target, worst 0.662 ns | sign-off electrical |
+| antennas | no violation | 0 nets | 0 nets | 0 nets | sign-off antenna |
+| clock tree | propagated, near-mean arrival at port registers | core_clk mean arrival 4.96 ns at ss, worst clock slew 138 ps | 4.99 ns, 118 ps | 4.96 ns, 138 ps | sign-off clocks |
+| static IR drop | 3% per rail | 0.042%, an estimate | 0.042%, an estimate | 0.042%, an estimate | sign-off ir |
+| power |  | 130.8 mW on the workload at tt, an estimate | 130.7 mW, an estimate | 130.8 mW, an estimate | sign-off power |
+| coverage, mutants |  | lines 98.4%, branches 96.3%; mutants 28 of 30, 19 of 20 | lines 98.6%, branches 96.7%; mutants 28 of 30, 18 of 20 in control | lines 98.4%, branches 96.3%; mutants 28 of 30, 19 of 20 | sign-off coverage, mutants |
+| DRC, LVS | clean | 0 DRC violations, LVS clean; macros as black boxes | 0 DRC violations, LVS clean | 0 DRC violations, LVS clean; only routing layers differ from the base's GDS (li1, mcon, met1 to met4, via to via3) | sign-off drc, lvs |
+| routed cells |  | 53,282 cells, 542,629 um2, the spare cells included | 57,543 cells, 566,540 um2 | the base's | sign-off placement |
 
-R7 is the whole sign-off run of the base on commit 9652f12, W9 that of cw on
+K9 is the round of whole sign-off runs of base and cw with their spare cells
+on the layout files of commit a28a1a4, E1 the sign-off of revision m1 on the same files; R7
+and W9 are the runs of release 1.1 without spare cells, whose figures the
+records compare. R7 was the whole sign-off run of the base on commit 9652f12, W9 that of cw on
 commit 9881e8b. The release commit 55c2a69, on which cw starts from the base's saved
 database (run W3), rebuilt both layouts byte for byte from a clean clone and
 gave every figure of this table again (runs R8 and W4), as did a rebuild
@@ -120,11 +131,33 @@ Done and checked:
 from a report, a review or a failing test, written in its commit. There has
 been none.
 
+- spare cell clusters in both revisions (`flow/spares.tcl`), held to the plan
+  by the floorplan check, whose test fails on a layout with a cluster removed;
+  the ID register's revision field from one tie cell a bit;
+- revision m1: the interrupt's specification, RTL patch, model, cases and
+  bench patch (`eco/m1/`; the bench's new run passes, and seven faulty RTL
+  copies each fail it), its review (doc/design_review.rst, M1 to M10), and
+  the change in metal by `flow/metal_eco.tcl` and the mapping
+  `eco/m1/mapping.tsv` on the base's routed database, whose frozen check
+  passes with no cell added, removed, moved or resized.
+
 Open:
 
-- global routing overflows in the two spine channels in both revisions
-  (19,971 tracks at the route stage in R7, 11,045 in W9 and 11,348 in W2, 18,824 in R4; the
-  diodes that the base now puts at the SRAM inputs raised it from 10,120), so the target of a global route without overflow is not met; the
+- revision m1 is not signed off: 17 pins on four nets miss the 0.5 ns slew
+  target at ss. Two are the sequencer's counter bits 11 and 9 (0.662 and
+  0.588 ns), whose `sdfxtp_1` flops cannot take the branch to the nearest
+  cluster within the target; the others are a `nor4_1` output inside
+  cluster 8 (0.564 ns) and the new enable flop's output to cluster 9
+  (0.512 ns) ([record](runs/metal_change.rst));
+- release 1.2 is not built, since m1 is not signed off;
+- revision cw does not carry the gather-error interrupt;
+- the m1 bench's run with a saturated count (2,736 tiles, 222 s) is run by
+  hand only, outside the sign-off bench and CI; only it would catch an RTL
+  that ignores a count of 0xFFFF;
+- global routing overflows in the two spine channels in both layouts
+  (20,386 tracks at the route stage in K9 with the spare cells, 19,971 in R7
+  without them, 11,071 in cw's K9 and 11,045 in W9, 18,824 in R4; the
+  diodes at the SRAM inputs raised it from 10,120 in R6), so the target of a global route without overflow is not met; the
   route stage accepts the congested routes, with the reason in the flow
   settings, and detailed routing closes clean (`signoff/pending`, review L2);
 - the sign-off's rtl check rests about 1,000 of 20,000 compare points on
@@ -153,9 +186,11 @@ revision `cw` it runs synthesis and the flow through placement, the function
 checks of `signoff/harpy_tfm_cw.toml` with coverage and mutants, the unit
 tests of the weight and the datapath, the four-state reset check, the
 floorplan and scan check, the proof of the placed netlist, the scan shift
-simulation and the early sign-off run. It ends with the throughput check and
-its test on bad logs, and a count of passed and failed steps. CI routes
-neither revision: the clock trees, routing, ECO and GDS, the routed checks,
+simulation and the early sign-off run. For revision `m1` it runs synthesis,
+the function checks of `signoff/harpy_tfm_m1.toml` with coverage and
+mutants, and the four-state reset check. It ends with the throughput check
+and its test on bad logs, and a count of passed and failed steps. CI routes
+no revision: the clock trees, routing, ECO and GDS, the routed checks,
 the proofs of the routed netlists, the views and the tests of the routed and
 views checks on bad inputs are left to `make signoff`, to keep CI near 20
 minutes. In clean clones with an empty home folder, `.ci/run` passed all 23
@@ -165,12 +200,17 @@ machine's 15 cores.
 
     make signoff
 
-rebuilds every stage of both revisions to GDS, runs the whole sign-off of
-each (`signoff/harpy_tfm.toml` for base, `signoff/harpy_tfm_cw.toml` for cw,
-one at a time) and then each revision's own checks (`make own-checks`:
+rebuilds every stage of the three revisions to GDS (base, then m1 on the
+base's routed database, then cw), runs the whole sign-off of each
+(`signoff/harpy_tfm.toml`, `signoff/harpy_tfm_m1.toml` with its frozen check
+of the base layers, `signoff/harpy_tfm_cw.toml`, one at a time) and then each
+revision's own checks (`make own-checks`:
 `xcheck`, `check-floorplan`, `check-routed`, `scan-sim-routed`,
 `prove-final`, `throughput`, `check-views`, `mutant-model-check`, for base `test-check-routed`
-and `test-check-views`, and for cw `units-revision` and `test-from-base`),
+and `test-check-views`, for cw `units-revision` and `test-from-base`, and for
+m1 the same checks but the floorplan check, with `compare-layers`, which
+compares its GDS with the base's by layer; `make test-compare-layers` shows
+that comparison failing on the base against cw),
 each of which runs even when one before it fails. `make signoff-revision
 REVISION=cw` does this for one revision. Only the sign-off command's
 `SIGNOFF PASS` signs a revision off.
@@ -203,7 +243,10 @@ first: outline, rows, tracks, pins, macros, blockages, taps and grid are read
 from it into the `cw` netlist (`flow/from_base.tcl`), and that stage fails
 unless each of them equals the base's. `make units-revision
 REVISION=cw` runs the unit tests of the weight and of the datapath on that
-copy (about four minutes on three processors).
+copy (about four minutes on three processors). `REVISION=m1` writes its copy
+the same way from `eco/m1/*.patch`, and its layout is the ECO stage
+`flow/metal_eco.tcl` on the base's final database with the mapping
+`eco/m1/mapping.tsv`, then the final stage.
 
 The project needs the machine's `signoff` command, which is its sign-off, and
 the synthesis, layout, simulation and equivalence tools named in
