@@ -21,9 +21,10 @@ cat > "$build/models.vlt" <<END
 \`verilator_config
 lint_off -file "$cells/*"
 lint_off -rule UNUSEDPARAM -file "*tfm_pkg.sv"
+lint_off -rule UNUSEDSIGNAL -file "*tfm_id_strap.sv"
 END
 
-control="rtl/tfm_pkg.sv rtl/tfm_regs.sv rtl/tfm_cdc.sv rtl/tfm_sync.sv rtl/tfm_reset_sync.sv rtl/tfm_clock_gate.sv rtl/tfm_sequencer.sv"
+control="rtl/tfm_pkg.sv rtl/tfm_id_strap.sv rtl/tfm_regs.sv rtl/tfm_cdc.sv rtl/tfm_sync.sv rtl/tfm_reset_sync.sv rtl/tfm_clock_gate.sv rtl/tfm_sequencer.sv"
 verilator --lint-only -Wall -Wno-MULTITOP --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
   "$build/models.vlt" $control $models > "$build/lint.log" 2>&1 \
   || { cat "$build/lint.log"; echo "lint failed"; exit 1; }
