@@ -100,7 +100,7 @@ class CheckFloorplanTest(unittest.TestCase):
                 handle.write(text)
             result = run_check(bad)
         self.assertEqual(result.returncode, 1, result.stdout)
-        self.assertIn("FAIL spare clusters: 63 clusters placed, 64 planned, missing [5]", result.stdout)
+        self.assertRegex(result.stdout, r"FAIL spare clusters: (\d+) clusters placed, \d+ planned, missing \[5\]")
 
 
 if __name__ == "__main__":

@@ -139,7 +139,17 @@ been none.
   copies each fail it), its review (doc/design_review.rst, M1 to M10), and
   the change in metal by `flow/metal_eco.tcl` and the mapping
   `eco/m1/mapping.tsv` on the base's routed database, whose frozen check
-  passes with no cell added, removed, moved or resized.
+  passes with no cell added, removed, moved or resized;
+- the own checks after the sign-off runs of K9 and E1 (`make own-checks`):
+  in each revision the four-state reset check, the floorplan and routed
+  checks (92 passed each), the scan shift simulation of the routed netlist,
+  its proof against the revision's RTL (equivalent), the throughput check
+  (16,872 cycles, limit 17,065) and the views check (16 passed) pass, and for
+  base the tests of the routed and views checks, for cw the unit tests (14
+  and 3 passed) and the test of its start from the base. The model checks of
+  the mutants failed in their first run (18 of 21: the fabric jobs lacked the
+  strap module) and passed 21 of 21 in each revision after the fix. m1's own
+  checks pass in full, its layer comparison included.
 
 Open:
 
