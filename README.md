@@ -203,10 +203,13 @@ and its test on bad logs, and a count of passed and failed steps. CI routes
 no revision: the clock trees, routing, ECO and GDS, the routed checks,
 the proofs of the routed netlists, the views and the tests of the routed and
 views checks on bad inputs are left to `make signoff`, to keep CI near 20
-minutes. In clean clones with an empty home folder, `.ci/run` passed all 23
-steps in 1,024 s (commit a8dcb7a), 1,184 s (commit dcf8c24, beside other
-jobs) and 950 s (commit 54f4c8a, beside the release 1.1 build) on this
-machine's 15 cores.
+minutes. In clean clones with an empty home folder, `.ci/run` passed all 26
+steps in 1,153 s (commit f54f446, beside the m1 model checks), and the 23
+steps before m1's in 1,024 s (commit a8dcb7a), 1,184 s (commit dcf8c24,
+beside other jobs) and 950 s (commit 54f4c8a, beside the release 1.1 build)
+on this machine's 15 cores. A run on commit b65933d failed two steps, the
+control unit test (its file list lacked the strap module) and the floorplan
+check's test (it named the first rule's cluster count); both were mended.
 
     make signoff
 
