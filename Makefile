@@ -54,7 +54,7 @@ BASE_BUILD ?= $(dir $(BUILD_DIR))base
 STAGES := eco final
 SCRIPT_eco := flow/metal_eco.tcl
 ECO_MAPPING := eco/m1/mapping.tsv
-INPUTS_eco := flow/settings.tcl flow/corners.tcl flow/metal_eco.tcl $(ECO_MAPPING) $(BASE_BUILD)/final/$(DESIGN).odb \
+INPUTS_eco := flow/settings.tcl flow/corners.tcl flow/metal_eco.tcl flow/metal_eco_route.tcl $(ECO_MAPPING) $(BASE_BUILD)/final/$(DESIGN).odb \
   $(SDC) constraints/common.tcl $(SRAM_LIBS)
 # the floorplan, the chains and the spare plan are the base's
 FLOORPLAN_BUILD := $(BASE_BUILD)
@@ -74,7 +74,7 @@ endif
 INPUTS_place := flow/settings.tcl flow/regions.tcl flow/place.tcl flow/reset_tree.tcl flow/scan_stitch.tcl flow/spares.tcl $(BUILD)/pdn/$(DESIGN).odb $(SDC) constraints/common.tcl $(SRAM_LIBS) $(HOOKS)
 INPUTS_cts := flow/settings.tcl flow/regions.tcl flow/corners.tcl flow/cts.tcl $(BUILD)/place/$(DESIGN).odb $(SDC) constraints/common.tcl $(SRAM_LIBS) $(HOOKS)
 INPUTS_route := flow/settings.tcl flow/corners.tcl flow/route.tcl $(BUILD)/cts/$(DESIGN).odb $(SDC) constraints/common.tcl $(SRAM_LIBS) $(HOOKS)
-INPUTS_eco ?= flow/settings.tcl flow/corners.tcl flow/eco.tcl $(BUILD)/route/$(DESIGN).odb $(SDC) constraints/common.tcl $(SRAM_LIBS) $(HOOKS)
+INPUTS_eco ?= flow/settings.tcl flow/corners.tcl flow/eco.tcl flow/spares.tcl flow/bank_spares.tcl $(BUILD)/route/$(DESIGN).odb $(SDC) constraints/common.tcl $(SRAM_LIBS) $(HOOKS)
 INPUTS_final := flow/settings.tcl flow/corners.tcl flow/final.tcl $(BUILD)/eco/$(DESIGN).odb $(SDC) constraints/common.tcl $(SRAM_LIBS) $(HOOKS)
 
 STAGE_ENV = FLOW_OUT=$(BUILD) FLOW_NETLIST=$(NETLIST) FLOW_SDC=$(SDC) FLOW_THREADS=$(THREADS) FLOW_HOOKS=$(HOOK_DIR) \
@@ -119,7 +119,8 @@ $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).def: $(BUILD)/final/$(DESIGN
 .PHONY: check-routed
 check-routed: $(BUILD)/final/$(DESIGN).odb
 	$(PYTHON) flow/check_floorplan.py --build $(FLOORPLAN_BUILD) --settings flow/settings.tcl --revision $(REVISION) \
-	  --macro-stage $(MACRO_STAGE) --placed $(BUILD)/final/$(DESIGN).def --routed
+	  --macro-stage $(MACRO_STAGE) --placed $(BUILD)/final/$(DESIGN).def --routed \
+	  --spares $(FLOORPLAN_BUILD)/eco/spares.tsv
 
 # a stage runs again only when the content of one of its inputs has changed
 $(BUILD)/stamps/%.sha256: FORCE

@@ -781,12 +781,17 @@ covers the change instead: write and read back ``IRQ_ENABLE`` bit 3, run a
 short volume with a gather error, see ``irq`` rise, clear the bit and read
 ``ID`` as 0x48544D11.
 
-The change takes 31 spare cells from clusters 8, 9 and 10 of the west
-column, beside the register file and the sequencer's counter, and the tie
-cell of ``ID`` bit 4. A one-drive gate meets the 0.5 ns slew target only over
-a short wire, so a new wire that leaves its cluster starts at a buffer, a
-multiplexer or a flop. Each new gate reads nets of the base's routed
-netlist, named in the change's mapping beside its script.
+The change takes 34 spare cells from the clusters beside the register banks
+that it reads (section "Spare cells"): clusters 55 and 56 at the lower and
+upper eight of the sequencer's gather-error counter flops, 57 at the register
+file's interrupt flops, 9 beside the read selects and the ``irq`` flop, and 8
+beside ``hrdata[3]``, and the tie cell of ``ID`` bit 4. A one-drive gate
+meets the 0.5 ns slew target only over a short wire, so a new wire that
+leaves its cluster starts at a buffer or a flop, every counter bit is read in
+the cluster beside its flop, and the bits whose scan flops drive weakly
+(``sdfxtp_1``: bits 9, 11 and 15) are read from the inverters that the base
+has on bits 9 and 11 and after bit 15's load buffer. Each new gate reads nets of the base's
+routed netlist, named in the change's mapping beside its script.
 
 .. list-table::
    :header-rows: 1
@@ -797,36 +802,31 @@ netlist, named in the change's mapping beside its script.
      - reads
    * - count not zero, bits 0 to 7
      - 2 ``nor2_1``, ``a21oi_1`` and ``o21ai_1`` as two-input NORs,
-       ``nand4_1``
-     - 8
+       ``nand4_1``, ``buf_2``
+     - 55
      - the sequencer's ``gather_errors`` bits
-   * - bits 9 and 11, whose flops drive weakly
-     - ``mux2_1`` as an OR
-     - 8
-     - the two bits beside their wires
-   * - zero of those ten bits
-     - ``nor4_1``, ``buf_2``
-     - 8
-     -
-   * - bits 8, 10 and 12 to 15, and the whole count
-     - 2 ``nor2_1``, ``o21ai_1``, ``nand4_1``
-     - 9
-     - bit 15 after its load buffer
+   * - bits 8 to 15, and the whole count
+     - ``nor2_1``, ``a21oi_1`` and ``o21ai_1`` as two-input NORs,
+       ``nand2_1`` and ``inv_1`` for bits 9 and 11, ``nand4_1``, ``mux2_1``
+       as an OR, ``buf_2``
+     - 56
+     - the same, bits 9 and 11 inverted, bit 15 after its load buffer
    * - set
-     - ``nand2_1``, ``inv_1``
-     - 9
+     - ``mux2_1`` as an AND
+     - 57
      - the enable of the counters' clock gate (the copy)
    * - kept unless cleared, next GATHER_ERROR
-     - ``inv_1``, 2 ``nand2_1``, ``a21oi_1``
-     - 10
+     - 2 ``inv_1``, ``nand2_1``, ``a21oi_1``
+     - 57
      - ``hwdata[3]``, the select of a write to ``IRQ_STATUS``
    * - next enable
      - ``mux2_1``
-     - 10
+     - 9
      - ``hwdata[3]``, the select of a write to ``IRQ_ENABLE``
    * - register bits
-     - 2 ``dfrtp_1``
-     - 10
+     - ``dfrtp_1`` for GATHER_ERROR in 57, with a ``buf_2`` to cluster 9;
+       ``dfrtp_1`` for its enable in 9
+     - 57, 9
      - the ``fabric_clk`` leaf and ``fabric_rst_n`` branch of the ``irq``
        flop
    * - interrupt
@@ -834,9 +834,9 @@ netlist, named in the change's mapping beside its script.
      - 9
      - the former D input of the ``irq`` flop
    * - read data bit 3
-     - 2 ``nor2_1``, ``inv_1``, ``o21ai_1``, ``buf_2`` in 10; ``buf_2`` in
-       9; ``inv_1``, ``nand2_1`` in 8
-     - 10, 9, 8
+     - ``nor2_1``, ``buf_2`` in 57; ``inv_1``, ``nor2_1``, ``o21ai_1``,
+       ``buf_2`` in 9; ``buf_2`` in 56; ``inv_1``, ``nand2_1`` in 8
+     - 57, 9, 56, 8
      - the address-phase selects of ``IRQ_STATUS`` and ``IRQ_ENABLE``, the
        former D input of ``hrdata[3]``
    * - ``ID`` bit 4
@@ -1133,6 +1133,29 @@ same two moved to the nearest cells outside it stood at the mouths of the
 gaps beside it and left 631 (run K3). A share whose cells all lie in that
 stretch gets no cluster. On the base's placement this gives 55 clusters, 880
 cells and 6,469 um2, 1.58% of the cell area after scan (run K4).
+
+The registers that firmware reads for a run's outcome, and that a change in
+metal therefore reads most often, get clusters of their own beside them: the
+sequencer's 16 gather-error counter flops and the register file's seven
+interrupt flops, one cluster for each eight flops of a bank taken in order of
+height (three clusters, numbered 55 to 57 after the window clusters). The
+first change in metal, revision ``m1``, read counter bits driven by one-drive
+scan flops (``sdfxtp_1``) 75 to 95 um from the nearest window cluster, and no
+wire of that length from them met the 0.5 ns slew target (runs E1 and E2).
+These clusters are placed by the ECO stage after the routed repair, in place
+of decap and fill cells, so that the placement, clock trees and routes of the
+rest stand as they were: each cell in the free run of decap and fill nearest
+the centre of its eight flops, widest first, with a free site either side of
+the tie cell; where the fill there is too thin to keep the cells within 27 um
+of the cluster's own centre, that centre moves out in steps of 5 um, up to
+60 um. The fill is placed again in the gaps that the cut decap cells leave,
+and the ties are routed. Placed at the place stage instead, they changed the
+repair, the trees and the routes from there on, and the base's ECO stage
+ended 2 ps short of setup with 21 antenna nets and cw's 1.41 ns short
+(run K10). A bank cluster holds a second ``buf_2`` in place of the
+``nor4_1``, which missed the slew target even within its cluster in run E1,
+so that it can repeat one wire in and one out. On the base this gives 58
+clusters, 928 cells and 6,818 um2, 0.74% of the free core (run K12).
 
 A logic cell and its window's cluster lie in one window, and the window row
 that takes the channel above the spine reaches 10.2 um above its edge, so the

@@ -452,6 +452,10 @@ SPARE_MIX = {
     "nand2_1": 2, "nor2_1": 2, "inv_1": 2, "nand4_1": 1, "nor4_1": 1, "mux2_1": 1,
     "a21oi_1": 1, "o21ai_1": 1, "buf_2": 1, "dfrtp_1": 2, "conb_1": 1, "diode_2": 1,
 }
+# a cluster beside a register bank, placed in the routed layout's fill, has a second buffer in place
+# of the four-input NOR
+SPARE_BANK_MIX = {kind: count for kind, count in SPARE_MIX.items() if kind != "nor4_1"}
+SPARE_BANK_MIX["buf_2"] += 1
 SPARE_WINDOW = 200.0
 SPARE_SPREAD = 30.0
 # a logic cell and its window's cluster lie in one window, and the window row that takes the
@@ -473,11 +477,22 @@ def spare_outputs_wired(path):
 
 
 def read_spare_plan(path):
+    """Cluster numbers and kinds (window, or bank for the routed layout's plan with its kind column)."""
     with open(path) as handle:
         lines = handle.read().splitlines()
-    if not lines or lines[0].split("\t") != ["cluster", "window_column", "window_row", "anchor_x", "anchor_y"]:
+    columns = ["cluster", "window_column", "window_row", "anchor_x", "anchor_y"]
+    if not lines or lines[0].split("\t") not in (columns, columns + ["kind"]):
         raise ValueError(f"{path}: not a spare plan")
-    return [int(line.split("\t")[0]) for line in lines[1:] if line.strip()]
+    plan = {}
+    for line in lines[1:]:
+        if not line.strip():
+            continue
+        fields = line.split("\t")
+        kind = fields[5] if len(fields) > 5 else "window"
+        if kind not in ("window", "bank"):
+            raise ValueError(f"{path}: cluster kind {kind!r} not known")
+        plan[int(fields[0])] = kind
+    return plan
 
 
 def check_spares(checker, layout, floorplan, sizes, plan_path):
@@ -513,7 +528,7 @@ def check_spares(checker, layout, floorplan, sizes, plan_path):
             width, height = sizes[component["master"]]
             area += width * height
             points.append((name, kind, component["x"] + width / 2, component["y"] + height / 2))
-        if mix != SPARE_MIX:
+        if mix != (SPARE_BANK_MIX if plan.get(number) == "bank" else SPARE_MIX):
             wrong_mix.append(number)
         centre_x = sum(point[2] for point in points) / len(points)
         centre_y = sum(point[3] for point in points) / len(points)
@@ -523,8 +538,10 @@ def check_spares(checker, layout, floorplan, sizes, plan_path):
         free = {kind for name, kind, _, _ in points if name not in wired}
         if SPARE_FLOP in free and free & set(SPARE_TWO_INPUT):
             centres.append((number, centre_x, centre_y))
+    banks = sorted(number for number, kind in plan.items() if kind == "bank")
     checker.check("spare mix", not wrong_mix and bool(clusters),
                   "every cluster holds " + ", ".join(f"{count} {kind}" for kind, count in SPARE_MIX.items())
+                  + (f"; bank clusters {banks} a second buf_2 in place of the nor4_1" if banks else "")
                   if not wrong_mix else f"clusters {wrong_mix[:8]} differ")
     checker.check("spare spread", not spread, f"every cell within {SPARE_SPREAD:.0f} um of its cluster's centre"
                   if not spread else f"clusters {spread[:8]} spread wider")

@@ -268,6 +268,22 @@ if {$repeaters} {
   timing_summary eco wires
 }
 
+# spare clusters beside the register banks, in place of decap and fill, and the routes of their ties
+source [file join [file dirname [info script]] spares.tcl]
+source [file join [file dirname [info script]] bank_spares.tcl]
+global_route -start_incremental
+place_bank_spares $out_dir/place/spares.tsv $out_dir/eco/spares.tsv
+# the decap and fill cells cut through at a cluster's edges leave gaps, which break the nwell spacing
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
+  sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+global_route -end_incremental
+global_connect
+detailed_route {*}$::eco_route_args
+global_connect
+cell_area "eco bank spares"
+
 set antenna_nets [check_antennas -report_file $out_dir/eco/antenna.rpt]
 set markers [router_markers $out_dir/eco/drc.rpt]
 puts "eco: $repeaters repeaters, $markers router violations, $antenna_nets antenna nets"

@@ -15,7 +15,8 @@ CHECK = os.path.join(ROOT, "flow", "check_floorplan.py")
 
 def run_check(routed):
     command = [sys.executable, CHECK, "--build", BUILD, "--settings", os.path.join(ROOT, "flow", "settings.tcl"),
-               "--placed", routed, "--routed", "--package", os.path.join(ROOT, "rtl", "tfm_pkg.sv")]
+               "--placed", routed, "--routed", "--package", os.path.join(ROOT, "rtl", "tfm_pkg.sv"),
+               "--spares", os.path.join(BUILD, "eco", "spares.tsv")]
     return subprocess.run(command, capture_output=True, text=True)
 
 
@@ -56,6 +57,17 @@ class CheckRoutedTest(unittest.TestCase):
             result = run_check(self.write(folder, wired))
         self.assertEqual(result.returncode, 1, result.stdout)
         self.assertIn("FAIL signal wires", result.stdout)
+
+    def test_bank_cluster_with_window_mix_fails(self):
+        # cluster 56 beside the counter bank, with its second buffer swapped for the window clusters'
+        # four-input NOR
+        text, count = re.subn(r"^( *- spare_56_)buf_2_1 sky130_fd_sc_hd__buf_2 ", r"\1nor4_1_0 sky130_fd_sc_hd__nor4_1 ",
+                              self.text, count=1, flags=re.M)
+        self.assertEqual(count, 1, "cluster 56 should have a second buf_2")
+        with tempfile.TemporaryDirectory() as folder:
+            result = run_check(self.write(folder, text))
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertIn("FAIL spare mix: clusters [56] differ", result.stdout)
 
 
 if __name__ == "__main__":
