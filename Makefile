@@ -279,6 +279,8 @@ throughput: $(RTL_FILES) $(DESIGN_JSON)
 # the coherence-weighting revision has a configuration of its own, with its frozen table
 SIGNOFF_CONFIG := signoff/$(DESIGN)$(if $(filter-out base,$(REVISION)),_$(REVISION)).toml
 SIGNOFF_JOBS ?= 12
+# --release applies the release bars to each revision's run
+SIGNOFF_FLAGS ?=
 OWN_CHECKS := xcheck check-floorplan check-routed scan-sim-routed prove-final throughput check-views \
   mutant-model-check
 .PHONY: signoff signoff-revision own-checks
@@ -307,7 +309,7 @@ signoff:
 
 signoff-revision: layout
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) > $(BUILD)/logs/signoff.log 2>&1 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff.log 2>&1 || status=1; \
 	tail -3 $(BUILD)/logs/signoff.log; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
