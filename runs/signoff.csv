@@ -1,6 +1,6 @@
 name,figure,value
 harpy_tfm-base,bench_tile_cycles,16872
-harpy_tfm-base,cell_area_um2,542629
+harpy_tfm-base,cell_area_um2,542978
 harpy_tfm-base,core_area_um2,3.29263e+06
 harpy_tfm-base,die_area_um2,3.33358e+06
 harpy_tfm-base,excepted_endpoints,5290
@@ -12,7 +12,7 @@ harpy_tfm-base,power_mw,130.77
 harpy_tfm-base,setup_slack_ns,0.08967
 harpy_tfm-base,synth_cells,34700
 harpy_tfm-base,timed_endpoints,32741
-harpy_tfm-base,wire_length_um,2.59431e+06
+harpy_tfm-base,wire_length_um,2.59475e+06
 harpy_tfm-cw,bench_tile_cycles,16872
 harpy_tfm-cw,cell_area_um2,566540
 harpy_tfm-cw,core_area_um2,3.29263e+06
