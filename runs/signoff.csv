@@ -28,7 +28,7 @@ harpy_tfm-cw,synth_cells,36050
 harpy_tfm-cw,timed_endpoints,32997
 harpy_tfm-cw,wire_length_um,2.50544e+06
 harpy_tfm-m1,bench_tile_cycles,16872
-harpy_tfm-m1,cell_area_um2,542629
+harpy_tfm-m1,cell_area_um2,542978
 harpy_tfm-m1,core_area_um2,3.29263e+06
 harpy_tfm-m1,die_area_um2,3.33358e+06
 harpy_tfm-m1,excepted_endpoints,5294
@@ -36,8 +36,8 @@ harpy_tfm-m1,exceptions,10
 harpy_tfm-m1,hold_slack_ns,0.061911
 harpy_tfm-m1,max_delays_ns,12.5
 harpy_tfm-m1,period_ns,12.5
-harpy_tfm-m1,power_mw,130.778
+harpy_tfm-m1,power_mw,130.782
 harpy_tfm-m1,setup_slack_ns,0.08967
 harpy_tfm-m1,synth_cells,34934
 harpy_tfm-m1,timed_endpoints,32749
-harpy_tfm-m1,wire_length_um,2.59725e+06
+harpy_tfm-m1,wire_length_um,2.59744e+06
