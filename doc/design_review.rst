@@ -484,15 +484,18 @@ metal.
        wires of 330 to 490 um miss the slew target several times over.
      - high
      - Each cluster's buffer repeats a wire that leaves it, and the
-       mapping keeps the other new wires within a cluster. The remaining
-       slew misses are listed in the run record of the metal change.
+       mapping keeps the other new wires within a cluster. Runs E1 and E2
+       still missed the target on the counter bits of one-drive flops, so
+       base and cw gained clusters beside the counter and interrupt
+       registers (specification, Spare cells), and run E3 passes with no
+       pin over.
      - the sign-off's electrical check of m1
    * - M3
      - A fifth cluster was needed only because of the choice of ``nor4``
        gates for the count.
      - low
-     - The count uses two-input terms and the ``nand4`` of clusters 8 and 9;
-       the change uses clusters 8, 9 and 10 only.
+     - The count uses two-input terms and ``nand4`` gates (clusters 8 and
+       9 in E1, the counter's own clusters 55 and 56 since E3).
      - the mapping; the run record lists the cells used
    * - M4
      - The router's antenna repair adds diodes, which a metal change may not.

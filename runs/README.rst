@@ -374,6 +374,61 @@ capacity, summed over all gcell edges). Area is the standard-cell area.
      - 0
      - the base's
      - metal_change
+   * - E2
+     - m1: 32 spare cells of clusters 8 to 10 on K9's base, only the
+       change's nets routed
+     - GDS; whole sign-off FAIL on electrical (19 pins over the slew
+       target), 30 passed; 91 nets rerouted
+     - +0.090 (sign-off)
+     - 0
+     - +0.062 (sign-off, ff)
+     - the base's
+     - 0
+     - the base's
+     - metal_change
+   * - K10
+     - base and cw with three bank clusters placed in the place stage
+     - base ECO stage stopped (21 antenna nets, a router violation); cw
+       at -1.41 ns after its ECO stage; not signed off
+     - -0.002 (base), -1.410 (cw), ECO stage
+     -
+     -
+     - as left
+     - 1 (base)
+     -
+     - spares
+   * - K11
+     - base with the bank clusters in the fill of the routed layout
+     - GDS; whole sign-off FAIL on DRC (12 nwell.2a markers at cut decap
+       cells)
+     - +0.090 (sign-off)
+     - 0
+     - +0.062 (sign-off, ff)
+     - 20,386 at the route stage
+     - 0
+     - 542,978 (53,330 cells)
+     - spares
+   * - K12
+     - base and cw with the bank clusters, the fill placed again in the gaps
+     - GDS; whole sign-off PASS for both (29 and 30 passed, recorded)
+     - +0.090 base, +0.365 cw (sign-off)
+     - 0
+     - +0.062 base, +0.111 cw (sign-off, ff)
+     - 20,386 and 11,071 at the route stage
+     - 0
+     - 542,978 (53,330 cells) and 566,889 (57,591)
+     - spares
+   * - E3
+     - m1: 34 spare cells of the bank clusters 55 to 57 and clusters 9 and 8
+       on K12's base, only the change's nets routed
+     - GDS; whole sign-off PASS (30 passed, recorded); 82 nets rerouted
+     - +0.090 (sign-off)
+     - 0
+     - +0.062 (sign-off, ff)
+     - the base's
+     - 0
+     - the base's (542,978, 53,330 cells)
+     - metal_change
    * - D1
      - cw RTL of C3, workload run with a monitor on the drain
      - simulation: 967 cycles a packet, 15 a voxel, 16,872 a tile

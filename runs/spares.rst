@@ -1,5 +1,5 @@
-Spare cells in both revisions (runs K1 to K9)
-=============================================
+Spare cells in both revisions (runs K1 to K12)
+==============================================
 
 Both revisions were laid out again with the spare cell clusters of the
 specification (Floorplan, Spare cells) and the ID register's revision field
@@ -175,3 +175,107 @@ area rose by 19,700 um2 against W9, mostly repair buffers round the
 channel above the delay table, which its placement now holds lighter. The
 own checks of both ran after the sign-off (``make own-checks``); their
 results are in the README.
+
+Clusters beside the register banks (runs K10 to K12)
+----------------------------------------------------
+
+The first change in metal (revision m1, runs E1 and E2 in the record of the
+metal change) could not read the sequencer's counter within the slew
+target: bits 9, 11 and 15 come from one-drive scan flops, 75 to 95 um from
+the nearest cluster. The specification (Floorplan, Spare cells) therefore
+adds one cluster for each eight flops of the registers that firmware reads
+for a run's outcome, the gather-error counters and the interrupt bits:
+three clusters, 55 to 57, whose mix has a second ``buf_2`` in place of the
+``nor4_1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - where the bank clusters went
+     - outcome
+   * - K10
+     - the place stage, at the logic cell nearest the centre of each eight
+       flops, with the window clusters (``flow/spares.tcl``)
+     - every later stage changed: the base's ECO stage ended at -0.002 ns
+       with 10 pins over the slew target, a router violation and 21
+       antenna nets, cw's at -1.41 ns with 117 pins over and 155
+       repeaters; not signed off, the place stage left as it was
+   * - K11
+     - the ECO stage after the routed repair, in place of decap and fill
+       (``flow/bank_spares.tcl``), the rest of the layout as in K9
+     - sign-off DRC failed 12 ``nwell.2a`` (nwell spacing) markers, at the
+       decap cells cut through at the clusters' edges, whose gaps were
+       left empty
+   * - K12
+     - as K11, with the fill placed again in those gaps
+     - SIGNOFF PASS in both revisions
+
+In K12 the clusters of the base stand beside the lower and upper eight of
+the counter flops (centres 45.0, 1131.5 and 45.8, 1216.2 um, cells up to
+14 and 21 um from there) and beside the interrupt flops (centre 38.9,
+1327.9 um; the fill there is thin, so the cluster's centre moved out and its
+cells lie up to 36 um from the flops' centre). In cw the same banks lie
+further east, and the cells lie up to 50 um from their flops' centres. The
+routed check passes with 58 clusters planned and placed, the mix of each
+kind, every cell within 30 um of its cluster's centre, and a farthest logic
+cell 316 um (base) and 307 um (cw) from a free cluster. Both layouts were
+signed off with ``--record``:
+
+::
+
+  SIGNOFF PASS harpy_tfm-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS harpy_tfm-cw: 30 passed; not applicable: rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base K9
+     - base K12
+     - cw K9
+     - cw K12
+   * - cells after scan
+     - 34,700
+     - 34,700 (44.40%)
+     - 36,050
+     - 36,050 (45.59%)
+   * - spare cells
+     - 880 in 55 clusters, 6,469 um2
+     - 928 in 58 clusters, 6,818 um2, 0.74% of the free core
+     - 880 in 55 clusters, 6,469 um2
+     - 928 in 58 clusters, 6,818 um2
+   * - routed cells, area
+     - 53,282, 542,629 um2
+     - 53,330, 542,978 um2
+     - 57,543, 566,540 um2
+     - 57,591, 566,889 um2
+   * - setup func, ss / tt / ff (ns)
+     - +0.090 / +2.752 / +3.725
+     - +0.090 / +2.752 / +3.725
+     - +0.365 / +2.763 / +3.656
+     - +0.365 / +2.763 / +3.656
+   * - setup shift, ss / ff (ns)
+     - +0.129 / +7.848
+     - +0.129 / +7.848
+     - +0.292 / +8.032
+     - +0.292 / +8.032
+   * - hold, ss / tt / ff (ns)
+     - +0.407 / +0.140 / +0.062
+     - +0.407 / +0.140 / +0.062
+     - +0.422 / +0.216 / +0.111
+     - +0.422 / +0.216 / +0.111
+   * - global-route overflow at the route stage
+     - 20,386
+     - 20,386
+     - 11,071
+     - 11,071
+   * - power at tt
+     - 130.8 mW
+     - 130.8 mW
+     - 130.7 mW
+     - 130.7 mW
+
+The route stage is K9's in both revisions, so its overflow is unchanged. The
+clean clone of the release rebuilt the base's final DEF and GDS of K12 byte
+for byte (record of release 1.2).
