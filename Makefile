@@ -315,6 +315,9 @@ signoff-revision: layout
 	exit $$status
 
 ifeq ($(REVISION),m1)
+# the sign-off's size, equivalence and gate-level checks read m1's own synthesized netlist, which its
+# layout, made on the base's database, does not need (a clean clone's make signoff stopped there)
+signoff-revision: $(SYNTH_NETLIST)
 OWN_CHECKS := xcheck check-routed scan-sim-routed prove-final throughput check-views mutant-model-check compare-layers
 else ifneq ($(REVISION),base)
 OWN_CHECKS += units-revision test-from-base

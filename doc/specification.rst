@@ -1154,8 +1154,11 @@ repair, the trees and the routes from there on, and the base's ECO stage
 ended 2 ps short of setup with 21 antenna nets and cw's 1.41 ns short
 (run K10). A bank cluster holds a second ``buf_2`` in place of the
 ``nor4_1``, which missed the slew target even within its cluster in run E1,
-so that it can repeat one wire in and one out. On the base this gives 58
-clusters, 928 cells and 6,818 um2, 0.74% of the free core (run K12).
+so that it can repeat one wire in and one out. The ECO stage writes the plan
+with the three bank clusters added, and the routed check holds the final
+layout to it: count, the mix of each kind and the spread. On the base this
+gives 58 clusters, 928 cells and 6,818 um2, 1.67% of the cell area after scan
+and 0.74% of the free core (run K12).
 
 A logic cell and its window's cluster lie in one window, and the window row
 that takes the channel above the spine reaches 10.2 um above its edge, so the
