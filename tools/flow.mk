@@ -45,7 +45,7 @@ prove-synth: $(SYNTH_NETLIST)
 # proof of the placed netlist, with its scan chains held in functional mode
 PLACED_NETLIST := $(BUILD_DIR)/place/harpy_tfm.v
 
-prove-place: $(PLACED_NETLIST)
+prove-place: $(PLACED_NETLIST) $(SYNTH_NETLIST)
 	$(PYTHON) tools/eqcheck_job.py --gatesyn $(SYNTH) --eqcheck $(EQCHECK) --scan \
 	  --netlist $(PLACED_NETLIST) --hints $(SYNTH_DIR)/hints --out $(EQCHECK_DIR)/place $(RTL_FILES)
 
@@ -53,7 +53,8 @@ prove-place: $(PLACED_NETLIST)
 # proof of the routed netlist, with its scan chains held in functional mode
 FINAL_NETLIST := $(BUILD_DIR)/final/harpy_tfm.v
 
-prove-final: $(FINAL_NETLIST)
+# the hints come from the revision's own synthesis, which revision m1's layout does not run
+prove-final: $(FINAL_NETLIST) $(SYNTH_NETLIST)
 	$(PYTHON) tools/eqcheck_job.py --gatesyn $(SYNTH) --eqcheck $(EQCHECK) --scan \
 	  --netlist $(FINAL_NETLIST) --hints $(SYNTH_DIR)/hints --out $(EQCHECK_DIR)/final $(RTL_FILES)
 
