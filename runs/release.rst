@@ -1,3 +1,96 @@
+Release 1.2
+===========
+
+Release 1.2 is built from commit 9a4b035. Against release 1.1 it carries
+three signed-off layouts in one outline: ``base`` and ``cw`` with spare
+cells (55 clusters by density placed in the place stage, three beside the
+counter and interrupt registers placed in the fill by the ECO stage) and the
+ID register's revision field from one tie cell a bit, and ``m1``, the base
+with an interrupt for gather errors made in metal alone on the base's routed
+database (runs K12 and E3, records of the spare cells and of the metal
+change).
+
+Clean clone
+-----------
+
+A clean clone of commit b5a8e24, the release candidate, at a path from which
+the locked files can be reached, with an empty build folder, laid out base
+and cw (``make layout``; base at 48ff4c2 and cw at 48ff4c2, whose layout
+inputs equal b5a8e24's) and was then given ``make signoff
+SIGNOFF_FLAGS=--release``, which ran the whole sign-off of each revision with
+the release bars and the lock check, and then each revision's own checks.
+
+::
+
+  SIGNOFF PASS harpy_tfm-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF FAIL harpy_tfm-m1 (not signed off): 27 passed; failed: gatesim, size, equiv, record; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS harpy_tfm-cw: 31 passed; not applicable: rebuilt, levels, faults
+
+m1's size, equivalence and gate-level checks stopped with an error: they
+read m1's own synthesized netlist, and ``make signoff`` did not build it,
+since m1's layout starts from the base's database (the working tree had it
+from an earlier call); the record check then missed the figure
+``synth_cells``, and the project's proof of m1's routed netlist
+(``prove-final``) found no hints folder. Commits b2d9399 and 9a4b035 make
+m1's sign-off and the netlist proofs build the revision's synthesis first.
+The whole ``make signoff`` took 5,615 s and ended with exit 2, for m1's
+failures alone. In the same clone, m1 was then synthesized by ``make synth
+REVISION=m1`` at b2d9399 (the netlist equals the working tree's byte for
+byte), the clone was moved to 9a4b035, which changes no input of the base's
+or cw's layout, and ``make signoff-revision REVISION=m1
+SIGNOFF_FLAGS=--release`` ran m1's whole sign-off with the release bars and
+its own checks:
+
+::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  size         2 of 2 items passed, 12 s
+  PASS  equiv        6 of 6 items passed, 238 s
+  PASS  gatesim      24 of 24 items passed, 548 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS harpy_tfm-m1: 31 passed; not applicable: rebuilt, levels, faults
+
+Every final DEF and GDS of the clone equals the signed-off file of run K12
+(base, cw) or E3 (m1) byte for byte:
+
+.. code-block:: text
+
+   490f4f5a3775db0c7692b4eb20b26c2b89b069d54ae3d5f271b3397e5bbf4926  build/harpy_tfm/base/final/harpy_tfm.def
+   31edb134a898a4de80a3d3b370ae8606dabae2e9b32588d0477ee08c853c3f25  build/harpy_tfm/base/final/harpy_tfm.gds
+   afd05f4ec0990a748e0b438517f444dc067647e7ea493e05d2418c2e84ba60e5  build/harpy_tfm/cw/final/harpy_tfm.def
+   736b375e22f1ada675deab88f2d425445119095712ed4ab6c98aff6dcf341034  build/harpy_tfm/cw/final/harpy_tfm.gds
+   921673703c45b69e52d8e2159a177b0f4bc03324aaa02be641ecdff675a2184d  build/harpy_tfm/m1/final/harpy_tfm.def
+   0ec97190ae78be4459bf2b639c00e48215c86d8bdb3850ec433b9e1ae4f0b8ed  build/harpy_tfm/m1/final/harpy_tfm.gds
+
+The own checks of ``make signoff`` passed in base and cw: the four-state
+reset check, the floorplan and routed checks (92 passed each), the scan
+shift simulation of the routed netlist (12 chains, 0 wrong bits), the proof
+of the routed netlist against the revision's RTL (equivalent), the throughput
+check (16,872 cycles, limit 17,065), the views check (16 passed), the model
+checks of the mutants (21 passed), for base the tests of the routed and
+views checks, and for cw the unit tests (14 and 3 passed) and the test of its
+start from the base. m1's own checks in that run passed but for the proof of
+its routed netlist, which found no hints folder; in the second run, at 9a4b035, all of m1's own checks pass: the
+four-state reset check, the routed check (92 passed), the scan shift
+simulation (12 chains, 0 wrong bits), the proof of the routed netlist
+(equivalent), the throughput and views checks, the model checks of the
+mutants (21 passed) and the layer comparison against the base (only li1,
+mcon, met1 to met4 and via to via3 changed). That call ended with exit 0
+after 1,954 s.
+
+Release bars and records
+------------------------
+
+The runs above are the release runs: ``--release`` applies the release
+bars, under which any open item fails, and they found every figure within
+its tolerance of ``runs/signoff.csv``, whose rows were written by the
+working tree's runs K12 (base, cw) and E3 (m1) with ``--record``. No item of
+the sign-off is on the pending list. The release carries the misses listed
+in the README: the global-route overflow of the spine channels (20,386
+tracks in the base, 11,071 in cw), revision cw without the gather-error
+interrupt, the m1 bench's saturated-count run by hand only, and the 12
+neighbour nets that m1's routing released.
+
 Release 1.1
 ===========
 

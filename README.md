@@ -15,14 +15,15 @@ the kit. It is delivered in three revisions in one outline with the same pins:
 `base`, whose RTL is `rtl/`; `cw`, which adds sign coherence weighting as the
 patches in `eco/cw/` to a copy of that RTL and its testbench; and `m1`, the
 base with an interrupt for gather errors, made in metal on the base's routed
-database from spare cells (`eco/m1/`). Both `base` and `cw` carry 55 clusters
-of spare cells. The ID register tells the revisions apart (0x48544D01,
+database from spare cells (`eco/m1/`). Both `base` and `cw` carry 58 clusters
+of spare cells, three of them beside the registers that firmware reads for a
+run's outcome. The ID register tells the revisions apart (0x48544D01,
 0x48544D02 and 0x48544D11; bits 7:4 are the metal step).
 
-![Routed base revision, run K9](doc/images/route_base_small.png)
+![Routed base revision, run K12](doc/images/route_base_small.png)
 
-*Routed base revision with its spare cells (run K9, the final stage; [full
-size](doc/images/route_base.png), and revision cw, run K9,
+*Routed base revision with its spare cells (run K12, the final stage; [full
+size](doc/images/route_base.png), and revision cw, run K12,
 [here](doc/images/route_cw.png)), drawn by `flow/picture.tcl` and copied
 from the build: six gather banks in two rows, the delay table, transmit table
 and partial sums along the spine, the logic in the west column, the west
@@ -30,15 +31,30 @@ region, the two spine channels and the gaps between the macros. Gathers enter
 on the west edge and voxels leave on the east; AHB-Lite, clocks and resets
 are on the north edge of the west column, scan on its south edge.*
 
-**Base and cw are signed off with their spare cells; m1 is not.** The whole
-sign-off runs end in `SIGNOFF PASS harpy_tfm-base` (run K9, 29 passed) and
-`SIGNOFF PASS harpy_tfm-cw` (run K9, 30 passed, its frozen check included),
-both recorded ([record](runs/spares.rst)). Revision m1's change in metal
-(run E1, [record](runs/metal_change.rst)) adds, removes, moves and resizes no
-cell, and its function passes the bench, equivalence and rtl checks, but its
-sign-off ends in `SIGNOFF FAIL harpy_tfm-m1` on electrical: 17 pins on four
-nets over the 0.5 ns slew target, worst 0.662 ns, two of them counter bits
-whose flops drive weakly. Release 1.2 is therefore not built.
+**All three revisions are signed off.** The whole sign-off runs end in
+`SIGNOFF PASS harpy_tfm-base` (run K12, 29 passed), `SIGNOFF PASS
+harpy_tfm-cw` (run K12, 30 passed, its frozen check included) and `SIGNOFF
+PASS harpy_tfm-m1` (run E3, 30 passed, its frozen check included), all
+recorded ([spare cells](runs/spares.rst), [metal change](runs/metal_change.rst)).
+Revision m1's change in metal adds, removes, moves and resizes no cell and
+routes only its own nets and 12 neighbours that stood over its cells' pins
+(82 nets rerouted); only li1, mcon, met1 to met4 and via to via3 differ from
+the base's GDS.
+
+**Release 1.2 is built from commit 9a4b035.** Against release 1.1 it adds
+spare cells to base and cw (55 clusters by density and three beside the
+counter and interrupt registers, 928 cells, 1.67% of the cell area after
+scan), the ID register's revision field from one tie cell a bit, and revision
+m1, the base with an interrupt for gather errors made in metal alone; base
+and cw keep release 1.1's function, pins and outline. In a clean clone,
+`make signoff SIGNOFF_FLAGS=--release` (release candidate b5a8e24) signed off
+base and cw with the release bars and the lock check (`SIGNOFF PASS
+harpy_tfm-base`, 30 passed; `SIGNOFF PASS harpy_tfm-cw`, 31 passed) and
+stopped m1's run on a missing m1 netlist, which `make` did not build; after
+that fix, m1's run in the same clone ended in `SIGNOFF PASS harpy_tfm-m1` (31 passed). Every final DEF and
+GDS of the clone equals the signed-off file byte for byte, and the SHA-256
+sums are in the [record](runs/release.rst). Still open: the global-route
+overflow, cw without the interrupt, and the other items listed below.
 
 **Release 1.1 is built from commit c37bf05.** Against release 1.0 it
 changes revision cw alone: the coherence weight is a sequential unit of 15
@@ -65,28 +81,29 @@ of each revision ended in `SIGNOFF PASS harpy_tfm-base` (30 passed) and
 
 | target | specification | base | cw | m1 | run |
 |---|---|---|---|---|---|
-| core and fabric clocks | 12.5 ns and 20 ns at ss_100C_1v60, 375 and 600 ps setup uncertainty, 5% OCV | func: setup +0.090 ns at ss, +2.752 ns at tt, +3.725 ns at ff; shift at ss +0.129 ns; TNS 0 | func: setup +0.365 ns at ss, +2.763 ns at tt, +3.656 ns at ff; shift at ss +0.292 ns; TNS 0 | func: setup +0.090 ns at ss, +2.752 ns at tt, +3.725 ns at ff; shift at ss +0.128 ns; TNS 0 | K9, E1: sign-off slack |
-| hold | slack of 0 or more, 50 ps uncertainty, every corner and mode | +0.062 ns at ff, +0.140 ns at tt, +0.407 ns at ss | +0.111 ns at ff, +0.216 ns at tt, +0.422 ns at ss | +0.062 ns at ff, +0.140 ns at tt, +0.408 ns at ss | sign-off slack |
+| core and fabric clocks | 12.5 ns and 20 ns at ss_100C_1v60, 375 and 600 ps setup uncertainty, 5% OCV | func: setup +0.090 ns at ss, +2.752 ns at tt, +3.725 ns at ff; shift at ss +0.129 ns; TNS 0 | func: setup +0.365 ns at ss, +2.763 ns at tt, +3.656 ns at ff; shift at ss +0.292 ns; TNS 0 | func: setup +0.090 ns at ss, +2.752 ns at tt, +3.725 ns at ff; shift at ss +0.128 ns; TNS 0 | K12, E3: sign-off slack |
+| hold | slack of 0 or more, 50 ps uncertainty, every corner and mode | +0.062 ns at ff, +0.140 ns at tt, +0.407 ns at ss | +0.111 ns at ff, +0.216 ns at tt, +0.422 ns at ss | +0.062 ns at ff, +0.140 ns at tt, +0.405 ns at ss | sign-off slack |
 | tile period | 1.01 x max(35,840 / 3, 16,896) = 17,065 cycles | 16,872 cycles | 16,872 cycles; the drain 967 cycles a tile, 15 a voxel (D1) | 16,872 cycles | sign-off bench, goal bench_tile_cycles |
-| size | about 36,000 cells; lanes 1 to 3 by the lane-count rule | 34,700 cells after scan, three lanes | 36,050 cells after scan; weight unit 1,417 cells, 12,521 um2 (C3) | the base's netlist and 31 spare cells | sign-off size |
-| starting utilization | 44.5% within 0.2 points (base), at most 48% (cw) of the frozen outline | 44.40%; spare cells beside it 6,469 um2, 0.70% of the free core | 45.59%; spare cells as the base | the base's | floorplan check |
-| spare cells | clusters by the data flow and density, 1% to 2% of the cell area, within a derived reach | 55 clusters, 880 cells, 1.58% of the cell area after scan; farthest logic cell 320 um from a free cluster (bound 441 um) | 55 clusters, 880 cells; 307 um | 31 of the base's spare cells used, in clusters 8, 9 and 10 | floorplan check |
+| size | about 36,000 cells; lanes 1 to 3 by the lane-count rule | 34,700 cells after scan, three lanes | 36,050 cells after scan; weight unit 1,417 cells, 12,521 um2 (C3) | the base's netlist and 34 spare cells | sign-off size |
+| starting utilization | 44.5% within 0.2 points (base), at most 48% (cw) of the frozen outline | 44.40%; spare cells beside it 6,818 um2, 0.74% of the free core | 45.59%; spare cells as the base | the base's | floorplan check |
+| spare cells | clusters by the data flow and density, 1% to 2% of the cell area, within a derived reach | 58 clusters, 928 cells, 1.67% of the cell area after scan: 55 by density and 3 beside the counter and interrupt registers; farthest logic cell 316 um from a free cluster (bound 441 um) | 58 clusters, 928 cells; 307 um | 34 of the base's spare cells used, in the bank clusters 55 to 57 and clusters 9 and 8 | floorplan and routed checks |
 | outline | rectangle near 1.6:1, at most 3,333,590 um2 of die | die 2,312.42 x 1,441.60 um (3,333,585 um2), core aspect 1.609 | the same; sign-off frozen check: pins, pin order and outline equal the base's | frozen check: base layers, pins, pin order and outline equal the base's | goal die_area_um2; frozen |
 | pins | gathers west, voxels east, AHB-Lite, clocks, resets north, scan south, met1 to met4 | held (routed check) | held, and equal to the base's | the base's | routed check; frozen |
 | scan | full scan, chains of one domain and edge, about 600 flops at most | 12 chains, 461 to 552 flops | 12 chains, 461 to 554 flops | the base's chains; the two new flops are outside them | place logs; `make scan-sim-routed` |
 | equivalence | each netlist equal to its own revision's RTL | sign-off equiv and rtl pass | the same, against the cw RTL | sign-off equiv (against the resynthesised m1 RTL) and rtl pass | sign-off equiv, rtl |
-| global routing | no overflow before detailed routing | **not met**: 20,386 tracks at the route stage (19,971 in R7 without spare cells) | **not met**: 11,071 tracks (11,045 in W9) | the base's routes; the frozen check counts 198 nets rerouted, 64 of them the change's | route log |
-| electrical | slew 0.5 ns, capacitance and fanout limits | 0 pins over | 0 pins over | **not met**: 17 pins over the slew target, worst 0.662 ns | sign-off electrical |
+| global routing | no overflow before detailed routing | **not met**: 20,386 tracks at the route stage (19,971 in R7 without spare cells) | **not met**: 11,071 tracks (11,045 in W9) | the base's routes; the frozen check counts 82 nets rerouted, 70 of them the change's and 12 released neighbours | route log; frozen |
+| electrical | slew 0.5 ns, capacitance and fanout limits | 0 pins over | 0 pins over | 0 pins over | sign-off electrical |
 | antennas | no violation | 0 nets | 0 nets | 0 nets | sign-off antenna |
 | clock tree | propagated, near-mean arrival at port registers | core_clk mean arrival 4.96 ns at ss, worst clock slew 138 ps | 4.99 ns, 118 ps | 4.96 ns, 138 ps | sign-off clocks |
 | static IR drop | 3% per rail | 0.042%, an estimate | 0.042%, an estimate | 0.042%, an estimate | sign-off ir |
 | power |  | 130.8 mW on the workload at tt, an estimate | 130.7 mW, an estimate | 130.8 mW, an estimate | sign-off power |
 | coverage, mutants |  | lines 98.4%, branches 96.3%; mutants 28 of 30, 19 of 20 | lines 98.6%, branches 96.7%; mutants 28 of 30, 18 of 20 in control | lines 98.4%, branches 96.3%; mutants 28 of 30, 19 of 20 | sign-off coverage, mutants |
 | DRC, LVS | clean | 0 DRC violations, LVS clean; macros as black boxes | 0 DRC violations, LVS clean | 0 DRC violations, LVS clean; only routing layers differ from the base's GDS (li1, mcon, met1 to met4, via to via3) | sign-off drc, lvs |
-| routed cells |  | 53,282 cells, 542,629 um2, the spare cells included | 57,543 cells, 566,540 um2 | the base's | sign-off placement |
+| routed cells |  | 53,330 cells, 542,978 um2, the spare cells included | 57,591 cells, 566,889 um2 | the base's | sign-off placement |
 
-K9 is the round of whole sign-off runs of base and cw with their spare cells
-on the layout files of commit a28a1a4, E1 the sign-off of revision m1 on the same files; R7
+K12 is the round of whole sign-off runs of base and cw with their bank
+clusters on the layout files of commit 7a9a576, E3 the sign-off of revision m1 on the same
+files; K9 the round before the bank clusters (commit a28a1a4); R7
 and W9 are the runs of release 1.1 without spare cells, whose figures the
 records compare. R7 was the whole sign-off run of the base on commit 9652f12, W9 that of cw on
 commit 9881e8b. The release commit 55c2a69, on which cw starts from the base's saved
@@ -131,42 +148,60 @@ Done and checked:
 from a report, a review or a failing test, written in its commit. There has
 been none.
 
-- spare cell clusters in both revisions (`flow/spares.tcl`), held to the plan
-  by the floorplan check, whose test fails on a layout with a cluster removed;
+- spare cell clusters in both revisions: 55 by density in the place stage
+  (`flow/spares.tcl`) and three beside the counter and interrupt registers
+  in the fill of the routed layout (`flow/bank_spares.tcl`), held to the plan
+  by the floorplan and routed checks, whose tests fail on a layout with a
+  cluster removed and on a bank cluster with the window mix;
   the ID register's revision field from one tie cell a bit;
 - revision m1: the interrupt's specification, RTL patch, model, cases and
   bench patch (`eco/m1/`; the bench's new run passes, and seven faulty RTL
   copies each fail it), its review (doc/design_review.rst, M1 to M10), and
   the change in metal by `flow/metal_eco.tcl` and the mapping
-  `eco/m1/mapping.tsv` on the base's routed database, whose frozen check
-  passes with no cell added, removed, moved or resized;
-- the own checks after the sign-off runs of K9 and E1 (`make own-checks`):
-  in each revision the four-state reset check, the floorplan and routed
-  checks (92 passed each), the scan shift simulation of the routed netlist,
-  its proof against the revision's RTL (equivalent), the throughput check
-  (16,872 cycles, limit 17,065) and the views check (16 passed) pass, and for
-  base the tests of the routed and views checks, for cw the unit tests (14
-  and 3 passed) and the test of its start from the base. The model checks of
-  the mutants failed in their first run (18 of 21: the fabric jobs lacked the
-  strap module) and passed 21 of 21 in each revision after the fix. m1's own
-  checks pass in full, its layer comparison included.
+  `eco/m1/mapping.tsv` on the base's routed database, routed in a session of
+  its own that holds every other net's wiring (`flow/metal_eco_route.tcl`),
+  whose frozen check passes with no cell added, removed, moved or resized;
+- the own checks of the release clone's `make signoff` (after the sign-off
+  runs of each revision): in each revision the four-state reset check, the
+  floorplan and routed checks (92 passed each), the scan shift simulation of
+  the routed netlist (12 chains, 0 wrong bits), its proof against the
+  revision's RTL (equivalent), the throughput check (16,872 cycles, limit
+  17,065), the views check (16 passed) and the model checks of the mutants
+  (21 passed) pass, and for base the tests of the routed and views checks,
+  for cw the unit tests (14 and 3 passed) and the test of its start from the
+  base. m1's own checks of that run failed its routed-netlist proof (no
+  hints folder: m1's synthesis was not built); in the second run all of
+  m1's own checks pass, its proof (equivalent) and layer comparison
+  included ([record](runs/release.rst)).
 
 Open:
 
-- revision m1 is not signed off: 17 pins on four nets miss the 0.5 ns slew
-  target at ss. Two are the sequencer's counter bits 11 and 9 (0.662 and
-  0.588 ns), whose `sdfxtp_1` flops cannot take the branch to the nearest
-  cluster within the target; the others are a `nor4_1` output inside
-  cluster 8 (0.564 ns) and the new enable flop's output to cluster 9
-  (0.512 ns) ([record](runs/metal_change.rst));
-- release 1.2 is not built, since m1 is not signed off;
+- revision m1 routes only its own nets but for 12 neighbours that the
+  routing session released where their wires left the change's spare cells
+  no track (82 nets rerouted, 70 of them the change's); with every other net
+  held, its first routes on K9's clusters went round the held wires and
+  missed the slew target (run E2, 19 pins), and E1, whose router moved 134
+  neighbours, missed it too (17 pins) ([record](runs/metal_change.rst));
+- the mapping names nets and cells of K12's base by their names in its
+  routed netlist (such as a repair buffer on `hwdata[3]`), so a base laid out
+  again needs the mapping checked against it before the change is rebuilt;
+- the interrupt registers' bank cluster stands where the fill left room,
+  its cells up to 36 um (base) and 50 um (cw) from the flops' centre, since
+  the fill beside them is thin;
+- the duplicates scan lists `flow/bank_spares.tcl`'s tie wiring of a cluster
+  as the same shape as `flow/spares.tcl`'s (11 lines), the spare parser of
+  the floorplan check as that of the views check, and the closing block of
+  `flow/metal_eco.tcl` as that of `flow/eco.tcl`; one procedure could serve
+  each pair, but changing `spares.tcl` reruns the place stage of both
+  layouts, so it waits for the next change to the base;
 - revision cw does not carry the gather-error interrupt;
 - the m1 bench's run with a saturated count (2,736 tiles, 222 s) is run by
   hand only, outside the sign-off bench and CI; only it would catch an RTL
   that ignores a count of 0xFFFF;
 - global routing overflows in the two spine channels in both layouts
-  (20,386 tracks at the route stage in K9 with the spare cells, 19,971 in R7
-  without them, 11,071 in cw's K9 and 11,045 in W9, 18,824 in R4; the
+  (20,386 tracks at the route stage in K9 and K12 with the spare cells,
+  19,971 in R7 without them, 11,071 in cw's K9 and K12 and 11,045 in W9,
+  18,824 in R4; the
   diodes at the SRAM inputs raised it from 10,120 in R6), so the target of a global route without overflow is not met; the
   route stage accepts the congested routes, with the reason in the flow
   settings, and detailed routing closes clean (`signoff/pending`, review L2);
@@ -204,7 +239,10 @@ no revision: the clock trees, routing, ECO and GDS, the routed checks,
 the proofs of the routed netlists, the views and the tests of the routed and
 views checks on bad inputs are left to `make signoff`, to keep CI near 20
 minutes. In clean clones with an empty home folder, `.ci/run` passed all 26
-steps in 1,153 s (commit f54f446, beside the m1 model checks), and the 23
+steps in 2,062 s at commit 9a4b035 and in 1,656 s at commit 86ae22c, both
+beside the release 1.2 sign-off runs and at a lower priority, so over the 20
+minutes; alone it would be near the 1,153 s of commit f54f446 (beside the m1
+model checks), and the 23
 steps before m1's in 1,024 s (commit a8dcb7a), 1,184 s (commit dcf8c24,
 beside other jobs) and 950 s (commit 54f4c8a, beside the release 1.1 build)
 on this machine's 15 cores. A run on commit b65933d failed two steps, the
