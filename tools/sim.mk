@@ -14,3 +14,7 @@ gate_sim = $(POPPY) sim --top $(1) -nospecify $(CELL_SIM_FILES) $(2) $(3) > $(4)
 
 # $(call rtl_sim,TOP,FILES,PLUSARGS,LOG): the RTL in four states with the kit's SRAM models
 rtl_sim = $(POPPY) sim --top $(1) $(CELL_SIM_FILES) $(SRAM_SIM_FILES) $(2) $(3) > $(4) 2>&1
+
+# $(call bench_sim,TOP,FILES,PLUSARGS,LOG): the RTL and its testbench in four states, with the SRAM
+# models among FILES
+bench_sim = $(POPPY) sim --top $(1) $(CELL_SIM_FILES) $(2) $(3) > $(4) 2>&1
