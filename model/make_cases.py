@@ -127,6 +127,14 @@ def case_saturated():
                 words=False)
 
 
+def case_late_error():
+    # gather 47 is the last of the volume (group 5, transmit 3 of tile 1) and its
+    # tlast comes early, so the count of 1 is made while the last tile loads
+    config = Config(**flat_probe(160, 19, (0, 5, 30, 35)), **longitudinal(),
+                    volume_origin=(-150, -40, 180), voxel_step=(24, 24, 24), tiles=(2, 1, 1), window_start=252)
+    return dict(config=config, seed=0x1A7E0047, shift=1, stale=0, events=[Event(47, EARLY_TLAST, beat=300)])
+
+
 CASES = {
     "workload": case_workload,
     "single": case_single,
@@ -135,14 +143,15 @@ CASES = {
     "edges": case_edges,
 }
 
-# revision cw runs every case of the base revision and the sign coherence case
-CW_CASES = dict(CASES, coherence=case_coherence)
-CW_FOLDER = "cw"
-
 # revision m1 runs every case of the base revision and a run whose gather error
 # count saturates; the voxel words of that run are not modelled
 M1_CASES = dict(CASES, saturated=case_saturated)
 M1_FOLDER = "m1"
+
+# revision cw adds the sign coherence case and, for its gather-error interrupt,
+# the saturated count and a run whose only error is in its last gather
+CW_CASES = dict(CASES, coherence=case_coherence, late_error=case_late_error, saturated=case_saturated)
+CW_FOLDER = "cw"
 
 
 def expected(case, time_function=None, revision="base"):
@@ -165,7 +174,7 @@ def case_files(case, result, revision="base"):
     tiles = len(model.tile_order(config))
     params = [case["seed"], tiles, len(writes), len(result.voxels), case["stale"], len(case["events"]),
               result.oow_count, result.gather_errors, case["shift"]]
-    if revision == "m1":
+    if model.has_gather_interrupt(revision):
         params += [model.irq_status_after_run(result.gather_errors, revision), model.IDS[revision],
                    model.INTERRUPT_BITS[revision]]
     return {

@@ -214,18 +214,22 @@ def focal_sample(samples, transmit_time, receive_time, window_start):
 # revisions and their interrupt bits
 
 REVISIONS = ("base", "cw", "m1")
-IDS = {"base": 0x48544D01, "cw": 0x48544D02, "m1": 0x48544D11}
+IDS = {"base": 0x48544D01, "cw": 0x48544D12, "m1": 0x48544D11}
 DONE = 0x1
 ABORTED = 0x2
 LOST = 0x4
 GATHER_ERROR = 0x8
-INTERRUPT_BITS = {"base": 0x7, "cw": 0x7, "m1": 0xF}
+INTERRUPT_BITS = {"base": 0x7, "cw": 0xF, "m1": 0xF}
 GATHER_ERRORS_MAX = 0xFFFF
+
+
+def has_gather_interrupt(revision):
+    return revision in ("cw", "m1")
 
 
 def irq_status_after_run(gather_errors, revision):
     flags = DONE
-    if revision == "m1" and gather_errors != 0:
+    if has_gather_interrupt(revision) and gather_errors != 0:
         flags |= GATHER_ERROR
     return flags
 
@@ -255,7 +259,7 @@ class Interrupts:
         set_bits = 0
         if move == "done_wait":
             self.gather_errors = min(count, GATHER_ERRORS_MAX)
-            if self.revision == "m1" and self.gather_errors != 0:
+            if has_gather_interrupt(self.revision) and self.gather_errors != 0:
                 set_bits = GATHER_ERROR
         elif move == "done":
             set_bits = DONE

@@ -88,7 +88,12 @@ def wrapping_gather_errors(beats, count):
     return errors & 0xFFFF
 
 
+def m1_only_interrupt(revision):
+    return revision == "m1"
+
+
 MUTANTS = {
+    "m1-only": ("has_gather_interrupt", m1_only_interrupt),
     "clear-wins": ("interrupt_edge", clearing_interrupt_edge),
     "wrap-errors": ("count_gather_errors", wrapping_gather_errors),
     "unmarked": ("focal_sample", unmarked_focal_sample),
@@ -322,74 +327,103 @@ def test_run():
         raise AssertionError("a short stream must raise")
 
 
-# revision m1
+# gather-error interrupt of revisions m1 and cw
 
-def test_m1_run_flags():
-    assert model.irq_status_after_run(0, "m1") == DONE
-    assert model.irq_status_after_run(5, "m1") == DONE | GATHER_ERROR
-    assert model.irq_status_after_run(0xFFFF, "m1") == DONE | GATHER_ERROR
-    for revision in ("base", "cw"):
-        assert model.irq_status_after_run(5, revision) == DONE
-        assert model.irq_status_after_run(0xFFFF, revision) == DONE
-    assert model.IDS["m1"] == 0x48544D11 and model.INTERRUPT_BITS["m1"] == 0xF
+def test_interrupt_run_flags():
+    """Fails with --mutant m1-only."""
+    for revision in ("m1", "cw"):
+        assert model.irq_status_after_run(0, revision) == DONE
+        assert model.irq_status_after_run(1, revision) == DONE | GATHER_ERROR
+        assert model.irq_status_after_run(5, revision) == DONE | GATHER_ERROR
+        assert model.irq_status_after_run(0xFFFF, revision) == DONE | GATHER_ERROR
+        assert model.INTERRUPT_BITS[revision] == 0xF
+    assert model.irq_status_after_run(5, "base") == DONE
+    assert model.irq_status_after_run(0xFFFF, "base") == DONE
+    assert model.INTERRUPT_BITS["base"] == 0x7
+    assert model.IDS == {"base": 0x48544D01, "cw": 0x48544D12, "m1": 0x48544D11}
 
 
-def test_m1_saturated_count():
+def test_revision_field():
+    """Fails with --mutant m1-only."""
+    for revision, identity in model.IDS.items():
+        assert identity >> 8 == 0x48544D
+        assert ((identity >> 4) & 0xF != 0) == model.has_gather_interrupt(revision), revision
+        assert (model.INTERRUPT_BITS[revision] & GATHER_ERROR != 0) == model.has_gather_interrupt(revision), revision
+
+
+def test_saturated_count():
     """Fails with --mutant wrap-errors."""
     beats = model.stream(1, 0, 0, 7, [Event(2, EARLY_TLAST_FROM, beat=4)])
     assert model.count_gather_errors(beats, 7) == 5
     beats = list(model.stream(1, 0, 0, 3, [Event(0, EARLY_TLAST_FROM, beat=0), Event(1, EARLY_TLAST, beat=9)]))
     assert [beat[1] for beat in beats] == [True] + [False] * 9 + [True, True]
-    case = make_cases.case_saturated()
-    result = make_cases.expected_counters(case)
+    for cases in (make_cases.M1_CASES, make_cases.CW_CASES):
+        case = cases["saturated"]()
+        result = make_cases.expected_counters(case)
+        gathers = model.GATHERS_PER_TILE * len(model.tile_order(case["config"]))
+        assert gathers > 0xFFFF and gathers & 0xFFFF != 0xFFFF
+        assert result.gather_errors == 0xFFFF
+    for revision in ("m1", "cw"):
+        assert model.irq_status_after_run(0xFFFF, revision) == DONE | GATHER_ERROR
+
+
+def test_cw_late_error():
+    """Fails with --mutant m1-only."""
+    case = make_cases.CW_CASES["late_error"]()
     gathers = model.GATHERS_PER_TILE * len(model.tile_order(case["config"]))
-    assert gathers > 0xFFFF and gathers & 0xFFFF != 0xFFFF
-    assert result.gather_errors == 0xFFFF
-    assert model.irq_status_after_run(result.gather_errors, "m1") == DONE | GATHER_ERROR
+    assert [event.gather for event in case["events"]] == [gathers - 1]
+    beats = model.stream(case["seed"], case["shift"], case["stale"], gathers, case["events"])
+    assert model.count_gather_errors(beats, gathers - 1) == 0
+    result = make_cases.expected(case, revision="cw")
+    assert result.gather_errors == 1
+    assert model.irq_status_after_run(result.gather_errors, "cw") == DONE | GATHER_ERROR
+    committed = read_hex(os.path.join(ROOT, "tests", "cases", "cw", "late_error", "params.hex"))
+    assert [int(line, 16) for line in committed[7:]] == [1, 1, DONE | GATHER_ERROR, 0x48544D12, 0xF], committed
 
 
-def test_m1_interrupt_order():
-    """Fails with --mutant clear-wins."""
-    registers = model.Interrupts("m1")
+def test_interrupt_order():
+    """Fails with --mutant clear-wins and with --mutant m1-only."""
+    for revision in ("m1", "cw"):
+        registers = model.Interrupts(revision)
 
-    # set and write of one in one cycle: the set wins, the next write clears
-    registers.step(move="done_wait", count=3, clear=GATHER_ERROR)
-    assert registers.status == GATHER_ERROR and registers.gather_errors == 3
-    registers.step(clear=GATHER_ERROR)
-    assert registers.status == 0
+        # set and write of one in one cycle: the set wins, the next write clears
+        registers.step(move="done_wait", count=3, clear=GATHER_ERROR)
+        assert registers.status == GATHER_ERROR and registers.gather_errors == 3, revision
+        registers.step(clear=GATHER_ERROR)
+        assert registers.status == 0
 
-    # DONE comes on a later edge and each bit is cleared by its own write
-    registers.step(move="done_wait", count=1)
-    registers.step()
-    registers.step(move="done")
-    assert registers.status == DONE | GATHER_ERROR
-    registers.step(clear=DONE)
-    assert registers.status == GATHER_ERROR
-    registers.step(clear=0)
-    assert registers.status == GATHER_ERROR
-    registers.step(move="done_wait", count=0)
-    assert registers.status == GATHER_ERROR and registers.gather_errors == 0
-    registers.step(clear=GATHER_ERROR)
-    assert registers.status == 0
+        # DONE comes on a later edge and each bit is cleared by its own write
+        registers.step(move="done_wait", count=1)
+        registers.step()
+        registers.step(move="done")
+        assert registers.status == DONE | GATHER_ERROR
+        registers.step(clear=DONE)
+        assert registers.status == GATHER_ERROR
+        registers.step(clear=0)
+        assert registers.status == GATHER_ERROR
+        registers.step(move="done_wait", count=0)
+        assert registers.status == GATHER_ERROR and registers.gather_errors == 0
+        registers.step(clear=GATHER_ERROR)
+        assert registers.status == 0
 
-    # irq follows status and enable one edge late
-    registers.step(move="done_wait", count=70000)
-    assert registers.gather_errors == 0xFFFF and registers.status == GATHER_ERROR
-    registers.step(enable=GATHER_ERROR)
-    assert registers.irq == 0
-    registers.step()
-    assert registers.irq == 1
-    registers.step(clear=GATHER_ERROR)
-    assert registers.irq == 1
-    registers.step()
-    assert registers.irq == 0
+        # irq follows status and enable one edge late
+        registers.step(move="done_wait", count=70000)
+        assert registers.gather_errors == 0xFFFF and registers.status == GATHER_ERROR
+        registers.step(enable=GATHER_ERROR)
+        assert registers.irq == 0
+        registers.step()
+        assert registers.irq == 1
+        registers.step(clear=GATHER_ERROR)
+        assert registers.irq == 1
+        registers.step()
+        assert registers.irq == 0
 
-    # aborted and lost runs copy nothing
-    registers.step(move="aborted")
-    registers.step(move="lost")
-    assert registers.status == ABORTED | LOST and registers.gather_errors == 0xFFFF
-    registers.fabric_reset()
-    assert (registers.status, registers.enable, registers.gather_errors, registers.irq) == (0, 0, 0, 0)
+        # aborted and lost runs copy nothing
+        registers.step(move="aborted")
+        registers.step(move="lost")
+        assert registers.status == ABORTED | LOST and registers.gather_errors == 0xFFFF
+        registers.fabric_reset()
+        assert (registers.status, registers.enable, registers.gather_errors, registers.irq) == (0, 0, 0, 0)
 
     # the base revision keeps bit 3 at zero
     base = model.Interrupts("base")
