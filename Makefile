@@ -274,6 +274,26 @@ throughput: $(RTL_FILES) $(DESIGN_JSON)
 	$(PYTHON) tests/throughput/check_throughput.py --build $(BUILD)/throughput --design $(DESIGN_JSON) \
 	  --top $(REVISION_SRC)rtl/harpy_tfm.sv
 
+# the gather_saturated run of the revision's testbench, which reads its case from the project root:
+# 65,664 gather errors must hold GATHER_ERRORS at 0xFFFF and set GATHER_ERROR
+SATURATED_CASE := tests/cases/$(REVISION)/saturated
+SATURATED_DIR := $(BUILD)/saturated
+bench_field = $(shell $(PYTHON) -c 'import json,sys; value = json.load(open(sys.argv[1]))["bench"][sys.argv[2]]; \
+  print(value if isinstance(value, str) else " ".join(value))' $(DESIGN_JSON) $(1))
+
+# The SRAMs are the unit tests' stand-ins, because the kit's models print every access, which over
+# 46 million core cycles would fill tens of gigabytes of log.
+.PHONY: gather-saturated
+gather-saturated: $(RTL_FILES) $(DESIGN_JSON)
+	@for file in params config events expect; do \
+	  test -s $(SATURATED_CASE)/$$file.hex || { echo "gather-saturated: $(SATURATED_CASE)/$$file.hex is missing"; exit 1; }; \
+	done
+	@mkdir -p $(SATURATED_DIR)
+	$(call bench_sim,$(call bench_field,top),$(REVISION_SRC)tests/units/sram_models.sv $(RTL_FILES) $(call bench_field,files), \
+	  +test=gather_saturated +watchdog_us=800000,$(SATURATED_DIR)/run.log) || { tail -20 $(SATURATED_DIR)/run.log; exit 1; }
+	@grep -E '^saturated count:|ERROR|^BENCH' $(SATURATED_DIR)/run.log | head -20
+	@grep -qx 'BENCH PASS' $(SATURATED_DIR)/run.log && ! grep -q 'BENCH FAIL' $(SATURATED_DIR)/run.log
+
 # every stage to GDS, the whole sign-off and the project's own checks; each stage restarts only
 # when the content of its inputs has changed, and every check runs even when one before it fails
 # the coherence-weighting revision has a configuration of its own, with its frozen table
@@ -318,9 +338,10 @@ ifeq ($(REVISION),m1)
 # the sign-off's size, equivalence and gate-level checks read m1's own synthesized netlist, which its
 # layout, made on the base's database, does not need (a clean clone's make signoff stopped there)
 signoff-revision: $(SYNTH_NETLIST)
-OWN_CHECKS := xcheck check-routed scan-sim-routed prove-final throughput check-views mutant-model-check compare-layers
+OWN_CHECKS := xcheck check-routed scan-sim-routed prove-final throughput check-views mutant-model-check compare-layers \
+  gather-saturated
 else ifneq ($(REVISION),base)
-OWN_CHECKS += units-revision test-from-base
+OWN_CHECKS += units-revision test-from-base gather-saturated
 else
 OWN_CHECKS += test-check-routed test-check-views
 endif
