@@ -543,6 +543,132 @@ metal.
      - The change is made and judged on the routed database.
      - the run record of the metal change
 
+Gather-error interrupt of revision cw
+-------------------------------------
+
+Revision ``cw`` takes the gather-error interrupt of ``m1`` into its RTL. Its
+register file is that of ``m1`` but for the revision field, so the review
+worked the cases in which the two differ, those in which the weight unit
+stands between the last accumulation of a run and ``run_fin``. They were
+worked cycle by cycle on ``fabric_clk`` and ``core_clk`` against the
+requirements, the interface specification (Run state, Counters, Abort,
+Interrupt for gather errors, Resets, Requests that meet), the
+specification's sections on sign coherence weighting, the voxel drain and
+metal changes, and the findings of the m1 review. The m1 testbench was run
+in the simulator on the RTL of ``cw`` with the cases of ``cw``: 11 of its 12
+runs passed, and ``gather_irq`` failed one check (G1). Its ``registers`` and
+``gather_irq`` runs on the synthesized netlist of ``cw``, without cell
+delays, gave the same results, and its run of a saturated count passed
+(65,664 gathers). A run written for the review, kept outside the repository,
+adds monitors on the RTL at every ``run_fin`` rise and every copy. It passed
+at seeds 3, 41 and 77, and failed on two faults put in to try it (a drain
+that reports done at its 64th result, and a set from the count copied
+before).
+
+These held. ``run_fin`` rises at the second ``core_clk`` edge after the edge
+that transfers the last beat of the volume, with the drain, its pair
+register and the weight unit empty and ``voxel_tvalid`` low, and the copy
+follows two to three fabric periods later, so GATHER_ERROR never comes
+before the last voxel (40 copies, none with a voxel held). A gather error in
+the last gather of the last tile is counted at its early ``gather_tlast`` or
+at beat 511, long before ``run_fin``: GATHER_ERRORS read 1 and GATHER_ERROR
+was set, also with the writer ready in 30% of cycles, and no error pulse
+came after ``run_fin``. An ABORT while the weight unit held a voxel of the
+last packet, timed across the unit's 15 steps (45 runs a seed, each step
+seen by the core at seeds 41 and 77), completed the packet with the right
+words and ended ABORTED alone with the count kept. An ABORT in each of the
+16 fabric cycles after voxel 62 ended ABORTED with the count kept (10) or
+DONE with GATHER_ERROR and the new count (6). A core reset alone at each
+unit step, with GATHER_ERROR set and enabled, never lowered ``irq``, and a
+transfer in the first cycle after its release read LOST and GATHER_ERROR,
+the enable, the copied count and 0x48544D12. A fabric reset alone at each
+unit step lowered ``irq``, a transfer in the first cycle after its release
+read zeros and 0x48544D12 or wrote ``IRQ_ENABLE`` with effect, a START then
+got ERROR, and the core finished the packet with the right words and went
+idle with no interrupt. The spare clusters (G5) were only reasoned from the
+flow's rule, on no layout of this RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - G1
+     - The m1 bench times its copy windows and its ABORT sweep from the first
+       beat of the last packet. In ``cw`` that packet takes 15 core cycles a
+       voxel, so the copy came at read 592 of the 600-read window (41 in
+       ``m1``), and ABORTs written 30 to 45 fabric cycles after that beat
+       gave 16 ABORTED and no DONE, failing the sweep.
+     - medium
+     - Time the windows and the sweep from the last voxels of the run. Swept
+       from voxel 62, the review's run saw both outcomes within 16 fabric
+       cycles.
+     - the cw bench (gather_irq)
+   * - G2
+     - The bench of ``cw`` still expects ``ID`` 0x48544D02 and
+       ``IRQ_ENABLE`` bits 2:0. On the new RTL its ``registers`` run gave 3
+       errors and ``reset_both`` 1, and the testbench's own description
+       still names 0x48544D02.
+     - medium
+     - Expect 0x48544D12 and bits 3:0, and take the m1 bench's interrupt
+       run into the bench of ``cw``.
+     - the cw bench (registers, reset_both, gather_irq)
+   * - G3
+     - The interface does not say that DONE and GATHER_ERROR wait for the
+       voxel stream. A writer that holds ``voxel_tready`` low holds back
+       both, and in ``cw`` the copy came 592 fabric cycles after the first
+       beat of the last packet, against 41 in ``m1``.
+     - low
+     - None to the design. The interface states that both bits follow the
+       transfer of the last beat of the volume, ``run_fin`` two core edges
+       after it and the copy two to three fabric periods after that.
+     - the cw bench (late error with the writer stalled)
+   * - G4
+     - The specification gives the new bits of ``cw`` the ungated
+       ``fabric_clk``. Synthesis of ``cw`` puts all four ``IRQ_ENABLE``
+       bits behind an inferred clock gate, because the register now reaches
+       the width at which it infers one (the three bits of the base have
+       none). ``IRQ_STATUS`` and ``irq`` stay ungated. The gate opens on the
+       ``IRQ_ENABLE`` write, so the fault of M1 cannot arise.
+     - low
+     - None to the design. The specification says that ``IRQ_ENABLE`` takes
+       an inferred gate and that the new flops are in the chains, so the
+       masks of ``m1`` do not apply.
+     - the sign-off's equivalence and gate-level runs of cw; the cw bench
+       (registers, gather_irq)
+   * - G5
+     - The specification gives the register file seven interrupt flops and
+       three bank clusters. In ``cw`` the interrupt bank has nine flops, so
+       the rule of one cluster for each eight flops gives it two, and
+       ``cw`` four bank clusters. Not run on a layout.
+     - low
+     - The specification gives the counts of each revision.
+     - the routed check of cw against its spare plan
+   * - G6
+     - The crossing reason for the counters names only the copy. In ``m1``
+       and ``cw`` the count-not-zero of ``gather_errors`` also sets
+       ``IRQ_STATUS`` bit 3 at the copy edge, and the specification's
+       section on ``cw`` does not give the reason that M7 gives for ``m1``.
+     - low
+     - The crossing reason names the set, and the section on ``cw`` refers
+       to the reason in the section on ``m1``.
+     - the sign-off's crossings check of cw
+   * - G7
+     - A missing ``gather_tlast`` on the last gather of a volume is counted
+       at beat 511, but the loader then discards beats through the next
+       ``gather_tlast`` also after the run has ended. With 3,000 extra beats
+       the block took 1,808 while the core was idle, although the interface
+       keeps ``gather_tready`` low while idle. The base and ``m1`` do the
+       same.
+     - low
+     - None to the design. The interface names the discard as an exception
+       to ``gather_tready`` low while idle.
+     - the cw bench (missing tlast on the last gather)
+
 Testbench
 ---------
 

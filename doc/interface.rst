@@ -123,8 +123,10 @@ specification's processing order, 24 a tile.
 
 ``gather_tready`` is low while the core is in reset, from the assertion of
 ``core_rst_n`` on, while the core is idle, and while the block has no room for
-the next beat. The
-block never lowers ``gather_tready`` to end a gather early.
+the next beat. One exception applies to the idle core: a gather that had no
+``gather_tlast`` on beat 511 is discarded up to the next beat with
+``gather_tlast``, and this goes on after the run has ended. The block never
+lowers ``gather_tready`` to end a gather early.
 
 Volume start
 ~~~~~~~~~~~~
@@ -187,9 +189,9 @@ zero and ignore writes. Configuration fields of 16 bits take
    * - 0x000
      - ``ID``
      - RO
-     - 0x48544D01 (``base``), 0x48544D02 (``cw``), 0x48544D11 (``m1``)
+     - 0x48544D01 (``base``), 0x48544D12 (``cw``), 0x48544D11 (``m1``)
      - bits 31:8 the block identity 0x48544D, bits 7:0 the revision field:
-       bits 7:4 the metal step and 3:0 the revision; 0x01 ``base``, 0x02
+       bits 7:4 the change step and 3:0 the revision; 0x01 ``base``, 0x12
        ``cw``, 0x11 ``m1``
    * - 0x004
      - ``CONTROL``
@@ -207,13 +209,13 @@ zero and ignore writes. Configuration fields of 16 bits take
      - ``IRQ_STATUS``
      - R/W1C
      - 0
-     - bit 0 DONE, bit 1 ABORTED, bit 2 LOST; in ``m1`` also bit 3
-       GATHER_ERROR
+     - bit 0 DONE, bit 1 ABORTED, bit 2 LOST; in ``m1`` and ``cw`` also
+       bit 3 GATHER_ERROR
    * - 0x010
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - bits 2:0, as ``IRQ_STATUS``; bits 3:0 in ``m1``
+     - bits 2:0, as ``IRQ_STATUS``; bits 3:0 in ``m1`` and ``cw``
    * - 0x014
      - ``OOW_COUNT``
      - RO
@@ -423,13 +425,16 @@ and the rest of the voxel packet in flight, so it depends on both neighbours. BU
 set until ``run_ack`` is seen low, also after a fabric reset, so a new START
 can never meet a core that is still aborting.
 
-Interrupt for gather errors (revision m1)
------------------------------------------
+Interrupt for gather errors
+---------------------------
 
-In revision ``m1`` a run that completes with gather errors raises an
-interrupt of its own, so that firmware learns of a corrupted acquisition
-before it uses the volume. In ``base`` and ``cw`` bit 3 of ``IRQ_STATUS``
-and ``IRQ_ENABLE`` reads 0 and ignores writes.
+In revisions ``m1`` and ``cw`` a run that completes with gather errors
+raises an interrupt of its own, so that firmware learns of a corrupted
+acquisition before it uses the volume. The two revisions behave alike in
+every point below. In ``base`` bit 3 of ``IRQ_STATUS`` and ``IRQ_ENABLE``
+reads 0 and ignores writes. Firmware knows from ``ID`` alone whether the
+interrupt exists: it does where bits 7:4 (the change step) are not 0, which
+holds for 0x48544D11 and 0x48544D12 and for no release without it.
 
 * ``IRQ_STATUS`` bit 3 GATHER_ERROR is set in the fabric cycle in which the
   run state moves from RUN to DONE_WAIT, which is the cycle in which the
@@ -445,6 +450,13 @@ and ``IRQ_ENABLE`` reads 0 and ignores writes.
   before DONE, never in the same cycle; each is cleared by its own bit.
 * Where the setting of GATHER_ERROR and a write of 1 to bit 3 fall in one
   cycle, the bit is set (the set wins), as for the other bits.
+* DONE and GATHER_ERROR follow the transfer of the last beat of the volume
+  (``voxel_tlast`` of its last packet). ``run_fin`` rises at the second
+  ``core_clk`` edge after that beat, and the counters are copied two to
+  three ``fabric_clk`` periods later, so a writer that holds
+  ``voxel_tready`` low holds back both bits. An ABORT or a core reset in
+  that time ends the run ABORTED or LOST, although every voxel has been
+  sent.
 * ``IRQ_ENABLE`` bit 3 enables GATHER_ERROR into ``irq``. ``irq`` is the
   output of a flop, one fabric cycle after any bit of ``IRQ_STATUS AND
   IRQ_ENABLE`` is set; an enable written while GATHER_ERROR is set raises
@@ -456,7 +468,7 @@ and ``IRQ_ENABLE`` reads 0 and ignores writes.
   seen in DONE_WAIT ends the run with DONE as in the base, and GATHER_ERROR
   stays as set on entering DONE_WAIT. A fabric reset clears both bits at
   once; a transfer in the first fabric cycle after its release reads both as
-  0 and ``ID`` as 0x48544D11. A transfer in the first cycle after the core
+  0 and ``ID`` as 0x48544D11 (``m1``) or 0x48544D12 (``cw``). A transfer in the first cycle after the core
   reset's release reads them unchanged.
 
 Resets
@@ -512,10 +524,10 @@ Requests that meet
        clears when the core is idle
    * - core reset and a START, ABORT or end of the run in the same cycle
      - LOST when the state was REQ or RUN
-   * - in ``m1``, the setting of GATHER_ERROR and a write of 1 to
-       ``IRQ_STATUS`` bit 3
+   * - in ``m1`` and ``cw``, the setting of GATHER_ERROR and a write of 1
+       to ``IRQ_STATUS`` bit 3
      - GATHER_ERROR is set
-   * - in ``m1``, end of the volume and fabric reset
+   * - in ``m1`` and ``cw``, end of the volume and fabric reset
      - as in the base, and GATHER_ERROR is not set: no counters are copied
    * - two requests on one memory
      - as the specification's table of requests that meet on one memory

@@ -724,8 +724,12 @@ included.
 Revision field
 ~~~~~~~~~~~~~~
 
-``ID`` bits 7:0 are the revision field: bits 7:4 the metal step, 0 for a
-layout of its own, and bits 3:0 the revision. ``tfm_id_strap`` makes each
+``ID`` bits 7:0 are the revision field: bits 7:4 the change step and bits
+3:0 the revision. The change step counts the changes of function made to a
+revision after its first release, in metal or in its RTL, and is 0 for a
+revision as first laid out. Step 1 of every revision is the gather-error
+interrupt, so firmware takes bits 7:4 not equal to 0 to mean that
+``IRQ_STATUS`` and ``IRQ_ENABLE`` have bit 3. ``tfm_id_strap`` makes each
 bit from a tie cell of its own (``sky130_fd_sc_hd__conb_1``), from its high
 output for a 1 and its low output for a 0. Synthesis and layout keep the
 eight cells, and the read logic takes each bit as a signal, so a metal change
@@ -736,13 +740,13 @@ moves a bit by moving its wire from one output of the cell to the other.
 
    * - revision
      - ``ID``
-     - metal step, revision
+     - change step, revision
    * - ``base``
      - 0x48544D01
      - 0, 1
    * - ``cw``
-     - 0x48544D02
-     - 0, 2
+     - 0x48544D12 (0x48544D02 in release 1.2)
+     - 1, 2 (the interrupt in the RTL, laid out again)
    * - ``m1``
      - 0x48544D11
      - 1, 1 (the base's layers)
@@ -760,7 +764,8 @@ interface specification (Register map, Interrupt for gather errors). The
 change is made on the base's routed database from the spare cells nearest
 the register file and from the tie cell of ``ID`` bit 4; its two new register
 bits are spare flops on ``fabric_clk``, outside the scan chains. Revision
-``cw`` does not carry this change.
+``cw`` carries the same change in its RTL (section "Gather-error interrupt
+in revision cw").
 
 The set reads the core's ``gather_errors`` bits, as the copy into
 ``GATHER_ERRORS`` does, through the count-not-zero gates and then the copy
@@ -843,6 +848,37 @@ routed netlist, named in the change's mapping beside its script.
      - none
      -
      - its tie cell's high output in place of the low one
+
+Gather-error interrupt in revision cw
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision ``cw`` had not shipped when ``m1`` was released, so it takes the
+gather-error interrupt in its RTL and is laid out again in the base outline
+with every pin unchanged. The register behaviour is that of ``m1`` in every
+point (interface specification, Interrupt for gather errors), and ``ID``
+reads 0x48544D12, change step 1 of revision 2. The change is the same edit of
+the register file as ``m1``'s, carried beside the weighting: ``IRQ_STATUS``
+and ``IRQ_ENABLE`` widen to four bits, and bit 3 of the status is set in the
+cycle in which the run state moves from RUN to DONE_WAIT when the core's
+count is not zero, which is the cycle of the copy.
+
+The run state leaves RUN only on ``run_fin``, which the sequencer raises once
+the last tile's partial sums have been drained and the drain is idle. In
+``cw`` the weight unit sits inside the drain, and the drain stays busy from
+its start until the last beat of its packet, which leaves the weight unit
+last, has been taken on the voxel stream. GATHER_ERROR therefore never comes
+before the last voxel of the run.
+The set reads the core's count through its count-not-zero at the copy
+edge, as in ``m1`` and for the same reason (section "Revision m1").
+
+The new bits are scan flops of the register file on the ``fabric_clk``
+chain, like every other register bit, so scan sets and observes them, and
+the masks that ``m1`` needs on ``irq`` and ``hrdata[3]`` do not apply.
+``IRQ_STATUS`` and ``irq`` take the ungated ``fabric_clk``. ``IRQ_ENABLE``,
+now four bits wide, reaches the width at which synthesis infers a clock
+gate, so its four bits take one that opens on the write of ``IRQ_ENABLE``.
+The three bits of the base have none, and the equivalence proof covers the
+gate.
 
 Floorplan
 ---------
@@ -1136,9 +1172,11 @@ cells and 6,469 um2, 1.58% of the cell area after scan (run K4).
 
 The registers that firmware reads for a run's outcome, and that a change in
 metal therefore reads most often, get clusters of their own beside them: the
-sequencer's 16 gather-error counter flops and the register file's seven
-interrupt flops, one cluster for each eight flops of a bank taken in order of
-height (three clusters, numbered 55 to 57 after the window clusters). The
+sequencer's 16 gather-error counter flops and the register file's interrupt
+flops (seven in the base, nine in ``cw``, whose ``IRQ_STATUS`` and
+``IRQ_ENABLE`` have bit 3), one cluster for each eight flops of a bank taken
+in order of height (three clusters in the base, numbered 55 to 57 after the
+window clusters, and four in ``cw``, 55 to 58). The
 first change in metal, revision ``m1``, read counter bits driven by one-drive
 scan flops (``sdfxtp_1``) 75 to 95 um from the nearest window cluster, and no
 wire of that length from them met the 0.5 ns slew target (runs E1 and E2).

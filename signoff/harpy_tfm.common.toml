@@ -111,7 +111,7 @@ reason = "the core reset is asserted asynchronously and released through the cor
 [[crossing]]
 scheme = "qualified"
 from = ["u_sequencer.oow_count", "u_sequencer.gather_errors"]
-reason = "the core's counters stand still from the end of a run until the next START; the fabric copies them only in the cycle in which the synchronised run-finished flag moves the run state from RUN to DONE_WAIT"
+reason = "the core's counters stand still from the end of a run until the next START; the fabric copies them only in the cycle in which the synchronised run-finished flag moves the run state from RUN to DONE_WAIT; in m1 and cw the same cycle sets IRQ_STATUS bit 3 from the count of gather errors not being zero"
 
 [[crossing]]
 scheme = "qualified"
