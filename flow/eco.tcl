@@ -190,10 +190,29 @@ for {set round 1} {$round <= 3} {incr round} {
     lassign $leaf net driver sinks
     lappend touched [$net getName]
     lassign [$driver getAvgXY] found driver_x driver_y
-    set sides [dict create west {} east {}]
+    # the sinks are parted on either side of the driver along the axis on which they spread most: a
+    # leaf of run V1 ran north and south of its driver, with every sink a few um east of it, and
+    # its one buffer in the middle met neither the slew nor the setup target
+    set low_x inf
+    set high_x -inf
+    set low_y inf
+    set high_y -inf
     foreach iterm $sinks {
       lassign [$iterm getAvgXY] found x y
-      dict lappend sides [expr {$x < $driver_x ? "west" : "east"}] $iterm
+      set low_x [expr {min($low_x, $x)}]
+      set high_x [expr {max($high_x, $x)}]
+      set low_y [expr {min($low_y, $y)}]
+      set high_y [expr {max($high_y, $y)}]
+    }
+    set across [expr {$high_y - $low_y > $high_x - $low_x}]
+    set sides [dict create low {} high {}]
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] found x y
+      if {$across} {
+        dict lappend sides [expr {$y < $driver_y ? "low" : "high"}] $iterm
+      } else {
+        dict lappend sides [expr {$x < $driver_x ? "low" : "high"}] $iterm
+      }
     }
     dict for {side members} $sides {
       if {[llength $members] < 2} continue
@@ -268,12 +287,132 @@ if {$repeaters} {
   timing_summary eco wires
 }
 
+# A split clock leaf launches its registers later by its buffer. Where the repeaters leave setup or
+# hold missed, the routed repair runs again on the wires as they now lie (run V1: a leaf of 12
+# registers split 0.5 ns later, -0.344 ns into the adder tree).
+if {$repeaters && ([sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0)} {
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  set_max_transition 0.45 [current_design]
+  set_max_capacitance 0.0234 [get_pins -hierarchical */u_sram/dout*]
+  require_hook routed_repair
+  cell_area "eco wires repaired"
+  electrical_summary eco "wires repaired"
+  read_sdc $sdc_file
+  extract_parasitics -for_timing -ext_model_file $::eco_rules
+  timing_summary eco "wires repaired"
+}
+
+# This stage reads the slew at the end of a long wire up to a fifth under the sign-off: 0.429 ns
+# against 0.519 ns at a pin 1,115 um from its driver, on a wire that ran 720 um in met1 (run V2). A
+# pin 1,000 um or more from its driver and over 0.40 ns here gets one repeater, placed below with
+# the bank clusters in the decap and fill within 10 um of the wire's own route, where the longer of
+# its two parts is shortest, so that no cell moves and both parts can take the freed tracks again.
+# Repeaters placed by the legalizer on such wires landed up to 140 um off in the crowded rows
+# beside the spine (run V3), a repair of the whole layout to 0.40 ns left nine pins over the limit
+# (run V4), the wire routed again at twice the width and spacing read 0.593 ns (run V5), and
+# repeaters in the fill off the route, nearest the middle or the balance of the straight line or
+# two to a wire, left parts of 0.504 ns (V6), 1.06 ns (V7) and 0.647 ns (V8), routed round the
+# crowded rows.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set_max_transition 0.40 [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators -digits 3
+set slew_report [sta::redirect_string_end]
+read_sdc $sdc_file
+set far_pins {}
+foreach line [split $slew_report \n] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  set driver [[$iterm getNet] getFirstOutput]
+  if {[[$iterm getNet] getSigType] eq "CLOCK" || $driver eq "NULL"} continue
+  lassign [$iterm getAvgXY] found load_x load_y
+  lassign [$driver getAvgXY] found driver_x driver_y
+  if {abs($load_x - $driver_x) + abs($load_y - $driver_y) >= 1000000} {
+    lappend far_pins [list $name [get_property $pin slew_max] $driver_x $driver_y $load_x $load_y]
+  }
+}
+
 # spare clusters beside the register banks, in place of decap and fill, and the routes of their ties
 source [file join [file dirname [info script]] spares.tcl]
 source [file join [file dirname [info script]] bank_spares.tcl]
 global_route -start_incremental
 place_bank_spares $out_dir/place/spares.tsv $out_dir/eco/spares.tsv
-# the decap and fill cells cut through at a cluster's edges leave gaps, which break the nwell spacing
+set iterator [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+foreach far $far_pins {
+  lassign $far name slew driver_x driver_y load_x load_y
+  set rows [dict create]
+  foreach run [spare_fill_runs] {
+    dict lappend rows [lindex $run 2] $run
+  }
+  set width [[[ord::get_db] findMaster sky130_fd_sc_hd__buf_8] getWidth]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+
+  # points every 10 um along the wire's own shapes, whose tracks its two parts can take again
+  set points {}
+  odb::dbWireShapeItr_begin $iterator [$net getWire]
+  while {[odb::dbWireShapeItr_next $iterator $shape]} {
+    if {[$shape isVia]} continue
+    set box [$shape getBox]
+    set middle_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set middle_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    for {set x [$box xMin]} {$x <= [$box xMax]} {incr x 10000} {
+      lappend points [list $x $middle_y]
+    }
+    for {set y [$box yMin]} {$y <= [$box yMax]} {incr y 10000} {
+      lappend points [list $middle_x $y]
+    }
+  }
+
+  set best {}
+  set best_reach inf
+  foreach point $points {
+    lassign $point point_x point_y
+    dict for {row_y runs} $rows {
+      if {abs($row_y - $point_y) > 10000} continue
+      foreach run $runs {
+        lassign $run x0 x1 y orient
+        if {$x1 - $x0 < $width || $x1 < $point_x - 10000 || $x0 > $point_x + 10000} continue
+        set x [expr {min(max($point_x - $width / 2, $x0), $x1 - $width)}]
+        set x [expr {$x0 + (($x - $x0) / $site) * $site}]
+        set reach [expr {max(abs($x - $driver_x) + abs($y - $driver_y), abs($x - $load_x) + abs($y - $load_y))}]
+        if {$reach < $best_reach} {
+          set best_reach $reach
+          set best [list $x $y $orient]
+        }
+      }
+    }
+  }
+  if {![llength $best]} {
+    error "no room in the fill for a repeater on the wire to $name"
+  }
+  lassign $best x y orient
+  foreach inst [$block getInsts] {
+    if {![regexp $::spare_fill_masters [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    if {[$box yMin] == $y && [$box xMax] > $x && [$box xMin] < $x + $width} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  set pin [get_pins $name]
+  set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $pin -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+    -buffer_name eco_far -net_name eco_far]
+  set inst [$block findInst [get_full_name $buffer]]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  foreach wire [list [$net getWire] [[[$inst findITerm X] getNet] getWire]] {
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts [format "eco: %s read %.3f ns, %.0f um from its driver; repeater %s at %.1f %.1f, at most %.0f um from either end" \
+    $name $slew [expr {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / 1000.0}] [$inst getName] [expr {$x / 1000.0}] \
+    [expr {$y / 1000.0}] [expr {$best_reach / 1000.0}]]
+}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
   sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

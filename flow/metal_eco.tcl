@@ -67,7 +67,10 @@ foreach line $lines {
 }
 
 # the wiring of the named nets from the NETS section of a DEF, as the DEF writer lays it out: a
-# path of points on one layer, vias, and patches; a word that this reader does not know stops it
+# path of points on one layer, vias, and patches; a word that this reader does not know stops it.
+# read_def cannot serve: read whole, the DEF would replace this database, in which every other
+# net stands held as special wires, and read_def -incremental updates only the components and
+# pins (tried on m1's routed change: the destroyed wire of a touched net stayed empty).
 proc splice_routes {def names} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
