@@ -607,7 +607,8 @@ flow's rule, on no layout of this RTL.
      - Time the windows and the sweep from the last voxels of the run. Swept
        from voxel 62, the review's run saw both outcomes within 16 fabric
        cycles.
-     - the cw bench (gather_irq)
+     - the cw bench (gather_irq: the copy edge and the ABORT sweep, timed
+       from voxel 56 of the last packet)
    * - G2
      - The bench of ``cw`` still expects ``ID`` 0x48544D02 and
        ``IRQ_ENABLE`` bits 2:0. On the new RTL its ``registers`` run gave 3
@@ -626,7 +627,7 @@ flow's rule, on no layout of this RTL.
      - None to the design. The interface states that both bits follow the
        transfer of the last beat of the volume, ``run_fin`` two core edges
        after it and the copy two to three fabric periods after that.
-     - the cw bench (late error with the writer stalled)
+     - the cw bench (gather_irq: the late error and the last beat held)
    * - G4
      - The specification gives the new bits of ``cw`` the ungated
        ``fabric_clk``. Synthesis of ``cw`` puts all four ``IRQ_ENABLE``
@@ -667,7 +668,8 @@ flow's rule, on no layout of this RTL.
      - low
      - None to the design. The interface names the discard as an exception
        to ``gather_tready`` low while idle.
-     - the cw bench (missing tlast on the last gather)
+     - none in the bench, which has no run with a missing ``gather_tlast``
+       on the last gather; only the review's own run showed it
 
 Testbench
 ---------

@@ -22,36 +22,46 @@ The three revisions have the same outline, pins, macros and power grid, and
 the same views. ``cw`` differs from the base in what ``voxel_tdata`` carries
 (the specification's section "Sign coherence weighting (revision ``cw``)").
 ``m1`` is the base with a change in metal: an interrupt for a run that
-completed with gather errors. Software tells them apart by the ``ID``
-register at address 0x000, which reads 0x48544D01 in ``base``, 0x48544D02 in
-``cw`` and 0x48544D11 in ``m1``; bits 7:4 are the metal step and 3:0 the
-revision (interface specification, "Register map").
+completed with gather errors. ``cw`` carries the same interrupt in its RTL
+since release 1.3. Software tells the revisions apart by the ``ID`` register
+at address 0x000, which reads 0x48544D01 in ``base``, 0x48544D11 in ``m1``
+and 0x48544D12 in ``cw``. Bits 7:4 are the change step and 3:0 the revision
+(interface specification, "Register map"), and the interrupt exists wherever
+the change step is not 0. Release 1.2's ``cw`` read 0x48544D02 and had no
+interrupt.
 
-Revision ``m1`` changes two registers and nothing else at the pins:
+Revisions ``m1`` and ``cw`` change these registers against the base, and
+nothing at the pins:
 
 .. list-table::
    :header-rows: 1
 
    * - register
-     - base and ``cw``
+     - base
      - ``m1``
+     - ``cw``
    * - ``ID`` (0x000)
-     - 0x48544D01, 0x48544D02
+     - 0x48544D01
      - 0x48544D11
+     - 0x48544D12 (0x48544D02 in release 1.2)
    * - ``IRQ_STATUS`` (0x00C)
      - bits 2:0 (DONE, ABORTED, LOST)
      - bit 3 GATHER_ERROR added, R/W1C, set when the counters are copied at
        the end of a run with a non-zero ``GATHER_ERRORS``
+     - as ``m1``
    * - ``IRQ_ENABLE`` (0x010)
      - bits 2:0
      - bits 3:0; bit 3 enables GATHER_ERROR into ``irq``
+     - as ``m1``
 
 A driver that writes 0x7 to ``IRQ_STATUS`` to clear the base's bits leaves
-GATHER_ERROR set in ``m1``; write 0xF. The interface specification's section
-"Interrupt for gather errors (revision m1)" gives the behaviour. The two new
-register bits are spare flops outside the scan chains, so the chains and
-their lengths are the base's; base scan patterns that observe ``irq`` or
-``hrdata[3]`` must mask them in ``m1``.
+GATHER_ERROR set in ``m1`` and ``cw``; write 0xF. The interface
+specification's section "Interrupt for gather errors" gives the behaviour,
+which is the same in both. In ``m1`` the two new register bits are spare
+flops outside the scan chains, so the chains and their lengths are the
+base's, and base scan patterns that observe ``irq`` or ``hrdata[3]`` must
+mask them. In ``cw`` they are ordinary scan flops of the register file, on
+the ``fabric_clk`` chain.
 
 The ``cw`` revision's views are built by the same target, ``make views
 REVISION=cw``, from that revision's own final database (run W9, rebuilt in

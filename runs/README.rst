@@ -469,6 +469,26 @@ capacity, summed over all gcell edges). Area is the standard-cell area.
      - 0
      - as R7, W9
      - release
+   * - V1 to V8
+     - cw with the gather-error interrupt, 36,137 cells after scan
+     - whole layout; sign-off slack, electrical and clocks only
+     - V1 -0.168 (sign-off), V2 to V8 met
+     - 0 from V2
+     -
+     - 9,466 at the route stage
+     - 0
+     - 419,745 after scan
+     - cw_interrupt
+   * - V9
+     - as V8, repeaters on the far wires' own routes
+     - whole sign-off PASS (30 passed), recorded
+     - +0.232 (sign-off)
+     - 0
+     - +0.071 (sign-off, ff)
+     - 9,466 at the route stage
+     - 0
+     - 551,722 routed (54,247 cells)
+     - cw_interrupt
 
 Records: ``spares.rst`` (K1 to K9, both revisions laid out again with spare
 cells and the revision field, and signed off in K9), ``metal_change.rst``
@@ -480,10 +500,45 @@ repair overhead, the core reset tree and the clock trunk; from L1 on the
 overflow is counted with the route stage's layer adjustments),
 ``cw_synthesis.rst`` (C1, the first synthesis of revision ``cw``) and
 ``cw_layout.rst`` (W1 to W3, the layouts and sign-off runs of revision
-``cw``), ``cw_area.rst`` (C2, C3, W7 to W9, the area recovery of ``cw``). ``release.rst`` records release 1.1 (R11, R12, W10, W11), release 1.0 (R8, R9, W4, W5) and its
+``cw``), ``cw_area.rst`` (C2, C3, W7 to W9, the area recovery of ``cw``),
+``cw_interrupt.rst`` (V1 to V9, revision ``cw`` with the gather-error
+interrupt). ``release.rst`` records release 1.1 (R11, R12, W10, W11), release 1.0 (R8, R9, W4, W5) and its
 rebuild on a replaced machine (R10, W6). ``mutant_proofs.rst`` records the
 proofs tried on the survivors of the mutation run and the model checks that
 prove them (M1 for base, M2 for cw). ``signoff.csv`` is written by ``signoff run
 signoff/harpy_tfm.toml --record`` and ``signoff run signoff/harpy_tfm_cw.toml
 --record`` and committed as written; later whole runs compare their figures
 with it.
+
+Changes to the RTL after freeze
+-------------------------------
+
+The base RTL was frozen at run R4. Since then ``rtl/`` changed once, and the
+revisions' RTL patches changed as listed. Each commit gives its reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - release
+     - file
+     - change and reason
+   * - 4644ea8
+     - 1.2
+     - ``rtl/tfm_regs.sv``, new ``rtl/tfm_id_strap.sv``
+     - ``ID`` bits 7:0 from one tie cell a bit, read values unchanged, so
+       that a later revision can change its ``ID`` in metal alone
+   * - c29f726, 797ee32
+     - 1.1
+     - ``eco/cw/rtl.patch``
+     - the sequential coherence weight, for cw's starting utilization
+       (48.58% against 48%) and then the weight's multiply cycle (-3.38 ns
+       at the first placement); runs C2, C3, W7 to W9
+   * - 4891dbf
+     - 1.2
+     - ``eco/m1/rtl.patch``
+     - revision m1's gather-error interrupt, made in metal (E1 to E3)
+   * - c163294
+     - 1.3
+     - ``eco/cw/rtl.patch``
+     - cw takes m1's interrupt in its RTL, ``ID`` 0x48544D12 (V1 to V4)

@@ -14,19 +14,19 @@ harpy_tfm-base,synth_cells,34700
 harpy_tfm-base,timed_endpoints,32741
 harpy_tfm-base,wire_length_um,2.59475e+06
 harpy_tfm-cw,bench_tile_cycles,16872
-harpy_tfm-cw,cell_area_um2,566889
+harpy_tfm-cw,cell_area_um2,551722
 harpy_tfm-cw,core_area_um2,3.29263e+06
 harpy_tfm-cw,die_area_um2,3.33358e+06
-harpy_tfm-cw,excepted_endpoints,5330
+harpy_tfm-cw,excepted_endpoints,5338
 harpy_tfm-cw,exceptions,10
-harpy_tfm-cw,hold_slack_ns,0.110822
+harpy_tfm-cw,hold_slack_ns,0.071418
 harpy_tfm-cw,max_delays_ns,12.5
 harpy_tfm-cw,period_ns,12.5
-harpy_tfm-cw,power_mw,130.731
-harpy_tfm-cw,setup_slack_ns,0.292252
-harpy_tfm-cw,synth_cells,36050
-harpy_tfm-cw,timed_endpoints,32997
-harpy_tfm-cw,wire_length_um,2.50544e+06
+harpy_tfm-cw,power_mw,128.237
+harpy_tfm-cw,setup_slack_ns,0.231978
+harpy_tfm-cw,synth_cells,36137
+harpy_tfm-cw,timed_endpoints,33027
+harpy_tfm-cw,wire_length_um,2.46787e+06
 harpy_tfm-m1,bench_tile_cycles,16872
 harpy_tfm-m1,cell_area_um2,542978
 harpy_tfm-m1,core_area_um2,3.29263e+06

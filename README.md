@@ -15,15 +15,17 @@ the kit. It is delivered in three revisions in one outline with the same pins:
 `base`, whose RTL is `rtl/`; `cw`, which adds sign coherence weighting as the
 patches in `eco/cw/` to a copy of that RTL and its testbench; and `m1`, the
 base with an interrupt for gather errors, made in metal on the base's routed
-database from spare cells (`eco/m1/`). Both `base` and `cw` carry 58 clusters
-of spare cells, three of them beside the registers that firmware reads for a
-run's outcome. The ID register tells the revisions apart (0x48544D01,
-0x48544D02 and 0x48544D11; bits 7:4 are the metal step).
+database from spare cells (`eco/m1/`). Revision `cw` carries the same
+interrupt in its RTL since release 1.3. `base` carries 58 clusters of spare
+cells and `cw` 59, three and four of them beside the registers that firmware
+reads for a run's outcome. The ID register tells the revisions apart
+(0x48544D01, 0x48544D12 and 0x48544D11; bits 7:4 are the change step, and
+the interrupt exists wherever it is not 0).
 
 ![Routed base revision, run K12](doc/images/route_base_small.png)
 
 *Routed base revision with its spare cells (run K12, the final stage; [full
-size](doc/images/route_base.png), and revision cw, run K12,
+size](doc/images/route_base.png), and revision cw with the interrupt, run V9,
 [here](doc/images/route_cw.png)), drawn by `flow/picture.tcl` and copied
 from the build: six gather banks in two rows, the delay table, transmit table
 and partial sums along the spine, the logic in the west column, the west
@@ -33,9 +35,11 @@ are on the north edge of the west column, scan on its south edge.*
 
 **All three revisions are signed off.** The whole sign-off runs end in
 `SIGNOFF PASS harpy_tfm-base` (run K12, 29 passed), `SIGNOFF PASS
-harpy_tfm-cw` (run K12, 30 passed, its frozen check included) and `SIGNOFF
-PASS harpy_tfm-m1` (run E3, 30 passed, its frozen check included), all
-recorded ([spare cells](runs/spares.rst), [metal change](runs/metal_change.rst)).
+harpy_tfm-cw` (run V9, 30 passed, its frozen check included, with the
+gather-error interrupt) and `SIGNOFF PASS harpy_tfm-m1` (run E3, 30 passed,
+its frozen check included), all recorded ([spare cells](runs/spares.rst),
+[cw with the interrupt](runs/cw_interrupt.rst), [metal
+change](runs/metal_change.rst)).
 Revision m1's change in metal adds, removes, moves and resizes no cell and
 routes only its own nets and 12 neighbours that stood over its cells' pins
 (82 nets rerouted); only li1, mcon, met1 to met4 and via to via3 differ from
@@ -81,29 +85,29 @@ of each revision ended in `SIGNOFF PASS harpy_tfm-base` (30 passed) and
 
 | target | specification | base | cw | m1 | run |
 |---|---|---|---|---|---|
-| core and fabric clocks | 12.5 ns and 20 ns at ss_100C_1v60, 375 and 600 ps setup uncertainty, 5% OCV | func: setup +0.090 ns at ss, +2.752 ns at tt, +3.725 ns at ff; shift at ss +0.129 ns; TNS 0 | func: setup +0.365 ns at ss, +2.763 ns at tt, +3.656 ns at ff; shift at ss +0.292 ns; TNS 0 | func: setup +0.090 ns at ss, +2.752 ns at tt, +3.725 ns at ff; shift at ss +0.128 ns; TNS 0 | K12, E3: sign-off slack |
-| hold | slack of 0 or more, 50 ps uncertainty, every corner and mode | +0.062 ns at ff, +0.140 ns at tt, +0.407 ns at ss | +0.111 ns at ff, +0.216 ns at tt, +0.422 ns at ss | +0.062 ns at ff, +0.140 ns at tt, +0.405 ns at ss | sign-off slack |
+| core and fabric clocks | 12.5 ns and 20 ns at ss_100C_1v60, 375 and 600 ps setup uncertainty, 5% OCV | func: setup +0.090 ns at ss, +2.752 ns at tt, +3.725 ns at ff; shift at ss +0.129 ns; TNS 0 | func: setup +0.232 ns at ss, +2.804 ns at tt, +3.723 ns at ff; shift at ss +2.240 ns; TNS 0 | func: setup +0.090 ns at ss, +2.752 ns at tt, +3.725 ns at ff; shift at ss +0.128 ns; TNS 0 | K12, V9, E3: sign-off slack |
+| hold | slack of 0 or more, 50 ps uncertainty, every corner and mode | +0.062 ns at ff, +0.140 ns at tt, +0.407 ns at ss | +0.071 ns at ff, +0.155 ns at tt, +0.365 ns at ss | +0.062 ns at ff, +0.140 ns at tt, +0.405 ns at ss | sign-off slack |
 | tile period | 1.01 x max(35,840 / 3, 16,896) = 17,065 cycles | 16,872 cycles | 16,872 cycles; the drain 967 cycles a tile, 15 a voxel (D1) | 16,872 cycles | sign-off bench, goal bench_tile_cycles |
-| size | about 36,000 cells; lanes 1 to 3 by the lane-count rule | 34,700 cells after scan, three lanes | 36,050 cells after scan; weight unit 1,417 cells, 12,521 um2 (C3) | the base's netlist and 34 spare cells | sign-off size |
-| starting utilization | 44.5% within 0.2 points (base), at most 48% (cw) of the frozen outline | 44.40%; spare cells beside it 6,818 um2, 0.74% of the free core | 45.59%; spare cells as the base | the base's | floorplan check |
-| spare cells | clusters by the data flow and density, 1% to 2% of the cell area, within a derived reach | 58 clusters, 928 cells, 1.67% of the cell area after scan: 55 by density and 3 beside the counter and interrupt registers; farthest logic cell 316 um from a free cluster (bound 441 um) | 58 clusters, 928 cells; 307 um | 34 of the base's spare cells used, in the bank clusters 55 to 57 and clusters 9 and 8 | floorplan and routed checks |
+| size | about 36,000 cells; lanes 1 to 3 by the lane-count rule | 34,700 cells after scan, three lanes | 36,137 cells after scan with the interrupt; weight unit 1,417 cells, 12,521 um2 (C3) | the base's netlist and 34 spare cells | sign-off size |
+| starting utilization | 44.5% within 0.2 points (base), at most 48% (cw) of the frozen outline | 44.40%; spare cells beside it 6,818 um2, 0.74% of the free core | 45.65%; spare cells 6,934 um2 | the base's | floorplan check |
+| spare cells | clusters by the data flow and density, 1% to 2% of the cell area, within a derived reach | 58 clusters, 928 cells, 1.67% of the cell area after scan: 55 by density and 3 beside the counter and interrupt registers; farthest logic cell 316 um from a free cluster (bound 441 um) | 59 clusters, 944 cells, the fourth bank cluster at the interrupt registers' nine flops; 311 um | 34 of the base's spare cells used, in the bank clusters 55 to 57 and clusters 9 and 8 | floorplan and routed checks |
 | outline | rectangle near 1.6:1, at most 3,333,590 um2 of die | die 2,312.42 x 1,441.60 um (3,333,585 um2), core aspect 1.609 | the same; sign-off frozen check: pins, pin order and outline equal the base's | frozen check: base layers, pins, pin order and outline equal the base's | goal die_area_um2; frozen |
 | pins | gathers west, voxels east, AHB-Lite, clocks, resets north, scan south, met1 to met4 | held (routed check) | held, and equal to the base's | the base's | routed check; frozen |
-| scan | full scan, chains of one domain and edge, about 600 flops at most | 12 chains, 461 to 552 flops | 12 chains, 461 to 554 flops | the base's chains; the two new flops are outside them | place logs; `make scan-sim-routed` |
+| scan | full scan, chains of one domain and edge, about 600 flops at most | 12 chains, 461 to 552 flops | 12 chains, 463 to 558 flops, the interrupt's two flops on the fabric_clk chain | the base's chains; the two new flops are outside them | place logs; `make scan-sim-routed` |
 | equivalence | each netlist equal to its own revision's RTL | sign-off equiv and rtl pass | the same, against the cw RTL | sign-off equiv (against the resynthesised m1 RTL) and rtl pass | sign-off equiv, rtl |
-| global routing | no overflow before detailed routing | **not met**: 20,386 tracks at the route stage (19,971 in R7 without spare cells) | **not met**: 11,071 tracks (11,045 in W9) | the base's routes; the frozen check counts 82 nets rerouted, 70 of them the change's and 12 released neighbours | route log; frozen |
+| global routing | no overflow before detailed routing | **not met**: 20,386 tracks at the route stage (19,971 in R7 without spare cells) | **not met**: 9,466 tracks (11,071 in K12) | the base's routes; the frozen check counts 82 nets rerouted, 70 of them the change's and 12 released neighbours | route log; frozen |
 | electrical | slew 0.5 ns, capacitance and fanout limits | 0 pins over | 0 pins over | 0 pins over | sign-off electrical |
 | antennas | no violation | 0 nets | 0 nets | 0 nets | sign-off antenna |
-| clock tree | propagated, near-mean arrival at port registers | core_clk mean arrival 4.96 ns at ss, worst clock slew 138 ps | 4.99 ns, 118 ps | 4.96 ns, 138 ps | sign-off clocks |
+| clock tree | propagated, near-mean arrival at port registers | core_clk mean arrival 4.96 ns at ss, worst clock slew 138 ps | 4.91 ns, 143 ps | 4.96 ns, 138 ps | sign-off clocks |
 | static IR drop | 3% per rail | 0.042%, an estimate | 0.042%, an estimate | 0.042%, an estimate | sign-off ir |
-| power |  | 130.8 mW on the workload at tt, an estimate | 130.7 mW, an estimate | 130.8 mW, an estimate | sign-off power |
+| power |  | 130.8 mW on the workload at tt, an estimate | 128.2 mW, an estimate | 130.8 mW, an estimate | sign-off power |
 | coverage, mutants |  | lines 98.4%, branches 96.3%; mutants 28 of 30, 19 of 20 | lines 98.6%, branches 96.7%; mutants 28 of 30, 18 of 20 in control | lines 98.4%, branches 96.3%; mutants 28 of 30, 19 of 20 | sign-off coverage, mutants |
 | DRC, LVS | clean | 0 DRC violations, LVS clean; macros as black boxes | 0 DRC violations, LVS clean | 0 DRC violations, LVS clean; only routing layers differ from the base's GDS (li1, mcon, met1 to met4, via to via3) | sign-off drc, lvs |
-| routed cells |  | 53,330 cells, 542,978 um2, the spare cells included | 57,591 cells, 566,889 um2 | the base's | sign-off placement |
+| routed cells |  | 53,330 cells, 542,978 um2, the spare cells included | 54,247 cells, 551,722 um2 | the base's | sign-off placement |
 
 K12 is the round of whole sign-off runs of base and cw with their bank
 clusters on the layout files of commit 7a9a576, E3 the sign-off of revision m1 on the same
-files; K9 the round before the bank clusters (commit a28a1a4); R7
+files, V9 the sign-off of cw with the gather-error interrupt ([record](runs/cw_interrupt.rst)); K9 the round before the bank clusters (commit a28a1a4); R7
 and W9 are the runs of release 1.1 without spare cells, whose figures the
 records compare. R7 was the whole sign-off run of the base on commit 9652f12, W9 that of cw on
 commit 9881e8b. The release commit 55c2a69, on which cw starts from the base's saved
@@ -125,7 +129,8 @@ Done and checked:
 - the bit-accurate reference model in `model/` for both revisions, which
   writes the test cases of both;
 - the RTL of every unit in `rtl/`, the drop as `eco/cw/rtl.patch`, and the
-  testbench in `tb/` with `eco/cw/tb.patch`: 11 runs in each revision;
+  testbench in `tb/` with `eco/cw/tb.patch`: 11 runs in the base and 12 in
+  m1 and cw, whose interrupt run `gather_irq` ends each sign-off bench;
 - constraints for the `func` and `shift` modes in `constraints/`, shared by
   both revisions;
 - synthesis, floorplan, macros, pins, power grid, scan, placement, a designed
@@ -145,8 +150,16 @@ Done and checked:
 
 **RTL freeze** of the base revision is declared at the state signed off in R4
 (see [runs/](runs/README.rst)): every change to `rtl/` since needs a reason
-from a report, a review or a failing test, written in its commit. There has
-been none.
+from a report, a review or a failing test, written in its commit. The
+changes since, to `rtl/` and to the revisions' RTL patches, are these (also
+in the [run index](runs/README.rst)):
+
+| commit | release | file | change | reason |
+|---|---|---|---|---|
+| 4644ea8 | 1.2 | `rtl/tfm_regs.sv`, new `rtl/tfm_id_strap.sv` | `ID` bits 7:0 from one tie cell a bit; read values unchanged | a later revision must be able to change its `ID` in metal alone (specification, Metal changes) |
+| c29f726, 797ee32 | 1.1 | `eco/cw/rtl.patch` | the coherence weight as a sequential unit | cw's starting utilization of 48.58% over its 48% limit (run record of the area recovery), then the first placement's -3.38 ns in the weight's multiply cycle |
+| 4891dbf | 1.2 | `eco/m1/rtl.patch` | revision m1's gather-error interrupt, `ID` 0x48544D11 | the change of function that m1 makes in metal |
+| c163294 | 1.3 | `eco/cw/rtl.patch` | cw takes m1's interrupt, `ID` 0x48544D12 | firmware for cw relies on the interrupt as on m1 |
 
 - spare cell clusters in both revisions: 55 by density in the place stage
   (`flow/spares.tcl`) and three beside the counter and interrupt registers
@@ -194,13 +207,23 @@ Open:
   `flow/metal_eco.tcl` as that of `flow/eco.tcl`; one procedure could serve
   each pair, but changing `spares.tcl` reruns the place stage of both
   layouts, so it waits for the next change to the base;
-- revision cw does not carry the gather-error interrupt;
-- the m1 bench's run with a saturated count (2,736 tiles, 222 s) is run by
-  hand only, outside the sign-off bench and CI; only it would catch an RTL
-  that ignores a count of 0xFFFF;
+- revision cw's review finding G7 (the discard after a missing
+  `gather_tlast` on the last gather goes on after the run) has no bench run;
+  only the review's own run, kept outside the repository, showed it;
+- the faulty copies of cw's RTL that show its interrupt run failing were run
+  in the simulator, not through the sign-off command, and the gate-level
+  runs of the review were not repeated on the final netlist;
+- the ECO stage reads the slew at the end of a long wire up to a fifth under
+  the sign-off's reading; it now holds pins 1,000 um or more from their
+  drivers to 0.40 ns with repeaters on the wire's own route, a rule set from
+  cw's three such wires in run V9 (the base has none);
+- cw's bank clusters stand where the fill left room, cells up to 85 um from
+  the centre of their eight counter flops (the spread within a cluster
+  stays under 30 um);
 - global routing overflows in the two spine channels in both layouts
   (20,386 tracks at the route stage in K9 and K12 with the spare cells,
-  19,971 in R7 without them, 11,071 in cw's K9 and K12 and 11,045 in W9,
+  19,971 in R7 without them, 9,466 in cw's V9 with the interrupt, 11,071 in
+  cw's K9 and K12 and 11,045 in W9,
   18,824 in R4; the
   diodes at the SRAM inputs raised it from 10,120 in R6), so the target of a global route without overflow is not met; the
   route stage accepts the congested routes, with the reason in the flow
