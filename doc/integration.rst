@@ -64,10 +64,10 @@ mask them. In ``cw`` they are ordinary scan flops of the register file, on
 the ``fabric_clk`` chain.
 
 The ``cw`` revision's views are built by the same target, ``make views
-REVISION=cw``, from that revision's own final database (run W9, rebuilt in
-release 1.1) and pass the same check (16 passed). Its clock insertion is
+REVISION=cw``, from that revision's own final database (run V9, release
+1.3, with the gather-error interrupt) and pass the same check (16 passed). Its clock insertion is
 given beside the base's below. Its outline, pins and pin order are those of
-the base, as the sign-off's frozen check of run W9 shows against the base
+the base, as the sign-off's frozen check of run V9 shows against the base
 revision's final DEF.
 
 Outline and pins
@@ -210,26 +210,26 @@ registers is the arrival from which the port budgets count.
      - 1.715
      - 0.938
      - 0.626
-   * - ``cw`` (run W9), ``core_clk``, 6,130 registers, early to late
-     - 4.184 to 4.882
-     - 2.309 to 2.718
-     - 1.524 to 1.798
-   * - ``cw`` (run W9), ``core_clk``, 6,130 registers, mean
-     - 4.486
-     - 2.490
-     - 1.654
-   * - ``cw`` (run W9), ``core_clk``, 18 macro clock pins, early to late
-     - 4.159 to 4.800
-     - 2.290 to 2.666
-     - 1.520 to 1.760
-   * - ``cw`` (run W9), ``fabric_clk``, 461 registers, early to late
-     - 1.785 to 2.088
-     - 0.976 to 1.132
-     - 0.650 to 0.750
-   * - ``cw`` (run W9), ``fabric_clk``, 461 registers, mean
-     - 1.928
-     - 1.046
-     - 0.696
+   * - ``cw`` (run V9), ``core_clk``, 6,130 registers, early to late
+     - 4.301 to 5.301
+     - 2.373 to 2.926
+     - 1.569 to 1.941
+   * - ``cw`` (run V9), ``core_clk``, 6,130 registers, mean
+     - 4.614
+     - 2.574
+     - 1.710
+   * - ``cw`` (run V9), ``core_clk``, 18 macro clock pins, early to late
+     - 4.307 to 4.964
+     - 2.375 to 2.787
+     - 1.576 to 1.839
+   * - ``cw`` (run V9), ``fabric_clk``, 463 registers, early to late
+     - 1.926 to 2.262
+     - 1.039 to 1.231
+     - 0.685 to 0.814
+   * - ``cw`` (run V9), ``fabric_clk``, 463 registers, mean
+     - 2.066
+     - 1.119
+     - 0.740
 
 The ``core_clk`` figures are estimates at ss and ff, because the macros'
 clock pins load the tree with the capacitance of their typical view at every
@@ -358,8 +358,9 @@ Scan and test mode
 
 Every flop is a mux-scan flop. There are 12 chains, each of one clock and
 one edge. Chains 0 to 10 are on ``core_clk`` with 551 or 552 flops in the base
-revision (run R7) and 553 or 554 in revision cw (run W9), and chain 11 is on
-``fabric_clk`` with 461 flops in both (``build/harpy_tfm/REVISION/scan/chains.tsv``). Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, and a chip
+revision (run R7) and 557 or 558 in revision cw (run V9), and chain 11 is on
+``fabric_clk`` with 461 flops in the base and 463 in cw, whose interrupt adds
+two (``build/harpy_tfm/REVISION/scan/chains.tsv``). Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, and a chip
 test controller must shift each chain with its own clock. While ``scan_mode``
 is 1 the SRAM chip selects are held inactive and the clock gates are open in
 shift. ``scan_mode`` and ``scan_en`` must be held at 0 in the chip's
@@ -369,7 +370,7 @@ Power and IR drop
 -----------------
 
 The sign-off of run R7 gives 132.1 mW on the workload at tt_025C_1v80, of
-which 73.2 mW are the nine macros (129.7 mW in revision cw, run W9). With
+which 73.2 mW are the nine macros (128.2 mW in revision cw, run V9). With
 the supplies fed at every one of the met5 pin shapes, the worst static drop
 inside the block is 0.042% of the supply in both revisions. Both figures are estimates, because the macros' power and
 the paths through them come from typical-only SRAM views (4 mW a macro for IR).
