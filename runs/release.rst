@@ -1,3 +1,84 @@
+Release 1.3
+===========
+
+Release 1.3 is built from commit 3a6063a. Against release 1.2 it changes
+revision cw alone in function: cw takes the gather-error interrupt of m1 in
+its RTL (``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 3, ``ID`` 0x48544D12), with
+its bench, model, cases and review, and is laid out again in the base
+outline with every pin unchanged (run V9, record of cw with the interrupt).
+The ECO stage gained three steps, which change nothing on the base; the
+saturated-count run of the bench joined the own checks of m1 and cw; CI
+runs its steps side by side. Base and m1 are byte for byte as in release
+1.2.
+
+Clean clone
+-----------
+
+A clean clone of commit 3a6063a, at a path from which the locked files can
+be reached and with an empty build folder, was given one ``make signoff
+SIGNOFF_FLAGS=--release``, with no second call. It synthesized and laid out
+the three revisions to GDS, ran the whole sign-off of each with the release
+bars and the lock check, and then each revision's own checks. It ended with
+exit 0 after 8,111 s:
+
+::
+
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS harpy_tfm-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  PASS  frozen       4 of 4 items passed, 226 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS harpy_tfm-m1: 31 passed; not applicable: rebuilt, levels, faults
+  PASS  frozen       3 of 3 items passed, 238 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS harpy_tfm-cw: 31 passed; not applicable: rebuilt, levels, faults
+  exit 0 after 8111 s
+
+The final DEF and GDS of base and m1 equal release 1.2's (the sums below
+are those of its record), and cw's equal those of run V9 in the working
+tree:
+
+.. code-block:: text
+
+   490f4f5a3775db0c7692b4eb20b26c2b89b069d54ae3d5f271b3397e5bbf4926  build/harpy_tfm/base/final/harpy_tfm.def
+   31edb134a898a4de80a3d3b370ae8606dabae2e9b32588d0477ee08c853c3f25  build/harpy_tfm/base/final/harpy_tfm.gds
+   921673703c45b69e52d8e2159a177b0f4bc03324aaa02be641ecdff675a2184d  build/harpy_tfm/m1/final/harpy_tfm.def
+   0ec97190ae78be4459bf2b639c00e48215c86d8bdb3850ec433b9e1ae4f0b8ed  build/harpy_tfm/m1/final/harpy_tfm.gds
+   8e1b5ed2da58687f843137c8ce2a417a5dd2505042dccad9eaa9f342b85b56ad  build/harpy_tfm/cw/final/harpy_tfm.def
+   af18227261a6ee662862ee8cc7bde630d2c5f52e03c83c1e7a6e6934d863ac0e  build/harpy_tfm/cw/final/harpy_tfm.gds
+
+Every own check of the three revisions passed in that call: the four-state
+reset check, the floorplan and routed checks (92 passed each; m1 has the
+routed check alone), the scan shift simulation of the routed netlist (12
+chains, 0 wrong bits; the broken copies fail), the proof of the routed
+netlist against the revision's RTL (equivalent), the throughput check
+(16,872 cycles a tile, limit 17,065), the views check (16 passed) and the
+model checks of the mutants (21 passed) in each; for base the tests of the
+routed and views checks (4 and 3 tests); for m1 the layer comparison (only
+li1, mcon, met1 to met4 and via to via3 changed) and the saturated-count
+run; for cw the unit tests of the weight and the datapath (14 and 3 passed,
+their broken copies failing), the test of its start from the base (2 tests)
+and the saturated-count run (65,664 gathers, ``BENCH PASS``).
+
+CI
+--
+
+After the release call, with nothing else running, a clean clone of the
+release commit ran ``.ci/run`` with an empty home folder: 29 passed, 0
+failed, wall time 522 s.
+
+Release bars and records
+------------------------
+
+The runs above are the release runs: ``--release`` applies the release
+bars, under which any open item fails. The record check compared every
+figure with ``runs/signoff.csv``, whose base rows come from K12, m1's from
+E3 and cw's from V9, written with ``--record``; only cw's rows moved
+against release 1.2. The release carries the misses listed in the README,
+among them the global-route overflow of the spine channels (20,386 tracks
+in the base, 9,466 in cw).
+
+
 Release 1.2
 ===========
 

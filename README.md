@@ -45,6 +45,20 @@ routes only its own nets and 12 neighbours that stood over its cells' pins
 (82 nets rerouted); only li1, mcon, met1 to met4 and via to via3 differ from
 the base's GDS.
 
+**Release 1.3 is built from commit 3a6063a.** Against release 1.2 it
+changes revision cw alone in function: cw takes the gather-error interrupt of
+m1 in its RTL (`ID` 0x48544D12), with its bench, model, cases and review, and
+is laid out again in the base outline with every pin unchanged (run V9). The
+ECO stage gained three steps that change nothing on the base, the
+saturated-count run of the bench joined the own checks of m1 and cw, and CI
+runs its steps side by side. One `make signoff SIGNOFF_FLAGS=--release` in a
+clean clone of the release commit, with no second call, ended in `SIGNOFF
+PASS harpy_tfm-base` (30 passed), `SIGNOFF PASS harpy_tfm-m1` (31 passed)
+and `SIGNOFF PASS harpy_tfm-cw` (31 passed), with the lock and record checks,
+and every own check of the three revisions passed, the saturated-count runs of m1 and cw included (8,111 s, exit 0). The final DEF and GDS of base and m1 equal release 1.2's, and
+cw's equal V9's ([record](runs/release.rst)). Still open: the global-route
+overflow and the other items listed below.
+
 **Release 1.2 is built from commit 9a4b035.** Against release 1.1 it adds
 spare cells to base and cw (55 clusters by density and three beside the
 counter and interrupt registers, 928 cells, 1.67% of the cell area after
@@ -57,8 +71,9 @@ harpy_tfm-base`, 30 passed; `SIGNOFF PASS harpy_tfm-cw`, 31 passed) and
 stopped m1's run on a missing m1 netlist, which `make` did not build; after
 that fix, m1's run in the same clone ended in `SIGNOFF PASS harpy_tfm-m1` (31 passed). Every final DEF and
 GDS of the clone equals the signed-off file byte for byte, and the SHA-256
-sums are in the [record](runs/release.rst). Still open: the global-route
-overflow, cw without the interrupt, and the other items listed below.
+sums are in the [record](runs/release.rst). It left open, besides the
+global-route overflow, cw without the interrupt and m1's saturated-count run
+by hand only; release 1.3 closes both.
 
 **Release 1.1 is built from commit c37bf05.** Against release 1.0 it
 changes revision cw alone: the coherence weight is a sequential unit of 15
@@ -174,18 +189,21 @@ in the [run index](runs/README.rst)):
   `eco/m1/mapping.tsv` on the base's routed database, routed in a session of
   its own that holds every other net's wiring (`flow/metal_eco_route.tcl`),
   whose frozen check passes with no cell added, removed, moved or resized;
-- the own checks of the release clone's `make signoff` (after the sign-off
-  runs of each revision): in each revision the four-state reset check, the
-  floorplan and routed checks (92 passed each), the scan shift simulation of
-  the routed netlist (12 chains, 0 wrong bits), its proof against the
-  revision's RTL (equivalent), the throughput check (16,872 cycles, limit
-  17,065), the views check (16 passed) and the model checks of the mutants
-  (21 passed) pass, and for base the tests of the routed and views checks,
-  for cw the unit tests (14 and 3 passed) and the test of its start from the
-  base. m1's own checks of that run failed its routed-netlist proof (no
-  hints folder: m1's synthesis was not built); in the second run all of
-  m1's own checks pass, its proof (equivalent) and layer comparison
-  included ([record](runs/release.rst)).
+- the own checks of release 1.3's clean-clone `make signoff` (after the
+  sign-off runs of each revision, one call, exit 0): in each revision the
+  four-state reset check, the routed check (92 passed) and, but in m1, the
+  floorplan check, the scan shift simulation of the routed netlist (12
+  chains, 0 wrong bits), its proof against the revision's RTL (equivalent),
+  the throughput check (16,872 cycles, limit 17,065), the views check (16
+  passed) and the model checks of the mutants (21 passed) pass; for base the
+  tests of the routed and views checks, for m1 the layer comparison and the
+  saturated-count run, for cw the unit tests (14 and 3 passed), the test of
+  its start from the base and the saturated-count run ([record](runs/release.rst));
+- revision cw with the gather-error interrupt: RTL patch, model, cases,
+  bench (its new runs pass, and release 1.2's cw RTL and eight faulty copies
+  fail them), review (doc/design_review.rst, G1 to G7, no RTL fault found),
+  mutant draw (survivors 17, 20, 99 and 110, each proved by its model check)
+  and layout (run V9);
 
 Open:
 
@@ -256,21 +274,19 @@ tests of the weight and the datapath, the four-state reset check, the
 floorplan and scan check, the proof of the placed netlist, the scan shift
 simulation and the early sign-off run. For revision `m1` it runs synthesis,
 the function checks of `signoff/harpy_tfm_m1.toml` with coverage and
-mutants, and the four-state reset check. It ends with the throughput check
-and its test on bad logs, and a count of passed and failed steps. CI routes
-no revision: the clock trees, routing, ECO and GDS, the routed checks,
-the proofs of the routed netlists, the views and the tests of the routed and
-views checks on bad inputs are left to `make signoff`, to keep CI near 20
-minutes. In clean clones with an empty home folder, `.ci/run` passed all 26
-steps in 2,062 s at commit 9a4b035 and in 1,656 s at commit 86ae22c, both
-beside the release 1.2 sign-off runs and at a lower priority, so over the 20
-minutes; alone it would be near the 1,153 s of commit f54f446 (beside the m1
-model checks), and the 23
-steps before m1's in 1,024 s (commit a8dcb7a), 1,184 s (commit dcf8c24,
-beside other jobs) and 950 s (commit 54f4c8a, beside the release 1.1 build)
-on this machine's 15 cores. A run on commit b65933d failed two steps, the
-control unit test (its file list lacked the strap module) and the floorplan
-check's test (it named the first rule's cluster count); both were mended.
+mutants, the four-state reset check and the saturated-count run, which cw
+runs too. Independent steps run side by side in lanes (one for each
+revision, one for each revision's function checks, the checks of the placed
+layouts and the unit tests), with a fixed thread count each and no more than
+15 threads at a time, and the run ends with a count of passed and failed
+steps. CI routes no revision: the clock trees, routing, ECO and GDS, the
+routed checks, the proofs of the routed netlists, the views and the tests of
+the routed and views checks on bad inputs are left to `make signoff`. In a
+clean clone of the release 1.3 commit 3a6063a, alone on this machine's 15
+cores with an empty home folder, `.ci/run` passed all 29 steps in 522 s; the
+longest steps are the function checks of the base and cw (487 and 511 s).
+Run one step after another, the 26 steps of release 1.2 took 1,656 and
+2,062 s beside that release's sign-off runs.
 
     make signoff
 
@@ -281,10 +297,14 @@ of the base layers, `signoff/harpy_tfm_cw.toml`, one at a time) and then each
 revision's own checks (`make own-checks`:
 `xcheck`, `check-floorplan`, `check-routed`, `scan-sim-routed`,
 `prove-final`, `throughput`, `check-views`, `mutant-model-check`, for base `test-check-routed`
-and `test-check-views`, for cw `units-revision` and `test-from-base`, and for
-m1 the same checks but the floorplan check, with `compare-layers`, which
-compares its GDS with the base's by layer; `make test-compare-layers` shows
-that comparison failing on the base against cw),
+and `test-check-views`, for cw `units-revision`, `test-from-base` and
+`gather-saturated`, and for m1 the same checks but the floorplan check, with
+`compare-layers`, which compares its GDS with the base's by layer, and
+`gather-saturated`; `make test-compare-layers` shows that comparison failing
+on the base against cw). `make gather-saturated` runs the revision's bench
+with a count of gather errors that saturates at 0xFFFF (65,664 gathers, 577
+ms of the block, about 30 s in the simulator); it is the only test that
+fails on an RTL that ignores that count, and it runs in CI as well,
 each of which runs even when one before it fails. `make signoff-revision
 REVISION=cw` does this for one revision. Only the sign-off command's
 `SIGNOFF PASS` signs a revision off.
