@@ -177,8 +177,8 @@ in the [run index](runs/README.rst)):
 | c163294 | 1.3 | `eco/cw/rtl.patch` | cw takes m1's interrupt, `ID` 0x48544D12 | firmware for cw relies on the interrupt as on m1 |
 
 - spare cell clusters in both revisions: 55 by density in the place stage
-  (`flow/spares.tcl`) and three beside the counter and interrupt registers
-  in the fill of the routed layout (`flow/bank_spares.tcl`), held to the plan
+  (`flow/spares.tcl`) and three (base) or four (cw, whose interrupt bank has
+  nine flops) beside the counter and interrupt registers in the fill of the routed layout (`flow/bank_spares.tcl`), held to the plan
   by the floorplan and routed checks, whose tests fail on a layout with a
   cluster removed and on a bank cluster with the window mix;
   the ID register's revision field from one tie cell a bit;
@@ -216,9 +216,9 @@ Open:
 - the mapping names nets and cells of K12's base by their names in its
   routed netlist (such as a repair buffer on `hwdata[3]`), so a base laid out
   again needs the mapping checked against it before the change is rebuilt;
-- the interrupt registers' bank cluster stands where the fill left room,
-  its cells up to 36 um (base) and 50 um (cw) from the flops' centre, since
-  the fill beside them is thin;
+- the interrupt registers' bank cluster of the base stands where the fill
+  left room, its cells up to 36 um from the flops' centre, since the fill
+  beside them is thin (cw's bank clusters, run V9, below);
 - the duplicates scan lists `flow/bank_spares.tcl`'s tie wiring of a cluster
   as the same shape as `flow/spares.tcl`'s (11 lines), the spare parser of
   the floorplan check as that of the views check, and the closing block of
