@@ -1,4 +1,4 @@
-# harpy_tfm: the specification's limits, for both revisions (base and cw)
+# harpy_tfm: the specification's limits for the 80 MHz revisions (base, cw and m1)
 
 kind = "block"
 kit = "sky130hd"
