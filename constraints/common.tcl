@@ -46,17 +46,17 @@ set fabric_outside [at_mean_arrival fabric_clk]
 # gathers, from the adjacent front end
 set gather_inputs [get_ports -filter "direction == input" gather_*]
 set gather_outputs [get_ports -filter "direction == output" gather_*]
-set_input_delay {*}$core_outside -max 5.6 $gather_inputs
+set_input_delay {*}$core_outside -max $gather_budget $gather_inputs
 set_input_delay {*}$core_outside -min 0.0 $gather_inputs
-set_output_delay {*}$core_outside -max 5.6 $gather_outputs
+set_output_delay {*}$core_outside -max $gather_budget $gather_outputs
 set_output_delay {*}$core_outside -min 0.0 $gather_outputs
 
 # voxels, to the DRAM writer across the die
 set voxel_inputs [get_ports -filter "direction == input" voxel_*]
 set voxel_outputs [get_ports -filter "direction == output" voxel_*]
-set_input_delay {*}$core_outside -max 6.8 $voxel_inputs
+set_input_delay {*}$core_outside -max $voxel_budget $voxel_inputs
 set_input_delay {*}$core_outside -min 0.0 $voxel_inputs
-set_output_delay {*}$core_outside -max 6.8 $voxel_outputs
+set_output_delay {*}$core_outside -max $voxel_budget $voxel_outputs
 set_output_delay {*}$core_outside -min 0.0 $voxel_outputs
 
 # AHB-Lite and interrupt
@@ -107,7 +107,6 @@ set_output_delay {*}$fabric_outside -min 0.0 $fabric_scan_output
 # through a synchronizer to see the core in reset. Its paths are bounded in
 # length and hold does not apply to them. The zero input delays on both clocks
 # only give every endpoint a clock, and the bound replaces them.
-set crossing_bound 12.5
 set_input_delay 0.0 -clock core_clk [get_ports core_rst_n]
 set_input_delay 0.0 -clock fabric_clk -add_delay [get_ports core_rst_n]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports core_rst_n]

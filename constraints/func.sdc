@@ -1,4 +1,4 @@
-set core_period 12.5
+source [file join [file dirname [info script]] grades.tcl]
 set fabric_period 20.0
 
 # functional operation: scan muxes, reset bypass and clock gate test enables are off

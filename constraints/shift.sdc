@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] grades.tcl]
 set core_period 40.0
 set fabric_period 40.0
 

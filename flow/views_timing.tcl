@@ -15,6 +15,7 @@ set corner_libs [dict filter $corner_libs key $corner]
 # and then again by the chip's own driver.
 file mkdir $views_work
 file copy -force constraints/func.sdc $views_work/func.sdc
+file copy -force constraints/grades.tcl $views_work/grades.tcl
 set channel [open constraints/common.tcl]
 set lines [split [read $channel] \n]
 close $channel

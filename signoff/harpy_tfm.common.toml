@@ -14,17 +14,10 @@ lef = "build/harpy_tfm/$revision/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/harpy_tfm/$revision/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
 # ports that the specification times but the locked limits leave without a
 # budget: the AHB-Lite reset is released on fabric_clk, and the scan ports and
-# the functional ports need budgets in shift mode too
+# the functional ports need budgets in shift mode too; the modes and the
+# budgets that follow the core period stand in the file of each speed grade
 [[timing.port]]
 name = "fabric_rst_n"
 input_ns = [0.0, 8.0]
@@ -44,37 +37,6 @@ modes = ["shift"]
 output_ns = [0.0, 10.0]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 10
-
-# in functional operation a quarter of the core period, as in shift
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_ns = [0.0, 3.125]
-driver = "sky130_fd_sc_hd__buf_2"
-load_ff = 10
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_ns = [0.0, 3.125]
-driver = "sky130_fd_sc_hd__buf_2"
-load_ff = 10
-
-[[timing.port]]
-name = "gather_*"
-modes = ["shift"]
-input_ns = [0.0, 5.6]
-output_ns = [0.0, 5.6]
-driver = "sky130_fd_sc_hd__buf_2"
-load_ff = 10
-
-[[timing.port]]
-name = "voxel_*"
-modes = ["shift"]
-input_ns = [0.0, 6.8]
-output_ns = [0.0, 6.8]
-driver = "sky130_fd_sc_hd__buf_2"
-load_ff = 20
 
 [[timing.port]]
 name = "h*"
@@ -111,7 +73,7 @@ reason = "the core reset is asserted asynchronously and released through the cor
 [[crossing]]
 scheme = "qualified"
 from = ["u_sequencer.oow_count", "u_sequencer.gather_errors"]
-reason = "the core's counters stand still from the end of a run until the next START; the fabric copies them only in the cycle in which the synchronised run-finished flag moves the run state from RUN to DONE_WAIT; in m1 and cw the same cycle sets IRQ_STATUS bit 3 from the count of gather errors not being zero"
+reason = "the core's counters stand still from the end of a run until the next START; the fabric copies them only in the cycle in which the synchronised run-finished flag moves the run state from RUN to DONE_WAIT; in m1, cw and cw100 the same cycle sets IRQ_STATUS bit 3 from the count of gather errors not being zero"
 
 [[crossing]]
 scheme = "qualified"

@@ -1,4 +1,4 @@
-include = ["signoff/harpy_tfm.limits.toml", "signoff/harpy_tfm.common.toml"]
+include = ["signoff/harpy_tfm.limits.toml", "signoff/harpy_tfm.common.toml", "signoff/harpy_tfm.grade80.toml"]
 name = "harpy_tfm-$revision"
 design = "build/harpy_tfm/m1/design.json"
 

@@ -1,0 +1,14 @@
+include = ["signoff/harpy_tfm_cw100.limits.toml", "signoff/harpy_tfm.common.toml", "signoff/harpy_tfm.grade100.toml"]
+name = "harpy_tfm_cw100"
+design = "build/harpy_tfm/cw100/design.json"
+
+[vars]
+revision = "cw100"
+
+# the 100 MHz grade of revision cw is laid out again from the base revision's
+# floorplan database, so its outline, pins and pin order must equal the
+# signed-off base layout's
+[frozen]
+start = "build/harpy_tfm/base/final/harpy_tfm.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "the 100 MHz grade of the coherence-weighting revision keeps the base revision's outline and every pin"
