@@ -30,7 +30,7 @@ $(SRAM_LIBS) &: constraints/sram_liberty.py
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): tools/synth.tcl constraints/func.sdc constraints/common.tcl $(DESIGN_JSON) $(RTL_FILES)
+$(SYNTH_NETLIST): tools/synth.tcl constraints/func.sdc constraints/common.tcl constraints/grades.tcl $(DESIGN_JSON) $(RTL_FILES)
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
