@@ -1,5 +1,9 @@
 DESIGN := harpy_tfm
 REVISION ?= base
+# the speed grade, whose core period and port budgets the constraints take from constraints/grades.tcl:
+# 100 for cw100, 80 for the revisions base, m1 and cw; every step that reads the constraints gets it
+GRADE_100_REVISIONS := cw100
+export HARPY_GRADE := $(if $(filter $(GRADE_100_REVISIONS),$(REVISION)),100,80)
 THREADS := 8
 BUILD_DIR ?= build/$(DESIGN)/$(REVISION)
 BUILD := $(BUILD_DIR)
@@ -55,7 +59,7 @@ STAGES := eco final
 SCRIPT_eco := flow/metal_eco.tcl
 ECO_MAPPING := eco/m1/mapping.tsv
 INPUTS_eco := flow/settings.tcl flow/corners.tcl flow/metal_eco.tcl flow/metal_eco_route.tcl $(ECO_MAPPING) $(BASE_BUILD)/final/$(DESIGN).odb \
-  $(SDC) constraints/common.tcl $(SRAM_LIBS)
+  $(SDC) constraints/common.tcl constraints/grades.tcl $(SRAM_LIBS)
 # the floorplan, the chains and the spare plan are the base's
 FLOORPLAN_BUILD := $(BASE_BUILD)
 SCAN_CHAINS := $(BASE_BUILD)/scan/chains.tsv
@@ -71,11 +75,11 @@ SCRIPT_pdn := flow/from_base.tcl
 INPUTS_pdn := flow/settings.tcl flow/from_base.tcl flow/supplies.tcl flow/regions.tcl $(BUILD)/floorplan/$(DESIGN).odb $(BASE_BUILD)/pdn/$(DESIGN).def
 MACRO_STAGE := pdn
 endif
-INPUTS_place := flow/settings.tcl flow/regions.tcl flow/place.tcl flow/reset_tree.tcl flow/scan_stitch.tcl flow/spares.tcl $(BUILD)/pdn/$(DESIGN).odb $(SDC) constraints/common.tcl $(SRAM_LIBS) $(HOOKS)
-INPUTS_cts := flow/settings.tcl flow/regions.tcl flow/corners.tcl flow/cts.tcl $(BUILD)/place/$(DESIGN).odb $(SDC) constraints/common.tcl $(SRAM_LIBS) $(HOOKS)
-INPUTS_route := flow/settings.tcl flow/corners.tcl flow/route.tcl $(BUILD)/cts/$(DESIGN).odb $(SDC) constraints/common.tcl $(SRAM_LIBS) $(HOOKS)
-INPUTS_eco ?= flow/settings.tcl flow/corners.tcl flow/eco.tcl flow/spares.tcl flow/bank_spares.tcl $(BUILD)/route/$(DESIGN).odb $(SDC) constraints/common.tcl $(SRAM_LIBS) $(HOOKS)
-INPUTS_final := flow/settings.tcl flow/corners.tcl flow/final.tcl $(BUILD)/eco/$(DESIGN).odb $(SDC) constraints/common.tcl $(SRAM_LIBS) $(HOOKS)
+INPUTS_place := flow/settings.tcl flow/regions.tcl flow/place.tcl flow/reset_tree.tcl flow/scan_stitch.tcl flow/spares.tcl $(BUILD)/pdn/$(DESIGN).odb $(SDC) constraints/common.tcl constraints/grades.tcl $(SRAM_LIBS) $(HOOKS)
+INPUTS_cts := flow/settings.tcl flow/regions.tcl flow/corners.tcl flow/cts.tcl $(BUILD)/place/$(DESIGN).odb $(SDC) constraints/common.tcl constraints/grades.tcl $(SRAM_LIBS) $(HOOKS)
+INPUTS_route := flow/settings.tcl flow/corners.tcl flow/route.tcl $(BUILD)/cts/$(DESIGN).odb $(SDC) constraints/common.tcl constraints/grades.tcl $(SRAM_LIBS) $(HOOKS)
+INPUTS_eco ?= flow/settings.tcl flow/corners.tcl flow/eco.tcl flow/spares.tcl flow/bank_spares.tcl $(BUILD)/route/$(DESIGN).odb $(SDC) constraints/common.tcl constraints/grades.tcl $(SRAM_LIBS) $(HOOKS)
+INPUTS_final := flow/settings.tcl flow/corners.tcl flow/final.tcl $(BUILD)/eco/$(DESIGN).odb $(SDC) constraints/common.tcl constraints/grades.tcl $(SRAM_LIBS) $(HOOKS)
 
 STAGE_ENV = FLOW_OUT=$(BUILD) FLOW_NETLIST=$(NETLIST) FLOW_SDC=$(SDC) FLOW_THREADS=$(THREADS) FLOW_HOOKS=$(HOOK_DIR) \
   $(if $(BASE_BUILD),FLOW_BASE=$(BASE_BUILD)) $(if $(ECO_MAPPING),FLOW_ECO_MAPPING=$(ECO_MAPPING))
@@ -170,7 +174,7 @@ VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES := func shift
 INPUTS_views := flow/settings.tcl flow/corners.tcl flow/view_corners.tcl flow/views.tcl flow/views_sdc.tcl \
   flow/views_timing.tcl $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).gds \
-  constraints/func.sdc constraints/shift.sdc constraints/common.tcl $(SRAM_LIBS)
+  constraints/func.sdc constraints/shift.sdc constraints/common.tcl constraints/grades.tcl $(SRAM_LIBS)
 
 # $(call view_session,SCRIPT,LOG,VARIABLES)
 view_session = $(STAGE_ENV) $(3) $(PNR) $(PNR_FLAGS) flow/$(1).tcl < /dev/null > $(BUILD)/logs/$(2).log 2>&1 \
@@ -318,13 +322,14 @@ test-compare-layers:
 	  > build/$(DESIGN)/compare_base_cw.log 2>&1; then echo "compare: base against cw passed"; exit 1; fi
 	@grep '^FAIL' build/$(DESIGN)/compare_base_cw.log
 
-# the three revisions, one whole sign-off at a time; a failure of one does not stop the next, and
+# the four revisions, one whole sign-off at a time; a failure of one does not stop the next, and
 # m1 follows the base, whose routed database it starts from
 signoff:
 	@status=0; \
 	$(MAKE) signoff-revision REVISION=base || status=1; \
 	$(MAKE) signoff-revision REVISION=m1 || status=1; \
 	$(MAKE) signoff-revision REVISION=cw || status=1; \
+	$(MAKE) signoff-revision REVISION=cw100 || status=1; \
 	exit $$status
 
 signoff-revision: layout

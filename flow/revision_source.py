@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Write the sources of a revision: a copy of rtl/, tb/, tests/ and design.json
 with every eco/REVISION/*.patch applied in name order, and a design.json whose
-RTL and bench paths point at the copy.
+RTL and bench paths point at the copy. A revision built on another gets that
+one's patches first: cw100, the 100 MHz grade of cw, takes eco/cw/ and then
+eco/cw100/.
 
 Files are written only when their content changes, so that make reruns no
 stage for an unchanged revision.
@@ -17,6 +19,9 @@ import sys
 import tempfile
 
 COPIED = ["rtl", "tb", "tests", "design.json"]
+
+# revisions whose patches apply on top of another revision's
+BUILT_ON = {"cw100": "cw"}
 
 
 def write_if_changed(path, data):
@@ -59,9 +64,15 @@ def main():
     args = parser.parse_args()
 
     root = pathlib.Path.cwd()
-    patches = sorted((root / "eco" / args.revision).glob("*.patch"))
-    if not patches:
-        sys.exit(f"revision source: no patch in eco/{args.revision}")
+    chain = [args.revision]
+    while chain[0] in BUILT_ON:
+        chain.insert(0, BUILT_ON[chain[0]])
+    patches = []
+    for revision in chain:
+        own = sorted((root / "eco" / revision).glob("*.patch"))
+        if not own:
+            sys.exit(f"revision source: no patch in eco/{revision}")
+        patches += own
     source = args.out / "src"
     changed = 0
 
@@ -102,7 +113,7 @@ def main():
     if write_if_changed(root / args.out / "design.json", text.encode()):
         changed += 1
 
-    print(f"revision source: {args.revision}, {len(patches)} patches, {changed} files written")
+    print(f"revision source: {' then '.join(chain)}, {len(patches)} patches, {changed} files written")
 
 
 if __name__ == "__main__":
