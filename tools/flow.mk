@@ -36,6 +36,10 @@ $(SYNTH_NETLIST): tools/synth.tcl constraints/func.sdc constraints/common.tcl co
 	$(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log
+	@# a constraint line that gatesyn cannot run is only a warning to it (SDC-002), which would leave
+	@# the netlist built for the wrong clock; the one expected line is the clock-gate filter of synth.tcl
+	@if grep 'SDC-002' $(SYNTH_DIR)/synth.log | grep -v 'tools/synth.tcl:60:'; then \
+	  echo "synth: constraint lines that gatesyn did not run"; rm -f $@; exit 1; fi
 
 # proof of the synthesized netlist, before scan
 prove-synth: $(SYNTH_NETLIST)
