@@ -44,15 +44,23 @@ def run_workload(build, design_file, extra=()):
             raise RuntimeError(f"missing model {model}")
     os.makedirs(build, exist_ok=True)
     compile_log = os.path.join(build, "verilator.log")
+    # The testbench's tasks compile into one C++ function of some 16 MB, which the compiler's
+    # optimizer took 23 minutes over for revision cw; unoptimized it builds in about a minute, and
+    # the workload then runs in about a second instead of a fifth of one.
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-j", "4",
                "--timescale", "1ns/1ps", "-DFUNCTIONAL", "-DUNIT_DELAY=", "--top-module", design["bench"]["top"],
+               "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
                "-Mdir", os.path.join(build, "obj"), *files, *models]
     with open(compile_log, "w") as handle:
         result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=ROOT)
     if result.returncode != 0:
         raise RuntimeError(f"the testbench did not build (exit {result.returncode}, {compile_log})")
     binary = os.path.join(build, "obj", "V" + design["bench"]["top"])
-    result = subprocess.run([binary, "+test=workload"], capture_output=True, text=True, cwd=ROOT, timeout=600)
+    # the workload run as the design file gives it, with its core period
+    workload = [entry.split() for entry in design["bench"]["plusargs"] if "+test=workload" in entry.split()]
+    if len(workload) != 1:
+        raise RuntimeError(f"{len(workload)} workload runs in {design_file}, one expected")
+    result = subprocess.run([binary, *workload[0]], capture_output=True, text=True, cwd=ROOT, timeout=600)
     text = result.stdout + result.stderr
     with open(os.path.join(build, "workload.log"), "w") as handle:
         handle.write(text)
