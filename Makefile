@@ -280,10 +280,14 @@ throughput: $(RTL_FILES) $(DESIGN_JSON)
 
 # the gather_saturated run of the revision's testbench, which reads its case from the project root:
 # 65,664 gather errors must hold GATHER_ERRORS at 0xFFFF and set GATHER_ERROR
-SATURATED_CASE := tests/cases/$(REVISION)/saturated
+# cw100 has cw's function, so it runs cw's cases, at the core period of its design file
+CASE_REVISION := $(if $(filter cw100,$(REVISION)),cw,$(REVISION))
+SATURATED_CASE := tests/cases/$(CASE_REVISION)/saturated
 SATURATED_DIR := $(BUILD)/saturated
 bench_field = $(shell $(PYTHON) -c 'import json,sys; value = json.load(open(sys.argv[1]))["bench"][sys.argv[2]]; \
   print(value if isinstance(value, str) else " ".join(value))' $(DESIGN_JSON) $(1))
+CORE_PERIOD := $(shell $(PYTHON) -c 'import json,sys; print([clock["period_ns"] for clock in json.load(open(sys.argv[1]))["clocks"] \
+  if clock["port"] == "core_clk"][0])' $(DESIGN_JSON))
 
 # The SRAMs are the unit tests' stand-ins, because the kit's models print every access, which over
 # 46 million core cycles would fill tens of gigabytes of log.
@@ -294,7 +298,7 @@ gather-saturated: $(RTL_FILES) $(DESIGN_JSON)
 	done
 	@mkdir -p $(SATURATED_DIR)
 	$(call bench_sim,$(call bench_field,top),$(REVISION_SRC)tests/units/sram_models.sv $(RTL_FILES) $(call bench_field,files), \
-	  +test=gather_saturated +watchdog_us=800000,$(SATURATED_DIR)/run.log) || { tail -20 $(SATURATED_DIR)/run.log; exit 1; }
+	  +test=gather_saturated +watchdog_us=800000 +period_ns=$(CORE_PERIOD),$(SATURATED_DIR)/run.log) || { tail -20 $(SATURATED_DIR)/run.log; exit 1; }
 	@grep -E '^saturated count:|ERROR|^BENCH' $(SATURATED_DIR)/run.log | head -20
 	@grep -qx 'BENCH PASS' $(SATURATED_DIR)/run.log && ! grep -q 'BENCH FAIL' $(SATURATED_DIR)/run.log
 
@@ -358,9 +362,11 @@ own-checks: $(OWN_CHECKS)
 ci test:
 	$(PYTHON) tests/ci.py
 
-# unit tests of a patched revision, on its copy of the sources
+# unit tests of a patched revision, on its copy of the sources; cw100 also runs the solver's, whose lane
+# it changes
 .PHONY: units-revision
 units-revision:
 	@test "$(REVISION)" != base || { echo "units-revision: give REVISION=cw"; exit 1; }
 	BUILD_DIR=$(abspath $(BUILD_DIR))/units/weight sh $(BUILD_DIR)/src/tests/units/run_weight.sh
 	BUILD_DIR=$(abspath $(BUILD_DIR))/units/datapath sh $(BUILD_DIR)/src/tests/units/run_datapath.sh
+	$(if $(filter cw100,$(REVISION)),cd $(BUILD_DIR)/src && BUILD_DIR=$(abspath $(BUILD_DIR))/units/lane sh tests/lane/run_lane.sh)

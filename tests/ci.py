@@ -8,9 +8,11 @@ PYTHON = sys.executable
 CONFIG = "signoff/harpy_tfm.toml"
 CW_CONFIG = "signoff/harpy_tfm_cw.toml"
 M1_CONFIG = "signoff/harpy_tfm_m1.toml"
+CW100_CONFIG = "signoff/harpy_tfm_cw100.toml"
 FUNCTION = "lock,design,bench,coverage,mutants"
 BASE_PLACED = "build/harpy_tfm/base/place/harpy_tfm.def"
 CW_PLACED = "build/harpy_tfm/cw/place/harpy_tfm.def"
+CW100_PLACED = "build/harpy_tfm/cw100/place/harpy_tfm.def"
 
 # Steps run side by side while their threads add up to no more than this. Each step's count is what
 # its tools start: four for synthesis, the layout at THREADS=4 and the proofs, the -j of the sign-off
@@ -22,6 +24,8 @@ BASE_PLACE = "synthesis and placement"
 CW_SYNTH = "cw: patched sources and synthesis"
 CW_PLACE = "cw: patched sources, synthesis and placement"
 M1_SYNTH = "m1: patched sources and synthesis"
+CW100_SYNTH = "cw100: patched sources and synthesis"
+CW100_PLACE = "cw100: patched sources, synthesis and placement"
 BASE_XCHECK = "four-state reset check"
 
 # Steps of one lane run in order, and a step also waits for the steps that it names. A step holds
@@ -48,6 +52,21 @@ STEPS = [
     ("cw", "cw: unit tests of the weight and the datapath", 3, ["cw"], [], ["make", "units-revision", "REVISION=cw"]),
     ("cw", "cw: saturated gather-error count", 1, ["cw"], [], ["make", "gather-saturated", "REVISION=cw"]),
 
+    # the 100 MHz grade of cw
+    ("cw100", CW100_SYNTH, 4, ["cw100"], [], ["make", "synth", "REVISION=cw100"]),
+    ("cw100", CW100_PLACE, 4, ["cw100", "base"], [BASE_PLACE],
+     ["make", "synth", "place", "REVISION=cw100", LAYOUT_THREADS]),
+    ("cw100", "cw100: floorplan and scan check", 1, ["cw100", "base"], [],
+     ["make", "check-floorplan", "REVISION=cw100", LAYOUT_THREADS]),
+    ("cw100", "cw100: equivalence of the placed netlist", 4, ["cw100", "base"], [],
+     ["make", "prove-place", "REVISION=cw100", LAYOUT_THREADS]),
+    ("cw100", "cw100: scan shift simulation", 1, ["cw100", "base"], [],
+     ["make", "scan-sim", "REVISION=cw100", LAYOUT_THREADS]),
+    ("cw100", "cw100: four-state reset check", 1, ["cw100"], [], ["make", "xcheck", "REVISION=cw100"]),
+    ("cw100", "cw100: unit tests of the solver, the weight and the datapath", 3, ["cw100"], [],
+     ["make", "units-revision", "REVISION=cw100"]),
+    ("cw100", "cw100: saturated gather-error count", 1, ["cw100"], [], ["make", "gather-saturated", "REVISION=cw100"]),
+
     # base revision
     ("base", BASE_PLACE, 4, ["base"], [], ["make", "synth", "place", LAYOUT_THREADS]),
     ("base", "floorplan and scan check", 1, ["base"], [], ["make", "check-floorplan", LAYOUT_THREADS]),
@@ -66,12 +85,16 @@ STEPS = [
      ["signoff", "run", M1_CONFIG, "-j", "3", "--only", FUNCTION, "--out", "build/signoff/ci-function-m1"]),
     ("cw function", "cw: sign-off function: lock, design, bench, coverage, mutants", 3, [], [CW_SYNTH],
      ["signoff", "run", CW_CONFIG, "-j", "3", "--only", FUNCTION, "--out", "build/signoff/ci-function-cw"]),
+    ("cw100 function", "cw100: sign-off function: lock, design, bench, coverage, mutants", 3, [], [CW100_SYNTH],
+     ["signoff", "run", CW100_CONFIG, "-j", "3", "--only", FUNCTION, "--out", "build/signoff/ci-function-cw100"]),
     ("base function", "sign-off function: lock, design, bench, coverage, mutants", 2, [], [],
      ["signoff", "run", CONFIG, "-j", "2", "--only", FUNCTION, "--out", "build/signoff/ci-function"]),
 
     # checks on the placed layouts
     ("cw layout", "cw: early sign-off on the placed layout", 3, [], [CW_PLACE, BASE_XCHECK],
      ["signoff", "run", CW_CONFIG, "-j", "3", "--early", CW_PLACED, "--out", "build/signoff/ci-early-cw"]),
+    ("cw100 layout", "cw100: early sign-off on the placed layout", 3, [], [CW100_PLACE, BASE_XCHECK],
+     ["signoff", "run", CW100_CONFIG, "-j", "3", "--early", CW100_PLACED, "--out", "build/signoff/ci-early-cw100"]),
     ("base layout", "early sign-off on the placed layout", 3, [], [BASE_XCHECK],
      ["signoff", "run", CONFIG, "-j", "3", "--early", BASE_PLACED, "--out", "build/signoff/ci-early"]),
     ("base layout", "floorplan check fails on bad layouts", 1, [], [],
