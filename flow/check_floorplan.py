@@ -6,6 +6,9 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from revision_source import BUILT_ON  # noqa: E402
+
 DESIGN = "harpy_tfm"
 SIGNAL_LAYERS = ("met1", "met2", "met3", "met4")
 MANUFACTURING_GRID = 0.005
@@ -253,7 +256,10 @@ def check_outline(checker, floorplan, settings, sizes):
         else:
             cell_area += size[0] * size[1]
     utilization = 100.0 * cell_area / (width * height - macro_area)
-    target = 100.0 * float(settings.get(f"utilization_{settings['revision']}", settings["utilization"]))
+    # a revision built on another, such as cw100 on cw, fills the outline to that one's target
+    revision = settings["revision"]
+    own = f"utilization_{revision}" if f"utilization_{revision}" in settings else f"utilization_{BUILT_ON.get(revision)}"
+    target = 100.0 * float(settings.get(own, settings["utilization"]))
     bound = "within 0.2 points of" if settings["revision"] == "base" else "at most"
     checker.check("utilization", utilization_holds(settings["revision"], utilization, target),
                   f"{utilization:.2f}% of the core less the macros (cells {cell_area:.0f} um2, {bound} {target:.1f}%)",
