@@ -668,8 +668,13 @@ flow's rule, on no layout of this RTL.
      - low
      - None to the design. The interface names the discard as an exception
        to ``gather_tready`` low while idle.
-     - none in the bench, which has no run with a missing ``gather_tlast``
-       on the last gather; only the review's own run showed it
+     - the datapath unit test (the last gather of a volume without
+       ``gather_tlast`` on beat 511, then 400 beats after the last packet,
+       ``gather_tlast`` on the last), at seeds 1 to 3, and a copy of the
+       loader that holds ``gather_tready`` low in that discard, which fails
+       it. The test shows beat 0 of the next volume taken into the input
+       buffer in the cycle after the ``gather_tlast`` beat, before the loader
+       is idle, and loaded by the next volume. The bench has no such run.
 
 Testbench
 ---------

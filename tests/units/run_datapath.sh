@@ -1,5 +1,6 @@
 #!/bin/sh
-# Lint of the datapath units, then the datapath unit test at three seeds.
+# Lint of the datapath units, the datapath unit test at three seeds, then a broken copy of the
+# gather loader, which must fail it.
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -35,6 +36,30 @@ for seed in 1 2 3; do
     grep -m 5 "Error\|check failed\|watchdog" "$build/seed_$seed.log" || true
   fi
 done
+
+# a loader that holds gather_tready low in a discard with no start or abort behind it, as if the
+# discard stopped with the run, must fail the end-of-volume case
+mkdir -p "$build/broken"
+copy=$build/broken/discard_held.sv
+sed 's/ || (state_next == DISCARD);/ || (state_next == DISCARD \&\& (start_pending || load_start || load_abort));/' \
+  rtl/tfm_gather_load.sv > "$copy"
+changed=$(diff rtl/tfm_gather_load.sv "$copy" | grep -c '^>' || true)
+test "$changed" -eq 1 || { echo "broken copy of the loader: $changed lines changed"; exit 1; }
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --assert --top-module tb_datapath \
+  -Mdir "$build/broken/obj" tests/units/lint.vlt $(echo "$rtl" | sed "s#rtl/tfm_gather_load.sv#$copy#") \
+  tests/units/sram_models.sv tests/units/tb_datapath.sv > "$build/broken/build.log" 2>&1 \
+  || { tail -n 20 "$build/broken/build.log"; exit 1; }
+log=$build/broken/seed_1.log
+if timeout 120 "$build/broken/obj/Vtb_datapath" +seed=1 > "$log" 2>&1 && grep -q "^BENCH PASS" "$log"; then
+  failed=$((failed + 1))
+  echo "broken copy discard_held passed, see $log"
+elif grep -q "check failed: end of volume: tready high throughout the discard" "$log"; then
+  passed=$((passed + 1))
+  echo "broken copy discard_held failed as it must: $(grep -m 1 "check failed" "$log")"
+else
+  failed=$((failed + 1))
+  echo "broken copy discard_held failed elsewhere: $(grep -m 1 "check failed\|Error\|watchdog" "$log" || echo "no message")"
+fi
 
 echo "datapath unit test: $passed passed, $failed failed"
 test "$failed" -eq 0

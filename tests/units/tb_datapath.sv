@@ -370,6 +370,86 @@ module tb_datapath;
     end
   end
 
+  // last gather of a volume without its tlast, through the discard to the idle loader
+  typedef enum int {
+    END_OFF,
+    END_LOAD,
+    END_DISCARD,
+    END_IDLE
+  } volume_end_t;
+
+  volume_end_t end_phase = END_OFF;
+  int  end_beats = 0;
+  int  end_writes = 0;
+  bit  end_writes_in_order = 1'b1;
+  int  end_done_address = -1;
+  int  end_errors = 0;
+  int  end_error_cycle = -1;
+  int  end_done_cycle = 0;
+  int  discard_beats = 0;
+  int  discard_stalls = 0;
+  int  discard_writes = 0;
+  int  discard_dones = 0;
+  int  discard_idle = 0;
+  int  discard_end_cycle = 0;
+  int  run_end_cycle = 0;
+  int  settle_beats = 0;
+  int  idle_cycles = 0;
+  int  idle_ready = 0;
+  int  idle_beats = 0;
+  int  idle_writes = 0;
+  int  idle_dones = 0;
+
+  always @(posedge core_clk) begin
+    if (end_phase != END_OFF && gather_error) begin
+      end_errors <= end_errors + 1;
+      end_error_cycle <= cycle;
+    end
+
+    case (end_phase)
+      END_LOAD: begin
+        end_beats <= end_beats + int'(gather_tvalid && gather_tready);
+        if (bank_we) begin
+          end_writes <= end_writes + 1;
+          if (int'(bank_address) != end_writes) begin
+            end_writes_in_order <= 1'b0;
+          end
+        end
+        if (load_done) begin
+          end_done_address <= bank_we ? int'(bank_address) : -1;
+          end_done_cycle <= cycle;
+          end_phase <= END_DISCARD;
+        end
+      end
+      END_DISCARD: begin
+        discard_stalls <= discard_stalls + int'(gather_tvalid && !gather_tready);
+        discard_writes <= discard_writes + int'(bank_we);
+        discard_dones <= discard_dones + int'(load_done);
+        discard_idle <= discard_idle + int'(load_idle);
+        if (gather_tvalid && gather_tready) begin
+          discard_beats <= discard_beats + 1;
+          if (gather_tlast) begin
+            discard_end_cycle <= cycle;
+            end_phase <= END_IDLE;
+          end
+        end
+      end
+      END_IDLE: begin
+        if (load_idle) begin
+          idle_cycles <= idle_cycles + 1;
+          idle_ready <= idle_ready + int'(gather_tready);
+          idle_beats <= idle_beats + int'(gather_tvalid && gather_tready);
+        end else begin
+          settle_beats <= settle_beats + int'(gather_tvalid && gather_tready);
+        end
+        idle_writes <= idle_writes + int'(bank_we);
+        idle_dones <= idle_dones + int'(load_done);
+      end
+      default: begin
+      end
+    endcase
+  end
+
   // gather source with random gaps
   typedef struct packed {
     logic        last;
@@ -710,6 +790,59 @@ module tb_datapath;
     check(error_pulses == errors_before + 3, "overlapped tile: three gather errors");
     check(source.size() == 0, "overlapped tile: discarded beats consumed");
     check(oow_seen == expected_oow, "outside contributions counted after the overlapped tiles");
+
+    // last gather of a volume with no tlast on beat 511, followed by 100 beats without tlast, and
+    // the run ends with its last packet
+    errors_before = error_pulses;
+    queue_gather(512, 1'b0);
+    source[$].last = 1'b0;
+    queue_junk(100, -1);
+    source[$].last = 1'b0;
+    end_phase = END_LOAD;
+    pulse_load(1'b0);
+    wait_load_done();
+    accumulate(0, 0, 0, 0, 1'b1);
+    start_drain(0);
+    check_packet(0, "end of volume: last tile");
+    run_end_cycle = cycle;
+    check(end_writes == 511 && end_writes_in_order && end_done_address == 510 && end_beats >= 512,
+          $sformatf("end of volume: gather complete at beat 511 (%0d writes, word %0d with load_done)", end_writes, end_done_address));
+    check(end_errors == 1 && end_error_cycle <= end_done_cycle + 1,
+          $sformatf("end of volume: missing tlast counted once at beat 511 (%0d errors, %0d cycles from load_done)",
+                    end_errors, end_error_cycle - end_done_cycle));
+    check(end_phase == END_DISCARD && !load_idle, "end of volume: discard still going on after the last packet");
+
+    // 400 more beats, tlast on the last, and beat 0 of the next volume right behind it
+    queue_junk(400, -1);
+    queue_gather(512, 1'b1);
+    for (int wait_cycles = 0; wait_cycles < 3000 && end_phase != END_IDLE; wait_cycles++) begin
+      @(posedge core_clk);
+    end
+    check(discard_stalls == 0, $sformatf("end of volume: tready high throughout the discard (%0d stalled cycles)", discard_stalls));
+    check(end_phase == END_IDLE, "end of volume: discard ended by the tlast beat");
+    repeat (300) @(posedge core_clk);
+    check(end_beats + discard_beats == 512 + 500,
+          $sformatf("end of volume: every beat through the tlast beat accepted (%0d of %0d)", end_beats + discard_beats, 512 + 500));
+    check(discard_writes == 0 && discard_dones == 0 && discard_idle == 0,
+          $sformatf("end of volume: discard with no bank write or load_done and load_idle low (%0d writes, %0d load_done, %0d idle cycles)",
+                    discard_writes, discard_dones, discard_idle));
+    check(load_idle && idle_cycles >= 290 && idle_ready == 0 && idle_beats == 0,
+          $sformatf("end of volume: tready low while the loader is idle (%0d idle cycles, %0d with tready, %0d beats)",
+                    idle_cycles, idle_ready, idle_beats));
+    check(idle_writes == 0 && idle_dones == 0 && end_errors == 1 && source.size() == 512 - settle_beats,
+          $sformatf("end of volume: nothing loaded or counted while idle (%0d writes, %0d load_done, %0d errors)",
+                    idle_writes, idle_dones, end_errors));
+    $display("end of volume: %0d beats discarded, the tlast beat %0d cycles after the last packet, %0d beats of the next volume taken before load_idle",
+             discard_beats, discard_end_cycle - run_end_cycle, settle_beats);
+
+    // the next volume starts on the waiting beats
+    end_phase = END_OFF;
+    pulse_load(1'b1);
+    wait_load_done();
+    accumulate(0, 0, 0, 0, 1'b1);
+    start_drain(0);
+    check_packet(0, "end of volume: first tile of the next volume");
+    check(source.size() == 0 && error_pulses == errors_before + 1, "end of volume: next volume loaded whole with no gather error");
 
     // abort in mid-gather: discarded through its tlast, no load_done
     errors_before = error_pulses;
