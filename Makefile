@@ -78,11 +78,14 @@ endif
 INPUTS_place := flow/settings.tcl flow/regions.tcl flow/place.tcl flow/reset_tree.tcl flow/scan_stitch.tcl flow/spares.tcl $(BUILD)/pdn/$(DESIGN).odb $(SDC) constraints/common.tcl constraints/grades.tcl $(SRAM_LIBS) $(HOOKS)
 INPUTS_cts := flow/settings.tcl flow/regions.tcl flow/corners.tcl flow/cts.tcl $(BUILD)/place/$(DESIGN).odb $(SDC) constraints/common.tcl constraints/grades.tcl $(SRAM_LIBS) $(HOOKS)
 INPUTS_route := flow/settings.tcl flow/corners.tcl flow/route.tcl $(BUILD)/cts/$(DESIGN).odb $(SDC) constraints/common.tcl constraints/grades.tcl $(SRAM_LIBS) $(HOOKS)
-INPUTS_eco ?= flow/settings.tcl flow/corners.tcl flow/eco.tcl flow/spares.tcl flow/bank_spares.tcl $(BUILD)/route/$(DESIGN).odb $(SDC) constraints/common.tcl constraints/grades.tcl $(SRAM_LIBS) $(HOOKS)
+INPUTS_eco ?= flow/settings.tcl flow/corners.tcl flow/eco.tcl flow/spares.tcl flow/bank_spares.tcl $(if $(SLEW_EXTRACTOR),flow/slew_spef.tcl) $(BUILD)/route/$(DESIGN).odb $(SDC) constraints/common.tcl constraints/grades.tcl $(SRAM_LIBS) $(HOOKS)
 INPUTS_final := flow/settings.tcl flow/corners.tcl flow/final.tcl $(BUILD)/eco/$(DESIGN).odb $(SDC) constraints/common.tcl constraints/grades.tcl $(SRAM_LIBS) $(HOOKS)
 
+# cw100's ECO stage reads long-wire slew on the sign-off's extractor (flow/eco.tcl)
+SLEW_EXTRACTOR := $(if $(filter cw100,$(REVISION)),openroad)
 STAGE_ENV = FLOW_OUT=$(BUILD) FLOW_NETLIST=$(NETLIST) FLOW_SDC=$(SDC) FLOW_THREADS=$(THREADS) FLOW_HOOKS=$(HOOK_DIR) \
-  $(if $(BASE_BUILD),FLOW_BASE=$(BASE_BUILD)) $(if $(ECO_MAPPING),FLOW_ECO_MAPPING=$(ECO_MAPPING))
+  $(if $(BASE_BUILD),FLOW_BASE=$(BASE_BUILD)) $(if $(ECO_MAPPING),FLOW_ECO_MAPPING=$(ECO_MAPPING)) \
+  $(if $(SLEW_EXTRACTOR),FLOW_SLEW_EXTRACTOR=$(SLEW_EXTRACTOR))
 FLOORPLAN_BUILD ?= $(BUILD)
 
 # GDS merge, with the KLayout module
@@ -302,6 +305,23 @@ gather-saturated: $(RTL_FILES) $(DESIGN_JSON)
 	@grep -E '^saturated count:|ERROR|^BENCH' $(SATURATED_DIR)/run.log | head -20
 	@grep -qx 'BENCH PASS' $(SATURATED_DIR)/run.log && ! grep -q 'BENCH FAIL' $(SATURATED_DIR)/run.log
 
+# two runs of the revision's testbench with the core period 3 ps short of its own, so that the phase
+# between the core and fabric clocks drifts through every value; at cw100's 2:1 ratio the sign-off's
+# runs keep one phase each
+DRIFT_DIR := $(BUILD)/drift
+DRIFT_PERIOD := $(shell $(PYTHON) -c 'import sys; print(round(float(sys.argv[1]) - 0.003, 3))' $(CORE_PERIOD))
+DRIFT_RUNS := handshake:41 reset_both:43
+.PHONY: bench-drift
+bench-drift: $(RTL_FILES) $(DESIGN_JSON)
+	@mkdir -p $(DRIFT_DIR)
+	@status=0; for run in $(DRIFT_RUNS); do \
+	  test=$${run%%:*}; seed=$${run##*:}; \
+	  $(call bench_sim,$(call bench_field,top),$(REVISION_SRC)tests/units/sram_models.sv $(RTL_FILES) $(call bench_field,files), \
+	    +test=$$test +seed=$$seed +period_ns=$(DRIFT_PERIOD),$(DRIFT_DIR)/$$test.log) || status=1; \
+	  grep -qx 'BENCH PASS' $(DRIFT_DIR)/$$test.log && ! grep -q 'BENCH FAIL' $(DRIFT_DIR)/$$test.log || status=1; \
+	  echo "bench-drift: $$test, seed $$seed, core period $(DRIFT_PERIOD) ns: $$(grep -m1 "^BENCH" $(DRIFT_DIR)/$$test.log)"; \
+	done; exit $$status
+
 # every stage to GDS, the whole sign-off and the project's own checks; each stage restarts only
 # when the content of its inputs has changed, and every check runs even when one before it fails
 # the coherence-weighting revision has a configuration of its own, with its frozen table
@@ -350,7 +370,7 @@ signoff-revision: $(SYNTH_NETLIST)
 OWN_CHECKS := xcheck check-routed scan-sim-routed prove-final throughput check-views mutant-model-check compare-layers \
   gather-saturated
 else ifneq ($(REVISION),base)
-OWN_CHECKS += units-revision test-from-base gather-saturated
+OWN_CHECKS += units-revision test-from-base gather-saturated $(if $(filter cw100,$(REVISION)),bench-drift)
 else
 OWN_CHECKS += test-check-routed test-check-views
 endif

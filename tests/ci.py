@@ -66,6 +66,7 @@ STEPS = [
     ("cw100", "cw100: unit tests of the solver, the weight and the datapath", 3, ["cw100"], [],
      ["make", "units-revision", "REVISION=cw100"]),
     ("cw100", "cw100: saturated gather-error count", 1, ["cw100"], [], ["make", "gather-saturated", "REVISION=cw100"]),
+    ("cw100", "cw100: testbench with the clocks' phase drifting", 1, ["cw100"], [], ["make", "bench-drift", "REVISION=cw100"]),
 
     # base revision
     ("base", BASE_PLACE, 4, ["base"], [], ["make", "synth", "place", LAYOUT_THREADS]),

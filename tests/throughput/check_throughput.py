@@ -56,11 +56,13 @@ def run_workload(build, design_file, extra=()):
     if result.returncode != 0:
         raise RuntimeError(f"the testbench did not build (exit {result.returncode}, {compile_log})")
     binary = os.path.join(build, "obj", "V" + design["bench"]["top"])
-    # the workload run as the design file gives it, with its core period
+    # the workload run as the design file gives it, at the period of its first clock, as the sign-off
+    # runs the bench
     workload = [entry.split() for entry in design["bench"]["plusargs"] if "+test=workload" in entry.split()]
     if len(workload) != 1:
         raise RuntimeError(f"{len(workload)} workload runs in {design_file}, one expected")
-    result = subprocess.run([binary, *workload[0]], capture_output=True, text=True, cwd=ROOT, timeout=600)
+    period = f"+period_ns={design['clocks'][0]['period_ns']}"
+    result = subprocess.run([binary, *workload[0], period], capture_output=True, text=True, cwd=ROOT, timeout=600)
     text = result.stdout + result.stderr
     with open(os.path.join(build, "workload.log"), "w") as handle:
         handle.write(text)
