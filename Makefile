@@ -389,4 +389,4 @@ units-revision:
 	@test "$(REVISION)" != base || { echo "units-revision: give REVISION=cw"; exit 1; }
 	BUILD_DIR=$(abspath $(BUILD_DIR))/units/weight sh $(BUILD_DIR)/src/tests/units/run_weight.sh
 	BUILD_DIR=$(abspath $(BUILD_DIR))/units/datapath sh $(BUILD_DIR)/src/tests/units/run_datapath.sh
-	$(if $(filter cw100,$(REVISION)),cd $(BUILD_DIR)/src && BUILD_DIR=$(abspath $(BUILD_DIR))/units/lane sh tests/lane/run_lane.sh)
+	$(if $(filter cw100,$(REVISION)),cd $(BUILD_DIR)/src && PYTHONPATH=$(abspath model) BUILD_DIR=$(abspath $(BUILD_DIR))/units/lane sh tests/lane/run_lane.sh)
