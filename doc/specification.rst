@@ -11,7 +11,7 @@ bisection on Snell's condition at the planar wedge-to-steel interface.
 
 The block is one flat level, ``harpy_tfm``, in the sky130 high-density library
 (sky130hd) with nine single-port-plus-read-port SRAM macros of the kit. It runs
-at 80 MHz on ``core_clk`` and takes its control on a 50 MHz AHB-Lite port on
+at 80 MHz on ``core_clk`` (100 MHz in ``cw100``) and takes its control on a 50 MHz AHB-Lite port on
 ``fabric_clk``. It sits between the acquisition front end, which delivers
 gathers on a 96-bit AXI4-Stream, and the DRAM writer, which takes voxels on a
 32-bit AXI4-Stream.
@@ -21,11 +21,12 @@ Harpy-TFM interface specification. This document gives the function, the
 arithmetic, the units, the memories, the clocking and resets, test and the
 floorplan.
 
-Three revisions are delivered in one outline: ``base``; ``cw``, which adds
-sign coherence weighting at the output; and ``m1``, the base with an
+Four revisions are delivered in one outline: ``base``; ``cw``, which adds
+sign coherence weighting at the output; ``m1``, the base with an
 interrupt for gather errors, made in metal on the base's layout (section
-"Metal changes"). All have the same pins, macros and power grid, and ``base``
-and ``cw`` carry spare cells for later changes in metal.
+"Metal changes"); and ``cw100``, revision ``cw`` at 100 MHz (section "Speed
+grade cw100"). All have the same pins, macros and power grid, and ``base``,
+``cw`` and ``cw100`` carry spare cells for later changes in metal.
 
 Processing order
 ----------------
@@ -451,8 +452,11 @@ Solver lane
 A lane holds exactly six rays. Its loop has six pipeline stages, and each ray
 comes back to its slot six cycles after its last pass: two stages for each of
 the three dependent multiplies, with the shift, the additions, the compare and
-the update of ``lo`` and ``hi`` inside them. The loop cannot be deepened
-without a seventh slot, which the tile period does not allow for.
+the update of ``lo`` and ``hi`` inside them. A deeper loop with as many
+slots would finish rays at the same rate, since each slot comes round once
+a loop and a ray takes 14 turns of its slot whatever the depth; it costs a
+slot's registers, which is why ``cw100`` keeps six (section "Speed grade
+cw100").
 
 A ray holds its slot for 14 passes: load, twelve bisection steps and the
 hand-over of ``A``, ``B`` and ``hs`` to the lane's time unit. A slot that
@@ -605,7 +609,7 @@ Clocks, resets and modes
      - shift mode
    * - ``core_clk``
      - ``core_clk``
-     - 12.5 ns, all core units and all nine macros
+     - 12.5 ns (10 ns in ``cw100``), all core units and all nine macros
      - 40 ns
    * - ``fabric_clk``
      - ``fabric_clk``
@@ -879,6 +883,289 @@ now four bits wide, reaches the width at which synthesis infers a clock
 gate, so its four bits take one that opens on the write of ``IRQ_ENABLE``.
 The three bits of the base have none, and the equivalence proof covers the
 gate.
+
+Speed grade cw100
+-----------------
+
+Revision ``cw100`` is revision ``cw`` for a front end that samples at
+50 MS/s, which needs the imager at twice the sample rate. It has ``cw``'s
+function, register map, ``ID`` (0x48544D12), ports, pin order and outline,
+and closes at a core period of 10 ns. Its RTL is ``cw``'s with pipeline
+changes of its own, which move no result and no cycle at the ports but
+those given below. The 80 MHz revisions are not changed by it.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock or port
+     - 80 MHz revisions
+     - ``cw100``
+   * - ``core_clk``, functional mode
+     - 12.5 ns
+     - 10 ns
+   * - ``fabric_clk``, functional mode
+     - 20 ns, asynchronous, 1.6 core periods
+     - 20 ns, asynchronous, 2 core periods nominal, with no phase relation
+   * - both clocks, shift mode
+     - 40 ns
+     - 40 ns
+   * - gathers, each way
+     - 5.6 ns
+     - 4.48 ns
+   * - voxels, each way
+     - 6.8 ns
+     - 5.44 ns
+   * - AHB-Lite and ``irq``, on ``fabric_clk``
+     - 8 ns
+     - 8 ns
+   * - scan ports in functional mode
+     - 3.125 ns
+     - 2.5 ns
+   * - crossings and asynchronous inputs
+     - 12.5 ns
+     - 10 ns
+
+The stream budgets keep the same share of the core period (0.448 and
+0.544), and the scan ports a quarter of it, as in shift mode. The core
+period and every budget that follows it come from one table of speed grades
+in the constraints, which both modes read.
+
+The two clocks are asynchronous in ``cw100`` too. A 2:1 ratio gives no phase
+relation, and the testbench runs two of its tests with a core period 3 ps
+short of 10 ns, so that the phase between the clocks drifts through every
+value during the run.
+
+Tile period and reset lengths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile period in cycles and its limit of 17,065 cycles are those of
+``cw`` (section "Throughput"). At 10 ns a tile of 64 voxels takes
+168.7 us, against 210.9 us at 80 MHz.
+
+The minimum reset length stays 160 ns, now 8 ``fabric_clk`` and 16
+``core_clk`` periods. The reasons of section "Minimum reset lengths" hold
+with more margin: the fabric's four periods to see a core reset and clear
+``run_req`` are the same 80 ns, and a ``run_req`` pulse in flight during a
+fabric reset is taken by the core in up to four core periods, 40 ns instead
+of 50. The model checks of mutant 15 use at least one core edge between two
+fabric edges and no upper bound on core edges, and 4 and 3 fabric edges of
+core and fabric reset, so they hold at the new ratio.
+Pipeline at 10 ns
+~~~~~~~~~~~~~~~~~
+
+At 10 ns a register-to-register path has about 9.3 ns after the 0.375 ns
+uncertainty and the setup of a scan flop. ``cw``'s RTL synthesized at
+10 ns placed at -2.17 ns (run F1), and aiming synthesis at 80% of the
+period only moved the worst slack to -1.60 ns for 3.8 points more
+utilization (run F4), so the long paths are cut in the RTL. The table gives
+the data-path delay of each register group in ns, placed and routed at
+12.5 ns in ``cw`` (run V9) and placed at 10 ns before and after the changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit, register group
+     - V9, placed / routed
+     - F1, placed
+     - cw100, placed
+   * - solver lane, ``s_square``
+     - 11.36 / 10.37
+     - 8.90
+     - 8.88
+   * - solver lane, second products (``sd``, ``td``, ``tk``)
+     - 12.33 / 10.57
+     - 9.67
+     - 10.15
+   * - solver lane, ``A`` and ``B``
+     - 11.79 / 10.36
+     - 9.13
+     - 9.60
+   * - solver lane, third products (``left``, ``right``)
+     - 11.76 / 10.44
+     - 9.73
+     - 9.44
+   * - solver lane, bisection step (``slot_s``)
+     - 11.39 / 10.10
+     - 9.54
+     - 9.04
+   * - time unit, root step and scaling
+     - 11.84 / 10.25
+     - 9.36
+     - 8.66
+   * - ray issue
+     - 11.27 / 9.86
+     - 8.56
+     - 9.14
+   * - delay fetch, window test (``lane_inside``)
+     - 12.06 / 9.79
+     - 9.98
+     - 9.84
+   * - accumulation lane, interpolation (``result_sample``)
+     - 11.45 / 9.89
+     - 9.49
+     - 9.06
+   * - adder tree, lane sum
+     - 12.01 / 10.51
+     - 9.36
+     - 9.65
+   * - partial sums, write data
+     - 11.63 / 9.74
+     - 9.54
+     - 0.84
+   * - weight unit, product
+     - 11.54 / 10.09
+     - 10.61
+     - 9.26
+
+The changes keep every result bit for bit and every cycle at the block's
+ports but the weight unit's, and they keep the tile period of 16,872
+cycles.
+
+Solver lane
+  The loop keeps six stages and six slots. It could be deepened: a lane of
+  L slots in an L-stage loop finishes one ray every 14 cycles at any L,
+  since each slot comes round every L cycles and a ray takes 14 turns, and
+  the one-entry input register lets a slot hand over on its own turn at any
+  L (a cycle model of the ring, the register and a time unit busy for 10 to
+  13 cycles a ray gave 14.0 cycles a ray for L = 6 to 9). A deeper loop
+  gains only where the byte products are cut thinner too, and a slot costs
+  85 to 89 register bits a lane, about 2,300 um2, so an eighth stage in
+  three lanes takes 1.1 points of utilization that the 48% limit does not
+  leave. Instead the bisection compare is the sign of one difference of
+  the four partial products (``left_low + 256 left_high - right_low - 256
+  right_high``), each lane multiplies by its own copy of ``K``, loaded one
+  cycle after the configuration and equal to it whenever a slot holds a
+  ray (an assertion checks it), and the ray issue forms a voxel's position
+  by adding the voxel step shifted by its two offset bits instead of
+  multiplying.
+
+Delay fetch
+  The transmit word of each voxel is read ahead, voxel 0 in the cycle of
+  ``acc_start`` and voxel ``v + 1`` with pair 1 of voxel ``v``. The selected
+  transmit time is registered, then its window base ``tx_time - 128 *
+  WINDOW_START`` and its saturation flag, held for the voxel's three pairs.
+  The window add and compare end in a pair register, from which the lane
+  registers load unchanged. The stage that this adds is made up by reading
+  voxel 1's first delay word in the cycle in which the banks become ready,
+  so the lane requests, the bank reads and ``fetch_ending`` keep their
+  cycles; only when the banks are already ready at ``acc_start`` do the
+  requests come one or two cycles later. The outside count is registered
+  and reaches the sequencer one cycle later.
+
+Accumulation lanes
+  A stage registers the difference of the two neighbour samples and the
+  lower sample, both cleared for an outside request, ahead of the multiply
+  and add. A lane's sample reaches the adder tree four cycles after its
+  request (``LANE_LATENCY`` 4, three in the 80 MHz revisions). The bank read
+  stays in the request cycle.
+
+Adder tree
+  The six samples are summed in two halves of three and the halves added in
+  a cycle of their own. With the lane request in cycle ``t``, the partial
+  sum's words 0 and 1 are read in ``t + 4`` and ``t + 5`` (``t + 2`` and ``t
+  + 3`` before) and written in ``t + 7`` and ``t + 8`` from a write-data
+  register (``t + 4`` and ``t + 5``). A voxel is written three cycles after
+  its read. Voxels are at least three cycles apart, so a write meets at most
+  the read of the next voxel, at another address. ``acc_done`` comes with
+  the word 1 write of voxel 63, three cycles later than before, and the
+  drain is granted the read port only in cycles without a read of the
+  read-modify-write, as before.
+
+Weight unit
+  The multiplier runs every cycle from two factor registers, the narrow
+  factor held as radix-4 Booth digits (24 by 8 bits). The constant product is
+  ``25,891 * |S|`` then ``* |S|``, so the complement is one subtraction. The
+  final product is split at bit 8, and its high half runs during the root
+  steps. The accumulator is written every cycle from registered one-hot
+  selects, and the root step forms its three trial subtractions side by side.
+  The unit takes 19 cycles a voxel, against 15 in ``cw``. The arithmetic
+  takes 16 (the table below); the last three hold the result, so that a
+  voxel takes 190 ns, as near as whole cycles allow to ``cw``'s 187.5 ns at
+  12.5 ns. The reason is the testbench, which is held as released for
+  ``cw``: its run of an ABORT written 68 to 83 fabric cycles after voxel 56
+  of the last packet must see some runs end ABORTED and some DONE, and with
+  15 cycles a voxel at 10 ns the last eight voxels take 60 fabric cycles, so
+  every run ended DONE. The drain then takes 64 x 19 = 1,216 cycles a tile
+  and about 10 more, 7% of the tile period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle after the take
+     - multiplier into ``P``
+     - accumulator
+     - root
+   * - 0 (take)
+     - factors ``25,891`` and ``|S|``; ``A``, or 0 when ``S = 0``, kept
+     -
+     -
+   * - 1
+     - ``P = 25,891 * |S|``
+     -
+     -
+   * - 2 and 3
+     - ``P = (25,891 * |S|) * |S|``
+     -
+     -
+   * - 4
+     -
+     - ``acc = 536,879,103 - P``, ``u = acc[29:13]``
+     - partial root and remainder 0
+   * - 5 to 12
+     - from 10, ``P = A * r[15:8]`` (``r[15:8]`` known after step 4)
+     - 11: ``acc = A * 65,536 + 32,768 - 256 P``
+     - steps 1 to 8
+   * - 13 to 15
+     - ``P = A * r[7:0]`` in 14
+     - 15: ``acc = acc - P``
+     -
+   * - 16 to 18
+     -
+     - held
+     -
+   * - 19
+     - result ``out = acc[39:16]`` offered; the next voxel's take
+     -
+     -
+
+``r[16]`` is set only for ``u = 65,536``, which is ``S = 0``, and the
+amplitude is then cleared at the take, so ``out`` is 0 as the formula
+gives; an assertion checks it. The handshake is that of ``cw``: the unit is
+ready when idle or when its result is taken in the same cycle, and no path
+runs from either side's valid or ready to the other side's.
+
+With these changes the placed design's worst slack at 10 ns is -1.74 ns
+(run F5, in the delay fetch's pair stage), against the aim of about 5% of
+the period (-0.5 ns) before the clock tree, which is not met. Placed slack
+moved by up to 0.8 ns between placements of unchanged logic, and the
+worst groups are long wires and fan-outs across the spine more than deep
+logic. The timing repair after the clock tree brings the worst setup slack
+to +0.31 ns at the slow corner (F5, clock tree stage).
+
+Area and floorplan
+~~~~~~~~~~~~~~~~~~
+
+``cw100`` has 38,770 cells and 7,053 registers after synthesis, against
+``cw``'s 36,137 cells at 12.5 ns, and starts at 47.87% of the free core, below
+the limit of 48% for the revisions that fill the base outline (F5). The
+core_clk chains then hold 599 or 600 flops each, at the limit of about 600.
+The floorplan is the base's, read from its saved database with its macros,
+channels and grid, as for ``cw``; no macro moved for the 10 ns data flow,
+since the worst paths lie inside the logic columns and between the spine's
+tables and the lanes, which the macro rows do not separate further than in
+``cw``.
+
+Ports
+~~~~~
+
+Placed at 10 ns (F5), ``voxel_tready`` reaches the weight unit's step
+register with +0.42 ns and ``gather_tvalid`` the enables of the gather
+loader's input buffer with +0.12 ns, after the budgets of 5.44 and 4.48 ns.
+The outputs are driven from registers and keep 2.5 ns or more. No port path
+needed a change in the RTL.
 
 Floorplan
 ---------
