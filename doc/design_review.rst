@@ -676,6 +676,223 @@ flow's rule, on no layout of this RTL.
        buffer in the cycle after the ``gather_tlast`` beat, before the loader
        is idle, and loaded by the next volume. The bench has no such run.
 
+100 MHz grade of revision cw
+----------------------------
+
+Revision ``cw100`` was reviewed against the requirements, the
+specification's section "Speed grade cw100" and the sections that it
+changes, the interface specification, the limits of the grade and the RTL
+that ``eco/cw100`` makes from that of ``cw``. Cases were worked cycle by
+cycle on the cw100 copy of the RTL, and the following were run on it. The
+sign-off's bench passed its 12 runs (16 of 16 items) with ``bench_tile_cycles`` 16,872, and
+``make bench-drift`` passed both runs. Runs written for the review, kept
+outside the repository, took every test but ``workload`` at core periods of
+9.997 and 10.003 ns (18 runs), ``reset_core``, ``reset_fabric``,
+``reset_both``, ``abort``, ``done_handshake`` and ``handshake`` at each of the
+23 phases that the bench gives the fabric clock at 10 ns (138 runs), and
+``gather_irq`` at the same 23 phases. All of them passed. The solver's lane
+test gave 14.000 cycles a ray and the datapath unit test passed its 4 runs,
+both started by hand (H3). The model checks of ``make mutant-model-check``
+were run with ``--rtl`` on the cw100 copy (H1). A cycle model of one lane
+tested the claim that the loop could be deepened. Copies of the bench with
+the weight unit's result offered after 16 and after 18 cycles tested the
+reason given for 19 (H2).
+
+These held. The six-stage loop with the new compare keeps 14 cycles a ray:
+the parts are 25 bits wide, each side stays below 2^33, and the 35-bit
+difference gives the sign of ``left - right`` exactly. A ring of L slots
+with the one-entry input register and a time unit taking a ray every 10 to
+14 cycles finishes a ray every 13.98 to 14.01 cycles for every L from 4 to
+14, so the argument for a deeper loop holds. It costs 14 L cycles of latency
+a ray, which the abort bound of 600 core cycles still covers at L = 9. The
+ray issue's shifted adds equal the product modulo 2^16 for the 2-bit
+offsets. The transmit base of voxel ``v + 1`` is a register in the cycle in
+which its pair-0 delay word lands, both on the straight path and after the
+wait for the banks. The lane requests, the bank reads and ``fetch_ending``
+keep their cycles, so the tile period of 16,872 cycles and the 190 stalled
+cycles after each gather are unchanged. With the request in cycle ``t``, the partial sum is
+read in ``t + 4`` and ``t + 5`` and written from the register in ``t + 7``
+and ``t + 8``. Voxels are at least three cycles apart, so a write meets at
+most the read of the next voxel, and a drain read granted in ``t + 6`` lands
+in ``t + 8``, where nothing reads ``psum_word``. ``acc_done`` three cycles
+later lengthens no gather, because the next start waits for a load of 511
+beats. The first gather of tile ``n + 2`` still waits for ``psum_full`` of
+its half, which only ``drain_done`` clears. At the 2:1 ratio the minimum
+reset of 160 ns is 8 fabric and 16 core periods, and the model checks of
+mutant 15 assume at least one core edge between two fabric edges (there are
+two, or one where the other coincides) and fabric resets of 3 and core resets
+of 4 fabric edges, so the assumptions hold. A transfer in the first cycle
+after each reset, alone and together, passed at every phase.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - H1
+     - The specification says that the model checks of mutant 15 hold at the
+       new ratio, but only their assumptions do. On the cw100 RTL,
+       ``config``, ``fabric``, ``lane``, ``solver``, ``miter_18`` and
+       ``miter_101`` pass and their controls fail. The induction step of
+       ``accumulation`` fails at ``accumulation_facts.sv`` line 38 (no last
+       request in flight while the fetch runs), although a bounded run from
+       reset to depth 24 finds no counterexample. The edit of
+       ``accumulation_control`` no longer occurs in the cw100 delay fetch, so
+       the script stops before ``miter_15``, its control and
+       ``miter_gather``. The proof is undecided on cw100, and no mutation run
+       of cw100 says which mutants survive.
+     - medium
+     - Give the accumulation facts the cw100 fetch (``issue_starting``, the
+       pair stage and the transmit stages in the set of fetch registers),
+       write the control's edit for that text, and run the model checks on
+       the cw100 copy among its own checks. Until they pass, list the proof
+       as unmet.
+     - no test yet. The review's run of ``prove.py --rtl`` on the cw100 copy
+       fails as described.
+   * - H2
+     - The weight unit's arithmetic ends at step 15, and steps 16 to 18 only
+       hold the result. The only reason given for them is the ABORT sweep of
+       ``gather_irq`` in the bench of ``cw``, which writes ABORT 68 to 83
+       fabric cycles after voxel 56. A copy with the result offered after 16
+       cycles, the shortest the arithmetic allows, fails that sweep with 0
+       ABORTED and 16 DONE, and passes ``stalls`` and ``abort``. A copy with
+       18 cycles passes it with 5 ABORTED and 11 DONE, and 19 gives 9 and 7
+       at all 23 phases. The design is therefore slowed to suit a window of
+       the locked bench that was set for 15 cycles of 12.5 ns. That window
+       is not a requirement, and its miss is not listed.
+     - medium
+     - Offer the result at step 15 (16 cycles a voxel and about 1,034
+       cycles a drain). List the sweep of the bench of ``cw`` as a miss of
+       ``cw100``, with the reason that its window is counted in fabric
+       cycles from 15 voxels of 12.5 ns. Keep the hold cycles only if the
+       specification gives a reason at the ports that needs a voxel period
+       of 190 ns.
+     - no test yet. The review's copies with 16 and 18 cycles, run on
+       ``gather_irq`` at seed 37.
+   * - H3
+     - ``make units-revision REVISION=cw100`` stops at the weight unit test,
+       which still expects 15 cycles, so the datapath and lane tests in the
+       same recipe never run, also under ``make -k`` and in the own checks.
+       The weight test's broken copies fail on the 15-cycle check and not on
+       their faults (rounding, scale, take held, give without ready), so on
+       cw100 they show nothing. The broken copy of the adder tree cannot be
+       made on cw100 (its edit matches 0 lines, because the sign count now
+       reads ``WRITE_STAGE``), and the script ends there. With 19 cycles
+       expected, the weight test passes at seeds 1 and 2, its broken copies
+       of the unit fail on their own faults, and the adder tree copy still
+       cannot be made. Started by hand, the datapath test passes 4 runs and
+       the lane test passes at 14.000 cycles a ray.
+     - medium
+     - A cw100 patch of the unit tests that expects 19 cycles (or the
+       cycles of H2) and makes the adder tree copy on ``WRITE_STAGE``.
+       ``units-revision`` should run all three tests and fail at the end.
+     - no test yet. The review's runs of the three tests on the cw100 copy.
+   * - H4
+     - The section on the solver lane of ``cw100`` says that each lane
+       multiplies by its own copy of ``K``, loaded one cycle after the
+       configuration and checked by an assertion. The cw100 RTL has no such
+       copy and no such assertion. ``tk_low`` and ``tk_high`` read the
+       configuration's ``velocity_ratio`` directly, because the copies were
+       taken out of the solver patch (48 flops, chain 0 at 603 flops,
+       48.07%).
+     - medium
+     - Remove the copies of ``K`` from the specification, and give the
+       reason why they were dropped.
+     - not testable. The specification against ``tfm_solver_lane.sv`` of
+       the cw100 copy.
+   * - H5
+     - The figures of ``cw100`` name runs F1, F4 and F5, which have no
+       record and no row in the runs folder. ``cw100`` appears neither in
+       the README nor in ``signoff/pending``. "Closes at a core period of
+       10 ns" rests on setup at the slow corner after the clock tree
+       (+0.31 ns, F5). Routed timing, hold at ff_n40C_1v95, IR drop at the
+       limit's 5 mW a macro, the stitched chains and the routed
+       utilization are on no record. Five groups of the table stay over the
+       9.3 ns left by a 10 ns cycle after placement. The solver's second
+       products (9.67 to 10.15 ns) and ``A`` and ``B`` (9.13 to 9.60 ns) got
+       slower with no change to them. Two cases were not run and stay
+       questions. The partial sums' write data now leaves a register
+       0.84 ns from the macro, where the ECO's ``clkbuf_2`` ahead of that
+       macro's clock would take hold margin. The core reset tree (up to
+       7.3 ns at ss on run L9) leaves about 1.5 ns of recovery at 10 ns,
+       worked by hand.
+     - medium
+     - Records of runs F1 to F5 with their reports, a row in the table of
+       runs, and a pending entry for each check of ``cw100`` that has not
+       passed. The specification then states the stage that its figures
+       come from.
+     - the sign-off of ``cw100`` (``slack``, ``corners``, ``ir``,
+       ``routing``), not yet run
+   * - H6
+     - The weight unit's section says that no path runs from either side's
+       valid or ready to the other side's. One does: ``in_ready = !busy ||
+       give``, ``give = out_valid && out_ready``, and ``out_ready`` is the
+       drain's ``output_free = !voxel_tvalid || voxel_tready``. So
+       ``voxel_tready`` reaches the unit's take and the drain's pair
+       register in one cycle, which is the port path of +0.42 ns given in
+       the section on ports.
+     - low
+     - Correct the sentence. The unit's ready depends on the output side's
+       ready in the cycle of a give, and ``voxel_tready`` is timed into the
+       step and pair registers.
+     - the sign-off's port budgets of ``cw100``
+   * - H7
+     - The interface specification still gives ``core_clk`` as 80 MHz and
+       does not name ``cw100``. The number formats give times in sample
+       periods of 25 ns, although the front end of ``cw100`` samples every
+       20 ns, so firmware must program ``W1`` and ``W2`` per 20 ns. ``ID``
+       is 0x48544D12 in both ``cw`` and ``cw100``, so firmware cannot tell
+       the grade from the block.
+     - low
+     - The port table and the number formats give the values of ``cw100``,
+       and the interface says that ``ID`` does not show the grade.
+     - not testable. Document only.
+   * - H8
+     - The table of requests that meet on one memory still gives the
+       cycles of ``cw`` (reads in ``t`` and ``t + 1``, writes two cycles
+       later). In ``cw100`` each word is written three cycles after its
+       read. The outcome in the table still holds.
+     - low
+     - Give the cycles of each revision in the table.
+     - the adder tree's assertions in the sign-off's bench of ``cw100``
+   * - H9
+     - The sign-off's runs keep one phase each at the exact 2:1 ratio, and
+       only ``handshake`` and ``reset_both`` drift (1,667 fabric periods for
+       a full turn, 11 and 19 turns a run). ``reset_core``,
+       ``reset_fabric``, ``abort``, ``done_handshake`` and ``gather_irq``
+       see one phase in the sign-off. The review's runs at every bench phase
+       and at both drifting periods showed no failure, so this is a gap in
+       what the testbench reaches and not a failing case.
+     - low
+     - Take ``reset_core``, ``reset_fabric``, ``abort`` and ``gather_irq``
+       into ``make bench-drift``.
+     - no test yet. The review's phase runs.
+   * - H10
+     - Question. The fetch now reads voxel 0's transmit word in the cycle of
+       ``acc_start``, and the sequencer counts a transmit half as present in
+       the cycle of its last write, so a start on a half that has just been
+       marked ready would read it in the cycle of that write. In ``cw`` the
+       read came one cycle later. No failing case was found. Rays are issued
+       voxel by voxel, so the last write is voxel 63's word, and a transmit
+       half is ready long before its tile's first group of 384 receive rays.
+     - low
+     - None to the design. The wrappers assert the same-address case.
+     - the memory wrappers' assertions in the bench of ``cw100``
+   * - H11
+     - Question. The grade leaves no room for new flops. The 11 core_clk
+       chains hold 599 or 600 flops with the 12 scan pins frozen, and 47.87%
+       against 48% leaves about 1,200 um2 of the 919,500 um2 free core. Any
+       later change in the RTL that adds core flops needs a longer chain or
+       a pin that the outline does not have.
+     - low
+     - The specification states both margins, so that a change to
+       ``cw100`` is planned against them.
+     - the floorplan check of ``cw100`` (chains, utilization)
+
 Testbench
 ---------
 
