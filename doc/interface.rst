@@ -20,7 +20,8 @@ Ports
      - 1
      - in
      -
-     - core clock, 80 MHz
+     - core clock, 80 MHz (100 MHz in revision ``cw100``, which reads the
+       ``ID`` of ``cw``)
    * - ``core_rst_n``
      - 1
      - in

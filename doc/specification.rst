@@ -3,7 +3,8 @@ Harpy-TFM specification
 
 Harpy-TFM forms a total-focusing-method (TFM) image of a steel volume behind a
 wedge. A 6x6 matrix probe on the wedge fires four sparse transmit elements in
-turn, and every receive element records an A-scan of 512 samples at 40 MS/s.
+turn, and every receive element records an A-scan of 512 samples at 40 MS/s
+(50 MS/s beside ``cw100``).
 For every voxel the block sums the 144 transmit-receive A-scans at the focal
 delay, which is the transmit element's one-way time to the voxel plus the
 receive element's one-way time. The one-way times are computed in hardware by
@@ -115,7 +116,8 @@ Number formats
      - sample periods per LU
    * - one-way and two-way times
      - unsigned, 7 fraction bits (16 bits one-way, 17 bits two-way)
-     - sample periods of 25 ns
+     - sample periods of the front end, 25 ns at 40 MS/s (20 ns at 50 MS/s
+       beside ``cw100``)
    * - samples
      - 16-bit two's complement
      - ADC codes
@@ -551,6 +553,10 @@ logic in between. Each wrapper holds its chip selects inactive while
 
 Requests that meet on one memory
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cycles in the table are those of the 80 MHz revisions. In ``cw100`` the
+adder tree reads and writes the partial sums three cycles later (section
+"Speed grade cw100"), and every outcome below holds as written.
 
 .. list-table::
    :header-rows: 1
@@ -1036,11 +1042,11 @@ Solver lane
   three lanes takes 1.1 points of utilization that the 48% limit does not
   leave. Instead the bisection compare is the sign of one difference of
   the four partial products (``left_low + 256 left_high - right_low - 256
-  right_high``), each lane multiplies by its own copy of ``K``, loaded one
-  cycle after the configuration and equal to it whenever a slot holds a
-  ray (an assertion checks it), and the ray issue forms a voxel's position
-  by adding the voxel step shifted by its two offset bits instead of
-  multiplying.
+  right_high``), and the ray issue forms a voxel's position by adding the
+  voxel step shifted by its two offset bits instead of multiplying. A copy
+  of ``K`` beside each lane's multipliers was tried and left out: it
+  gained nothing measurable, and its 48 flops took the core_clk chains to
+  603 flops and the utilization to 48.07% (runs F5 and F6).
 
 Delay fetch
   The transmit word of each voxel is read ahead, voxel 0 in the cycle of
@@ -1134,8 +1140,9 @@ Weight unit
 ``r[16]`` is set only for ``u = 65,536``, which is ``S = 0``, and the
 amplitude is then cleared at the take, so ``out`` is 0 as the formula
 gives; an assertion checks it. The handshake is that of ``cw``: the unit is
-ready when idle or when its result is taken in the same cycle, and no path
-runs from either side's valid or ready to the other side's.
+ready when idle or when its result is taken in the same cycle, so its ready
+follows the drain's output register being free, and with it
+``voxel_tready``, in the same cycle.
 
 With these changes the placed design's worst slack at 10 ns is -1.74 ns
 (run F5, in the delay fetch's pair stage), against the aim of about 5% of
