@@ -11,8 +11,7 @@ module accumulation_facts #(
   input logic                issue_waiting,
   input logic [5:0]          issue_voxel,
   input logic [1:0]          issue_pair,
-  input logic                access_valid,
-  input logic                word_valid,
+  input logic                fetch_busy,
   input logic                lane_valid,
   input logic                lane_last,
   input logic [DONE_STAGE:1] tag_valid,
@@ -29,7 +28,7 @@ module accumulation_facts #(
   logic                  last_in_flight;
 
   assign last_at = {acc_done, tag_valid & tag_last, lane_valid && lane_last};
-  assign fetching = issue_valid || issue_waiting || access_valid || word_valid;
+  assign fetching = fetch_busy;
   assign last_in_flight = |last_at;
 
   always_comb begin

@@ -1,5 +1,7 @@
 // the signals come from the instances named original and
 // original_accumulation in the module around this one
+`include "fetch_stages.svh"
+
 module accumulation_probe #(
   parameter int DONE_STAGE = 3
 ) ();
@@ -17,8 +19,7 @@ module accumulation_probe #(
     .issue_waiting       (original_accumulation.u_delay_fetch.issue_waiting),
     .issue_voxel         (original_accumulation.u_delay_fetch.issue_voxel),
     .issue_pair          (original_accumulation.u_delay_fetch.issue_pair),
-    .access_valid        (original_accumulation.u_delay_fetch.access_valid),
-    .word_valid          (original_accumulation.u_delay_fetch.word_valid),
+    .fetch_busy          (`FETCH_BUSY(original_accumulation.u_delay_fetch)),
     .lane_valid          (original_accumulation.lane_valid),
     .lane_last           (original_accumulation.lane_last),
     .tag_valid           (original_accumulation.u_adder_tree.tag_valid[DONE_STAGE:1]),

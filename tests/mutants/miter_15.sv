@@ -1,3 +1,5 @@
+`include "fetch_stages.svh"
+
 module miter_15
   import tfm_pkg::*;
 (
@@ -213,10 +215,7 @@ module miter_15
   assign differ = copy_original != config_mutant;
   assign solver_empty = !original.u_ray_issue.job_active && original.u_ray_issue.stage_valid == '0
                         && lane_empty == '1;
-  assign fetch_idle = !original_accumulation.u_delay_fetch.issue_valid
-                      && !original_accumulation.u_delay_fetch.issue_waiting
-                      && !original_accumulation.u_delay_fetch.access_valid
-                      && !original_accumulation.u_delay_fetch.word_valid;
+  assign fetch_idle = !(`FETCH_BUSY(original_accumulation.u_delay_fetch));
 
   always_comb begin
     // a diverged take ends the run two cycles later

@@ -83,8 +83,8 @@ MUTANTS = {
     # an accumulation starts: the accumulation facts must fail on it
     "control_accumulation": [
         ("tfm_delay_fetch.sv",
-         "    end else if (acc_start) begin\n      issue_valid <= 1'b1;\n",
-         "    end else if (acc_start || acc_first) begin\n      issue_valid <= 1'b1;\n"),
+         "    end else if (acc_start) begin\n      issue_",
+         "    end else if (acc_start || acc_first) begin\n      issue_"),
     ],
     # the run is never acknowledged: the miter must find the outputs apart
     "control": [
@@ -182,8 +182,10 @@ JOBS = {
     "miter_gather_control": ("gather_miter", ["gather_miter.sv"], "control_gather", False, "yices"),
 }
 
-# induction depth of a job, where the default is too short
-DEPTHS = {"miter_gather": 8}
+# induction depth of a job, where the default is too short; the 10 ns delay
+# fetch is two stages deeper from acc_start to its lane request, which a step
+# of depth 3 no longer spans
+DEPTHS = {"miter_gather": 8, "accumulation": 6}
 
 # what a mutant of the sequencer may change, stated in the miter
 CLAIMS = {"miter_18": "claims_18.svh", "miter_101": "claims_101.svh"}
@@ -198,6 +200,13 @@ TAKEN = {
     "miter_15": ["solver_facts.sv", "accumulation_facts.sv"],
     "miter_15_control": ["solver_facts.sv", "accumulation_facts.sv"],
 }
+
+# stage flags of the delay fetch, any one of which means that it holds work of
+# an accumulation; the 10 ns fetch adds a start stage, a pair stage and the
+# transmit read-ahead, and the facts name whichever the RTL declares
+FETCH_STAGES = ["issue_starting", "issue_valid", "issue_waiting", "access_valid", "word_valid",
+                "pair_valid", "tx_access", "tx_landed", "tx_selected"]
+FETCH_REQUIRED = ["issue_valid", "issue_waiting", "access_valid", "word_valid"]
 
 # parameters of a job's top
 PARAMETERS = {"config_mutant": "FALLING=1", "config_mutant_control": "FALLING=1"}
@@ -291,6 +300,22 @@ def done_stage(src):
     return stages[match.group(1)] if match else latency
 
 
+def write_fetch_stages(src, rtl_dir):
+    """The macro FETCH_BUSY(fetch): any stage flag of the delay fetch set. A
+    flag of the fetch that the list does not know stops the run, since the
+    facts would then miss a stage."""
+    fetch = (rtl_dir / "tfm_delay_fetch.sv").read_text()
+    declared = set(re.findall(r"^\s*logic\s+(\w+);", fetch, flags=re.M))
+    missing = [name for name in FETCH_REQUIRED if name not in declared]
+    unknown = sorted(name for name in declared if name.endswith("_valid") and name not in FETCH_STAGES)
+    if missing or unknown:
+        sys.exit(f"tfm_delay_fetch.sv: stage flags missing {missing}, unknown {unknown}")
+    stages = [name for name in FETCH_STAGES if name in declared]
+    terms = " || ".join(f"fetch.{name}" for name in stages)
+    (src / "fetch_stages.svh").write_text(
+        f"`ifndef FETCH_BUSY\n`define FETCH_BUSY(fetch) ({terms})\n`endif\n")
+
+
 def prepare(job, out, depth, timeout, rtl_dir):
     top, harness, mutant, kind, solver = JOBS[job]
     mode = "cover" if kind == "cover" else "prove"
@@ -310,6 +335,8 @@ def prepare(job, out, depth, timeout, rtl_dir):
     for name in harness:
         shutil.copyfile(HERE / name, src / name)
     files = list(rtl)
+    if "accumulation_probe.sv" in harness:
+        write_fetch_stages(src, rtl_dir)
     for name in TAKEN.get(job, []):
         facts = src / name
         facts.write_text(facts.read_text().replace("assert (", "assume ("))
@@ -357,7 +384,7 @@ def prepare(job, out, depth, timeout, rtl_dir):
         # one register a bit, so that the data paths drop out of the cone
         "memory_map", "opt -fast", "opt_clean"]
     inputs = [f"src/{name}" for name in files + native]
-    for header in ("equal.svh", "claims.svh"):
+    for header in ("equal.svh", "claims.svh", "fetch_stages.svh"):
         if (src / header).exists():
             inputs.append(f"src/{header}")
     if job.startswith("miter_15"):
