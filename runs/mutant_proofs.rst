@@ -302,6 +302,67 @@ The control fails at step 5 on the claim that ``at_beat_0`` is set in IDLE,
 FILL and at beat 0 of LOAD. The whole set of model checks of cw runs as an
 own check of the release's ``make signoff`` (release record).
 
+Speed grade cw100
+-----------------
+
+The sign-off's function checks of cw100 (``signoff run
+signoff/harpy_tfm_cw100.toml --only lock,design,bench,coverage,mutants``)
+drew the same survivors as cw, with the same numbers and changes: 17 (the
+configuration gate's clock inverted), 20 (bit 1 of ``tx_free`` stuck at 1),
+99 (``solver_clear`` through ABORTING and FIN) and 110 (``state != SYNC`` of
+``at_beat_0`` stuck at 0). 28 of 30 mutants were caught in the whole draw
+and 18 of 20 in control logic, with one more proved equivalent in each.
+
+The first ``make mutant-model-check REVISION=cw100`` with the harness of cw
+could not finish. ``accumulation`` had no answer (sby exit 4), its
+induction step failing at depth 3 on ``!last_in_flight || !fetching`` from a
+state that no reset reaches, and ``accumulation_control`` could not be
+built, because its edit names ``issue_valid`` in the fetch's ``acc_start``
+branch, where cw100 sets ``issue_starting``. The 10 ns delay fetch holds
+an accumulation's work in a start stage, a pair stage and a transmit
+read-ahead that the facts did not name, and it reaches its lane request two
+cycles further from ``acc_start``.
+
+The facts now take the fetch as busy when any of its stage flags is set, as
+``prove.py`` finds them in the RTL, the control edits whichever statement
+opens the ``acc_start`` branch, and ``accumulation`` runs at depth 6 (depth
+4 still fails, depth 5 passes). The old facts at depth 6 also pass, but they
+leave the transmit read-ahead, which reads ``window_start``, out of the fetch
+that ``miter_15`` must find idle while the two configurations differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - job
+     - cw100, harness of cw
+     - cw100, harness now
+     - cw, harness now
+   * - ``accumulation``
+     - exit 4, no answer (2 s)
+     - PASS (2 s)
+     - PASS (2 s)
+   * - ``accumulation_control``
+     - not built
+     - FAIL, as required (2 s)
+     - FAIL, as required (2 s)
+   * - ``miter_15``
+     - not run
+     - PASS (71 s)
+     - PASS (92 s)
+   * - all 21 jobs
+     - stopped at ``accumulation_control``
+     - 21 passed, 0 failed
+     - 21 passed, 0 failed
+
+The figures of the last two columns are those of ``make mutant-model-check``
+with ``REVISION=cw100`` and ``REVISION=cw`` on commit d62958e.
+On the base RTL the three changed jobs were run alone with ``prove.py`` and
+gave the same verdicts (``accumulation`` 2 s, its control 2 s, ``miter_15``
+72 s); the other base jobs were not run again.
+The two-clock jobs of survivor 15 assume only the order of the edges, and
+both of their limits hold at 100 MHz against 50 MHz (Model checks of the
+mutation survivors, section Limits).
+
 Mutant 15
 ---------
 
