@@ -62,7 +62,24 @@ set_max_transition 0.45 [current_design]
 # read a transmit table output at 28.97 fF, over its 27.56 fF, that this stage read at 25.7 fF
 # (run K5).
 set_max_capacitance 0.0234 [get_pins -hierarchical */u_sram/dout*]
+# In cw100 the repair takes its buffers into rows cleared of decap and fill, which are laid again
+# after it: with the fill in place, legalizing its first 148 buffers moved cells by up to 122 um,
+# which took the wires of 2,434 nets, and the repair undid itself (run F5).
+if {[info exists ::env(FLOW_SLEW_EXTRACTOR)]} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^sky130_fd_sc_hd__(decap|fill)_} [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
 require_hook routed_repair
+if {[info exists ::env(FLOW_SLEW_EXTRACTOR)]} {
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+  filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
+    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  global_connect
+}
 cell_area "eco repaired"
 electrical_summary eco repaired
 read_sdc $sdc_file
@@ -313,8 +330,30 @@ if {$repeaters && ([sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] 
 # repeaters in the fill off the route, nearest the middle or the balance of the straight line or
 # two to a wire, left parts of 0.504 ns (V6), 1.06 ns (V7) and 0.647 ns (V8), routed round the
 # crowded rows.
+#
+# The cause is the extractor. The sign-off reads the wires on OpenRCX, which on V9's routed layout
+# gave 3% more resistance and 6% less capacitance net for net than this stage's extraction, with the
+# couplings kept apart; read by the same timer, its file gave the sign-off's slews. Where FLOW_SLEW_EXTRACTOR
+# names it (revision cw100), the routed wires are extracted by it here and read as the sign-off
+# reads them, and every pin over the repair's target of 0.45 ns at the end of a wire of 300 um or
+# more gets its repeater. The revisions released before keep the rule above, so that their layouts
+# stay as released.
 unset_case_analysis [get_ports {scan_en scan_mode}]
-set_max_transition 0.40 [current_design]
+if {[info exists ::env(FLOW_SLEW_EXTRACTOR)]} {
+  write_def $out_dir/eco/slew_reading.def
+  exec env SLEW_DEF=$out_dir/eco/slew_reading.def SLEW_SPEF=$out_dir/eco/slew_reading.spef \
+    $::env(FLOW_SLEW_EXTRACTOR) -no_init -no_splash -exit [file join [file dirname [info script]] slew_spef.tcl] \
+    > $out_dir/eco/slew_reading.log 2>@1
+  foreach corner [dict keys $corner_libs] {
+    read_spef -corner $corner $out_dir/eco/slew_reading.spef
+  }
+  set far_slew 0.45
+  set far_reach 300000
+} else {
+  set far_slew 0.40
+  set far_reach 1000000
+}
+set_max_transition $far_slew [current_design]
 sta::redirect_string_begin
 report_check_types -max_slew -violators -digits 3
 set slew_report [sta::redirect_string_end]
@@ -329,9 +368,21 @@ foreach line [split $slew_report \n] {
   if {[[$iterm getNet] getSigType] eq "CLOCK" || $driver eq "NULL"} continue
   lassign [$iterm getAvgXY] found load_x load_y
   lassign [$driver getAvgXY] found driver_x driver_y
-  if {abs($load_x - $driver_x) + abs($load_y - $driver_y) >= 1000000} {
-    lappend far_pins [list $name [get_property $pin slew_max] $driver_x $driver_y $load_x $load_y]
+  set reach [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}]
+  # a wire that went round the crowded rows is as long as its route (run F5: 1.46 ns on a wire
+  # whose ends lay 187 um apart)
+  if {[info exists ::env(FLOW_SLEW_EXTRACTOR)] && [[$iterm getNet] getWire] ne "NULL"} {
+    set reach [expr {max($reach, [[[$iterm getNet] getWire] getLength])}]
   }
+  if {$reach >= $far_reach} {
+    lappend far_pins [list $name [get_property $pin slew_max] $driver_x $driver_y $load_x $load_y]
+  } elseif {[info exists ::env(FLOW_SLEW_EXTRACTOR)]} {
+    puts [format "eco: %s read %.3f ns on %.0f um of wire, left to the sign-off's limit" $name \
+      [get_property $pin slew_max] [expr {$reach / 1000.0}]]
+  }
+}
+if {[info exists ::env(FLOW_SLEW_EXTRACTOR)]} {
+  extract_parasitics -for_timing -ext_model_file $::eco_rules
 }
 
 # spare clusters beside the register banks, in place of decap and fill, and the routes of their ties
