@@ -163,40 +163,45 @@ proc spare_bank_spread {placed} {
 }
 
 # Where the fill beside the bank is too thin for a cluster within the spread, its centre moves out
-# from the bank's centre in steps of 5 um, up to 60 um, to the nearest place that has room.
+# from the bank's centre in steps of 5 um, up to 60 um, to the nearest place that has room. Only
+# where none lies within 60 um is the search taken out to 120 um: in cw100 the fill beside the
+# interrupt registers left no room within 60 um (run F6).
 proc spare_bank_cluster {number centre_x centre_y} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set dbu [$block getDbUnitsPerMicron]
-  set reach [expr {round(100 * $dbu)}]
-  set runs {}
-  foreach run [spare_fill_runs] {
-    lassign $run x0 x1 y
-    if {abs($y - $centre_y) < $reach && $x1 > $centre_x - $reach && $x0 < $centre_x + $reach} {
-      lappend runs $run
-    }
-  }
   set cells [spare_bank_cells $number]
   set step [expr {round(5 * $dbu)}]
-  set candidates {}
-  for {set dx -12} {$dx <= 12} {incr dx} {
-    for {set dy -12} {$dy <= 12} {incr dy} {
-      if {abs($dx) + abs($dy) <= 12} {
-        lappend candidates [list [expr {abs($dx) + abs($dy)}] [expr {$centre_x + $dx * $step}] [expr {$centre_y + $dy * $step}]]
+  set placed {}
+  foreach {steps reach_um} {12 100 24 160} {
+    set reach [expr {round($reach_um * $dbu)}]
+    set runs {}
+    foreach run [spare_fill_runs] {
+      lassign $run x0 x1 y
+      if {abs($y - $centre_y) < $reach && $x1 > $centre_x - $reach && $x0 < $centre_x + $reach} {
+        lappend runs $run
       }
     }
-  }
-  set placed {}
-  foreach candidate [lsort -integer -index 0 $candidates] {
-    lassign $candidate - x y
-    set plan [spare_bank_plan $cells $x $y $runs]
-    if {[llength $plan] && [spare_bank_spread $plan] <= $::spare_bank_spread} {
-      set placed $plan
-      break
+    set candidates {}
+    for {set dx -$steps} {$dx <= $steps} {incr dx} {
+      for {set dy -$steps} {$dy <= $steps} {incr dy} {
+        if {abs($dx) + abs($dy) <= $steps} {
+          lappend candidates [list [expr {abs($dx) + abs($dy)}] [expr {$centre_x + $dx * $step}] [expr {$centre_y + $dy * $step}]]
+        }
+      }
     }
+    foreach candidate [lsort -integer -index 0 $candidates] {
+      lassign $candidate - x y
+      set plan [spare_bank_plan $cells $x $y $runs]
+      if {[llength $plan] && [spare_bank_spread $plan] <= $::spare_bank_spread} {
+        set placed $plan
+        break
+      }
+    }
+    if {[llength $placed]} break
   }
   if {![llength $placed]} {
-    error "no room in the fill for cluster $number within 60 um of its bank's centre"
+    error "no room in the fill for cluster $number within 120 um of its bank's centre"
   }
 
   # fill under the new cells goes, the cells stand, and their inputs take the cluster's ties
