@@ -75,10 +75,10 @@ SCRIPT_pdn := flow/from_base.tcl
 INPUTS_pdn := flow/settings.tcl flow/from_base.tcl flow/supplies.tcl flow/regions.tcl $(BUILD)/floorplan/$(DESIGN).odb $(BASE_BUILD)/pdn/$(DESIGN).def
 MACRO_STAGE := pdn
 endif
-INPUTS_place := flow/settings.tcl flow/regions.tcl flow/place.tcl flow/reset_tree.tcl flow/reset_port.tcl flow/scan_stitch.tcl flow/spares.tcl $(BUILD)/pdn/$(DESIGN).odb $(SDC) constraints/common.tcl constraints/grades.tcl $(SRAM_LIBS) $(HOOKS)
+INPUTS_place := flow/settings.tcl flow/regions.tcl flow/place.tcl flow/reset_tree.tcl flow/scan_stitch.tcl flow/spares.tcl $(BUILD)/pdn/$(DESIGN).odb $(SDC) constraints/common.tcl constraints/grades.tcl $(SRAM_LIBS) $(HOOKS)
 INPUTS_cts := flow/settings.tcl flow/regions.tcl flow/corners.tcl flow/cts.tcl $(BUILD)/place/$(DESIGN).odb $(SDC) constraints/common.tcl constraints/grades.tcl $(SRAM_LIBS) $(HOOKS)
 INPUTS_route := flow/settings.tcl flow/corners.tcl flow/route.tcl $(BUILD)/cts/$(DESIGN).odb $(SDC) constraints/common.tcl constraints/grades.tcl $(SRAM_LIBS) $(HOOKS)
-INPUTS_eco ?= flow/settings.tcl flow/corners.tcl flow/eco.tcl flow/spares.tcl flow/bank_spares.tcl $(if $(SLEW_EXTRACTOR),flow/slew_spef.tcl) $(BUILD)/route/$(DESIGN).odb $(SDC) constraints/common.tcl constraints/grades.tcl $(SRAM_LIBS) $(HOOKS)
+INPUTS_eco ?= flow/settings.tcl flow/corners.tcl flow/eco.tcl flow/spares.tcl flow/bank_spares.tcl $(if $(SLEW_EXTRACTOR),flow/slew_spef.tcl flow/reset_port.tcl) $(BUILD)/route/$(DESIGN).odb $(SDC) constraints/common.tcl constraints/grades.tcl $(SRAM_LIBS) $(HOOKS)
 INPUTS_final := flow/settings.tcl flow/corners.tcl flow/final.tcl $(BUILD)/eco/$(DESIGN).odb $(SDC) constraints/common.tcl constraints/grades.tcl $(SRAM_LIBS) $(HOOKS)
 
 # cw100's ECO stage reads long-wire slew on the sign-off's extractor (flow/eco.tcl)

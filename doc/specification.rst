@@ -1046,7 +1046,7 @@ Solver lane
   voxel step shifted by its two offset bits instead of multiplying. A copy
   of ``K`` beside each lane's multipliers was tried and left out: it
   gained nothing measurable, and its 48 flops took the core_clk chains to
-  603 flops and the utilization to 48.07% (runs F5 and F6).
+  603 flops and the utilization to 48.07% (first start of run F5).
 
 Delay fetch
   The transmit word of each voxel is read ahead, voxel 0 in the cycle of

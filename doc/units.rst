@@ -405,6 +405,46 @@ to it only with ``R = 0``, which the restoring method keeps; its trial values
 then take ``WIDTH + 3`` bits, and it forms them in ``WIDTH + 4``. With leading zeros on its inputs it gives the
 result of a narrower step.
 
+Revision ``cw100``
+------------------
+
+Revision ``cw100`` keeps every signal above and changes only these cycle
+contracts (specification, Speed grade cw100). Cycle ``t`` is the cycle of a
+lane request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - contract
+     - 80 MHz revisions
+     - ``cw100``
+   * - ``LANE_LATENCY``, lane request to ``sample_valid``
+     - 3
+     - 4
+   * - partial-sum reads of words 0 and 1
+     - ``t + 2``, ``t + 3``
+     - ``t + 4``, ``t + 5``
+   * - partial-sum writes of words 0 and 1
+     - ``t + 4``, ``t + 5``, data from the tree's sum
+     - ``t + 7``, ``t + 8``, data from a write register
+   * - ``acc_done``
+     - with the word 1 write of voxel 63
+     - the same, three cycles later
+   * - ``oow_increment``
+     - in the cycle of the request
+     - in ``t + 1``
+   * - transmit-table read of voxel ``v``
+     - with pair 0 of voxel ``v``
+     - voxel 0 at ``acc_start``, voxel ``v + 1`` with pair 1 of voxel ``v``
+   * - weight unit, take to result
+     - 15 cycles
+     - 19 cycles
+
+The lane requests, the bank reads and ``fetch_ending`` keep their cycles
+once the banks are ready, since the delay fetch reads voxel 1's first word in
+the cycle in which they become ready. When the banks are ready already at
+``acc_start``, the requests come one or two cycles later than in ``cw``.
+
 Memory wrappers
 ---------------
 

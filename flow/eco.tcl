@@ -71,6 +71,30 @@ if {[info exists ::env(FLOW_SLEW_EXTRACTOR)]} {
       odb::dbInst_destroy $inst
     }
   }
+
+  # the core reset port's own buffers, placed with every other cell held where it stands, and the
+  # port's net and the new ones routed
+  global_route -start_incremental
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  source [file join [file dirname [info script]] reset_port.tcl]
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  foreach net [concat [list $port_net] [lmap name $reset_port_cells {[[[ord::get_db_block] findInst $name] findITerm X] getNet}]] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route {*}$::eco_route_args
+  global_connect
 }
 require_hook routed_repair
 if {[info exists ::env(FLOW_SLEW_EXTRACTOR)]} {
@@ -111,6 +135,10 @@ for {set round 1} {$round <= 3} {incr round} {
     # the clock trees keep their own buffers and balance
     if {[[$iterm getNet] getSigType] eq "CLOCK" || [string match sky130_fd_sc_hd__clkbuf_* [[[$iterm getInst] getMaster] getName]]} {
       puts "eco: $name is on a clock tree, left as it is"
+      continue
+    }
+    if {[[$iterm getInst] isDoNotTouch] || [[$iterm getNet] isDoNotTouch]} {
+      puts "eco: $name is on a net kept as built, left as it is"
       continue
     }
     set driver [[$iterm getNet] getFirstOutput]

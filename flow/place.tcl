@@ -42,11 +42,6 @@ $reset_net setDoNotTouch 0
 build_reset_tree $reset_net
 detailed_placement
 cell_area "place reset tree"
-if {$::env(HARPY_GRADE) == 100} {
-  source [file join [file dirname [info script]] reset_port.tcl]
-  detailed_placement
-  cell_area "place reset port"
-}
 
 # spare cell clusters, at legal places of the logic and after stitching, so that no spare flop
 # joins a chain

@@ -1,9 +1,10 @@
 # buffers of the core reset port
 # In cw100 the port's net reached its four loads through 18 buffers and inverters after placement
-# and 41 after routing, mostly the weakest, and in shift mode the released reset then came 14.7 ns after the port
-# at the far flops, against the bound of one 10 ns core period (run F6). The net gets its own
-# buffers here: a buf_16 at the port, one beside the core's synchronizer and its scan_mode select, and
-# the branch to the fabric's synchronizer in steps of at most 450 um, all kept from later repairs.
+# and 41 after routing, mostly the weakest, and in shift mode the released reset then came 14.7 ns
+# after the port at the far flops, against the bound of one 10 ns core period (run F6). The ECO
+# stage gives the net its own buffers on the routed layout: a buf_16 at the port, one beside the
+# core's synchronizer and its scan_mode select, and the branch to the fabric's synchronizer in
+# steps of at most 450 um, all kept from later repairs.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set port_net [[$block findBTerm core_rst_n] getNet]
