@@ -1150,7 +1150,20 @@ the period (-0.5 ns) before the clock tree, which is not met. Placed slack
 moved by up to 0.8 ns between placements of unchanged logic, and the
 worst groups are long wires and fan-outs across the spine more than deep
 logic. The timing repair after the clock tree brings the worst setup slack
-to +0.31 ns at the slow corner (F5, clock tree stage).
+to +0.31 ns at the slow corner (F5, clock tree stage), and the routed
+layout signs off with +0.118 ns of setup and +0.076 ns of hold (F8).
+
+In shift mode the reset reaches every flop from the port, through the
+bypass select and the reset tree (section "Core reset tree"), and the
+constraints bound every path from ``core_rst_n`` by one core period. At
+10 ns, after the tree's 5.5 ns, that leaves about 4 ns from the port to the
+select. The port's net therefore has buffers of its own in ``cw100``, laid
+by the ECO stage on the routed layout and kept from the repairs: a buf_16 at
+the port on the north edge, a buf_8 beside the core's synchronizer and its
+select 470 um to the south, and the branch to the fabric's synchronizer at
+the west edge in four buf_8 steps of at most 450 um. Without them the
+repairs had strung 41 buffers on the net, and the far flops saw the port
+14.7 ns late (F6).
 
 Area and floorplan
 ~~~~~~~~~~~~~~~~~~

@@ -499,6 +499,56 @@ capacity, summed over all gcell edges). Area is the standard-cell area.
      - 0
      - as K12, E3, V9
      - release
+   * - F1 to F4
+     - cw's RTL at 10 ns: synthesis as the flow (F1), aimed at 0.9 (F2), at 0.8 (F3), at 0.8 with high effort (F4)
+     - placement
+     - -2.171, -2.182, -2.673, -1.596
+     - -215.6, -116.8, -58.6, -43.7
+     -
+     -
+     -
+     - 47.20%, 48.60%, 50.39%, 50.97% utilization
+     - cw100
+   * - F5
+     - cw100 RTL, 38,761 cells (first start with the lanes' copies of K stopped at a 603-flop chain)
+     - whole layout; the ECO stage's repair undid itself and a bank cluster found no room
+     - -1.741 placed, +0.310 after the tree, -0.107 routed (stage)
+     - -172.6 placed
+     - +0.100 (ff, after the tree)
+     - 9,952 at the route stage
+     - 0
+     - 47.87% utilization, 586,595 routed
+     - cw100
+   * - F6
+     - as F5, ECO repair in rows cleared of fill, bank search to 120 um, long-wire slew on OpenRCX
+     - whole sign-off FAIL (29 passed): shift-mode reset recovery, record
+     - +0.061 func, -3.977 shift (sign-off)
+     -
+     - +0.076 (sign-off, ff)
+     - 9,952 at the route stage
+     - 0
+     - 587,890 routed (60,256 cells)
+     - cw100
+   * - F7
+     - as F6, the core reset port's buffers in the place stage
+     - ECO stopped on a reset tree buffer (RSZ-3017)
+     - -0.578 at global route
+     - -1.9 at global route
+     -
+     -
+     - 0
+     -
+     - cw100
+   * - F8
+     - as F6, the core reset port's buffers in the ECO stage on F6's routed layout
+     - whole sign-off PASS (30 passed), recorded
+     - +0.118 func, +4.194 shift (sign-off)
+     - 0
+     - +0.076 (sign-off, ff)
+     - 9,952 at the route stage
+     - 0
+     - 587,641 routed (60,120 cells)
+     - cw100
 
 Records: ``spares.rst`` (K1 to K9, both revisions laid out again with spare
 cells and the revision field, and signed off in K9), ``metal_change.rst``
@@ -512,12 +562,11 @@ overflow is counted with the route stage's layer adjustments),
 ``cw_layout.rst`` (W1 to W3, the layouts and sign-off runs of revision
 ``cw``), ``cw_area.rst`` (C2, C3, W7 to W9, the area recovery of ``cw``),
 ``cw_interrupt.rst`` (V1 to V9, revision ``cw`` with the gather-error
-interrupt). ``release.rst`` records release 1.3, release 1.2, release 1.1 (R11, R12, W10, W11), release 1.0 (R8, R9, W4, W5) and its
+interrupt), ``cw100.rst`` (F1 to F8, revision cw at a 10 ns core period). ``release.rst`` records release 1.3, release 1.2, release 1.1 (R11, R12, W10, W11), release 1.0 (R8, R9, W4, W5) and its
 rebuild on a replaced machine (R10, W6). ``mutant_proofs.rst`` records the
 proofs tried on the survivors of the mutation run and the model checks that
-prove them (M1 for base, M2 for cw). ``signoff.csv`` is written by ``signoff run
-signoff/harpy_tfm.toml --record`` and ``signoff run signoff/harpy_tfm_cw.toml
---record`` and committed as written; later whole runs compare their figures
+prove them (M1 for base, M2 for cw). ``signoff.csv`` is written by the sign-off runs with ``--record`` of each
+configuration (cw100's by F8) and committed as written; later whole runs compare their figures
 with it.
 
 Changes to the RTL after freeze
@@ -552,3 +601,20 @@ revisions' RTL patches changed as listed. Each commit gives its reason.
      - 1.3
      - ``eco/cw/rtl.patch``
      - cw takes m1's interrupt in its RTL, ``ID`` 0x48544D12 (V1 to V4)
+   * - 5a8270e, 858c9ba, 7e58a8c, ebd20b0
+     - 1.4
+     - ``eco/cw100/datapath.patch``, ``solver.patch``, ``weight.patch``
+     - revision cw100, cw at 10 ns: the long paths of the delay fetch,
+       accumulation lanes, adder tree, solver compare and weight unit cut in
+       the RTL (runs F1 to F6)
+
+Build times
+-----------
+
+The throughput check builds the whole testbench in Verilator and runs its
+workload test. The testbench's tasks, with their timing controls, become one
+C++ function, which grew to 15.9 MB with revision cw's runs, and the C++
+compiler's optimizer took 23 of the 25 minutes over it. The check now
+builds the testbench unoptimized: 69 s for cw's, and the workload then runs
+in 1.25 s instead of 0.18 s, with the same 16,872 cycles.
+

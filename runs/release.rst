@@ -1,3 +1,34 @@
+Releases
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - revisions and what changed
+     - built
+   * - 1.0
+     - 55c2a69
+     - base and cw, the first signed-off layouts (R7, W2)
+     - clean clone, both rebuilt byte for byte and signed off again (R8, W4), release bars (R9, W5); rebuilt on a replaced machine (R10, W6)
+   * - 1.1
+     - c37bf05
+     - cw's sequential coherence weight (area recovery); base unchanged
+     - clean clone, base byte for byte as 1.0, cw as W9; sign-off with the lock (R11, W10), release bars (R12, W11)
+   * - 1.2
+     - 9a4b035
+     - spare cells and the ``ID`` revision field in base and cw, revision m1 made in metal
+     - clean clone of b5a8e24 signed off base and cw; m1 after a fix of the Makefile in the same clone
+   * - 1.3
+     - 3a6063a
+     - cw takes m1's gather-error interrupt in its RTL (V9); base and m1 unchanged
+     - one ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone, exit 0 after 8,111 s
+   * - 1.4
+     - not built
+     - revision cw100, cw at 100 MHz; base, m1 and cw to stay as in 1.3
+     - not yet
+
 Release 1.3
 ===========
 
