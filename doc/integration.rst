@@ -18,8 +18,8 @@ records.
 Revisions
 ---------
 
-The three revisions have the same outline, pins, macros and power grid, and
-the same views. ``cw`` differs from the base in what ``voxel_tdata`` carries
+The four revisions have the same outline, pins, macros and power grid, and
+the same views; ``cw100``, ``cw`` at 100 MHz, has a section of its own below. ``cw`` differs from the base in what ``voxel_tdata`` carries
 (the specification's section "Sign coherence weighting (revision ``cw``)").
 ``m1`` is the base with a change in metal: an interrupt for a run that
 completed with gather errors. ``cw`` carries the same interrupt in its RTL
@@ -383,6 +383,99 @@ The drop along the straps themselves, which carry the block's current across
 its 2.3 mm width, is therefore not in the block's figure and falls to the
 chip's share. It was not run. A chip analysis with the real bump or pad
 positions, taking the block's straps as part of the chip grid, closes it.
+
+Speed grade cw100
+-----------------
+
+Revision ``cw100`` is ``cw`` at a 10 ns core clock, for a front end that
+samples at 50 MS/s. It has ``cw``'s function, register map and ``ID``
+(0x48544D12), so software cannot tell the grade from the block; the chip
+must record it elsewhere. Outline, pins and pin order are the base's, as its
+sign-off's frozen check shows against the base revision's final DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock or ports
+     - clock
+     - input (ns)
+     - output (ns)
+   * - ``core_clk``
+     -
+     - 10 ns in functional mode, 40 ns in shift
+     -
+   * - ``fabric_clk``
+     -
+     - 20 ns, asynchronous, 40 ns in shift
+     -
+   * - ``gather_*``
+     - ``core_clk``
+     - 4.48
+     - 4.48
+   * - ``voxel_*``
+     - ``core_clk``
+     - 5.44
+     - 5.44
+   * - ``h*``, ``fabric_rst_n``, ``irq``
+     - ``fabric_clk``
+     - 8.0
+     - 8.0
+   * - ``scan_in*``, ``scan_out*``, functional mode
+     - their chain's clock
+     - 2.5 (core chains), 5.0 (fabric chain)
+     - 2.5, 5.0
+
+Loads, drivers and the reference of the budgets to the mean clock arrival
+are those of the 80 MHz revisions. The crossings and the asynchronous
+inputs are bounded by 10 ns. A voxel leaves every 19 core cycles at most
+(190 ns), about the pace of ``cw`` at 80 MHz, and the tile period is 16,872
+cycles, 168.7 us.
+
+The clock insertion of ``cw100``'s views (run F8, ideal edge at the pins,
+5% derates, one corner a session) is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock and sinks
+     - ss_100C_1v60 (ns)
+     - tt_025C_1v80 (ns)
+     - ff_n40C_1v95 (ns)
+   * - ``core_clk``, 6,590 registers, early to late
+     - 4.500 to 5.462
+     - 2.505 to 3.016
+     - 1.662 to 1.987
+   * - ``core_clk``, 6,590 registers, mean
+     - 4.981
+     - 2.761
+     - 1.828
+   * - ``core_clk``, 18 macro clock pins, early to late
+     - 4.506 to 5.398
+     - 2.501 to 2.973
+     - 1.653 to 1.955
+   * - ``fabric_clk``, 463 registers, early to late
+     - 1.765 to 2.092
+     - 0.942 to 1.151
+     - 0.621 to 0.767
+   * - ``fabric_clk``, 463 registers, mean
+     - 1.925
+     - 1.046
+     - 0.696
+
+At 10 ns the insertion at ss is half the period, so the chip's tree must
+balance the block's clock pin against these figures with care: the port
+budgets count from the mean arrival, and a chip register that sees the edge
+1 ns early or late takes it from the budget of the stream it talks to.
+
+Each reset must still be held low for at least 160 ns, now 8 ``fabric_clk``
+and 16 ``core_clk`` periods. The 12 scan chains hold 599 or 600 flops on
+``core_clk`` and 463 on ``fabric_clk``.
+
+The sign-off of run F8 gives 166.9 mW on the workload at tt_025C_1v80, of
+which 91.5 mW are the nine macros at 100 MHz, and a worst static drop of
+0.052% with 5 mW a macro for IR. Both are estimates from the typical-only
+SRAM views, and the chip's share of the 3% per rail is as for the other
+revisions.
 
 Hand-off views
 --------------
