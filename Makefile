@@ -305,19 +305,19 @@ gather-saturated: $(RTL_FILES) $(DESIGN_JSON)
 	@grep -E '^saturated count:|ERROR|^BENCH' $(SATURATED_DIR)/run.log | head -20
 	@grep -qx 'BENCH PASS' $(SATURATED_DIR)/run.log && ! grep -q 'BENCH FAIL' $(SATURATED_DIR)/run.log
 
-# two runs of the revision's testbench with the core period 3 ps short of its own, so that the phase
+# runs of the revision's testbench with the core period 3 ps short of its own, so that the phase
 # between the core and fabric clocks drifts through every value; at cw100's 2:1 ratio the sign-off's
 # runs keep one phase each
 DRIFT_DIR := $(BUILD)/drift
 DRIFT_PERIOD := $(shell $(PYTHON) -c 'import sys; print(round(float(sys.argv[1]) - 0.003, 3))' $(CORE_PERIOD))
-DRIFT_RUNS := handshake:41 reset_both:43
+DRIFT_RUNS := handshake:41 reset_both:43 reset_core:45 reset_fabric:47 abort:49 gather_irq:51
 .PHONY: bench-drift
 bench-drift: $(RTL_FILES) $(DESIGN_JSON)
 	@mkdir -p $(DRIFT_DIR)
 	@status=0; for run in $(DRIFT_RUNS); do \
 	  test=$${run%%:*}; seed=$${run##*:}; \
 	  $(call bench_sim,$(call bench_field,top),$(REVISION_SRC)tests/units/sram_models.sv $(RTL_FILES) $(call bench_field,files), \
-	    +test=$$test +seed=$$seed +period_ns=$(DRIFT_PERIOD),$(DRIFT_DIR)/$$test.log) || status=1; \
+	    +test=$$test +seed=$$seed +watchdog_us=40000 +period_ns=$(DRIFT_PERIOD),$(DRIFT_DIR)/$$test.log) || status=1; \
 	  grep -qx 'BENCH PASS' $(DRIFT_DIR)/$$test.log && ! grep -q 'BENCH FAIL' $(DRIFT_DIR)/$$test.log || status=1; \
 	  echo "bench-drift: $$test, seed $$seed, core period $(DRIFT_PERIOD) ns: $$(grep -m1 "^BENCH" $(DRIFT_DIR)/$$test.log)"; \
 	done; exit $$status

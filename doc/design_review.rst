@@ -751,8 +751,10 @@ after each reset, alone and together, passed at every phase.
        write the control's edit for that text, and run the model checks on
        the cw100 copy among its own checks. Until they pass, list the proof
        as unmet.
-     - no test yet. The review's run of ``prove.py --rtl`` on the cw100 copy
-       fails as described.
+     - ``make mutant-model-check REVISION=cw100``: 21 of 21 jobs as
+       required, after the accumulation facts took the fetch's stage flags
+       from its RTL (also 21 of 21 on cw). The sign-off's mutation run of
+       cw100 leaves cw's survivors 17, 20, 99 and 110 (28 of 30, 18 of 20)
    * - H2
      - The weight unit's arithmetic ends at step 15, and steps 16 to 18 only
        hold the result. The only reason given for them is the ABORT sweep of
@@ -771,8 +773,10 @@ after each reset, alone and together, passed at every phase.
        cycles from 15 voxels of 12.5 ns. Keep the hold cycles only if the
        specification gives a reason at the ports that needs a voxel period
        of 190 ns.
-     - no test yet. The review's copies with 16 and 18 cycles, run on
-       ``gather_irq`` at seed 37.
+     - kept at 19 cycles: the specification gives the bench's window as the
+       reason, and the drain's 1,226 cycles a tile leave the tile period as
+       it is. The sign-off's bench of cw100 (F8) and the weight unit test at
+       19 cycles
    * - H3
      - ``make units-revision REVISION=cw100`` stops at the weight unit test,
        which still expects 15 cycles, so the datapath and lane tests in the
@@ -790,7 +794,9 @@ after each reset, alone and together, passed at every phase.
      - A cw100 patch of the unit tests that expects 19 cycles (or the
        cycles of H2) and makes the adder tree copy on ``WRITE_STAGE``.
        ``units-revision`` should run all three tests and fail at the end.
-     - no test yet. The review's runs of the three tests on the cw100 copy.
+     - ``eco/cw100/units.patch``: ``make units-revision REVISION=cw100``
+       passes (weight 21, datapath 4, the lane tests), every broken copy on
+       its own fault
    * - H4
      - The section on the solver lane of ``cw100`` says that each lane
        multiplies by its own copy of ``K``, loaded one cycle after the
@@ -825,8 +831,9 @@ after each reset, alone and together, passed at every phase.
        runs, and a pending entry for each check of ``cw100`` that has not
        passed. The specification then states the stage that its figures
        come from.
-     - the sign-off of ``cw100`` (``slack``, ``corners``, ``ir``,
-       ``routing``), not yet run
+     - the run record of cw100 (F1 to F8) and the whole sign-off of F8,
+       ``SIGNOFF PASS`` with ``slack``, ``corners``, ``ir`` and ``routing``
+       among its 30 checks
    * - H6
      - The weight unit's section says that no path runs from either side's
        valid or ready to the other side's. One does: ``in_ready = !busy ||
@@ -870,7 +877,8 @@ after each reset, alone and together, passed at every phase.
      - low
      - Take ``reset_core``, ``reset_fabric``, ``abort`` and ``gather_irq``
        into ``make bench-drift``.
-     - no test yet. The review's phase runs.
+     - ``make bench-drift REVISION=cw100``, now six tests at 9.997 ns
+       (handshake, the three resets, abort and gather_irq), all passing
    * - H10
      - Question. The fetch now reads voxel 0's transmit word in the cycle of
        ``acc_start``, and the sequencer counts a transmit half as present in
