@@ -79,13 +79,16 @@ if {[info exists ::env(FLOW_SLEW_EXTRACTOR)]} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
-      lappend held $inst
+      lappend held [$inst getName]
     }
   }
   source [file join [file dirname [info script]] reset_port.tcl]
   detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
+  foreach name $held {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setPlacementStatus PLACED
+    }
   }
   foreach net [concat [list $port_net] [lmap name $reset_port_cells {[[[ord::get_db_block] findInst $name] findITerm X] getNet}]] {
     if {[$net getWire] ne "NULL"} {
