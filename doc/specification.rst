@@ -1153,6 +1153,17 @@ logic. The timing repair after the clock tree brings the worst setup slack
 to +0.31 ns at the slow corner (F5, clock tree stage), and the routed
 layout signs off with +0.118 ns of setup and +0.076 ns of hold (F8).
 
+Three paths that the 80 MHz revisions met with room were checked again at
+10 ns. The memories' reads, which leave half a cycle to the register beside
+each macro, kept 2.1 to 3.4 ns of placed slack (the partial sums' port 1 the
+least, F1), and need no change. The clock gates' enables are timed by the
+sign-off's gating checks, which F8 passed with the rest of the slack checks.
+Of the long buses across the macro field, the configuration reaches the
+lanes' products with ``K`` in the same cycle (``tk``, -1.27 ns placed in F5,
+met after the repairs), and the voxel words leave registers beside the
+drain for the east edge (+2.5 ns at the ports). Wires that needed them took
+repeaters under the ECO stage's long-wire rule.
+
 In shift mode the reset reaches every flop from the port, through the
 bypass select and the reset tree (section "Core reset tree"), and the
 constraints bound every path from ``core_rst_n`` by one core period. At
