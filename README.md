@@ -79,8 +79,7 @@ typical-only SRAM views and are estimates.
 ## Open items
 
 - Release 1.4 is not built: no clean-clone `make signoff SIGNOFF_FLAGS=--release`
-  of the four revisions has been run, and CI has not been timed alone with
-  cw100's lanes.
+  of the four revisions has been run.
 - cw100: placed timing is -1.741 ns before the clock tree (17% of the
   period), against the aim of about 5%; the repairs after the tree close it.
   Its weight unit takes 19 cycles a voxel, three of them held, because cw's
@@ -119,7 +118,10 @@ mutants), synthesis and placement of base, cw and cw100 with the floorplan
 and scan checks, the proofs of the placed netlists, the scan shift
 simulations, the four-state reset checks, the early sign-off on each placed
 layout, the saturated-count runs of m1, cw and cw100 and cw100's run with the
-clocks' phase drifting. It routes no revision.
+clocks' phase drifting. It routes no revision. In a clean clone of commit
+2b470bd, alone on this machine's 15 cores with an empty home folder,
+`.ci/run` passed all 40 steps in 996 s; the longest are the function checks
+of cw and cw100 (443 and 449 s) and cw100's unit tests (565 s).
 
 `make signoff` rebuilds every stage of the four revisions to GDS (base, m1
 on the base's routed database, cw, cw100), runs the whole sign-off of each
