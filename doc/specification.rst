@@ -935,14 +935,17 @@ Clocks and budgets
      - 10 ns
 
 The stream budgets keep the same share of the core period (0.448 and
-0.544), and the scan ports a quarter of it, as in shift mode. The core
+0.544), and the scan ports of the core_clk chains a quarter of it, as in
+shift mode. The core
 period and every budget that follows it come from one table of speed grades
 in the constraints, which both modes read.
 
-The two clocks are asynchronous in ``cw100`` too. A 2:1 ratio gives no phase
-relation, and the testbench runs two of its tests with a core period 3 ps
-short of 10 ns, so that the phase between the clocks drifts through every
-value during the run.
+The two clocks are asynchronous in ``cw100`` too, and a 2:1 ratio gives no
+phase relation. The sign-off's runs of the testbench keep one phase each,
+so six of its tests (the handshake, the three resets, the abort and the
+interrupt run) also run with a core period 3 ps short of 10 ns
+(``make bench-drift``), over which the phase between the clocks drifts
+through every value.
 
 Tile period and reset lengths
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
