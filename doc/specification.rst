@@ -961,7 +961,9 @@ with more margin: the fabric's four periods to see a core reset and clear
 fabric reset is taken by the core in up to four core periods, 40 ns instead
 of 50. The model checks of mutant 15 use at least one core edge between two
 fabric edges and no upper bound on core edges, and 4 and 3 fabric edges of
-core and fabric reset, so they hold at the new ratio.
+core and fabric reset, so they hold at the new ratio. The model checks
+themselves pass on the RTL of ``cw100`` (21 jobs).
+
 Pipeline at 10 ns
 ~~~~~~~~~~~~~~~~~
 
