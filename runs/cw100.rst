@@ -212,6 +212,26 @@ was recorded::
   figures: ... power_mw=166.86 period_ns=10 setup_slack_ns=0.11768 hold_slack_ns=0.076071 ...
   SIGNOFF PASS harpy_tfm_cw100: 30 passed; not applicable: rebuilt, levels, faults, record
 
+F8's final DEF and GDS have the SHA-256 sums 85fdff98e56d1389d970c992020f5bee9db1248f71469fafaf53749e208bc106
+(``harpy_tfm.def``) and 2f5fad45a315f1e9aeeee48663c06c4fac9537b49721a0f204c78ff3c6c5ca21
+(``harpy_tfm.gds``).
+
+A clean clone of commit ba87639, whose ``build`` started empty, was given
+``make signoff-revision REVISION=cw100 SIGNOFF_FLAGS=--release``, which
+builds cw100 alone and the base only to its power grid. Its final DEF and
+GDS came out with the sums above, byte for byte as F8's. Its sign-off with
+the release bars passed 30 checks, the record's 16 items among them, and
+stopped with an error in ``frozen``, because that clone had no base
+revision's final DEF to compare against; ``make signoff`` builds the base
+first::
+
+  ERROR frozen       0 of 1 items passed, 0 s
+  PASS  drc          3 of 3 items passed, 851 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF FAIL harpy_tfm_cw100 (not signed off): 30 passed; failed: frozen; not applicable: rebuilt, levels, faults
+ This was not the release:
+release 1.4 is not built.
+
 Against cw
 ----------
 
