@@ -229,8 +229,8 @@ first::
   PASS  drc          3 of 3 items passed, 851 s
   PASS  record       16 of 16 items passed, 0 s
   SIGNOFF FAIL harpy_tfm_cw100 (not signed off): 30 passed; failed: frozen; not applicable: rebuilt, levels, faults
- This was not the release:
-release 1.4 is not built.
+
+This was not the release: release 1.4 is not built.
 
 Against cw
 ----------
