@@ -44,7 +44,8 @@ section, review (H1 to H11), unit tests and model checks are in, and the
 80 MHz revisions rebuild byte for byte as released with the new constraints
 and flow. Its layout's whole sign-off, run F8, ended in `SIGNOFF PASS
 harpy_tfm_cw100` (30 passed, its frozen check included), recorded
-([record](runs/cw100.rst)). Release 1.4, one clean-clone `make signoff` of
+([record](runs/cw100.rst)). A clean clone that built cw100 alone gave F8's
+DEF and GDS byte for byte. Release 1.4, one clean-clone `make signoff` of
 all four revisions, has not been run.
 
 ## Targets and results
