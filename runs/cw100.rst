@@ -230,7 +230,12 @@ first::
   PASS  record       16 of 16 items passed, 0 s
   SIGNOFF FAIL harpy_tfm_cw100 (not signed off): 30 passed; failed: frozen; not applicable: rebuilt, levels, faults
 
-This was not the release: release 1.4 is not built.
+Every own check of cw100 then passed in that clone (four-state reset,
+floorplan and routed checks, the scan shift of the routed netlist, its
+proof, throughput, views, the model checks of the mutants, the unit tests,
+the start from the base, the saturated count and the six drifting-phase
+runs), and the call ended after 36 minutes with the sign-off's failure as
+its only one. This was not the release: release 1.4 is not built.
 
 Against cw
 ----------
