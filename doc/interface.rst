@@ -126,8 +126,12 @@ specification's processing order, 24 a tile.
 ``core_rst_n`` on, while the core is idle, and while the block has no room for
 the next beat. One exception applies to the idle core: a gather that had no
 ``gather_tlast`` on beat 511 is discarded up to the next beat with
-``gather_tlast``, and this goes on after the run has ended. The block never
-lowers ``gather_tready`` to end a gather early.
+``gather_tlast``, and this goes on after the run has ended. Since
+``gather_tready`` is registered, it is still high in the cycle after the beat
+with ``gather_tlast`` that ends such a discard: a beat offered in that cycle
+is accepted and held, and the next run reads it as its first beat (the
+datapath unit test of review finding G7 counts one such beat at seeds 1 to
+3). The block never lowers ``gather_tready`` to end a gather early.
 
 Volume start
 ~~~~~~~~~~~~

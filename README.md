@@ -97,7 +97,7 @@ typical-only SRAM views and are estimates.
   a fifth low, so that their layouts stay as released.
 - Review finding G7's discard after a missing `gather_tlast` has a unit run
   now; it also showed beat 0 of the next volume taken one cycle before the
-  loader reports idle, which the interface does not name.
+  loader reports idle, which the interface now names (held for the next run).
 - Revision m1 routes 12 neighbours besides its own nets; its mapping names
   cells of K12's base; the bank clusters stand up to 36 um (base), 85 um
   (cw) from their flops' centre.
