@@ -64,8 +64,8 @@ mask them. In ``cw`` they are ordinary scan flops of the register file, on
 the ``fabric_clk`` chain.
 
 The ``cw`` revision's views are built by the same target, ``make views
-REVISION=cw``, from that revision's own final database (run V9, release
-1.3, with the gather-error interrupt) and pass the same check (16 passed). Its clock insertion is
+REVISION=cw``, from that revision's own final database (run V9, releases
+1.3 and 1.4, with the gather-error interrupt) and pass the same check (16 passed). Its clock insertion is
 given beside the base's below. Its outline, pins and pin order are those of
 the base, as the sign-off's frozen check of run V9 shows against the base
 revision's final DEF.
@@ -431,7 +431,8 @@ inputs are bounded by 10 ns. A voxel leaves every 19 core cycles at most
 (190 ns), about the pace of ``cw`` at 80 MHz, and the tile period is 16,872
 cycles, 168.7 us.
 
-The clock insertion of ``cw100``'s views (run F8, ideal edge at the pins,
+The clock insertion of ``cw100``'s views (run F8, built again byte for byte
+by release 1.4, whose views gave the same figures; ideal edge at the pins,
 5% derates, one corner a session) is:
 
 .. list-table::
@@ -471,7 +472,7 @@ Each reset must still be held low for at least 160 ns, now 8 ``fabric_clk``
 and 16 ``core_clk`` periods. The 12 scan chains hold 599 or 600 flops on
 ``core_clk`` and 463 on ``fabric_clk``.
 
-The sign-off of run F8 gives 166.9 mW on the workload at tt_025C_1v80, of
+The sign-off of run F8, and of release 1.4 on the same layout, gives 166.9 mW on the workload at tt_025C_1v80, of
 which 91.5 mW are the nine macros at 100 MHz, and a worst static drop of
 0.052% with 5 mW a macro for IR. Both are estimates from the typical-only
 SRAM views, and the chip's share of the 3% per rail is as for the other

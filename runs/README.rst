@@ -549,6 +549,16 @@ capacity, summed over all gcell edges). Area is the standard-cell area.
      - 0
      - 587,641 routed (60,120 cells)
      - cw100
+   * - release 1.4
+     - ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of 6e3e783, one call
+     - base, m1, cw and cw100 to GDS, whole sign-off PASS (30, 31, 31 and 31 passed) and every own check, exit 0 after 7,630 s
+     - as K12, E3, V9, F8
+     - 0
+     - as K12, E3, V9, F8
+     - as K12, V9, F8
+     - 0
+     - as K12, E3, V9, F8
+     - release
 
 Records: ``spares.rst`` (K1 to K9, both revisions laid out again with spare
 cells and the revision field, and signed off in K9), ``metal_change.rst``
@@ -562,7 +572,7 @@ overflow is counted with the route stage's layer adjustments),
 ``cw_layout.rst`` (W1 to W3, the layouts and sign-off runs of revision
 ``cw``), ``cw_area.rst`` (C2, C3, W7 to W9, the area recovery of ``cw``),
 ``cw_interrupt.rst`` (V1 to V9, revision ``cw`` with the gather-error
-interrupt), ``cw100.rst`` (F1 to F8, revision cw at a 10 ns core period). ``release.rst`` records release 1.3, release 1.2, release 1.1 (R11, R12, W10, W11), release 1.0 (R8, R9, W4, W5) and its
+interrupt), ``cw100.rst`` (F1 to F8, revision cw at a 10 ns core period). ``release.rst`` records release 1.4, release 1.3, release 1.2, release 1.1 (R11, R12, W10, W11), release 1.0 (R8, R9, W4, W5) and its
 rebuild on a replaced machine (R10, W6). ``mutant_proofs.rst`` records the
 proofs tried on the survivors of the mutation run and the model checks that
 prove them (M1 for base, M2 for cw). ``signoff.csv`` is written by the sign-off runs with ``--record`` of each

@@ -235,7 +235,14 @@ floorplan and routed checks, the scan shift of the routed netlist, its
 proof, throughput, views, the model checks of the mutants, the unit tests,
 the start from the base, the saturated count and the six drifting-phase
 runs), and the call ended after 36 minutes with the sign-off's failure as
-its only one. This was not the release: release 1.4 is not built.
+its only one. This was not the release.
+
+Release 1.4, one ``make signoff SIGNOFF_FLAGS=--release`` of the four
+revisions in a clean clone of commit 6e3e783, built cw100 again with the
+same DEF and GDS sums as F8 and signed it off with the release bars and the
+base's final DEF for its frozen check (``SIGNOFF PASS harpy_tfm_cw100``, 31
+passed, record included), and every own check passed (record of the
+releases).
 
 Against cw
 ----------

@@ -25,9 +25,72 @@ Releases
      - cw takes m1's gather-error interrupt in its RTL (V9); base and m1 unchanged
      - one ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone, exit 0 after 8,111 s
    * - 1.4
-     - not built
-     - revision cw100, cw at 100 MHz; base, m1 and cw to stay as in 1.3
-     - not yet
+     - 6e3e783
+     - revision cw100, cw at a 100 MHz speed grade (F8); base, m1 and cw as in 1.3
+     - one ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone, exit 0 after 7,630 s
+
+Release 1.4
+===========
+
+Release 1.4 is built from commit 6e3e783. Against release 1.3 it adds
+revision ``cw100``: revision ``cw``, with the same function, register map,
+``ID``, ports, pin order and outline, at a 10 ns core clock (the
+specification's section "Speed grade cw100"; run record of cw100, run F8).
+The constraints take each grade's period and budgets from one file, the
+ECO stage gained steps that only cw100 uses, and synthesis now fails on any
+constraint line that it skips. Base, m1 and cw are byte for byte as in
+release 1.3.
+
+Clean clone
+-----------
+
+A clean clone of commit 6e3e783, at a path from which the locked files can
+be reached and with an empty build folder, was given one ``make signoff
+SIGNOFF_FLAGS=--release``, with no second call. It synthesized and laid out
+the four revisions to GDS, ran the whole sign-off of each with the release
+bars and the lock check, and then each revision's own checks. It ended with
+exit 0 after 7,630 s. Excerpt of the call's output and of each revision's
+sign-off log (``build/harpy_tfm/<revision>/logs/signoff.log``; the base
+freezes nothing, so its frozen check is not applicable):
+
+::
+
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS harpy_tfm-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  PASS  frozen       4 of 4 items passed, 163 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS harpy_tfm-m1: 31 passed; not applicable: rebuilt, levels, faults
+  PASS  frozen       3 of 3 items passed, 170 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS harpy_tfm-cw: 31 passed; not applicable: rebuilt, levels, faults
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  frozen       3 of 3 items passed, 300 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS harpy_tfm_cw100: 31 passed; not applicable: rebuilt, levels, faults
+  exit 0 after 7630 s
+
+Each revision's own checks (the Makefile's ``own-checks``) ran after its
+sign-off and passed; for cw100 they include the four-state reset check (0 unknown), the floorplan and routed
+checks (92 passed each), the scan shift of the routed netlist (12 chains, 0
+wrong, and the broken copies failing), its proof (equivalent), the
+throughput check (16,872 cycles a tile, limit 17,065), the views, the model
+checks of the mutants (21 passed), the unit tests, the start from the base,
+the saturated count and the six drifting-phase runs at 9.997 ns.
+
+The final DEF and GDS of base, m1 and cw equal release 1.3's sums (below in
+its record), and cw100's equal those of run F8:
+
+.. code-block:: text
+
+   490f4f5a3775db0c7692b4eb20b26c2b89b069d54ae3d5f271b3397e5bbf4926  build/harpy_tfm/base/final/harpy_tfm.def
+   31edb134a898a4de80a3d3b370ae8606dabae2e9b32588d0477ee08c853c3f25  build/harpy_tfm/base/final/harpy_tfm.gds
+   921673703c45b69e52d8e2159a177b0f4bc03324aaa02be641ecdff675a2184d  build/harpy_tfm/m1/final/harpy_tfm.def
+   0ec97190ae78be4459bf2b639c00e48215c86d8bdb3850ec433b9e1ae4f0b8ed  build/harpy_tfm/m1/final/harpy_tfm.gds
+   8e1b5ed2da58687f843137c8ce2a417a5dd2505042dccad9eaa9f342b85b56ad  build/harpy_tfm/cw/final/harpy_tfm.def
+   af18227261a6ee662862ee8cc7bde630d2c5f52e03c83c1e7a6e6934d863ac0e  build/harpy_tfm/cw/final/harpy_tfm.gds
+   85fdff98e56d1389d970c992020f5bee9db1248f71469fafaf53749e208bc106  build/harpy_tfm/cw100/final/harpy_tfm.def
+   2f5fad45a315f1e9aeeee48663c06c4fac9537b49721a0f204c78ff3c6c5ca21  build/harpy_tfm/cw100/final/harpy_tfm.gds
 
 Release 1.3
 ===========

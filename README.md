@@ -32,21 +32,15 @@ are on the north edge, scan on the south edge.*
 
 ## Status
 
-Release 1.3 (commit 3a6063a) signs off base, m1 and cw at 80 MHz: one
-`make signoff SIGNOFF_FLAGS=--release` in a clean clone ended in `SIGNOFF
-PASS harpy_tfm-base` (30 passed), `SIGNOFF PASS harpy_tfm-m1` (31) and
-`SIGNOFF PASS harpy_tfm-cw` (31), with every own check passing
-([record](runs/release.rst), which also holds releases 1.0 to 1.2).
-
-Revision cw100 is in work for release 1.4, which is not built yet. Its RTL
-(cw's with the patches of `eco/cw100/`), constraints, specification
-section, review (H1 to H11), unit tests and model checks are in, and the
-80 MHz revisions rebuild byte for byte as released with the new constraints
-and flow. Its layout's whole sign-off, run F8, ended in `SIGNOFF PASS
-harpy_tfm_cw100` (30 passed, its frozen check included), recorded
-([record](runs/cw100.rst)). A clean clone that built cw100 alone gave F8's
-DEF and GDS byte for byte. Release 1.4, one clean-clone `make signoff` of
-all four revisions, has not been run.
+Release 1.4 (commit 6e3e783) signs off base, m1 and cw at 80 MHz and
+cw100, revision cw at 100 MHz: one `make signoff SIGNOFF_FLAGS=--release`
+in a clean clone ended in `SIGNOFF PASS harpy_tfm-base` (30 passed),
+`SIGNOFF PASS harpy_tfm-m1` (31), `SIGNOFF PASS harpy_tfm-cw` (31) and
+`SIGNOFF PASS harpy_tfm_cw100` (31, its frozen check against the base
+included), with every own check passing, exit 0 after 7,630 s
+([record](runs/release.rst), which also holds releases 1.0 to 1.3). The
+final DEF and GDS of base, m1 and cw are byte for byte those of release
+1.3, and cw100's those of run F8 ([record](runs/cw100.rst)).
 
 ## Targets and results
 
@@ -70,17 +64,15 @@ all four revisions, has not been run.
 | coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 98.4%, 96.3%; 28, 19 | 98.4%, 96.3%; 28, 19 | 98.6%, 96.7%; 28, 18 | 98.6%, 96.7%; 28, 18 |
 | DRC, LVS | clean | clean | clean | clean | clean |
 | routed cells | | 53,330 cells, 542,978 um2 | the base's | 54,247 cells, 551,722 um2 | 60,120 cells, 587,641 um2 |
-| verdict | `SIGNOFF PASS` | PASS (K12; release 1.3) | PASS (E3; release 1.3) | PASS (V9; release 1.3) | PASS (F8); not yet released |
+| verdict | `SIGNOFF PASS` | PASS (K12; releases 1.3, 1.4) | PASS (E3; releases 1.3, 1.4) | PASS (V9; releases 1.3, 1.4) | PASS (F8; release 1.4) |
 
 Figures are the sign-off command's, from the runs in the last row (K12, E3
-and V9 were repeated byte for byte by release 1.3) and, for cw100, from run
-F8. Paths through the SRAMs, their power and the IR drop rest on
+and V9 were repeated byte for byte by releases 1.3 and 1.4, F8 by release
+1.4). Paths through the SRAMs, their power and the IR drop rest on
 typical-only SRAM views and are estimates.
 
 ## Open items
 
-- Release 1.4 is not built: no clean-clone `make signoff SIGNOFF_FLAGS=--release`
-  of the four revisions has been run.
 - cw100: placed timing is -1.741 ns before the clock tree (17% of the
   period), against the aim of about 5%; the repairs after the tree close it.
   Its weight unit takes 19 cycles a voxel, three of them held, because cw's
