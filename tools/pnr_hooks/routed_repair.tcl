@@ -5,8 +5,9 @@
 # mended them, so up to three calls are made while a miss is left, and up to five while each call
 # still gains setup slack (the third call of run K5 took the base from -0.247 to -0.143 ns).
 set last_setup -inf
+set gains [expr {[info exists ::eco_all_gains] && $::eco_all_gains ? "-all_gains" : ""}]
 for {set call 1} {$call <= 5} {incr call} {
-  repair_routed_timing -rounds $::eco_rounds -more_rounds -setup_margin $::eco_setup_margin \
+  repair_routed_timing -rounds $::eco_rounds -more_rounds {*}$gains -setup_margin $::eco_setup_margin \
     -hold_margin $::eco_hold_margin -extract_args [list -ext_model_file $::eco_rules] -route_args $::eco_route_args
   extract_parasitics -for_timing -ext_model_file $::eco_rules
   set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
