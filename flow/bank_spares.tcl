@@ -165,7 +165,8 @@ proc spare_bank_spread {placed} {
 # Where the fill beside the bank is too thin for a cluster within the spread, its centre moves out
 # from the bank's centre in steps of 5 um, up to 60 um, to the nearest place that has room. Only
 # where none lies within 60 um is the search taken out to 120 um: in cw100 the fill beside the
-# interrupt registers left no room within 60 um (run F6).
+# interrupt registers left no room within 60 um (run F6). With its memory clock gates cw100 left
+# none within 120 um beside the gather error count (run Q3), and the search then goes to 180 um.
 proc spare_bank_cluster {number centre_x centre_y} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -173,7 +174,7 @@ proc spare_bank_cluster {number centre_x centre_y} {
   set cells [spare_bank_cells $number]
   set step [expr {round(5 * $dbu)}]
   set placed {}
-  foreach {steps reach_um} {12 100 24 160} {
+  foreach {steps reach_um} {12 100 24 160 36 220} {
     set reach [expr {round($reach_um * $dbu)}]
     set runs {}
     foreach run [spare_fill_runs] {
@@ -201,7 +202,7 @@ proc spare_bank_cluster {number centre_x centre_y} {
     if {[llength $placed]} break
   }
   if {![llength $placed]} {
-    error "no room in the fill for cluster $number within 120 um of its bank's centre"
+    error "no room in the fill for cluster $number within 180 um of its bank's centre"
   }
 
   # fill under the new cells goes, the cells stand, and their inputs take the cluster's ties

@@ -21,6 +21,9 @@ set ::eco_rules [dict get $rcx_rules ss]
 set ::eco_setup_margin 0.05
 set ::eco_hold_margin 0.05
 set ::eco_rounds 8
+# at 10 ns the repair may also take narrow gains and move the clocks of late registers, which took
+# run Q1's routed miss from -0.301 to -0.244 ns on the same database
+set ::eco_all_gains [expr {$::env(HARPY_GRADE) == 100}]
 set ::eco_route_args [list -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $out_dir/eco/drc.rpt]
 
 extract_parasitics -for_timing -ext_model_file $::eco_rules
@@ -156,6 +159,13 @@ for {set round 1} {$round <= 3} {incr round} {
     lappend wires [list $pin $length $driver_x $driver_y $load_x $load_y]
   }
   puts "eco: round $round, [llength $wires] long wires over the slew target"
+  # At 10 ns the long wires are left to the repeaters in the fill below, which move no cell: a
+  # repeater of this step on a 1,107 um wire beside the north banks moved 360 cells and took the
+  # setup slack from +0.032 to -1.115 ns, which the repair brought back only to -0.287 ns (run Q3).
+  if {$::env(HARPY_GRADE) == 100 && [llength $wires]} {
+    puts "eco: [llength $wires] long wires left to the repeaters in the fill"
+    set wires {}
+  }
 
   # An SRAM whose data inputs still miss setup, while the paths from its outputs have 2 ns to spare
   # and its inputs 0.2 ns of hold at the fast corner, gets its clock later by a buffer at its clock
@@ -397,6 +407,12 @@ foreach line [split $slew_report \n] {
   set iterm [sta::sta_to_db_pin $pin]
   set driver [[$iterm getNet] getFirstOutput]
   if {[[$iterm getNet] getSigType] eq "CLOCK" || $driver eq "NULL"} continue
+  # The nets kept as built stay so here too, but at 10 ns for the reset port's own branches, whose
+  # buffers the legalizer could set far apart: a step's wire ran 929 um and read 0.535 ns in the
+  # sign-off (run Q4).
+  if {[[$iterm getInst] isDoNotTouch] || [[$iterm getNet] isDoNotTouch]} {
+    if {$::env(HARPY_GRADE) != 100 || ![string match reset_port* [[$iterm getNet] getName]]} continue
+  }
   lassign [$iterm getAvgXY] found load_x load_y
   lassign [$driver getAvgXY] found driver_x driver_y
   set reach [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}]
@@ -449,27 +465,43 @@ foreach far $far_pins {
     }
   }
 
-  set best {}
-  set best_reach inf
-  foreach point $points {
-    lassign $point point_x point_y
-    dict for {row_y runs} $rows {
-      if {abs($row_y - $point_y) > 10000} continue
-      foreach run $runs {
-        lassign $run x0 x1 y orient
-        if {$x1 - $x0 < $width || $x1 < $point_x - 10000 || $x0 > $point_x + 10000} continue
-        set x [expr {min(max($point_x - $width / 2, $x0), $x1 - $width)}]
-        set x [expr {$x0 + (($x - $x0) / $site) * $site}]
-        set reach [expr {max(abs($x - $driver_x) + abs($y - $driver_y), abs($x - $load_x) + abs($y - $load_y))}]
-        if {$reach < $best_reach} {
-          set best_reach $reach
-          set best [list $x $y $orient]
+  # At 10 ns a wire with no fill along its middle, where the best place leaves 90% of it on one
+  # side, gets a buf_16 in the fill nearest its driver instead: run Q4's repeater on a 741 um wire
+  # along the north edge landed beside its load and read 0.527 ns at its own input.
+  set repeater_cell sky130_fd_sc_hd__buf_8
+  set length [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}]
+  foreach pass {middle driver} {
+    if {$pass eq "driver"} {
+      if {$::env(HARPY_GRADE) != 100 || $best_reach < 0.9 * $length} break
+      set repeater_cell sky130_fd_sc_hd__buf_16
+      set width [[[ord::get_db] findMaster $repeater_cell] getWidth]
+    }
+    set best {}
+    set best_reach inf
+    foreach point $points {
+      lassign $point point_x point_y
+      dict for {row_y runs} $rows {
+        if {abs($row_y - $point_y) > 10000} continue
+        foreach run $runs {
+          lassign $run x0 x1 y orient
+          if {$x1 - $x0 < $width || $x1 < $point_x - 10000 || $x0 > $point_x + 10000} continue
+          set x [expr {min(max($point_x - $width / 2, $x0), $x1 - $width)}]
+          set x [expr {$x0 + (($x - $x0) / $site) * $site}]
+          if {$pass eq "middle"} {
+            set reach [expr {max(abs($x - $driver_x) + abs($y - $driver_y), abs($x - $load_x) + abs($y - $load_y))}]
+          } else {
+            set reach [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+          }
+          if {$reach < $best_reach} {
+            set best_reach $reach
+            set best [list $x $y $orient]
+          }
         }
       }
     }
-  }
-  if {![llength $best]} {
-    error "no room in the fill for a repeater on the wire to $name"
+    if {![llength $best]} {
+      error "no room in the fill for a repeater on the wire to $name"
+    }
   }
   lassign $best x y orient
   foreach inst [$block getInsts] {
@@ -480,18 +512,30 @@ foreach far $far_pins {
     }
   }
   set pin [get_pins $name]
-  set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $pin -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+  set load [[sta::sta_to_db_pin $pin] getInst]
+  set kept [expr {[$net isDoNotTouch] || [$load isDoNotTouch]}]
+  set load_kept [$load isDoNotTouch]
+  $net setDoNotTouch 0
+  $load setDoNotTouch 0
+  set buffer [insert_buffer -buffer_cell $repeater_cell -load_pins $pin -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
     -buffer_name eco_far -net_name eco_far]
   set inst [$block findInst [get_full_name $buffer]]
   $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
+  if {$kept} {
+    $net setDoNotTouch 1
+    $load setDoNotTouch $load_kept
+    $inst setDoNotTouch 1
+    [[$inst findITerm X] getNet] setDoNotTouch 1
+  }
   foreach wire [list [$net getWire] [[[$inst findITerm X] getNet] getWire]] {
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
-  puts [format "eco: %s read %.3f ns, %.0f um from its driver; repeater %s at %.1f %.1f, at most %.0f um from either end" \
+  set where [expr {$repeater_cell eq "sky130_fd_sc_hd__buf_8" ? "at most %.0f um from either end" : "a buf_16 %.0f um from the driver"}]
+  puts [format "eco: %s read %.3f ns, %.0f um from its driver; repeater %s at %.1f %.1f, $where" \
     $name $slew [expr {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / 1000.0}] [$inst getName] [expr {$x / 1000.0}] \
     [expr {$y / 1000.0}] [expr {$best_reach / 1000.0}]]
 }

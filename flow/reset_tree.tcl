@@ -11,7 +11,8 @@ proc core_reset_net {{least 100}} {
   if {$stage eq ""} {
     error "no second stage in u_core_reset"
   }
-  # through any buffers to the select
+  # through any buffers to the select, the widest where synthesis has copied it for a few gates
+  set select ""
   set pending [list [[$stage findITerm Q] getNet]]
   while {[llength $pending] > 0} {
     set net [lindex $pending 0]
@@ -21,18 +22,22 @@ proc core_reset_net {{least 100}} {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       if {[string match *mux2* $master]} {
-        set select [[$inst findITerm X] getNet]
-        if {[llength [$select getITerms]] < $least} {
-          error "the core reset select drives [llength [$select getITerms]] pins"
+        set output [[$inst findITerm X] getNet]
+        if {$select eq "" || [llength [$output getITerms]] > [llength [$select getITerms]]} {
+          set select $output
         }
-        return $select
-      }
-      if {[regexp {__(buf|clkbuf)_[0-9]+$} $master]} {
+      } elseif {[regexp {__(buf|clkbuf)_[0-9]+$} $master]} {
         lappend pending [[$inst findITerm X] getNet]
       }
     }
   }
-  error "no select after the core reset synchronizer"
+  if {$select eq ""} {
+    error "no select after the core reset synchronizer"
+  }
+  if {[llength [$select getITerms]] < $least} {
+    error "the core reset select drives [llength [$select getITerms]] pins"
+  }
+  return $select
 }
 
 # sinks cut in halves across their longer side until each part holds at most size of them and
