@@ -370,12 +370,34 @@ signoff-revision: $(SYNTH_NETLIST)
 OWN_CHECKS := xcheck check-routed scan-sim-routed prove-final throughput check-views mutant-model-check compare-layers \
   gather-saturated
 else ifneq ($(REVISION),base)
-OWN_CHECKS += units-revision test-from-base gather-saturated $(if $(filter cw100,$(REVISION)),bench-drift)
+OWN_CHECKS += units-revision test-from-base gather-saturated $(if $(filter cw100,$(REVISION)),bench-drift power-breakdown \
+  test-power-breakdown port-use memory-clocks)
 else
 OWN_CHECKS += test-check-routed test-check-views
 endif
 
 own-checks: $(OWN_CHECKS)
+
+# cw100's power by class from its sign-off folder, the breakdown's own check against a broken copy of
+# that folder, the use of each macro port in the workload on the RTL, and its memory clocks around
+# a reset
+POWER_SIGNOFF := build/signoff/$(DESIGN)_$(REVISION)
+.PHONY: power-breakdown test-power-breakdown port-use memory-clocks
+power-breakdown:
+	@mkdir -p $(BUILD)/power
+	$(PYTHON) flow/power_breakdown.py --signoff $(POWER_SIGNOFF) --build $(BUILD) --work $(BUILD)/power/facts \
+	  --output $(BUILD)/power/breakdown.rst > $(BUILD)/power/breakdown.log 2>&1 || { tail -20 $(BUILD)/power/breakdown.log; exit 1; }
+	@echo "power-breakdown: $(BUILD)/power/breakdown.rst"
+
+test-power-breakdown:
+	$(PYTHON) tests/test_power_breakdown.py $(POWER_SIGNOFF) $(BUILD)
+
+memory-clocks: $(RTL_FILES) $(DESIGN_JSON)
+	cd $(BUILD_DIR)/src && BUILD_DIR=$(abspath $(BUILD))/memory_clocks sh tests/power/run_memory_clocks.sh
+
+port-use: $(RTL_FILES) $(DESIGN_JSON)
+	$(PYTHON) tests/power/run_port_use.py --src $(BUILD_DIR)/src --build $(BUILD)/port_use \
+	  $(if $(wildcard $(POWER_SIGNOFF)/activity/activity.tcl),--activity $(POWER_SIGNOFF)/activity/activity.tcl)
 
 # the checks of every landing, as the README's test command
 .PHONY: ci test
@@ -383,10 +405,11 @@ ci test:
 	$(PYTHON) tests/ci.py
 
 # unit tests of a patched revision, on its copy of the sources; cw100 also runs the solver's, whose lane
-# it changes
+# it changes, and the test of its memory clock gates
 .PHONY: units-revision
 units-revision:
 	@test "$(REVISION)" != base || { echo "units-revision: give REVISION=cw"; exit 1; }
 	BUILD_DIR=$(abspath $(BUILD_DIR))/units/weight sh $(BUILD_DIR)/src/tests/units/run_weight.sh
 	BUILD_DIR=$(abspath $(BUILD_DIR))/units/datapath sh $(BUILD_DIR)/src/tests/units/run_datapath.sh
 	$(if $(filter cw100,$(REVISION)),cd $(BUILD_DIR)/src && PYTHONPATH=$(abspath model) BUILD_DIR=$(abspath $(BUILD_DIR))/units/lane sh tests/lane/run_lane.sh)
+	$(if $(filter cw100,$(REVISION)),BUILD_DIR=$(abspath $(BUILD_DIR))/units/sram_gate sh $(BUILD_DIR)/src/tests/units/run_sram_gate.sh)

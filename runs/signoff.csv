@@ -42,16 +42,16 @@ harpy_tfm-m1,synth_cells,34934
 harpy_tfm-m1,timed_endpoints,32749
 harpy_tfm-m1,wire_length_um,2.59744e+06
 harpy_tfm_cw100,bench_tile_cycles,16872
-harpy_tfm_cw100,cell_area_um2,587641
+harpy_tfm_cw100,cell_area_um2,585090
 harpy_tfm_cw100,core_area_um2,3.29263e+06
 harpy_tfm_cw100,die_area_um2,3.33358e+06
-harpy_tfm_cw100,excepted_endpoints,5030
+harpy_tfm_cw100,excepted_endpoints,5034
 harpy_tfm_cw100,exceptions,10
-harpy_tfm_cw100,hold_slack_ns,0.076071
+harpy_tfm_cw100,hold_slack_ns,0.092449
 harpy_tfm_cw100,max_delays_ns,10
 harpy_tfm_cw100,period_ns,10
-harpy_tfm_cw100,power_mw,166.86
-harpy_tfm_cw100,setup_slack_ns,0.117675
-harpy_tfm_cw100,synth_cells,38761
-harpy_tfm_cw100,timed_endpoints,34547
-harpy_tfm_cw100,wire_length_um,2.4999e+06
+harpy_tfm_cw100,power_mw,135.328
+harpy_tfm_cw100,setup_slack_ns,0.002412
+harpy_tfm_cw100,synth_cells,38957
+harpy_tfm_cw100,timed_endpoints,34605
+harpy_tfm_cw100,wire_length_um,2.5376e+06

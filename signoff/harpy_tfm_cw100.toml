@@ -12,3 +12,16 @@ revision = "cw100"
 start = "build/harpy_tfm/base/final/harpy_tfm.def"
 keep = ["pins", "pin_order", "outline"]
 reason = "the 100 MHz grade of the coherence-weighting revision keeps the base revision's outline and every pin"
+
+# the imager's share of the battery-powered instrument's budget, on the
+# workload at the typical corner (specification, Speed grade cw100, Power)
+[[goal]]
+figure = "power_mw"
+max = 150
+
+# the memory clocks around a core reset with the block idle, which the top-level testbench cannot
+# see (specification, Speed grade cw100, Power)
+[[extra_bench]]
+top = "tb_memory_clocks"
+files = ["tests/power/tb_memory_clocks.sv"]
+plusargs = ["+period_ns=10"]

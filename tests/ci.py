@@ -67,6 +67,8 @@ STEPS = [
      ["make", "units-revision", "REVISION=cw100"]),
     ("cw100", "cw100: saturated gather-error count", 1, ["cw100"], [], ["make", "gather-saturated", "REVISION=cw100"]),
     ("cw100", "cw100: testbench with the clocks' phase drifting", 1, ["cw100"], [], ["make", "bench-drift", "REVISION=cw100"]),
+    ("cw100", "cw100: use of the macro ports in the workload", 1, ["cw100"], [], ["make", "port-use", "REVISION=cw100"]),
+    ("cw100", "cw100: memory clocks around a reset", 1, ["cw100"], [], ["make", "memory-clocks", "REVISION=cw100"]),
 
     # base revision
     ("base", BASE_PLACE, 4, ["base"], [], ["make", "synth", "place", LAYOUT_THREADS]),
