@@ -901,6 +901,144 @@ after each reset, alone and together, passed at every phase.
        ``cw100`` is planned against them.
      - the floorplan check of ``cw100`` (chains, utilization)
 
+Power recovery of revision cw100
+--------------------------------
+
+The first plan for bringing ``cw100`` under its power budget gated each of
+the 18 macro port clocks with the kit's ``sdlclkp``, enabled by the port's
+select alone. It was reviewed against the requirements, the specification's
+section "Speed grade cw100" with its power section, "Memories", "Requests
+that meet on one memory" and "Modes", the interface specification on
+resets, abort and the run handshake, and the run records of the power
+breakdown and of the macro port use of run F8. Cases were worked cycle by
+cycle on the patched RTL of the wrappers, the accumulation lanes, the delay
+fetch, the adder tree and the voxel drain, and the control logic of the
+kit's macros was read from their SPICE netlists. The memory clock gate unit
+test was run on the patched sources, the top-level testbench's
+``workload``, ``abort``, ``reset_core``, ``reset_both`` and ``stalls`` were
+run with a monitor of the macros' open rows bound into the wrappers (a
+probe kept outside the repository), and static timing of the first gated
+layout (run Q1) and of F8 was read at the slow corner. No electrical
+simulation of a macro was run, and the gates' power-up state was reasoned
+from the RTL rather than simulated in four states.
+
+These held. Every enable is the select that the macro samples, driven from
+flops of ``core_clk`` with an asynchronous reset or tied low, and none comes
+from a port or an asynchronous path but ``scan_mode``, which is constant in
+each mode. Every consumer of a read word captures it at the edge after the
+read and uses it under its own valid flag, so a held word is never taken in
+place of a read. Each gated clock drives only its macro's clock pin, so no
+register sits behind a macro's gate and nothing that a reset or scan must
+reach is cut off. The tree builder balanced the gated macro pins against
+the registers (Q1, slow corner: macro pins 4.89 to 5.02 ns, registers 4.82
+to 5.03 ns), and the 55 test enables tied in the netlist were all moved to
+``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - P1
+     - A stopped macro clock leaves the port's last row open. The macro
+       registers the port's select at each edge of the port's clock and
+       drives the word line from that register and the clock's low phase,
+       so the row that an access opened stays open until the port's next
+       edge. With the clock enabled by the select alone, that edge came only
+       with the next access. Port 0 of the partial sums then wrote word 1 of
+       voxel 63 into a row that port 1 still held open from its read three
+       cycles before (69 times in ``workload``), after an abort or a core
+       reset the transmit table's port 0 wrote rows that port 1 had held
+       open for 1,400 to 5,900 cycles, and port 1 read rows that port 0
+       held open after a write. The ungated design never had the two ports
+       on one row unless both opened it at the same edge. A port whose clock
+       never ran, as port 1 of the banks, would keep the select that its
+       register took at power-up. The kit's Verilog model keeps no row
+       state, so no test on it could show this.
+     - high
+     - The ports of the delay table, transmit table and partial sums
+       (``CLOSE_ROWS``) take one more edge in the cycle after each selected
+       cycle, which closes the row as an unselected edge did on the ungated
+       macro, from one flop per port. Every port's clock runs through a core
+       reset and the cycle after it (``memory_wake``), which leaves each
+       registered select inactive. The specification's power section gives
+       the rule.
+     - the wrappers' open-row check (RTL, outside synthesis), which fails
+       any run in which port 0 writes a row that port 1 holds open from an
+       earlier cycle: silent in the sign-off's 12 runs of the testbench on
+       the RTL, and it failed ``workload`` at 34.35 us (``u_tx_table``,
+       row 63) with ``CLOSE_ROWS`` cleared in a copy; the memory clock gate
+       unit test (edges in exactly the cycles of the rule, broken copies
+       without the closing edge or the reset term); ``make memory-clocks``
+       (every macro clock runs in a reset and none after it on the idle
+       block, and copies with ``memory_wake`` inverted fail)
+   * - P2
+     - The first gated layout did not close: -0.199 ns of setup at the
+       slow corner on the paths from the velocity ratio's configuration
+       bits into the ``tk`` products of the lane farthest east, a recovery
+       miss of 0.032 ns in shift mode, and a 0.87 ns slew on the core reset
+       port's net, whose ECO buffer sat between synchronizer stages that
+       placement had set 1.1 mm apart.
+     - high
+     - The ECO stage gives each cluster of the core reset port's loads its
+       own branch of buffers, and the routed repair at 10 ns takes narrow
+       gains and moves late registers' clocks. The layout was run again on
+       the RTL with the fix of P1.
+     - run Q6: ``SIGNOFF PASS harpy_tfm_cw100`` with +0.002 ns of setup at
+       ss and no pin over a limit; the cases of runs Q1 to Q6 are in the run
+       record "Power of revision cw100"
+   * - P3
+     - The budget's margin was an estimate from F8's activity. Of the
+       32.0 mW expected, 16.6 mW is port 1 of the banks, which is never
+       selected, and the rest follows the select shares of the workload
+       (30.9 mW over a steady tile). With every other port selected in
+       every cycle the draw would be 150.3 mW.
+     - medium
+     - None to the design: the budget is set on the testbench's workload.
+       The sign-off's ``power_mw`` of the gated layout is the figure.
+     - run Q6: the sign-off's ``power_mw`` of 135.33 mW, judged by its goal
+       of at most 150 mW; select shares in the record "Use of the macro
+       ports in the workload"
+   * - P4
+     - Statements of the first power section were wrong or unproved: the
+       gate enables' slack (more than 5 ns placed, 1.27 ns routed, since the
+       gates' clock pins come 0.3 to 0.6 ns before the registers'), the
+       ports' 46.5 mW (the macros' whole instance power, of which the port
+       clocks take 46.34 mW), and that the held word is unused after a
+       reset, an abort and at a tile boundary, which rested on the workload
+       alone.
+     - low
+     - The section was corrected; the enable slack is left to the
+       sign-off's timing.
+     - the open-row check and the read-word checks of the unit test run in
+       every test of the testbench and every seed of the unit test
+   * - P5
+     - In capture (``scan_mode`` high, ``scan_en`` low) the macro clocks
+       stop, so a stuck fault on a gate's enable cannot be seen by scan.
+     - low
+     - None to the design: the macros are not tested by scan either. The
+       power section says that the macro clocks stop in capture.
+     - none, and none needed beyond the functional testbench, which fails
+       on a port that is never clocked
+   * - P6
+     - ``memory_wake`` is set asynchronously by the core reset and feeds
+       every gate's enable. A reset asserted within the latch's setup time
+       before a rising edge can leave a runt pulse on a macro clock, with
+       every select inactive.
+     - low
+     - None to the design: the reset lasts at least 16 core cycles
+       (specification, "Minimum reset lengths"), whose clean edges with the
+       selects inactive set each registered select again, as the config
+       gate's enable does for its registers. The specification's reset
+       lengths and the integration notes state it.
+     - not simulated: the simulators have no latch timing; the memory clock
+       gate unit test asserts the reset 2.5 ns and 7.3 ns after a rising
+       edge
+
 Testbench
 ---------
 

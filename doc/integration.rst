@@ -431,9 +431,8 @@ inputs are bounded by 10 ns. A voxel leaves every 19 core cycles at most
 (190 ns), about the pace of ``cw`` at 80 MHz, and the tile period is 16,872
 cycles, 168.7 us.
 
-The clock insertion of ``cw100``'s views (run F8, built again byte for byte
-by release 1.4, whose views gave the same figures; ideal edge at the pins,
-5% derates, one corner a session) is:
+The clock insertion of ``cw100``'s views (run Q6; ideal edge at the pins, 5%
+derates, one corner a session) is:
 
 .. list-table::
    :header-rows: 1
@@ -442,26 +441,29 @@ by release 1.4, whose views gave the same figures; ideal edge at the pins,
      - ss_100C_1v60 (ns)
      - tt_025C_1v80 (ns)
      - ff_n40C_1v95 (ns)
-   * - ``core_clk``, 6,590 registers, early to late
-     - 4.500 to 5.462
-     - 2.505 to 3.016
-     - 1.662 to 1.987
-   * - ``core_clk``, 6,590 registers, mean
-     - 4.981
-     - 2.761
-     - 1.828
+   * - ``core_clk``, 6,597 registers, early to late
+     - 4.418 to 5.172
+     - 2.443 to 2.861
+     - 1.622 to 1.891
+   * - ``core_clk``, 6,597 registers, mean
+     - 4.770
+     - 2.643
+     - 1.751
    * - ``core_clk``, 18 macro clock pins, early to late
-     - 4.506 to 5.398
-     - 2.501 to 2.973
-     - 1.653 to 1.955
+     - 4.479 to 5.167
+     - 2.457 to 2.844
+     - 1.619 to 1.874
    * - ``fabric_clk``, 463 registers, early to late
-     - 1.765 to 2.092
-     - 0.942 to 1.151
-     - 0.621 to 0.767
+     - 1.769 to 2.079
+     - 0.962 to 1.141
+     - 0.643 to 0.758
    * - ``fabric_clk``, 463 registers, mean
-     - 1.925
-     - 1.046
-     - 0.696
+     - 1.899
+     - 1.038
+     - 0.692
+
+The macro clock pins lie behind their gates (section "Memory clock gates"),
+which the tree balanced against the registers.
 
 At 10 ns the insertion at ss is half the period, so the chip's tree must
 balance the block's clock pin against these figures with care: the port
@@ -472,11 +474,33 @@ Each reset must still be held low for at least 160 ns, now 8 ``fabric_clk``
 and 16 ``core_clk`` periods. The 12 scan chains hold 599 or 600 flops on
 ``core_clk`` and 463 on ``fabric_clk``.
 
-The sign-off of run F8, and of release 1.4 on the same layout, gives 166.9 mW on the workload at tt_025C_1v80, of
-which 91.5 mW are the nine macros at 100 MHz, and a worst static drop of
-0.052% with 5 mW a macro for IR. Both are estimates from the typical-only
+The sign-off of run Q6 gives 135.3 mW on the workload at tt_025C_1v80,
+against the budget of 150 mW for this grade, and a worst static drop of
+0.035% with 5 mW a macro for IR. Both are estimates from the typical-only
 SRAM views, and the chip's share of the 3% per rail is as for the other
-revisions.
+revisions. Run F8 (release 1.4) drew 166.9 mW.
+
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+In ``cw100`` each port of the nine macros is clocked through a gate that
+opens only in the cycles that need an edge (specification, Speed grade
+cw100, Power). The saving, about 31 mW, holds for functional operation with
+``scan_mode`` and ``scan_en`` held at 0. The chip must also:
+
+* hold ``core_rst_n`` low for at least 16 ``core_clk`` periods with
+  ``core_clk`` running, as for every revision: the gates are held open
+  through the reset and the cycle after it, and these edges, with every
+  select inactive, clear the select that each port registered at power-up;
+* run ``core_clk`` and keep ``scan_en`` at 0 in capture: with ``scan_mode``
+  high the selects are inactive and the macro clocks stop, and with
+  ``scan_en`` high every macro clock runs while the selects are held
+  inactive, so no pattern writes or reads a macro.
+
+The saving follows the share of cycles in which each port is selected. On the
+workload the tables and partial sums are selected in 1% to 25% of the cycles,
+and an input that selected them in every cycle would draw up to about 150 mW
+(design review P3).
 
 Hand-off views
 --------------

@@ -1156,7 +1156,11 @@ moved by up to 0.8 ns between placements of unchanged logic, and the
 worst groups are long wires and fan-outs across the spine more than deep
 logic. The timing repair after the clock tree brings the worst setup slack
 to +0.31 ns at the slow corner (F5, clock tree stage), and the routed
-layout signs off with +0.118 ns of setup and +0.076 ns of hold (F8).
+layout signs off with +0.118 ns of setup and +0.076 ns of hold (F8). With the
+memory clock gates of section "Power" the placed slack is -1.76 ns and the
+routed layout signs off with +0.002 ns of setup and +0.092 ns of hold (Q6),
+its worst paths those of F8, from the velocity ratio's configuration bits
+into lane 2's ``tk`` products.
 
 Three paths that the 80 MHz revisions met with room were checked again at
 10 ns. The memories' reads, which leave half a cycle to the register beside
@@ -1175,19 +1179,25 @@ constraints bound every path from ``core_rst_n`` by one core period. At
 10 ns, after the tree's 5.5 ns, that leaves about 4 ns from the port to the
 select. The port's net therefore has buffers of its own in ``cw100``, laid
 by the ECO stage on the routed layout and kept from the repairs: a buf_16 at
-the port on the north edge, a buf_8 beside the core's synchronizer and its
-select 470 um to the south, and the branch to the fabric's synchronizer at
-the west edge in four buf_8 steps of at most 450 um. Without them the
-repairs had strung 41 buffers on the net, and the far flops saw the port
-14.7 ns late (F6).
+the port on the north edge, and from it one branch of buf_8 steps of at most
+450 um to each cluster of the core's loads (the synchronizer's two stages and
+its select, which placement may set apart: 1.1 mm in run Q1) and one to the
+fabric's synchronizer at the west edge. Where a step's wire still reads over
+the slew target at the end of the stage, it takes a repeater in the fill.
+Without these buffers the repairs had strung 41 buffers on the net, and the
+far flops saw the port 14.7 ns late (F6); with them run Q6 keeps 0.33 ns in
+shift mode.
 
 Area and floorplan
 ~~~~~~~~~~~~~~~~~~
 
-``cw100`` has 38,770 cells and 7,053 registers after synthesis, against
-``cw``'s 36,137 cells at 12.5 ns, and starts at 47.87% of the free core, below
-the limit of 48% for the revisions that fill the base outline (F5). The
-core_clk chains then hold 599 or 600 flops each, at the limit of about 600.
+``cw100`` has 38,966 cells and 7,060 registers after synthesis, with the
+memory clock gates of section "Power" (38,770 and 7,053 without them, run F5),
+against ``cw``'s 36,137 cells at 12.5 ns, and starts at 47.996% of the free
+core, 39 um2 under the limit of 48% for the revisions that fill the base
+outline (run Q6). The core_clk chains then hold 599 or 600 flops each, at the
+limit of about 600, so neither margin leaves room for another change that
+adds cells or core flops.
 The floorplan is the base's, read from its saved database with its macros,
 channels and grid, as for ``cw``; no macro moved for the 10 ns data flow,
 since the worst paths lie inside the logic columns and between the spine's
@@ -1202,6 +1212,128 @@ register with +0.42 ns and ``gather_tvalid`` the enables of the gather
 loader's input buffer with +0.12 ns, after the budgets of 5.44 and 4.48 ns.
 The outputs are driven from registers and keep 2.5 ns or more. No port path
 needed a change in the RTL.
+
+Power
+~~~~~
+
+``cw100`` must draw at most 150 mW on the workload: the sign-off's
+``power_mw``, from the gate-level run of the testbench's workload test on the
+final netlist with extracted parasitics at tt, 25 C, 1.8 V, with 5.0 mW added
+for each of the nine macros as the limits state. The function, register map,
+``ID``, tile period of 16,872 cycles, 10 ns core clock, pins and outline are
+those given above, and the workload stays the testbench's. The released
+layout (run F8) draws 166.9 mW, of which the nine macros take 91.5 mW: the
+fixed 45.0 mW and 46.5 mW of their views.
+
+The macros' views charge a fixed energy on every rising and falling edge of
+each port's clock pin, whatever the port's select and write enable are
+(13.8 pJ an edge for the 2 kbyte macro, 9.6 pJ for the 1 kbyte one, at the
+typical corner only). A select held inactive therefore saves nothing; only
+an edge that does not reach the pin does. A port's clock costs 2.76 mW
+(2 kbyte) or 1.92 mW (1 kbyte) at 100 MHz, and the 18 port clocks together
+46.3 mW of the macros' 46.5 mW, whether or not the ports are selected.
+
+In ``cw100`` each port's clock passes its own clock gate (``tfm_clock_gate``
+in ``tfm_sram_512x32`` and ``tfm_sram_256x32``). The macro registers the
+port's select at each rising edge of the port's clock and opens the addressed
+row for the low phase that follows, until the next edge, which closes it
+whether or not the port is selected again. A clock that stands low would
+therefore hold the last row open, where the other port could write or read
+it, and a port whose clock never ran would keep the select that its register
+took at power-up. The gate's enable follows from this.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - the port's clock runs
+   * - both ports of ``u_delay_table``, ``u_tx_table`` and ``u_psum``
+       (``CLOSE_ROWS`` set)
+     - in each cycle in which the port is selected (``p0_enable`` or
+       ``p1_enable``, and not ``scan_mode``), in the cycle after each such
+       cycle, and through a core reset and the cycle after it
+   * - both ports of the six banks
+     - in each cycle in which the port is selected, and through a core
+       reset and the cycle after it
+
+The edge after a run of accesses closes the row as an unselected edge did on
+the ungated macro, so the two ports of a table never hold one row open
+together unless they opened it at the same edge, as before. The banks are
+read and written on port 0 alone, and their port 1 is never selected, so a
+bank's row can stay open on port 0 between accesses with nothing on the other
+port to meet it. The clocks run during a reset with every select inactive,
+which leaves each port's registered select inactive. One flop at the top
+level, set by the core reset and cleared at the first edge after it
+(``memory_wake``), holds them on, so that no logic of the gates sits on the
+reset net itself. The previous cycle's select comes from one flop per port of
+the tables and partial sums, six in all, with no reset: at power-up it can
+only add an edge, which the reset adds anyway. A check in the wrappers' RTL, outside synthesis,
+fails any run in which port 0 writes a row that port 1 holds open from an
+earlier cycle.
+
+An edge that is not a port's access leaves the array as it is and drives the
+port's read word unknown, as the macro does after every edge until its read
+completes. Every word the design takes is taken in the cycle after its read
+(the record "Use of the macro ports in the workload" counts no word taken
+otherwise), so the gates change no value that is used: in a cycle without an
+edge the port holds its last word where it was unknown before. The enable is
+built from the select that the macro already samples, so the gates add no
+cycle, and the logic that drives the selects is unchanged.
+
+.. list-table:: Expected saving of the port clock gates, from the select
+   shares of run F8's workload activity
+   :header-rows: 1
+
+   * - ports
+     - selected share
+     - saving (mW)
+   * - banks, port 0 (six)
+     - 75.2% each
+     - 4.11
+   * - banks, port 1 (six)
+     - never (the banks are read on port 0)
+     - 16.57
+   * - ``u_delay_table``, port 0 / port 1
+     - 12.6% / 25.3%
+     - 2.41 / 2.06
+   * - ``u_tx_table``, port 0 / port 1
+     - 1.4% / 8.4%
+     - 1.89 / 1.76
+   * - ``u_psum``, port 0 / port 1
+     - 16.9% / 16.9%
+     - 1.60 / 1.60
+   * - total
+     -
+     - 32.0
+
+The edges after each run of accesses take back about 0.8 mW of this, by the
+counts of the workload. The gates cost 18 ``sdlclkp_4`` cells, seven flops, which
+fill seven core_clk chains to 600, their gates of logic, and no cycle. The macro's
+clock pin moves behind one more cell in the tree, which the tree builder
+balances like the gates of the logic. The estimate leaves about 136 mW, 14 mW
+under the budget, and the layout of run Q6 draws 135.3 mW, its macros 15.3 mW
+of view power against 46.5 mW in F8.
+
+The other candidates were judged from the breakdown of run F8 and not taken,
+because the port clock gates alone meet the budget with margin and each
+of the others costs cells, flops or timing in an outline already at 48%:
+cutting selects in cycles whose word is unused saves nothing in these views
+unless the clock is also stopped, and the clock gates already stop it in
+every unselected cycle; gating the clocks of the solver lanes, the gather
+loader, the weight unit and the register file needs enables that the
+pipelines do not have today; operand isolation of the multipliers and
+interpolators adds logic on their critical paths at 10 ns; and the buffers
+of timing-driven placement and the clock tree's insertion delay are left as
+they close timing.
+
+The gates save power only in functional mode, with ``scan_mode`` and
+``scan_en`` low. Their test enables are tied off in the RTL and connected to
+``scan_en`` by scan insertion, like those of the other gates, so in shift mode
+every macro clock runs while the selects are held inactive and no macro is
+written or read. In capture (``scan_mode`` high, ``scan_en`` low) the macro
+clocks stop but for the edge after a select that shift left in a table's
+flop, and a stuck fault on a gate's enable cannot be seen by scan, like the
+macros themselves.
 
 Floorplan
 ---------

@@ -549,6 +549,46 @@ capacity, summed over all gcell edges). Area is the standard-cell area.
      - 0
      - 587,641 routed (60,120 cells)
      - cw100
+   * - Q1
+     - cw100 with each macro port clock gated by its select (38,872 cells)
+     - sign-off of timing, electrical and power only
+     - -0.199 (sign-off)
+     - -1.571
+     - +0.076
+     - 9,952 at the route stage (F8's; not read)
+     - 0
+     - 132.45 mW
+     - cw100_power
+   * - Q2
+     - as Q1, placement given the configuration registers' clock latency
+     - stopped at detailed routing
+     - -0.901 at the route stage
+     - -6.3
+     - +0.284
+     -
+     -
+     -
+     - cw100_power
+   * - Q3, Q4, Q5
+     - gates with closing edges and memory_wake (38,966 cells, 7,060 registers)
+     - Q3 ECO -0.287 (flow), Q4 sign-off with two slews over 0.5 ns, Q5 stopped in the ECO
+     - +0.001 (Q4, sign-off)
+     - 0
+     - +0.092
+     - 7,543 at the route stage
+     - 0
+     - 135.33 mW (Q4)
+     - cw100_power
+   * - Q6
+     - as Q4, fill repeaters by the driver and on the reset port's branches
+     - whole sign-off PASS (30 passed), recorded
+     - +0.002 func, +0.329 shift (sign-off)
+     - 0
+     - +0.092 (sign-off, ff)
+     - 7,543 at the route stage
+     - 0
+     - 585,090 routed (61,803 cells), 135.33 mW
+     - cw100_power
    * - release 1.4
      - ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of 6e3e783, one call
      - base, m1, cw and cw100 to GDS, whole sign-off PASS (30, 31, 31 and 31 passed) and every own check, exit 0 after 7,630 s
@@ -572,11 +612,13 @@ overflow is counted with the route stage's layer adjustments),
 ``cw_layout.rst`` (W1 to W3, the layouts and sign-off runs of revision
 ``cw``), ``cw_area.rst`` (C2, C3, W7 to W9, the area recovery of ``cw``),
 ``cw_interrupt.rst`` (V1 to V9, revision ``cw`` with the gather-error
-interrupt), ``cw100.rst`` (F1 to F8, revision cw at a 10 ns core period). ``release.rst`` records release 1.4, release 1.3, release 1.2, release 1.1 (R11, R12, W10, W11), release 1.0 (R8, R9, W4, W5) and its
+interrupt), ``cw100.rst`` (F1 to F8, revision cw at a 10 ns core period), ``cw100_power.rst`` (the power
+breakdown of F8, Q1 to Q6, cw100 under its power budget) and ``cw100_port_use.rst`` (the use of
+each macro port in the workload). ``release.rst`` records release 1.4, release 1.3, release 1.2, release 1.1 (R11, R12, W10, W11), release 1.0 (R8, R9, W4, W5) and its
 rebuild on a replaced machine (R10, W6). ``mutant_proofs.rst`` records the
 proofs tried on the survivors of the mutation run and the model checks that
 prove them (M1 for base, M2 for cw). ``signoff.csv`` is written by the sign-off runs with ``--record`` of each
-configuration (cw100's by F8) and committed as written; later whole runs compare their figures
+configuration (cw100's by Q6) and committed as written; later whole runs compare their figures
 with it.
 
 Changes to the RTL after freeze
@@ -617,6 +659,11 @@ revisions' RTL patches changed as listed. Each commit gives its reason.
      - revision cw100, cw at 10 ns: the long paths of the delay fetch,
        accumulation lanes, adder tree, solver compare and weight unit cut in
        the RTL (runs F1 to F6)
+   * - 937530a
+     - 1.5
+     - ``eco/cw100/wrapper_gates.patch``
+     - cw100's memory clock gates, for its power budget of 150 mW (runs Q1 to
+       Q6)
 
 Build times
 -----------

@@ -18,12 +18,12 @@ Four revisions share one outline and every pin:
 | `base` | the RTL in `rtl/` | 80 MHz | 0x48544D01 |
 | `m1` | the base with an interrupt for gather errors, made in metal on the base's routed database from spare cells (`eco/m1/`) | 80 MHz | 0x48544D11 |
 | `cw` | sign coherence weighting at the output and the gather-error interrupt, as patches to a copy of the RTL and bench (`eco/cw/`) | 80 MHz | 0x48544D12 |
-| `cw100` | `cw` pipelined for a front end at 50 MS/s (`eco/cw/` then `eco/cw100/`) | 100 MHz | 0x48544D12 |
+| `cw100` | `cw` pipelined for a front end at 50 MS/s, with its memory clocks gated for a budget of 150 mW (`eco/cw/` then `eco/cw100/`) | 100 MHz | 0x48544D12 |
 
 ![Routed base revision, run K12](doc/images/route_base_small.png)
 
 *Routed base revision (run K12, [full size](doc/images/route_base.png);
-cw, run V9, [here](doc/images/route_cw.png); cw100, run F8,
+cw, run V9, [here](doc/images/route_cw.png); cw100, run Q6,
 [here](doc/images/route_cw100.png)), drawn by `flow/picture.tcl`: six gather
 banks in two rows, the delay table, transmit table and partial sums along the
 spine, the logic in the west column and the two spine channels. Gathers enter
@@ -32,61 +32,77 @@ are on the north edge, scan on the south edge.*
 
 ## Status
 
-Release 1.4 (commit 6e3e783) signs off base, m1 and cw at 80 MHz and
-cw100, revision cw at 100 MHz: one `make signoff SIGNOFF_FLAGS=--release`
-in a clean clone ended in `SIGNOFF PASS harpy_tfm-base` (30 passed),
-`SIGNOFF PASS harpy_tfm-m1` (31), `SIGNOFF PASS harpy_tfm-cw` (31) and
-`SIGNOFF PASS harpy_tfm_cw100` (31, its frozen check against the base
-included), with every own check passing, exit 0 after 7,630 s
-([record](runs/release.rst), which also holds releases 1.0 to 1.3). The
-final DEF and GDS of base, m1 and cw are byte for byte those of release
-1.3, and cw100's those of run F8 ([record](runs/cw100.rst)).
+Revision cw100 draws 135.3 mW on the workload at the typical corner, under
+its budget of 150 mW, against 166.9 mW in release 1.4: each port of the nine
+macros now takes its clock through a gate that opens only in the cycles that
+need an edge ([specification](doc/specification.rst), Speed grade cw100,
+Power). Its layout of run Q6 signs off with `SIGNOFF PASS harpy_tfm_cw100`
+(30 passed, the power goal, frozen check and `--record` included) and every
+own check ([record](runs/cw100_power.rst)). Release 1.4 (commit 6e3e783)
+signs off base, m1 and cw at 80 MHz, whose layouts this change leaves as
+they are, and the earlier cw100 of run F8 ([record](runs/release.rst)).
 
 ## Targets and results
 
 | target | specification | base | m1 | cw | cw100 |
 |---|---|---|---|---|---|
-| core clock, setup at ss / tt / ff, func | 12.5 ns (cw100: 10 ns), 375 ps uncertainty, 5% OCV | +0.090 / +2.752 / +3.725 ns | +0.090 / +2.752 / +3.725 ns | +0.232 / +2.804 / +3.723 ns | +0.118 / +2.094 / +2.822 ns |
-| setup at ss, shift | 40 ns | +0.129 ns | +0.128 ns | +2.240 ns | +4.194 ns |
-| hold at ss / tt / ff | 0 or more, 50 ps uncertainty | +0.407 / +0.140 / +0.062 ns | +0.405 / +0.140 / +0.062 ns | +0.365 / +0.155 / +0.071 ns | +0.408 / +0.172 / +0.076 ns |
+| core clock, setup at ss / tt / ff, func | 12.5 ns (cw100: 10 ns), 375 ps uncertainty, 5% OCV | +0.090 / +2.752 / +3.725 ns | +0.090 / +2.752 / +3.725 ns | +0.232 / +2.804 / +3.723 ns | +0.002 / +2.174 / +2.918 ns |
+| setup at ss, shift | 40 ns | +0.129 ns | +0.128 ns | +2.240 ns | +0.329 ns |
+| hold at ss / tt / ff | 0 or more, 50 ps uncertainty | +0.407 / +0.140 / +0.062 ns | +0.405 / +0.140 / +0.062 ns | +0.365 / +0.155 / +0.071 ns | +0.398 / +0.187 / +0.092 ns |
 | tile period | at most 17,065 cycles | 16,872 cycles | 16,872 cycles | 16,872 cycles | 16,872 cycles, 168.7 us |
-| size | about 36,000 cells | 34,700 after scan | the base's and 34 spare cells | 36,137 after scan | 38,761 after scan |
-| starting utilization | base 44.5% within 0.2 points, the others at most 48% | 44.40% | the base's | 45.65% | 47.87% |
+| size | about 36,000 cells | 34,700 after scan | the base's and 34 spare cells | 36,137 after scan | 38,957 after scan |
+| starting utilization | base 44.5% within 0.2 points, the others at most 48% | 44.40% | the base's | 45.65% | 47.996% |
 | spare cells | 1% to 2% of the cell area, within a derived reach | 58 clusters, 1.67% | 34 of the base's used | 59 clusters | 59 clusters |
 | outline, pins | 3,333,590 um2 at most, the base's pins | 3,333,585 um2, held | frozen check passes | frozen check passes | frozen check passes |
 | scan | 12 chains of about 600 flops at most | 461 to 552 flops | the base's | 463 to 558 flops | 463 to 600 flops |
 | equivalence | each netlist equal to its RTL | pass | pass | pass | pass |
-| global routing | no overflow before detailed routing | **not met**: 20,386 tracks | the base's routes | **not met**: 9,466 tracks | **not met**: 9,952 tracks |
+| global routing | no overflow before detailed routing | **not met**: 20,386 tracks | the base's routes | **not met**: 9,466 tracks | **not met**: 7,543 tracks |
 | electrical, antennas | slew 0.5 ns, capacitance, fanout; no antenna violation | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
-| clock tree | propagated, near-mean arrival at port registers | mean 4.96 ns at ss, slew 138 ps | as base | 4.91 ns, 143 ps | 5.27 ns, 122 ps |
-| static IR drop | 3% per rail | 0.042% (estimate) | 0.042% | 0.042% | 0.052% (5 mW a macro) |
-| power on the workload | | 130.8 mW (estimate) | 130.8 mW | 128.2 mW | 166.9 mW |
-| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 98.4%, 96.3%; 28, 19 | 98.4%, 96.3%; 28, 19 | 98.6%, 96.7%; 28, 18 | 98.6%, 96.7%; 28, 18 |
+| clock tree | propagated, near-mean arrival at port registers | mean 4.96 ns at ss, slew 138 ps | as base | 4.91 ns, 143 ps | 5.07 ns, 105 ps |
+| static IR drop | 3% per rail | 0.042% (estimate) | 0.042% | 0.042% | 0.035% (5 mW a macro) |
+| power on the workload | cw100: at most 150 mW | 130.8 mW (estimate) | 130.8 mW | 128.2 mW | 135.3 mW (F8: 166.9 mW) |
+| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 98.4%, 96.3%; 28, 19 | 98.4%, 96.3%; 28, 19 | 98.6%, 96.7%; 28, 18 | 98.7%, 96.7%; 27, 19 |
 | DRC, LVS | clean | clean | clean | clean | clean |
-| routed cells | | 53,330 cells, 542,978 um2 | the base's | 54,247 cells, 551,722 um2 | 60,120 cells, 587,641 um2 |
-| verdict | `SIGNOFF PASS` | PASS (K12; releases 1.3, 1.4) | PASS (E3; releases 1.3, 1.4) | PASS (V9; releases 1.3, 1.4) | PASS (F8; release 1.4) |
+| routed cells | | 53,330 cells, 542,978 um2 | the base's | 54,247 cells, 551,722 um2 | 61,803 cells, 585,090 um2 |
+| verdict | `SIGNOFF PASS` | PASS (K12; releases 1.3, 1.4) | PASS (E3; releases 1.3, 1.4) | PASS (V9; releases 1.3, 1.4) | PASS (Q6) |
 
 Figures are the sign-off command's, from the runs in the last row (K12, E3
-and V9 were repeated byte for byte by releases 1.3 and 1.4, F8 by release
-1.4). Paths through the SRAMs, their power and the IR drop rest on
+and V9 were repeated byte for byte by releases 1.3 and 1.4). Paths through the SRAMs, their power and the IR drop rest on
 typical-only SRAM views and are estimates.
 
 ## Open items
 
-- cw100: placed timing is -1.741 ns before the clock tree (17% of the
-  period), against the aim of about 5%; the repairs after the tree close it.
-  Its weight unit takes 19 cycles a voxel, three of them held, because cw's
-  testbench, locked as released, times an ABORT at the end of a run in
-  fabric cycles and fails with 15 (review H2). Its core_clk chains hold 599
-  and 600 flops and its utilization is 0.13 points under 48%.
+- cw100: placed timing is -1.759 ns before the clock tree (18% of the
+  period, run Q6; -1.741 ns in F8), against the aim of about 5%; the repairs
+  after the tree close it, with 0.002 ns of setup to spare at ss. Its weight
+  unit takes 19 cycles a voxel, three of them held, because cw's testbench,
+  locked as released, times an ABORT at the end of a run in fabric cycles
+  and fails with 15 (review H2). Its core_clk chains hold 599 and 600 flops
+  and its starting utilization is 47.996%, 39 um2 under 48%, so no further
+  change that adds cells or core flops fits.
+- cw100's power rests on the typical-only SRAM views and on the workload's
+  select shares: a stream that selected the tables and partial sums in every
+  cycle would draw about 150 mW (review P3). The macros' open rows were read
+  from their netlists and modelled by a check in the memory wrappers; no
+  electrical simulation of a macro was run (review P1), and a reset asserted
+  within a gate's setup time may leave a runt macro clock pulse with every
+  select inactive (review P6).
+- Two of cw100's mutants, `memory_wake` inverted, change only the memory
+  clocks; the sign-off's draw finds them alive with the locked testbench,
+  and its extra bench `tb_memory_clocks` (`make memory-clocks`) kills both,
+  which counts outside a release only.
 - Global routing overflows in the two spine channels (20,386 tracks at the
-  route stage in the base, 9,466 in cw, 9,952 in cw100), so the target of a
+  route stage in the base, 9,466 in cw, 7,543 in cw100), so the target of a
   global route without overflow is not met; detailed routing closes clean
   (`signoff/pending`).
 - cw100's ECO stage reads long-wire slew on OpenRCX, the sign-off's
-  extractor; the 80 MHz revisions keep the rule of V9 (0.40 ns at 1,000 um on
-  the stage's own extraction), under which the stage reads long wires up to
-  a fifth low, so that their layouts stay as released.
+  extractor, leaves long wires to repeaters in the fill, puts a buf_16 by the
+  driver where no fill lies along a wire, buffers the reset port's branches
+  there too, and takes narrow gains in its routed repair; the 80 MHz
+  revisions keep the rules of V9 (0.40 ns at 1,000 um on the stage's own
+  extraction), under which the stage reads long wires up to a fifth low, so
+  that their layouts stay as released. The bank spare clusters may now stand
+  up to 180 um from their flops, which only cw100 needs (176 um in Q6).
 - Review finding G7's discard after a missing `gather_tlast` has a unit run
   now; it also showed beat 0 of the next volume taken one cycle before the
   loader reports idle, which the interface now names (held for the next run).
@@ -100,7 +116,10 @@ typical-only SRAM views and are estimates.
   chains. IR drop is static with ideal supplies at the met5 pins. The views
   have been used in no chip-level run.
 - The duplicates scan lists three pairs of similar blocks in the flow and
-  checks, left so as not to lay the released revisions out again.
+  checks, left so as not to lay the released revisions out again; the
+  Verilator build of the port-use runner repeats the throughput check's, and
+  the memory clocks bench ties the top level's ports as the four-state reset
+  check and the scan shift simulation do.
 
 ## Building and testing
 
@@ -110,8 +129,9 @@ command's function checks of every revision (lock, design, bench, coverage,
 mutants), synthesis and placement of base, cw and cw100 with the floorplan
 and scan checks, the proofs of the placed netlists, the scan shift
 simulations, the four-state reset checks, the early sign-off on each placed
-layout, the saturated-count runs of m1, cw and cw100 and cw100's run with the
-clocks' phase drifting. It routes no revision. In a clean clone of commit
+layout, the saturated-count runs of m1, cw and cw100, and cw100's run with the
+clocks' phase drifting, its use of the macro ports in the workload and its
+memory clocks around a reset. It routes no revision. In a clean clone of commit
 464cfc4 (after release 1.4; CI's files as at the release), alone on this
 machine's 15 cores with an empty home folder, `.ci/run` passed all 40 steps
 in 1,045 s; the longest are the function checks of cw and cw100 (506 and
@@ -125,7 +145,9 @@ on the base's routed database, cw, cw100), runs the whole sign-off of each
 checks, the scan shift simulation of the routed netlist, its proof against
 the revision's RTL, the throughput check, the views check, the model checks
 of the mutants, and by revision the unit tests, the start from the base, the
-layer comparison, the saturated-count run and the drifting-phase run). Each
+layer comparison, the saturated-count run, the drifting-phase run and, for
+cw100, the power breakdown from its sign-off folder with that script's own
+check, the use of the macro ports and the memory clocks around a reset). Each
 layout stage saves its database under `build/harpy_tfm/REVISION/` and runs
 again only when the content of one of its inputs changes; `make synth`,
 `place`, `cts`, `route`, `eco`, `final`, `gds`, `layout` and `views` take
