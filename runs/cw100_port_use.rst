@@ -22,10 +22,12 @@ and the SRAM stand-ins of the unit tests), runs ``+test=workload`` at the
 design file's first clock period (10 ns), and requires ``BENCH PASS`` and one
 line for each of the 18 ports::
 
-    python3 tests/power/run_port_use.py --src SRC --build BUILD \
-        --activity /var/cache/harpy_tfm/release14/signoff/harpy_tfm_cw100/activity/activity.tcl
+    python3 tests/power/run_port_use.py --src SRC --build BUILD --activity ACTIVITY
 
-``SRC`` was a copy of ``build/harpy_tfm/cw100/src`` as make generated it.
+``SRC`` was a copy of ``build/harpy_tfm/cw100/src`` as make generated it, and
+``ACTIVITY`` the activity file of release 1.4's sign-off of cw100 (run F8).
+``make port-use REVISION=cw100`` runs the same on the revision's sources, with
+the activity of its own sign-off folder where there is one.
 The build took 54 to 72 s and the workload run (547 us
 simulated) 1 s, about one minute in all.
 
