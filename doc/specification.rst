@@ -1267,9 +1267,9 @@ level, set by the core reset and cleared at the first edge after it
 (``memory_wake``), holds them on, so that no logic of the gates sits on the
 reset net itself. The previous cycle's select comes from one flop per port of
 the tables and partial sums, six in all, with no reset: at power-up it can
-only add an edge, which the reset adds anyway. A check in the wrappers' RTL, outside synthesis,
-fails any run in which port 0 writes a row that port 1 holds open from an
-earlier cycle.
+only add an edge, which the reset adds anyway. A check in the wrappers' RTL,
+outside synthesis, fails any run in which the two ports of a macro hold one
+row open from different edges while port 0 writes.
 
 An edge that is not a port's access leaves the array as it is and drives the
 port's read word unknown, as the macro does after every edge until its read
@@ -1307,10 +1307,12 @@ cycle, and the logic that drives the selects is unchanged.
      - 32.0
 
 The edges after each run of accesses take back about 0.8 mW of this, by the
-counts of the workload. The gates cost 18 ``sdlclkp_4`` cells, seven flops, which
-fill seven core_clk chains to 600, their gates of logic, and no cycle. The macro's
-clock pin moves behind one more cell in the tree, which the tree builder
-balances like the gates of the logic. The estimate leaves about 136 mW, 14 mW
+counts of the workload. The gates cost 18 ``sdlclkp_4`` cells, seven flops,
+which fill seven core_clk chains to 600, their gates of logic, 0.13 points of
+starting utilization (47.87% to 47.996%) and no cycle. The macro's clock pin
+moves behind one more cell in the tree, which the tree builder balances like
+the gates of the logic, and the enables are timed by the sign-off's gating
+checks. The estimate leaves about 136 mW, 14 mW
 under the budget, and the layout of run Q6 draws 135.3 mW, its macros 15.3 mW
 of view power against 46.5 mW in F8.
 
@@ -1331,9 +1333,9 @@ The gates save power only in functional mode, with ``scan_mode`` and
 ``scan_en`` by scan insertion, like those of the other gates, so in shift mode
 every macro clock runs while the selects are held inactive and no macro is
 written or read. In capture (``scan_mode`` high, ``scan_en`` low) the macro
-clocks stop but for the edge after a select that shift left in a table's
-flop, and a stuck fault on a gate's enable cannot be seen by scan, like the
-macros themselves.
+clocks stop but for an edge that a value shifted into ``memory_wake`` or a
+table's select flop opens, and a stuck fault on a gate's enable cannot be
+seen by scan, like the macros themselves.
 
 Floorplan
 ---------
