@@ -492,10 +492,9 @@ cw100, Power). The saving, about 31 mW, holds for functional operation with
   ``core_clk`` running, as for every revision: the gates are held open
   through the reset and the cycle after it, and these edges, with every
   select inactive, clear the select that each port registered at power-up;
-* run ``core_clk`` and keep ``scan_en`` at 0 in capture: with ``scan_mode``
-  high the selects are inactive and the macro clocks stop, and with
-  ``scan_en`` high every macro clock runs while the selects are held
-  inactive, so no pattern writes or reads a macro.
+* expect no macro access in test: with ``scan_mode`` high the selects are
+  held inactive, so in capture the macro clocks stop and in shift, with
+  ``scan_en`` high, they run without writing or reading a macro.
 
 The saving follows the share of cycles in which each port is selected. On the
 workload the tables and partial sums are selected in 1% to 25% of the cycles,
