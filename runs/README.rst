@@ -589,6 +589,16 @@ capacity, summed over all gcell edges). Area is the standard-cell area.
      - 0
      - 585,090 routed (61,803 cells), 135.33 mW
      - cw100_power
+   * - release 1.5
+     - ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of 937530a, one call
+     - base, m1, cw and cw100 to GDS, whole sign-off PASS (30, 31, 31 and 31 passed) and every own check, exit 0 after 8,585 s
+     - as K12, E3, V9, Q6
+     - 0
+     - as K12, E3, V9, Q6
+     - as K12, V9, Q6
+     - 0
+     - as K12, E3, V9, Q6
+     - release
    * - release 1.4
      - ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of 6e3e783, one call
      - base, m1, cw and cw100 to GDS, whole sign-off PASS (30, 31, 31 and 31 passed) and every own check, exit 0 after 7,630 s
@@ -614,7 +624,7 @@ overflow is counted with the route stage's layer adjustments),
 ``cw_interrupt.rst`` (V1 to V9, revision ``cw`` with the gather-error
 interrupt), ``cw100.rst`` (F1 to F8, revision cw at a 10 ns core period), ``cw100_power.rst`` (the power
 breakdown of F8, Q1 to Q6, cw100 under its power budget) and ``cw100_port_use.rst`` (the use of
-each macro port in the workload). ``release.rst`` records release 1.4, release 1.3, release 1.2, release 1.1 (R11, R12, W10, W11), release 1.0 (R8, R9, W4, W5) and its
+each macro port in the workload). ``release.rst`` records release 1.5, release 1.4, release 1.3, release 1.2, release 1.1 (R11, R12, W10, W11), release 1.0 (R8, R9, W4, W5) and its
 rebuild on a replaced machine (R10, W6). ``mutant_proofs.rst`` records the
 proofs tried on the survivors of the mutation run and the model checks that
 prove them (M1 for base, M2 for cw). ``signoff.csv`` is written by the sign-off runs with ``--record`` of each

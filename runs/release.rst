@@ -28,6 +28,92 @@ Releases
      - 6e3e783
      - revision cw100, cw at a 100 MHz speed grade (F8); base, m1 and cw as in 1.3
      - one ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone, exit 0 after 7,630 s
+   * - 1.5
+     - 937530a
+     - cw100 under its power budget of 150 mW, with gated memory clocks (Q6); base, m1 and cw as in 1.4
+     - one ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone, exit 0 after 8,585 s
+
+Release 1.5
+===========
+
+Release 1.5 is built from commit 937530a. Against release 1.4 it changes
+revision ``cw100`` alone: each port of its nine macros is clocked through a
+gate, which brings its draw on the workload from 166.9 mW to 135.3 mW under
+the budget of 150 mW, with its function, register map, ``ID``, tile period,
+10 ns core clock, pins, pin order and outline as before (the
+specification's section "Speed grade cw100", Power; run record "Power of
+revision cw100", run Q6). The ECO stage gained steps that only the 10 ns
+grade uses, and the routed repair hook takes narrow gains there. Base, m1
+and cw are byte for byte as in release 1.4.
+
+Clean clone
+-----------
+
+A clean clone of commit 937530a, at a path from which the locked files can
+be reached and with an empty build folder, was given one ``make signoff
+SIGNOFF_FLAGS=--release``, with no second call. It synthesized and laid out
+the four revisions to GDS, ran the whole sign-off of each with the release
+bars and the lock check, and then each revision's own checks. It ended with
+exit 0 after 8,585 s. Excerpt of each revision's sign-off log
+(``build/harpy_tfm/<revision>/logs/signoff.log``):
+
+::
+
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS harpy_tfm-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  PASS  frozen       4 of 4 items passed, 270 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS harpy_tfm-m1: 31 passed; not applicable: rebuilt, levels, faults
+  PASS  frozen       3 of 3 items passed, 228 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS harpy_tfm-cw: 31 passed; not applicable: rebuilt, levels, faults
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  frozen       3 of 3 items passed, 176 s
+  PASS  power        4 of 4 items passed, 442 s
+  PASS  goals        3 of 3 items passed, 0 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS harpy_tfm_cw100: 31 passed; not applicable: rebuilt, levels, faults
+  exit 0 after 8585 s
+
+cw100's goals are its tile period, its die area and its power of at most
+150 mW (135.33 mW). At the release bars its mutants count the locked
+testbench alone: 27 of 30 and 19 of 20, with ``memory_wake`` inverted at its
+flop and at bank 5's port 1 gate among the survivors, which the extra bench
+``tb_memory_clocks`` kills outside a release. Each revision's own checks
+ran after its sign-off and passed; for cw100 they include the four-state reset check (0 unknown), the floorplan and
+routed checks (92 passed each), the scan shift of the routed netlist (12
+chains, 0 wrong, and the broken copies failing), its proof against the RTL
+(equivalent), the throughput check (16,872 cycles a tile), the views, the
+model checks of the mutants (21 passed), the unit tests (weight 21,
+datapath 4, solver lanes, memory clock gates 19 passed), the start from the
+base, the saturated count, the six drifting-phase runs, the power breakdown
+with its own check (each broken input failing), the port use and the
+memory clocks around a reset (with both broken copies failing).
+
+Final DEF and GDS (SHA-256):
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - final DEF
+     - final GDS
+   * - base
+     - 490f4f5a3775db0c7692b4eb20b26c2b89b069d54ae3d5f271b3397e5bbf4926
+     - 31edb134a898a4de80a3d3b370ae8606dabae2e9b32588d0477ee08c853c3f25
+   * - m1
+     - 921673703c45b69e52d8e2159a177b0f4bc03324aaa02be641ecdff675a2184d
+     - 0ec97190ae78be4459bf2b639c00e48215c86d8bdb3850ec433b9e1ae4f0b8ed
+   * - cw
+     - 8e1b5ed2da58687f843137c8ce2a417a5dd2505042dccad9eaa9f342b85b56ad
+     - af18227261a6ee662862ee8cc7bde630d2c5f52e03c83c1e7a6e6934d863ac0e
+   * - cw100
+     - 102cf33af5b661ffb478e381263c6fa9c2e0b2dc0b738d343d70df26b803334f
+     - 1715d21a8264ade3582fc538b80f57d69561bd55cdf00da2d14eb60461f26299
+
+Base, m1 and cw equal release 1.4's, and cw100's equal run Q6's, made in the
+working build before the release.
 
 Release 1.4
 ===========

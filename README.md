@@ -32,15 +32,19 @@ are on the north edge, scan on the south edge.*
 
 ## Status
 
-Revision cw100 draws 135.3 mW on the workload at the typical corner, under
-its budget of 150 mW, against 166.9 mW in release 1.4: each port of the nine
-macros now takes its clock through a gate that opens only in the cycles that
-need an edge ([specification](doc/specification.rst), Speed grade cw100,
-Power). Its layout of run Q6 signs off with `SIGNOFF PASS harpy_tfm_cw100`
-(30 passed, the power goal, frozen check and `--record` included) and every
-own check ([record](runs/cw100_power.rst)). Release 1.4 (commit 6e3e783)
-signs off base, m1 and cw at 80 MHz, whose layouts this change leaves as
-they are, and the earlier cw100 of run F8 ([record](runs/release.rst)).
+Release 1.5 (commit 937530a) signs off base, m1 and cw at 80 MHz and cw100
+at 100 MHz: one `make signoff SIGNOFF_FLAGS=--release` in a clean clone
+ended in `SIGNOFF PASS harpy_tfm-base` (30 passed), `SIGNOFF PASS
+harpy_tfm-m1` (31), `SIGNOFF PASS harpy_tfm-cw` (31) and `SIGNOFF PASS
+harpy_tfm_cw100` (31, its frozen check against the base and its power goal
+included), with every own check passing, exit 0 after 8,585 s
+([record](runs/release.rst)). cw100 now draws 135.3 mW on the workload at
+the typical corner, under its budget of 150 mW, against 166.9 mW in release
+1.4: each port of the nine macros takes its clock through a gate that opens
+only in the cycles that need an edge ([specification](doc/specification.rst),
+Speed grade cw100, Power; [record](runs/cw100_power.rst)). Its final DEF and
+GDS are those of run Q6, and base, m1 and cw are byte for byte as in release
+1.4.
 
 ## Targets and results
 
@@ -64,10 +68,11 @@ they are, and the earlier cw100 of run F8 ([record](runs/release.rst)).
 | coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 98.4%, 96.3%; 28, 19 | 98.4%, 96.3%; 28, 19 | 98.6%, 96.7%; 28, 18 | 98.7%, 96.7%; 27, 19 |
 | DRC, LVS | clean | clean | clean | clean | clean |
 | routed cells | | 53,330 cells, 542,978 um2 | the base's | 54,247 cells, 551,722 um2 | 61,803 cells, 585,090 um2 |
-| verdict | `SIGNOFF PASS` | PASS (K12; releases 1.3, 1.4) | PASS (E3; releases 1.3, 1.4) | PASS (V9; releases 1.3, 1.4) | PASS (Q6) |
+| verdict | `SIGNOFF PASS` | PASS (K12; releases 1.3 to 1.5) | PASS (E3; releases 1.3 to 1.5) | PASS (V9; releases 1.3 to 1.5) | PASS (Q6; release 1.5) |
 
 Figures are the sign-off command's, from the runs in the last row (K12, E3
-and V9 were repeated byte for byte by releases 1.3 and 1.4). Paths through the SRAMs, their power and the IR drop rest on
+and V9 were repeated byte for byte by releases 1.3 to 1.5, Q6 by release
+1.5). Paths through the SRAMs, their power and the IR drop rest on
 typical-only SRAM views and are estimates.
 
 ## Open items
