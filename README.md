@@ -136,11 +136,11 @@ and scan checks, the proofs of the placed netlists, the scan shift
 simulations, the four-state reset checks, the early sign-off on each placed
 layout, the saturated-count runs of m1, cw and cw100, and cw100's run with the
 clocks' phase drifting, its use of the macro ports in the workload and its
-memory clocks around a reset. It routes no revision. In a clean clone of commit
-464cfc4 (after release 1.4; CI's files as at the release), alone on this
-machine's 15 cores with an empty home folder, `.ci/run` passed all 40 steps
-in 1,045 s; the longest are the function checks of cw and cw100 (506 and
-521 s) and cw100's unit tests (556 s).
+memory clocks around a reset. It routes no revision. In a clean clone of
+commit 6a4edb2 (release 1.5 recorded), alone on this machine's 15 cores with
+an empty home folder, `.ci/run` passed all 42 steps in 1,563 s; the longest
+are cw100's unit tests (775 s, with the memory clock gate test) and the
+function checks of cw and cw100 (586 and 561 s).
 
 `make signoff` rebuilds every stage of the four revisions to GDS (base, m1
 on the base's routed database, cw, cw100), runs the whole sign-off of each
