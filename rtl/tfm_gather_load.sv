@@ -86,6 +86,11 @@ module tfm_gather_load (
     if (push && count_next == 2'd2) begin
       entry_1 <= incoming;
     end
+    // no beat that an aborted run takes, or holds when the abort comes, starts a volume
+    if (load_abort) begin
+      entry_0.user <= 1'b0;
+      entry_1.user <= 1'b0;
+    end
   end
 
   // ready is a flop, low in reset and whenever no gather is wanted
@@ -115,11 +120,13 @@ module tfm_gather_load (
   logic       sync_request;
 
   assign head_valid = count != 2'd0;
-  assign in_flight = (state == DISCARD) || (state == LOAD && beat != 9'd0) || (state == SYNC && !at_beat_0);
+  // a gather is in flight from its beat 0 in the buffer on, so an abort discards it through its tlast
+  assign in_flight = head_valid || (state == DISCARD) || (state == LOAD && beat != 9'd0) || (state == SYNC && !at_beat_0);
   assign start_request = load_start || start_pending;
   assign sync_request = start_pending ? sync_pending : volume_sync;
 
-  // on an abort between gathers the next beat stays in the buffer
+  // on an abort between gathers with the buffer empty the loader stops at once; a beat taken on that
+  // edge is held without its volume start, so the next run discards its gather
   assign take = (state == SYNC || state == LOAD || state == DISCARD) && !(load_abort && !in_flight);
   assign pop = head_valid && take;
 

@@ -291,6 +291,10 @@ module tb_datapath;
   int drain_grants_in_rmw = 0;
   int packets = 0;
   int packets_checked = 0;
+  int beats_taken = 0;
+  int bank_samples = 0;
+  int abort_beats = 0;
+  logic abort_previous = 1'b0;
 
   task automatic check(input bit condition, input string what);
     if (condition) begin
@@ -314,6 +318,14 @@ module tb_datapath;
       packets <= packets + int'(drain_done);
       if (drain_read_valid && !drain_read_ready && psum_p1_enable) begin
         drain_grants_in_rmw <= drain_grants_in_rmw + 1;
+      end
+      beats_taken <= beats_taken + int'(gather_tvalid && gather_tready);
+      bank_samples <= bank_samples + int'(bank_sample_valid);
+
+      // beats taken before the edge at which the loader first sees an abort
+      abort_previous <= load_abort;
+      if (load_abort && !abort_previous) begin
+        abort_beats <= beats_taken;
       end
     end
   end
@@ -637,6 +649,33 @@ module tb_datapath;
     end while (!load_done);
   endtask
 
+  // abort held until the loader is idle and for 20 cycles more, which count tready and beats
+  task automatic abort_to_idle(output int ready_cycles, output int taken_beats);
+    load_abort <= 1'b1;
+    do begin
+      @(posedge core_clk);
+    end while (!load_idle);
+    ready_cycles = 0;
+    taken_beats = beats_taken;
+    repeat (20) begin
+      @(posedge core_clk);
+      ready_cycles += int'(gather_tready);
+    end
+    taken_beats = beats_taken - taken_beats;
+    load_abort <= 1'b0;
+  endtask
+
+  // the volume that the stream offers after an abort, imaged by the next run
+  task automatic image_new_volume(input string label);
+    queue_gather(512, 1'b1);
+    gap_percent = 20;
+    pulse_load(1'b1);
+    wait_load_done();
+    accumulate(0, 0, 0, 0, 1'b1);
+    start_drain(0);
+    check_packet(0, label);
+  endtask
+
   task automatic accumulate(input int transmit, input int delay_half, input int tx_half, input int psum_half, input bit first);
     @(posedge core_clk);
     acc_start <= 1'b1;
@@ -720,6 +759,10 @@ module tb_datapath;
   endtask
 
   initial begin
+    int samples_before;
+    int beats_before;
+    int ready_cycles;
+    int idle_taken;
     int seed;
     int errors_before;
     int done_before;
@@ -860,22 +903,79 @@ module tb_datapath;
     check(!gather_tready, "tready low after the abort");
     load_abort <= 1'b0;
 
-    // abort while beat 0 waits in the input buffer: both buffered beats must survive for the next run
+    // abort in a volume-start discard, a volume right behind it
+    // beat 0 of that volume is taken in the cycle after the tlast, and the stream cannot withdraw
+    // beat 1, so it sends the rest of the gather before a new volume
     gap_percent = 0;
+    errors_before = error_pulses;
+    done_before = done_pulses;
+    samples_before = bank_samples;
+    queue_junk(40, -1);
+    queue_gather(512, 1'b1);
+    pulse_load(1'b1);
+    repeat ($urandom_range(5, 30)) @(posedge core_clk);
+    abort_to_idle(ready_cycles, idle_taken);
+    check(source.size() == 511 && bank_samples == samples_before && done_pulses == done_before,
+          $sformatf("abort in a volume-start discard: 40 beats discarded, beat 0 of the volume behind them taken, nothing loaded (%0d of 552 beats taken, %0d samples, %0d load_done)",
+                    552 - source.size(), bank_samples - samples_before, done_pulses - done_before));
+    check(load_idle && ready_cycles == 0 && idle_taken == 0,
+          $sformatf("abort in a volume-start discard: tready low while idle (%0d cycles with tready, %0d beats)", ready_cycles, idle_taken));
+    image_new_volume("abort in a volume-start discard: volume offered after the abort");
+    check(source.size() == 0 && done_pulses == done_before + 1 && error_pulses == errors_before,
+          "abort in a volume-start discard: rest of the held gather discarded, the volume behind it loaded with no gather error");
+
+    // abort after the last load of a run, beat 0 of the next volume held
+    gap_percent = 0;
+    errors_before = error_pulses;
+    done_before = done_pulses;
+    queue_gather(512, 1'b0);
     queue_gather(512, 1'b1);
     pulse_load(1'b0);
+    wait_load_done();
+    repeat ($urandom_range(1, 200)) @(posedge core_clk);
+    check(load_idle && source.size() == 511, $sformatf("held beat: beat 0 of the next volume held after the last load (%0d beats left)", source.size()));
+    abort_to_idle(ready_cycles, idle_taken);
+    check(load_idle && ready_cycles == 0 && idle_taken == 0 && done_pulses == done_before + 1,
+          $sformatf("held beat: tready low through the abort (%0d cycles with tready, %0d beats)", ready_cycles, idle_taken));
+    image_new_volume("held beat: volume offered after the abort");
+    check(source.size() == 0 && done_pulses == done_before + 2 && error_pulses == errors_before,
+          "held beat: gather of the held beat discarded, the volume behind it loaded with no gather error");
+
+    // abort while beat 0 of a volume waits in the input buffer
+    gap_percent = 0;
+    errors_before = error_pulses;
+    done_before = done_pulses;
+    samples_before = bank_samples;
+    beats_before = beats_taken;
+    queue_gather(512, 1'b1);
+    pulse_load(1'b1);
     do begin
       @(posedge core_clk);
     end while (!(gather_tvalid && gather_tready));
-    load_abort <= 1'b1;
-    repeat (4) @(posedge core_clk);
-    check(load_idle, "abort before beat 0 stops at once");
-    load_abort <= 1'b0;
+    abort_to_idle(ready_cycles, idle_taken);
+    check(abort_beats - beats_before == 1 && bank_samples == samples_before,
+          $sformatf("abort with beat 0 buffered: %0d beats taken before the abort, %0d samples loaded", abort_beats - beats_before, bank_samples - samples_before));
+    check(source.size() == 0 && done_pulses == done_before && error_pulses == errors_before,
+          $sformatf("abort with beat 0 buffered: gather discarded through its tlast with no load_done or error (%0d beats left)", source.size()));
+    check(load_idle && ready_cycles == 0 && idle_taken == 0,
+          $sformatf("abort with beat 0 buffered: tready low while idle (%0d cycles with tready, %0d beats)", ready_cycles, idle_taken));
+    image_new_volume("abort with beat 0 buffered: volume offered after the abort");
+    check(source.size() == 0 && done_pulses == done_before + 1, "abort with beat 0 buffered: volume offered after the abort consumed");
+
+    // abort in the first cycle of a volume start, beat 0 of a volume offered
+    gap_percent = 0;
+    done_before = done_pulses;
+    samples_before = bank_samples;
+    queue_gather(512, 1'b1);
+    repeat (2) @(posedge core_clk);
     pulse_load(1'b1);
     load_abort <= 1'b1;
     repeat (4) @(posedge core_clk);
-    check(load_idle, "abort in the first cycle of a volume start stops at once");
+    check(load_idle && !gather_tready && source.size() == 511,
+          $sformatf("abort in the first cycle of a volume start stops at once (%0d beats taken)", 512 - source.size()));
+    check(bank_samples == samples_before && done_pulses == done_before, "abort in the first cycle of a volume start loads nothing");
     load_abort <= 1'b0;
+    queue_gather(512, 1'b1);
     gap_percent = 20;
     pulse_load(1'b1);
     wait_load_done();
