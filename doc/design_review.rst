@@ -709,7 +709,7 @@ ray issue's shifted adds equal the product modulo 2^16 for the 2-bit
 offsets. The transmit base of voxel ``v + 1`` is a register in the cycle in
 which its pair-0 delay word lands, both on the straight path and after the
 wait for the banks. The lane requests, the bank reads and ``fetch_ending``
-keep their cycles, so the tile period of 16,872 cycles and the 190 stalled
+keep their cycles, so the tile period of 16,872 cycles and the 191 stalled
 cycles after each gather are unchanged. With the request in cycle ``t``, the partial sum is
 read in ``t + 4`` and ``t + 5`` and written from the register in ``t + 7``
 and ``t + 8``. Voxels are at least three cycles apart, so a write meets at

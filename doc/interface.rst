@@ -126,12 +126,11 @@ specification's processing order, 24 a tile.
 ``core_rst_n`` on, while the core is idle, and while the block has no room for
 the next beat. One exception applies to the idle core: a gather that had no
 ``gather_tlast`` on beat 511 is discarded up to the next beat with
-``gather_tlast``, and this goes on after the run has ended. Since
-``gather_tready`` is registered, it is still high in the cycle after the beat
-with ``gather_tlast`` that ends such a discard: a beat offered in that cycle
-is accepted and held, and the next run reads it as its first beat (the
-datapath unit test of review finding G7 counts one such beat at seeds 1 to
-3). The block never lowers ``gather_tready`` to end a gather early.
+``gather_tlast``, and this goes on after the run has ended. With the stream
+valid, beat 0 of the next gather is taken in the cycle after each
+``gather_tlast`` and held; after the last gather of a run, the next run reads
+it as its first beat. That holds after such a discard too. The block never
+lowers ``gather_tready`` to end a gather early.
 
 Volume start
 ~~~~~~~~~~~~
@@ -209,7 +208,9 @@ zero and ignore writes. Configuration fields of 16 bits take
      - 0x9, see below
      - bit 0 BUSY (run state not IDLE), bit 1 RUNNING (state RUN), bit 2
        CORE_RESET (the core is seen in reset), bit 3 CORE_ACTIVE (``run_ack``
-       as seen by the fabric)
+       as seen by the fabric). Bits 3:2 are the synchronizers' outputs in the
+       address phase, and bits 1:0 the run state after its end, which has
+       already acted on them.
    * - 0x00C
      - ``IRQ_STATUS``
      - R/W1C
@@ -301,7 +302,9 @@ state, except a write to ``CONTROL``, which always takes one wait state
 because START and ABORT arrive in the data phase and the response is formed
 from a register. An ERROR response takes two cycles, ``hreadyout`` low then
 high, with ``hresp`` high in both, and the transfer has no effect. For a
-refused write to ``CONTROL`` the two ERROR cycles follow the wait state.
+START refused by the run state or the core reset the two ERROR cycles follow
+the wait state; a write to ``CONTROL`` with a wrong size or alignment gets
+them at once.
 
 .. list-table::
    :header-rows: 1
@@ -416,9 +419,9 @@ An abort comes from an ABORT write or from a fabric reset, which drives
   the volume on a ``gather_tuser`` that follows;
 * a voxel packet in flight is completed through its ``voxel_tlast``, and no
   other packet is started. A packet is in flight from the cycle in which the
-  drain starts to read its tile, which can be some cycles before its first
-  beat is offered (longer in revision ``cw``, whose weight pipeline lies
-  between the reads and the port);
+  drain starts to read its tile. Its first beat follows the drain's start by
+  at most 6 core cycles in ``base`` and ``m1``, and 25 in ``cw`` and 29 in
+  ``cw100``, where the weight pipeline lies between the reads and the port;
 * when the loader is between gathers, the drain between packets and the
   solver and accumulation are empty, the core goes to IDLE and lowers
   ``run_ack``.

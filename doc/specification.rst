@@ -82,7 +82,7 @@ lane requests follow three cycles apart, the first three cycles after the
 last write, and the three delay-table reads of voxel 0 are made during the
 load. The next load starts two cycles before the last lane request and writes
 its first word one cycle after it. A gather therefore takes 703 cycles, and a
-tile 24 x 703 = 16,872 cycles. The gather stream is stalled for 190 cycles
+tile 24 x 703 = 16,872 cycles. The gather stream is stalled for 191 cycles
 after each gather.
 
 The solver jobs of a tile are taken in a fixed order, the transmit job of
@@ -203,9 +203,11 @@ times 2^(7 - hs). The time is stationary at the crossing point, so the error of
 the 12-step bisection enters the time only to second order. The larger error
 comes from truncating the normalized squares. Against a floating-point Fermat
 solution (LU 1/32 mm, wedge 2.33 mm/us, steel 5.9 or 3.24 mm/us, probe 3 to
-20 mm above the interface, voxels 1 to 50 mm deep) the time is never late and
-at most 0.35 samples early, 0.04 to 0.07 samples early on average. The worst
-case grows with ``hs``, to 0.35 samples at ``hs = 3``.
+20 mm above the interface, voxels 1 to 50 mm deep and 0 to 30 mm to the side
+along an axis) the time is at most 0.39 samples early at 40 MS/s and 0.48
+samples early at 50 MS/s, 0.04 to 0.07 samples early on average at 40 MS/s.
+The worst cases lie at ``hs = 3``. The time is late by at most 0.007 samples,
+which comes from rounding the slowness to its register.
 
 Focal delay and interpolation
 -----------------------------

@@ -11,12 +11,17 @@ module drain_monitor (
   longint first_beat = 0;
   int     beats = 0;
   int     packet = 0;
+  logic   waiting = 1'b0;
 
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
     if (drain_start) begin
       started <= cycle;
       beats <= 0;
+      waiting <= 1'b1;
+    end else if (waiting && voxel_tvalid) begin
+      $display("FIGURE first_beat_cycles %0d packet %0d", cycle - started, packet);
+      waiting <= 1'b0;
     end
     if (voxel_tvalid && voxel_tready) begin
       if (beats == 0) begin
