@@ -57,10 +57,12 @@ prove-place: $(PLACED_NETLIST) $(SYNTH_NETLIST)
 # proof of the routed netlist, with its scan chains held in functional mode
 FINAL_NETLIST := $(BUILD_DIR)/final/harpy_tfm.v
 
-# the hints come from the revision's own synthesis, which revision m1's layout does not run
+# the hints come from the synthesis whose registers the layout holds: the revision's own, which
+# revision m1's layout does not run, or the released one where a change is made on a released layout
+FINAL_HINTS ?= $(SYNTH_DIR)/hints
 prove-final: $(FINAL_NETLIST) $(SYNTH_NETLIST)
 	$(PYTHON) tools/eqcheck_job.py --gatesyn $(SYNTH) --eqcheck $(EQCHECK) --scan \
-	  --netlist $(FINAL_NETLIST) --hints $(SYNTH_DIR)/hints --out $(EQCHECK_DIR)/final $(RTL_FILES)
+	  --netlist $(FINAL_NETLIST) --hints $(FINAL_HINTS) --out $(EQCHECK_DIR)/final $(RTL_FILES)
 
 # proofs that the mutation run's survivors change nothing at the ports; the
 # control mutant must come out different, or the proofs prove nothing
