@@ -75,6 +75,36 @@ SCRIPT_pdn := flow/from_base.tcl
 INPUTS_pdn := flow/settings.tcl flow/from_base.tcl flow/supplies.tcl flow/regions.tcl $(BUILD)/floorplan/$(DESIGN).odb $(BASE_BUILD)/pdn/$(DESIGN).def
 MACRO_STAGE := pdn
 endif
+
+# The change of the gather loader that followed release 1.5 is made on each revision's released routed
+# database (specification, Layout of a change after a release): the release's commit is unpacked into a
+# folder of its own, whose make builds the released layouts, and the logic in front of the loader's
+# registers is taken from the new netlist. m1 keeps its change in metal, on the changed base.
+RELEASED_COMMIT := 937530a
+RELEASED_ROOT := build/released
+RELEASED_BASE := $(RELEASED_ROOT)/build/$(DESIGN)/base
+CHANGE_REVISIONS := base cw cw100
+CHANGE_UNIT := u_gather_load
+# FROM_RTL=1 lays the RTL out from its netlist as before the change, as the checks of every landing do
+ifeq ($(FROM_RTL),1)
+else ifneq ($(filter $(REVISION),$(CHANGE_REVISIONS)),)
+RELEASED_BUILD := $(RELEASED_ROOT)/build/$(DESIGN)/$(REVISION)
+STAGES := cones eco final
+SCRIPT_cones := flow/change_cones.tcl
+SCRIPT_eco := flow/change_eco.tcl
+INPUTS_cones := flow/settings.tcl flow/fan_in.tcl flow/change_cones.tcl $(NETLIST) $(SRAM_LIBS)
+INPUTS_eco := flow/settings.tcl flow/corners.tcl flow/fan_in.tcl flow/change_eco.tcl $(BUILD)/cones/$(DESIGN).odb \
+  $(RELEASED_BUILD)/final/$(DESIGN).odb $(SDC) constraints/common.tcl constraints/grades.tcl $(SRAM_LIBS) $(HOOKS)
+# the floorplan, the chains and the spare plan are those of the released layout
+FLOORPLAN_BUILD := $(RELEASED_BUILD)
+SCAN_CHAINS := $(RELEASED_BUILD)/scan/chains.tsv
+SCAN_NETLIST := $(RELEASED_BUILD)/place/$(DESIGN).v
+FINAL_HINTS := $(RELEASED_BUILD)/synth/hints
+else ifeq ($(REVISION),m1)
+FLOORPLAN_BUILD := $(RELEASED_BASE)
+SCAN_CHAINS := $(RELEASED_BASE)/scan/chains.tsv
+endif
+
 INPUTS_place := flow/settings.tcl flow/regions.tcl flow/place.tcl flow/reset_tree.tcl flow/scan_stitch.tcl flow/spares.tcl $(BUILD)/pdn/$(DESIGN).odb $(SDC) constraints/common.tcl constraints/grades.tcl $(SRAM_LIBS) $(HOOKS)
 INPUTS_cts := flow/settings.tcl flow/regions.tcl flow/corners.tcl flow/cts.tcl $(BUILD)/place/$(DESIGN).odb $(SDC) constraints/common.tcl constraints/grades.tcl $(SRAM_LIBS) $(HOOKS)
 INPUTS_route := flow/settings.tcl flow/corners.tcl flow/route.tcl $(BUILD)/cts/$(DESIGN).odb $(SDC) constraints/common.tcl constraints/grades.tcl $(SRAM_LIBS) $(HOOKS)
@@ -85,7 +115,8 @@ INPUTS_final := flow/settings.tcl flow/corners.tcl flow/final.tcl $(BUILD)/eco/$
 SLEW_EXTRACTOR := $(if $(filter cw100,$(REVISION)),openroad)
 STAGE_ENV = FLOW_OUT=$(BUILD) FLOW_NETLIST=$(NETLIST) FLOW_SDC=$(SDC) FLOW_THREADS=$(THREADS) FLOW_HOOKS=$(HOOK_DIR) \
   $(if $(BASE_BUILD),FLOW_BASE=$(BASE_BUILD)) $(if $(ECO_MAPPING),FLOW_ECO_MAPPING=$(ECO_MAPPING)) \
-  $(if $(SLEW_EXTRACTOR),FLOW_SLEW_EXTRACTOR=$(SLEW_EXTRACTOR))
+  $(if $(SLEW_EXTRACTOR),FLOW_SLEW_EXTRACTOR=$(SLEW_EXTRACTOR)) \
+  $(if $(RELEASED_BUILD),FLOW_RELEASED=$(RELEASED_BUILD) FLOW_CHANGE_UNIT=$(CHANGE_UNIT))
 FLOORPLAN_BUILD ?= $(BUILD)
 
 # GDS merge, with the KLayout module
@@ -115,7 +146,7 @@ gds: $(BUILD)/final/$(DESIGN).gds
 
 layout: $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/final.png
 
-check-floorplan: $(BUILD)/place/$(DESIGN).odb
+check-floorplan: $(FLOORPLAN_BUILD)/place/$(DESIGN).odb
 	$(PYTHON) flow/check_floorplan.py --build $(BUILD) --settings flow/settings.tcl --revision $(REVISION) \
 	  --macro-stage $(MACRO_STAGE)
 
@@ -142,6 +173,20 @@ $(BUILD)/%/$(DESIGN).odb:
 	$(STAGE_ENV) $(PNR) $(PNR_FLAGS) $(or $(SCRIPT_$*),flow/$*.tcl) < /dev/null > $(BUILD)/logs/$*.log 2>&1 || { tail -20 $(BUILD)/logs/$*.log; rm -f $@; exit 1; }
 	@grep -E '^(outline|channels|planned|macro|pins|from_base|scan|timing|electrical|density|guide|area|cts|reset|route|eco):' $(BUILD)/logs/$*.log || true
 
+# the released layouts, built or found up to date by the release's own make
+$(RELEASED_ROOT)/Makefile:
+	rm -rf $(RELEASED_ROOT)
+	mkdir -p $(RELEASED_ROOT)
+	git archive $(RELEASED_COMMIT) | tar -x -C $(RELEASED_ROOT)
+
+$(RELEASED_ROOT)/build/$(DESIGN)/%/final/$(DESIGN).odb: $(RELEASED_ROOT)/Makefile FORCE
+	$(MAKE) --no-print-directory -C $(RELEASED_ROOT) layout REVISION=$*
+
+$(RELEASED_ROOT)/build/$(DESIGN)/%/place/$(DESIGN).odb $(RELEASED_ROOT)/build/$(DESIGN)/%/scan/chains.tsv \
+  $(RELEASED_ROOT)/build/$(DESIGN)/%/place/$(DESIGN).v $(RELEASED_ROOT)/build/$(DESIGN)/%/pdn/$(DESIGN).odb: \
+  $(RELEASED_ROOT)/build/$(DESIGN)/%/final/$(DESIGN).odb
+	@test -s $@
+
 ifeq ($(REVISION),m1)
 # the base's routed database, built or found up to date by the base's own rules
 $(BASE_BUILD)/final/$(DESIGN).odb: FORCE
@@ -153,8 +198,8 @@ $(BASE_BUILD)/pdn/$(DESIGN).def: FORCE
 
 # that start fails on a base database with a macro that the netlist lacks
 .PHONY: test-from-base
-test-from-base: $(BUILD)/pdn/$(DESIGN).odb
-	FLOW_BUILD=$(BUILD) FLOW_BASE_BUILD=$(BASE_BUILD) STAGE_SESSION="$(PNR) $(PNR_FLAGS)" \
+test-from-base: $(FLOORPLAN_BUILD)/pdn/$(DESIGN).odb
+	FLOW_BUILD=$(FLOORPLAN_BUILD) FLOW_BASE_BUILD=$(dir $(FLOORPLAN_BUILD))base STAGE_SESSION="$(PNR) $(PNR_FLAGS)" \
 	  $(PYTHON) -m unittest -v tests.test_from_base
 endif
 
@@ -207,7 +252,7 @@ check-views: $(VIEWS)/SHA256SUMS flow/check_views.py flow/views_lef.tcl
 # the routed mode of the floorplan check fails on bad routed layouts of the base revision
 .PHONY: test-check-routed
 test-check-routed: $(BUILD)/final/$(DESIGN).def
-	FLOW_BUILD=$(BUILD) $(PYTHON) -m unittest -v tests.test_check_routed
+	FLOW_BUILD=$(FLOORPLAN_BUILD) FLOW_ROUTED=$(BUILD)/final/$(DESIGN).def $(PYTHON) -m unittest -v tests.test_check_routed
 
 .PHONY: test-check-views
 test-check-views: $(VIEWS)/SHA256SUMS flow/check_views.py flow/views_lef.tcl tests/test_check_views.py

@@ -725,6 +725,25 @@ synchronizer's first stage. The top declares ``SCAN_CHAINS`` chain inputs
 ``scan_in`` and outputs ``scan_out``; the RTL ties the outputs low and the
 flow connects them.
 
+Layout of a change after a release
+----------------------------------
+
+A change of the RTL that stays inside one unit's next-state logic is laid
+out on each revision's released routed database, not from a new placement.
+The release's layouts are built again from its commit, in a folder of their
+own, and the logic in front of the unit's registers is taken from the new
+netlist: every combinational cell in the fan-in of their data and enable
+pins, back to registers, ports and macro outputs. The released cells that
+served only those registers are removed, the new ones are placed in the room
+that these and the fill leave, their nets are routed, and the ECO stage's
+routed repair follows. The registers, scan chains, clock and reset trees,
+spare cells and every other cell stay where they are. Revision ``m1`` keeps
+its change in metal, on the changed base.
+
+The gather loader's change after release 1.5 (interface specification,
+Abort) is laid out so on ``base``, ``cw`` and ``cw100``, from the layouts of
+release 1.5, commit 937530a.
+
 Metal changes
 -------------
 

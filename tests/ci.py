@@ -19,6 +19,8 @@ CW100_PLACED = "build/harpy_tfm/cw100/place/harpy_tfm.def"
 # command, and four for the Verilator builds of the datapath, control and throughput tests.
 THREADS = 15
 LAYOUT_THREADS = "THREADS=4"
+# the placement checks lay out the RTL as it stands, not the change on the released layouts
+FROM_RTL = "FROM_RTL=1"
 
 BASE_PLACE = "synthesis and placement"
 CW_SYNTH = "cw: patched sources and synthesis"
@@ -42,12 +44,12 @@ BASE_XCHECK = "four-state reset check"
 STEPS = [
     # coherence-weighting revision
     ("cw", CW_SYNTH, 4, ["cw"], [], ["make", "synth", "REVISION=cw"]),
-    ("cw", CW_PLACE, 4, ["cw", "base"], [BASE_PLACE], ["make", "synth", "place", "REVISION=cw", LAYOUT_THREADS]),
+    ("cw", CW_PLACE, 4, ["cw", "base"], [BASE_PLACE], ["make", "synth", "place", "REVISION=cw", LAYOUT_THREADS, FROM_RTL]),
     ("cw", "cw: floorplan and scan check", 1, ["cw", "base"], [],
-     ["make", "check-floorplan", "REVISION=cw", LAYOUT_THREADS]),
+     ["make", "check-floorplan", "REVISION=cw", LAYOUT_THREADS, FROM_RTL]),
     ("cw", "cw: equivalence of the placed netlist", 4, ["cw", "base"], [],
-     ["make", "prove-place", "REVISION=cw", LAYOUT_THREADS]),
-    ("cw", "cw: scan shift simulation", 1, ["cw", "base"], [], ["make", "scan-sim", "REVISION=cw", LAYOUT_THREADS]),
+     ["make", "prove-place", "REVISION=cw", LAYOUT_THREADS, FROM_RTL]),
+    ("cw", "cw: scan shift simulation", 1, ["cw", "base"], [], ["make", "scan-sim", "REVISION=cw", LAYOUT_THREADS, FROM_RTL]),
     ("cw", "cw: four-state reset check", 1, ["cw"], [], ["make", "xcheck", "REVISION=cw"]),
     ("cw", "cw: unit tests of the weight and the datapath", 3, ["cw"], [], ["make", "units-revision", "REVISION=cw"]),
     ("cw", "cw: saturated gather-error count", 1, ["cw"], [], ["make", "gather-saturated", "REVISION=cw"]),
@@ -55,13 +57,13 @@ STEPS = [
     # the 100 MHz grade of cw
     ("cw100", CW100_SYNTH, 4, ["cw100"], [], ["make", "synth", "REVISION=cw100"]),
     ("cw100", CW100_PLACE, 4, ["cw100", "base"], [BASE_PLACE],
-     ["make", "synth", "place", "REVISION=cw100", LAYOUT_THREADS]),
+     ["make", "synth", "place", "REVISION=cw100", LAYOUT_THREADS, FROM_RTL]),
     ("cw100", "cw100: floorplan and scan check", 1, ["cw100", "base"], [],
-     ["make", "check-floorplan", "REVISION=cw100", LAYOUT_THREADS]),
+     ["make", "check-floorplan", "REVISION=cw100", LAYOUT_THREADS, FROM_RTL]),
     ("cw100", "cw100: equivalence of the placed netlist", 4, ["cw100", "base"], [],
-     ["make", "prove-place", "REVISION=cw100", LAYOUT_THREADS]),
+     ["make", "prove-place", "REVISION=cw100", LAYOUT_THREADS, FROM_RTL]),
     ("cw100", "cw100: scan shift simulation", 1, ["cw100", "base"], [],
-     ["make", "scan-sim", "REVISION=cw100", LAYOUT_THREADS]),
+     ["make", "scan-sim", "REVISION=cw100", LAYOUT_THREADS, FROM_RTL]),
     ("cw100", "cw100: four-state reset check", 1, ["cw100"], [], ["make", "xcheck", "REVISION=cw100"]),
     ("cw100", "cw100: unit tests of the solver, the weight and the datapath", 3, ["cw100"], [],
      ["make", "units-revision", "REVISION=cw100"]),
@@ -71,10 +73,10 @@ STEPS = [
     ("cw100", "cw100: memory clocks around a reset", 1, ["cw100"], [], ["make", "memory-clocks", "REVISION=cw100"]),
 
     # base revision
-    ("base", BASE_PLACE, 4, ["base"], [], ["make", "synth", "place", LAYOUT_THREADS]),
-    ("base", "floorplan and scan check", 1, ["base"], [], ["make", "check-floorplan", LAYOUT_THREADS]),
-    ("base", "equivalence of the placed netlist", 4, ["base"], [], ["make", "prove-place", LAYOUT_THREADS]),
-    ("base", "scan shift simulation", 1, ["base"], [], ["make", "scan-sim", LAYOUT_THREADS]),
+    ("base", BASE_PLACE, 4, ["base"], [], ["make", "synth", "place", LAYOUT_THREADS, FROM_RTL]),
+    ("base", "floorplan and scan check", 1, ["base"], [], ["make", "check-floorplan", LAYOUT_THREADS, FROM_RTL]),
+    ("base", "equivalence of the placed netlist", 4, ["base"], [], ["make", "prove-place", LAYOUT_THREADS, FROM_RTL]),
+    ("base", "scan shift simulation", 1, ["base"], [], ["make", "scan-sim", LAYOUT_THREADS, FROM_RTL]),
     ("base", BASE_XCHECK, 1, ["base"], [], ["make", "xcheck"]),
     ("base", "throughput against its limit", 4, ["base"], [], ["make", "throughput"]),
 

@@ -9,7 +9,7 @@ import unittest
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BUILD = os.environ.get("FLOW_BUILD", os.path.join(ROOT, "build", "harpy_tfm", "base"))
-ROUTED = os.path.join(BUILD, "final", "harpy_tfm.def")
+ROUTED = os.environ.get("FLOW_ROUTED", os.path.join(BUILD, "final", "harpy_tfm.def"))
 CHECK = os.path.join(ROOT, "flow", "check_floorplan.py")
 
 
