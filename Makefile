@@ -401,6 +401,11 @@ signoff:
 	$(MAKE) signoff-revision REVISION=cw100 || status=1; \
 	exit $$status
 
+# the frozen checks of the revisions changed on their released databases compare with the released base
+ifneq ($(filter $(REVISION),$(CHANGE_REVISIONS)),)
+signoff-revision: $(RELEASED_BASE)/final/$(DESIGN).odb
+endif
+
 signoff-revision: layout
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff.log 2>&1 || status=1; \

@@ -24,6 +24,10 @@ file mkdir $out_dir/eco
 file delete -force $out_dir/eco/summary.rpt $out_dir/eco/drc.rpt
 set_via_resistances
 set block [ord::get_db_block]
+set released_names [dict create]
+foreach inst [$block getInsts] {
+  dict set released_names [$inst getName] 1
+}
 source $out_dir/cones/cones.tcl
 
 # the released registers of the unit, which must be the new netlist's
@@ -387,7 +391,9 @@ puts "change: [llength $reclocked] registers clocked anew: [join $reclocked {, }
 puts "change: $removed released cells of the logic in front of [dict size $registers] registers of $unit removed, [llength $new_cells] placed, [dict size $touched] nets to route"
 
 set ::eco_rules [dict get $rcx_rules ss]
-set ::eco_setup_margin 0.05
+# At 10 ns the sign-off read the loader's bank write enable into bank 5's port gate at -0.011 ns,
+# 0.058 ns below this stage's own reading, so the repair aims 0.10 ns above zero there.
+set ::eco_setup_margin [expr {$::env(HARPY_GRADE) == 100 ? 0.10 : 0.05}]
 set ::eco_hold_margin 0.05
 set ::eco_rounds 8
 set ::eco_all_gains [expr {$::env(HARPY_GRADE) == 100}]
@@ -405,6 +411,7 @@ set_max_capacitance 0.0234 [get_pins -hierarchical */u_sram/dout*]
 electrical_summary eco "change routed"
 require_hook routed_repair
 cell_area "change repaired"
+write_db $out_dir/eco/repaired.odb
 electrical_summary eco "change repaired"
 read_sdc $sdc_file
 extract_parasitics -for_timing -ext_model_file $::eco_rules
@@ -420,8 +427,91 @@ detailed_route {*}$::eco_route_args
 global_connect
 cell_area "change filled"
 
-set antenna_nets [check_antennas -report_file $out_dir/eco/antenna.rpt]
+# In the base the route after the fill left 34 shorts in the mouth of the channel above the delay
+# table, among the change's new cells and buffers, where the released route had closed only
+# narrowly; a further call from its wires left as many. So the change's own cells within 10 um of a
+# violation are moved out of those windows, which are closed to placement while they move, and their
+# nets are routed again; every released cell stays.
+proc violation_windows {file margin} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set windows {}
+  foreach {- x0 y0 x1 y1} [regexp -all -inline {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $text] {
+    lappend windows [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+  }
+  return $windows
+}
+
 set markers [router_markers $out_dir/eco/drc.rpt]
+set dbu [$block getDbUnitsPerMicron]
+for {set round 1} {$round <= 2 && $markers > 0} {incr round} {
+  set windows [violation_windows $out_dir/eco/drc.rpt 10.0]
+  foreach inst [$block getInsts] {
+    if {[regexp {^sky130_fd_sc_hd__(decap|fill)_} [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  global_route -start_incremental
+  set blockages {}
+  foreach window $windows {
+    lassign $window x0 y0 x1 y1
+    lappend blockages [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+  }
+  set moving {}
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set box [$inst getBBox]
+    set inside 0
+    foreach window $windows {
+      lassign $window x0 y0 x1 y1
+      if {[$box xMax] > $x0 * $dbu && [$box xMin] < $x1 * $dbu && [$box yMax] > $y0 * $dbu && [$box yMin] < $y1 * $dbu} {
+        set inside 1
+        break
+      }
+    }
+    if {$inside && ![dict exists $released_names [$inst getName]]} {
+      lappend moving $inst
+    } else {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  foreach inst $moving {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+  filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
+    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  global_connect
+  puts "change: $markers router violations, [llength $moving] cells of the change moved out of [llength $windows] windows"
+  detailed_route {*}$::eco_route_args
+  global_connect
+  set markers [router_markers $out_dir/eco/drc.rpt]
+}
+if {$round > 1} {
+  check_placement
+  extract_parasitics -for_timing -ext_model_file $::eco_rules
+  timing_summary eco "change moved"
+}
+
+set antenna_nets [check_antennas -report_file $out_dir/eco/antenna.rpt]
 puts "change: $markers router violations, $antenna_nets antenna nets"
 checkpoint eco
 write_verilog $out_dir/eco/$design.v

@@ -5,11 +5,11 @@ design = "build/harpy_tfm/cw100/design.json"
 [vars]
 revision = "cw100"
 
-# the 100 MHz grade of revision cw is laid out again from the base revision's
-# floorplan database, so its outline, pins and pin order must equal the
-# signed-off base layout's
+# the 100 MHz grade of revision cw is laid out from the base revision's floorplan database, so its
+# outline, pins and pin order must equal the base layout's as released in 1.5, which the base's own
+# frozen check holds the changed base to
 [frozen]
-start = "build/harpy_tfm/base/final/harpy_tfm.def"
+start = "build/released/build/harpy_tfm/base/final/harpy_tfm.def"
 keep = ["pins", "pin_order", "outline"]
 reason = "the 100 MHz grade of the coherence-weighting revision keeps the base revision's outline and every pin"
 
