@@ -30,6 +30,15 @@ and 0x48544D12 in ``cw``. Bits 7:4 are the change step and 3:0 the revision
 the change step is not 0. Release 1.2's ``cw`` read 0x48544D02 and had no
 interrupt.
 
+Since release 1.5 every revision carries the gather loader's change
+(interface specification, Abort), made on its release 1.5 routed database
+(specification, Layout of a change after a release). Outline, pins, pin
+order, macros, grid, scan chains and clock trees are as released, but for
+one register of the loader moved to a leaf of the ungated ``core_clk`` tree,
+and ``ID`` reads as before, since no register or port changed. Figures below
+that name an earlier run describe the released layouts; the changed layouts'
+timing and power are in the run record of the change.
+
 Revisions ``m1`` and ``cw`` change these registers against the base, and
 nothing at the pins:
 

@@ -589,6 +589,46 @@ capacity, summed over all gcell edges). Area is the standard-cell area.
      - 0
      - 585,090 routed (61,803 cells), 135.33 mW
      - cw100_power
+   * - N1
+     - the loader's change laid out from its netlist: base, cw, cw100
+     - base route stage, 471 router violations; cw ECO stage, no fill for a bank cluster; cw100 final
+     - cw100 -0.656 (flow)
+     -
+     -
+     - 22,181 (base)
+     - 471 (base)
+     -
+     - loader_change
+   * - N2 to N5
+     - the change on release 1.5's databases, stage by stage
+     - cw, cw100 final; cw100 sign-off -0.011 ns (N5)
+     - +0.072 cw, +0.047 cw100 (flow, N5)
+     -
+     -
+     - as released
+     -
+     -
+     - loader_change
+   * - N6
+     - as N5, the routed repair aiming 0.10 ns above zero at 10 ns
+     - cw and cw100 whole sign-off PASS (30 passed each), recorded; base stopped after its fill, 32 router violations
+     - +0.238 cw, +0.005 cw100 (sign-off)
+     - 0
+     - +0.087 cw, +0.022 cw100 (ff)
+     - as released
+     - 0 (cw, cw100)
+     - 553,115 cw, 590,320 cw100; 128.58 and 136.69 mW
+     - loader_change
+   * - A1, A2
+     - the ray arithmetic against a Fermat solution on a grid; drain start to first beat in the workload
+     - model, RTL simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     - document_figures
    * - release 1.5
      - ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of 937530a, one call
      - base, m1, cw and cw100 to GDS, whole sign-off PASS (30, 31, 31 and 31 passed) and every own check, exit 0 after 8,585 s
@@ -624,7 +664,10 @@ overflow is counted with the route stage's layer adjustments),
 ``cw_interrupt.rst`` (V1 to V9, revision ``cw`` with the gather-error
 interrupt), ``cw100.rst`` (F1 to F8, revision cw at a 10 ns core period), ``cw100_power.rst`` (the power
 breakdown of F8, Q1 to Q6, cw100 under its power budget) and ``cw100_port_use.rst`` (the use of
-each macro port in the workload). ``release.rst`` records release 1.5, release 1.4, release 1.3, release 1.2, release 1.1 (R11, R12, W10, W11), release 1.0 (R8, R9, W4, W5) and its
+each macro port in the workload), ``loader_change.rst`` (N1 to N6, the
+gather loader's change on the released layouts) and ``document_figures.rst``
+(A1 and A2, the figures of the specifications that come from runs of their
+own). ``release.rst`` records release 1.5, release 1.4, release 1.3, release 1.2, release 1.1 (R11, R12, W10, W11), release 1.0 (R8, R9, W4, W5) and its
 rebuild on a replaced machine (R10, W6). ``mutant_proofs.rst`` records the
 proofs tried on the survivors of the mutation run and the model checks that
 prove them (M1 for base, M2 for cw). ``signoff.csv`` is written by the sign-off runs with ``--record`` of each
@@ -634,7 +677,7 @@ with it.
 Changes to the RTL after freeze
 -------------------------------
 
-The base RTL was frozen at run R4. Since then ``rtl/`` changed once, and the
+The base RTL was frozen at run R4. Since then ``rtl/`` changed twice, and the
 revisions' RTL patches changed as listed. Each commit gives its reason.
 
 .. list-table::
@@ -674,6 +717,12 @@ revisions' RTL patches changed as listed. Each commit gives its reason.
      - ``eco/cw100/wrapper_gates.patch``
      - cw100's memory clock gates, for its power budget of 150 mW (runs Q1 to
        Q6)
+   * - 4d09ee1
+     - after 1.5
+     - ``rtl/tfm_gather_load.sv``
+     - an abort discards a gather from its buffered beat 0, and no beat held
+       by an aborted run starts the next volume; made on each revision's
+       release 1.5 database (runs N1 to N6)
 
 Build times
 -----------

@@ -14,19 +14,19 @@ harpy_tfm-base,synth_cells,34700
 harpy_tfm-base,timed_endpoints,32741
 harpy_tfm-base,wire_length_um,2.59475e+06
 harpy_tfm-cw,bench_tile_cycles,16872
-harpy_tfm-cw,cell_area_um2,551722
+harpy_tfm-cw,cell_area_um2,553115
 harpy_tfm-cw,core_area_um2,3.29263e+06
 harpy_tfm-cw,die_area_um2,3.33358e+06
 harpy_tfm-cw,excepted_endpoints,5338
 harpy_tfm-cw,exceptions,10
-harpy_tfm-cw,hold_slack_ns,0.071418
+harpy_tfm-cw,hold_slack_ns,0.086727
 harpy_tfm-cw,max_delays_ns,12.5
 harpy_tfm-cw,period_ns,12.5
-harpy_tfm-cw,power_mw,128.237
-harpy_tfm-cw,setup_slack_ns,0.231978
-harpy_tfm-cw,synth_cells,36137
-harpy_tfm-cw,timed_endpoints,33027
-harpy_tfm-cw,wire_length_um,2.46787e+06
+harpy_tfm-cw,power_mw,128.576
+harpy_tfm-cw,setup_slack_ns,0.238106
+harpy_tfm-cw,synth_cells,35948
+harpy_tfm-cw,timed_endpoints,33023
+harpy_tfm-cw,wire_length_um,2.51211e+06
 harpy_tfm-m1,bench_tile_cycles,16872
 harpy_tfm-m1,cell_area_um2,542978
 harpy_tfm-m1,core_area_um2,3.29263e+06
@@ -42,16 +42,16 @@ harpy_tfm-m1,synth_cells,34934
 harpy_tfm-m1,timed_endpoints,32749
 harpy_tfm-m1,wire_length_um,2.59744e+06
 harpy_tfm_cw100,bench_tile_cycles,16872
-harpy_tfm_cw100,cell_area_um2,585090
+harpy_tfm_cw100,cell_area_um2,590320
 harpy_tfm_cw100,core_area_um2,3.29263e+06
 harpy_tfm_cw100,die_area_um2,3.33358e+06
 harpy_tfm_cw100,excepted_endpoints,5034
 harpy_tfm_cw100,exceptions,10
-harpy_tfm_cw100,hold_slack_ns,0.092449
+harpy_tfm_cw100,hold_slack_ns,0.022483
 harpy_tfm_cw100,max_delays_ns,10
 harpy_tfm_cw100,period_ns,10
-harpy_tfm_cw100,power_mw,135.328
-harpy_tfm_cw100,setup_slack_ns,0.002412
-harpy_tfm_cw100,synth_cells,38957
-harpy_tfm_cw100,timed_endpoints,34605
-harpy_tfm_cw100,wire_length_um,2.5376e+06
+harpy_tfm_cw100,power_mw,136.693
+harpy_tfm_cw100,setup_slack_ns,0.004815
+harpy_tfm_cw100,synth_cells,38932
+harpy_tfm_cw100,timed_endpoints,34601
+harpy_tfm_cw100,wire_length_um,2.66551e+06

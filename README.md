@@ -32,27 +32,30 @@ are on the north edge, scan on the south edge.*
 
 ## Status
 
-Release 1.5 (commit 937530a) signs off base, m1 and cw at 80 MHz and cw100
-at 100 MHz: one `make signoff SIGNOFF_FLAGS=--release` in a clean clone
-ended in `SIGNOFF PASS harpy_tfm-base` (30 passed), `SIGNOFF PASS
-harpy_tfm-m1` (31), `SIGNOFF PASS harpy_tfm-cw` (31) and `SIGNOFF PASS
-harpy_tfm_cw100` (31, its frozen check against the base and its power goal
-included), with every own check passing, exit 0 after 8,585 s
-([record](runs/release.rst)). cw100 now draws 135.3 mW on the workload at
-the typical corner, under its budget of 150 mW, against 166.9 mW in release
-1.4: each port of the nine macros takes its clock through a gate that opens
-only in the cycles that need an edge ([specification](doc/specification.rst),
-Speed grade cw100, Power; [record](runs/cw100_power.rst)). Its final DEF and
-GDS are those of run Q6, and base, m1 and cw are byte for byte as in release
-1.4.
+The gather loader's change (commit 4d09ee1; interface specification,
+Abort) is in the RTL of every revision: an abort now discards a gather from
+its beat 0 in the input buffer on, and no beat that an aborted run took or
+held starts the next volume. It is laid out on release 1.5's routed
+databases, which `make` rebuilds from the release's commit 937530a
+([specification](doc/specification.rst), Layout of a change after a
+release; [record](runs/loader_change.rst)). In run N6 cw and cw100 were
+signed off again with the change: `SIGNOFF PASS harpy_tfm-cw` (30 passed)
+and `SIGNOFF PASS harpy_tfm_cw100` (30 passed, its power goal of 150 mW
+and its frozen check included), both recorded, with every own check
+passing. **Base and m1 are not signed off with the change**: in the base,
+the route after the change stage's fill left 34 shorts in the mouth of the
+channel above the delay table, and moving the change's own cells out of
+them left 32, so the stage stopped; m1 is made in metal on the base's
+changed database and was not built. Their last sign-off is release 1.5's,
+of the RTL before the change. No release was built with the change.
 
 ## Targets and results
 
 | target | specification | base | m1 | cw | cw100 |
 |---|---|---|---|---|---|
-| core clock, setup at ss / tt / ff, func | 12.5 ns (cw100: 10 ns), 375 ps uncertainty, 5% OCV | +0.090 / +2.752 / +3.725 ns | +0.090 / +2.752 / +3.725 ns | +0.232 / +2.804 / +3.723 ns | +0.002 / +2.174 / +2.918 ns |
-| setup at ss, shift | 40 ns | +0.129 ns | +0.128 ns | +2.240 ns | +0.329 ns |
-| hold at ss / tt / ff | 0 or more, 50 ps uncertainty | +0.407 / +0.140 / +0.062 ns | +0.405 / +0.140 / +0.062 ns | +0.365 / +0.155 / +0.071 ns | +0.398 / +0.187 / +0.092 ns |
+| core clock, setup at ss / tt / ff, func | 12.5 ns (cw100: 10 ns), 375 ps uncertainty, 5% OCV | +0.090 / +2.752 / +3.725 ns | +0.090 / +2.752 / +3.725 ns | +0.238 / +2.799 / +3.720 ns | +0.005 / +2.158 / +2.909 ns |
+| setup at ss, shift | 40 ns | +0.129 ns | +0.128 ns | +2.236 ns | +0.278 ns |
+| hold at ss / tt / ff | 0 or more, 50 ps uncertainty | +0.407 / +0.140 / +0.062 ns | +0.405 / +0.140 / +0.062 ns | +0.365 / +0.184 / +0.087 ns | +0.276 / +0.094 / +0.022 ns |
 | tile period | at most 17,065 cycles | 16,872 cycles | 16,872 cycles | 16,872 cycles | 16,872 cycles, 168.7 us |
 | size | about 36,000 cells | 34,700 after scan | the base's and 34 spare cells | 36,137 after scan | 38,957 after scan |
 | starting utilization | base 44.5% within 0.2 points, the others at most 48% | 44.40% | the base's | 45.65% | 47.996% |
@@ -62,29 +65,43 @@ GDS are those of run Q6, and base, m1 and cw are byte for byte as in release
 | equivalence | each netlist equal to its RTL | pass | pass | pass | pass |
 | global routing | no overflow before detailed routing | **not met**: 20,386 tracks | the base's routes | **not met**: 9,466 tracks | **not met**: 7,543 tracks |
 | electrical, antennas | slew 0.5 ns, capacitance, fanout; no antenna violation | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
-| clock tree | propagated, near-mean arrival at port registers | mean 4.96 ns at ss, slew 138 ps | as base | 4.91 ns, 143 ps | 5.07 ns, 105 ps |
+| clock tree | propagated, near-mean arrival at port registers | mean 4.96 ns at ss, slew 138 ps | as base | mean 4.93 ns at ss, port skew 0.10 ns | mean 5.10 ns at ss, port skew 0.49 ns (limit 0.5) |
 | static IR drop | 3% per rail | 0.042% (estimate) | 0.042% | 0.042% | 0.035% (5 mW a macro) |
-| power on the workload | cw100: at most 150 mW | 130.8 mW (estimate) | 130.8 mW | 128.2 mW | 135.3 mW (F8: 166.9 mW) |
+| power on the workload | cw100: at most 150 mW | 130.8 mW (estimate) | 130.8 mW | 128.6 mW | 136.7 mW (release 1.5: 135.3 mW) |
 | coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 98.4%, 96.3%; 28, 19 | 98.4%, 96.3%; 28, 19 | 98.6%, 96.7%; 28, 18 | 98.7%, 96.7%; 27, 19 |
 | DRC, LVS | clean | clean | clean | clean | clean |
-| routed cells | | 53,330 cells, 542,978 um2 | the base's | 54,247 cells, 551,722 um2 | 61,803 cells, 585,090 um2 |
-| verdict | `SIGNOFF PASS` | PASS (K12; releases 1.3 to 1.5) | PASS (E3; releases 1.3 to 1.5) | PASS (V9; releases 1.3 to 1.5) | PASS (Q6; release 1.5) |
+| routed cells | | 53,330 cells, 542,978 um2 | the base's | 54,508 cells, 553,115 um2 | 62,331 cells, 590,320 um2 |
+| verdict | `SIGNOFF PASS` | PASS (K12; releases 1.3 to 1.5), before the loader's change; with it **not signed off** (N6) | PASS (E3; releases 1.3 to 1.5), before the change; with it **not built** | PASS (N6, with the change) | PASS (N6, with the change) |
 
-Figures are the sign-off command's, from the runs in the last row (K12, E3
-and V9 were repeated byte for byte by releases 1.3 to 1.5, Q6 by release
-1.5). Paths through the SRAMs, their power and the IR drop rest on
-typical-only SRAM views and are estimates.
+Figures are the sign-off command's, from the runs in the last row: base and
+m1 as released (K12 and E3, repeated byte for byte by releases 1.3 to 1.5),
+cw and cw100 from run N6 with the loader's change. The rows of size,
+starting utilization, spare cells and scan are those of the released
+netlists, which the change keeps; it replaces the loader's logic after the
+floorplan (cw: 691 cells by 692 before the routed repair, cw100: 898 by
+1,459, with the buffers of its nets). Paths through the SRAMs, their power
+and the IR drop rest on typical-only SRAM views and are estimates.
 
 ## Open items
 
-- cw100: placed timing is -1.759 ns before the clock tree (18% of the
-  period, run Q6; -1.741 ns in F8), against the aim of about 5%; the repairs
-  after the tree close it, with 0.002 ns of setup to spare at ss. Its weight
-  unit takes 19 cycles a voxel, three of them held, because cw's testbench,
-  locked as released, times an ABORT at the end of a run in fabric cycles
-  and fails with 15 (review H2). Its core_clk chains hold 599 and 600 flops
-  and its starting utilization is 47.996%, 39 um2 under 48%, so no further
-  change that adds cells or core flops fits.
+- Base and m1 are not signed off with the gather loader's change (run N6):
+  the base's change stage left 32 router violations in the mouth of the
+  channel above the delay table after placing the fill again, and its own
+  placement check failed on that path (`DPL-0033`, tie cell padding left at
+  1 um). The fill placed after the change's repair is the likely cause
+  ([record](runs/loader_change.rst)); a trial that swapped the decap cells in
+  the violation windows for fill cells was run by hand on the stage's saved
+  database only.
+- cw100: 0.005 ns of setup at ss, 0.022 ns of hold at ff and a port skew of
+  0.491 ns against 0.5 ns (run N6): the change clocks the loader's
+  `entry_1[96]` from the nearest root-clocked leaf, 0.49 ns early. Placed
+  timing of the released layout is -1.759 ns before the clock tree (18% of
+  the period, run Q6), against the aim of about 5%. Its weight unit takes 19
+  cycles a voxel, three of them held, because cw's testbench, locked as
+  released, times an ABORT at the end of a run in fabric cycles and fails
+  with 15 (review H2). Its core_clk chains hold 599 and 600 flops and its
+  released starting utilization is 47.996%, 39 um2 under 48%; the change
+  added 5,230 um2 of routed cells after the floorplan.
 - cw100's power rests on the typical-only SRAM views and on the workload's
   select shares: a stream that selected the tables and partial sums in every
   cycle would draw about 150 mW (review P3). The macros' open rows were read
@@ -124,7 +141,11 @@ typical-only SRAM views and are estimates.
   checks, left so as not to lay the released revisions out again; the
   Verilator build of the port-use runner repeats the throughput check's, and
   the memory clocks bench ties the top level's ports as the four-state reset
-  check and the scan shift simulation do.
+  check and the scan shift simulation do. The change stage repeats the fill
+  placement and the closing checks of the ECO stage and the session setup of
+  the metal change, the accuracy grid repeats the reference model's
+  evaluation in vector form, and the datapath unit test's abort cases repeat
+  their checks of an idle loader.
 
 ## Building and testing
 
@@ -142,8 +163,10 @@ an empty home folder, `.ci/run` passed all 42 steps in 1,563 s; the longest
 are cw100's unit tests (775 s, with the memory clock gate test) and the
 function checks of cw and cw100 (586 and 561 s).
 
-`make signoff` rebuilds every stage of the four revisions to GDS (base, m1
-on the base's routed database, cw, cw100), runs the whole sign-off of each
+`make signoff` rebuilds every stage of the four revisions to GDS (base, cw
+and cw100 from release 1.5's routed databases, which it first builds from
+that release's commit in `build/released`, with the gather loader's change
+made on them; m1 on the base's routed database), runs the whole sign-off of each
 (`signoff/harpy_tfm.toml`, `harpy_tfm_m1.toml`, `harpy_tfm_cw.toml`,
 `harpy_tfm_cw100.toml`, one at a time) and then each revision's own checks
 (`make own-checks`: the four-state reset check, the floorplan and routed
@@ -159,9 +182,10 @@ again only when the content of one of its inputs changes; `make synth`,
 `REVISION=`. Only the sign-off command's `SIGNOFF PASS` signs a revision off.
 
 A revision other than the base is built from a copy of `rtl/`, `tb/`,
-`tests/` and `design.json` with its patches applied (`flow/revision_source.py`);
-cw and cw100 start their layouts from the base's saved power-grid database,
-and m1 from the base's routed one. The constraints take the core period and
+`tests/` and `design.json` with its patches applied (`flow/revision_source.py`).
+`FROM_RTL=1` lays a revision out from its netlist instead, as the checks of
+every landing do: cw and cw100 then start from the base's saved power-grid
+database. m1 always starts from the base's routed one. The constraints take the core period and
 the port budgets of each speed grade from `constraints/grades.tcl`.
 
 The project needs the machine's `signoff` command, which is its sign-off,
