@@ -427,11 +427,9 @@ detailed_route {*}$::eco_route_args
 global_connect
 cell_area "change filled"
 
-# In the base the route after the fill left 34 shorts in the mouth of the channel above the delay
-# table, among the change's new cells and buffers, where the released route had closed only
-# narrowly; a further call from its wires left as many. So the change's own cells within 10 um of a
-# violation are moved out of those windows, which are closed to placement while they move, and their
-# nets are routed again; every released cell stays.
+# Where the route after the fill leaves violations, the change's own cells within 10 um of each are
+# moved out of those windows, which are closed to placement while they move, and their nets are
+# routed again; every released cell stays.
 proc violation_windows {file margin} {
   set channel [open $file]
   set text [read $channel]
@@ -506,7 +504,9 @@ for {set round 1} {$round <= 2 && $markers > 0} {incr round} {
   set markers [router_markers $out_dir/eco/drc.rpt]
 }
 if {$round > 1} {
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
   check_placement
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   extract_parasitics -for_timing -ext_model_file $::eco_rules
   timing_summary eco "change moved"
 }

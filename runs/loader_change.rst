@@ -175,6 +175,13 @@ again caught only by the extra bench ``tb_memory_clocks``, so that the
 locked bench alone catches 27 of 30. cw keeps its survivors 17, 20, 99 and
 110.
 
+Final DEF and GDS (SHA-256)::
+
+  92827ce139d451c71363dc62500630ed4a64e94815ad094dabd47cdefbd180b6  build/harpy_tfm/cw/final/harpy_tfm.def
+  548cb9099625581183845b32e526ba78072c93d0d8980bbfe567f93a7dc2a6d6  build/harpy_tfm/cw/final/harpy_tfm.gds
+  763912e038c3de9ba8271d42673021f7535764809be0f38501f6b7b14712e9d4  build/harpy_tfm/cw100/final/harpy_tfm.def
+  96df9e11feeda537f1c174a28d25882656ffe6805aed85ef16d5d9e0318a0950  build/harpy_tfm/cw100/final/harpy_tfm.gds
+
 Own checks: cw's (``make -k own-checks REVISION=cw``) all passed, among
 them the floorplan and routed checks (92 passed each), the scan shift of the
 routed netlist (0 wrong, broken copies failing), its proof against the RTL
@@ -199,13 +206,15 @@ nets. Moving the 76 cells of the change that stood within 10 um of them
 out of those windows left 1,050 violations after the next route, and a
 second round (147 cells) left 32; the stage then stopped on a padding check
 of the tie cells that it had not restored for its own check (``DPL-0033``),
-a fault of this path that the cw and cw100 runs never reached. The base's
+a fault of this path that the cw and cw100 runs never reached (the check
+now clears the padding first), and would have stopped on the 32 violations
+otherwise. The base's
 change therefore has no routed database, and m1, made on it, was not built.
 
-The fill after the repair is the likely cause: in the route stage the decap
-and fill cells go in before detailed routing, since decap cells placed
-after it can break spacing to the wires, and the change stage places them
-again after its repair. The next step is to put fill cells without decap
-where the route after the fill leaves violations, or to place the fill
-before the change's own route, both tried first on the database that the
-stage saves after its repair.
+By hand, on the database that the stage saves after its repair (before the
+fill), the router's check found 36 violations in the same windows
+(``drt::check_drc``), so the repair's own routes left them and the fill did
+not make them. Swapping the decap cells within 10 um of each violation (80
+cells) for fill cells and routing again also left 36. The next step is to
+keep the change's cells and buffers out of that channel mouth from their
+first placement on, since moving them afterwards made the route worse.

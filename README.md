@@ -23,7 +23,7 @@ Four revisions share one outline and every pin:
 ![Routed base revision, run K12](doc/images/route_base_small.png)
 
 *Routed base revision (run K12, [full size](doc/images/route_base.png);
-cw, run V9, [here](doc/images/route_cw.png); cw100, run Q6,
+cw, run N6, [here](doc/images/route_cw.png); cw100, run N6,
 [here](doc/images/route_cw100.png)), drawn by `flow/picture.tcl`: six gather
 banks in two rows, the delay table, transmit table and partial sums along the
 spine, the logic in the west column and the two spine channels. Gathers enter
@@ -43,9 +43,10 @@ signed off again with the change: `SIGNOFF PASS harpy_tfm-cw` (30 passed)
 and `SIGNOFF PASS harpy_tfm_cw100` (30 passed, its power goal of 150 mW
 and its frozen check included), both recorded, with every own check
 passing. **Base and m1 are not signed off with the change**: in the base,
-the route after the change stage's fill left 34 shorts in the mouth of the
-channel above the delay table, and moving the change's own cells out of
-them left 32, so the stage stopped; m1 is made in metal on the base's
+the change stage's routed repair left 36 violations in the mouth of the
+channel above the delay table, which the route after the fill and two
+rounds of moving the change's own cells out of them did not clear (32
+left), so the stage stopped; m1 is made in metal on the base's
 changed database and was not built. Their last sign-off is release 1.5's,
 of the RTL before the change. No release was built with the change.
 
@@ -85,13 +86,14 @@ and the IR drop rest on typical-only SRAM views and are estimates.
 ## Open items
 
 - Base and m1 are not signed off with the gather loader's change (run N6):
-  the base's change stage left 32 router violations in the mouth of the
-  channel above the delay table after placing the fill again, and its own
-  placement check failed on that path (`DPL-0033`, tie cell padding left at
-  1 um). The fill placed after the change's repair is the likely cause
-  ([record](runs/loader_change.rst)); a trial that swapped the decap cells in
-  the violation windows for fill cells was run by hand on the stage's saved
-  database only.
+  the base's change stage ended with 32 router violations in the mouth of
+  the channel above the delay table, and its own placement check failed on
+  that path (`DPL-0033`, tie cell padding left at
+  1 um). The database saved after the change's routed repair already held
+  36 violations there, and neither moving the change's cells out of them nor
+  swapping the decap cells beside them for fill cells (by hand on that
+  database) cleared them ([record](runs/loader_change.rst)). The change's
+  cells must be kept out of that channel mouth from their first placement.
 - cw100: 0.005 ns of setup at ss, 0.022 ns of hold at ff and a port skew of
   0.491 ns against 0.5 ns (run N6): the change clocks the loader's
   `entry_1[96]` from the nearest root-clocked leaf, 0.49 ns early. Placed
