@@ -94,6 +94,12 @@ and the IR drop rest on typical-only SRAM views and are estimates.
   swapping the decap cells beside them for fill cells (by hand on that
   database) cleared them ([record](runs/loader_change.rst)). The change's
   cells must be kept out of that channel mouth from their first placement.
+- The base laid out from the changed RTL's netlist, as the checks of every
+  landing lay it out, starts at 44.27% utilization, 0.03 points under the
+  window of 44.5% within 0.2 points: the new synthesis has 407,032 um2 of
+  cells after scan against the 409,169 um2 that set the frozen outline. Its
+  floorplan check and that check's test fail in `make ci`. The base made on
+  release 1.5's database keeps that release's 44.40%.
 - cw100: 0.005 ns of setup at ss, 0.022 ns of hold at ff and a port skew of
   0.491 ns against 0.5 ns (run N6): the change clocks the loader's
   `entry_1[96]` from the nearest root-clocked leaf, 0.49 ns early. Placed
@@ -159,11 +165,13 @@ and scan checks, the proofs of the placed netlists, the scan shift
 simulations, the four-state reset checks, the early sign-off on each placed
 layout, the saturated-count runs of m1, cw and cw100, and cw100's run with the
 clocks' phase drifting, its use of the macro ports in the workload and its
-memory clocks around a reset. It routes no revision. In a clean clone of
-commit 6a4edb2 (release 1.5 recorded), alone on this machine's 15 cores with
-an empty home folder, `.ci/run` passed all 42 steps in 1,563 s; the longest
-are cw100's unit tests (775 s, with the memory clock gate test) and the
-function checks of cw and cw100 (586 and 561 s).
+memory clocks around a reset. It routes no revision, and lays the RTL out
+from its netlist (`FROM_RTL=1`). In a clean clone of commit f75e772 with an
+empty home folder, `.ci/run` ran its 42 steps in 2,283 s, beside two layout
+runs for part of that time: 40 passed and **2 failed**, the base's
+floorplan and scan check and that check's own test on the placed layout,
+both on the starting utilization of the base laid out from its changed
+netlist (44.27% against 44.5% within 0.2 points; open items).
 
 `make signoff` rebuilds every stage of the four revisions to GDS (base, cw
 and cw100 from release 1.5's routed databases, which it first builds from
