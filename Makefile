@@ -147,8 +147,13 @@ gds: $(BUILD)/final/$(DESIGN).gds
 layout: $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/final.png
 
 check-floorplan: $(FLOORPLAN_BUILD)/place/$(DESIGN).odb
-	$(PYTHON) flow/check_floorplan.py --build $(BUILD) --settings flow/settings.tcl --revision $(REVISION) \
+	$(PYTHON) flow/check_floorplan.py --build $(FLOORPLAN_BUILD) --settings flow/settings.tcl --revision $(REVISION) \
 	  --macro-stage $(MACRO_STAGE)
+
+# the floorplan check fails on bad copies of the placed layout that it reads
+.PHONY: test-check-floorplan
+test-check-floorplan: $(FLOORPLAN_BUILD)/place/$(DESIGN).odb
+	FLOW_BUILD=$(FLOORPLAN_BUILD) $(PYTHON) -m unittest -v tests.test_check_floorplan
 
 $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).def: $(BUILD)/final/$(DESIGN).odb
 	@test -s $@
@@ -182,10 +187,11 @@ $(RELEASED_ROOT)/Makefile:
 $(RELEASED_ROOT)/build/$(DESIGN)/%/final/$(DESIGN).odb: $(RELEASED_ROOT)/Makefile FORCE
 	$(MAKE) --no-print-directory -C $(RELEASED_ROOT) layout REVISION=$*
 
+# their placements alone, which the floorplan checks read
 $(RELEASED_ROOT)/build/$(DESIGN)/%/place/$(DESIGN).odb $(RELEASED_ROOT)/build/$(DESIGN)/%/scan/chains.tsv \
   $(RELEASED_ROOT)/build/$(DESIGN)/%/place/$(DESIGN).v $(RELEASED_ROOT)/build/$(DESIGN)/%/pdn/$(DESIGN).odb: \
-  $(RELEASED_ROOT)/build/$(DESIGN)/%/final/$(DESIGN).odb
-	@test -s $@
+  $(RELEASED_ROOT)/Makefile FORCE
+	$(MAKE) --no-print-directory -C $(RELEASED_ROOT) build/$(DESIGN)/$*/place/$(DESIGN).odb REVISION=$*
 
 ifeq ($(REVISION),m1)
 # the base's routed database, built or found up to date by the base's own rules

@@ -19,7 +19,9 @@ CW100_PLACED = "build/harpy_tfm/cw100/place/harpy_tfm.def"
 # command, and four for the Verilator builds of the datapath, control and throughput tests.
 THREADS = 15
 LAYOUT_THREADS = "THREADS=4"
-# the placement checks lay out the RTL as it stands, not the change on the released layouts
+# The placement checks of cw, cw100 and the base's early run lay out the RTL as it stands, not the
+# change on the released layouts. The base's floorplan check reads the floorplan that its change is
+# made on, release 1.5's placement.
 FROM_RTL = "FROM_RTL=1"
 
 BASE_PLACE = "synthesis and placement"
@@ -29,6 +31,7 @@ M1_SYNTH = "m1: patched sources and synthesis"
 CW100_SYNTH = "cw100: patched sources and synthesis"
 CW100_PLACE = "cw100: patched sources, synthesis and placement"
 BASE_XCHECK = "four-state reset check"
+BASE_FLOORPLAN = "floorplan and scan check of release 1.5's placement, which the base's change keeps"
 
 # Steps of one lane run in order, and a step also waits for the steps that it names. A step holds
 # the build folders that it writes, and two steps that hold one folder never run together. The
@@ -74,7 +77,8 @@ STEPS = [
 
     # base revision
     ("base", BASE_PLACE, 4, ["base"], [], ["make", "synth", "place", LAYOUT_THREADS, FROM_RTL]),
-    ("base", "floorplan and scan check", 1, ["base"], [], ["make", "check-floorplan", LAYOUT_THREADS, FROM_RTL]),
+    # that release's own make places it at its eight threads
+    ("released", BASE_FLOORPLAN, 8, ["released"], [], ["make", "check-floorplan"]),
     ("base", "equivalence of the placed netlist", 4, ["base"], [], ["make", "prove-place", LAYOUT_THREADS, FROM_RTL]),
     ("base", "scan shift simulation", 1, ["base"], [], ["make", "scan-sim", LAYOUT_THREADS, FROM_RTL]),
     ("base", BASE_XCHECK, 1, ["base"], [], ["make", "xcheck"]),
@@ -102,8 +106,7 @@ STEPS = [
      ["signoff", "run", CW100_CONFIG, "-j", "3", "--early", CW100_PLACED, "--out", "build/signoff/ci-early-cw100"]),
     ("base layout", "early sign-off on the placed layout", 3, [], [BASE_XCHECK],
      ["signoff", "run", CONFIG, "-j", "3", "--early", BASE_PLACED, "--out", "build/signoff/ci-early"]),
-    ("base layout", "floorplan check fails on bad layouts", 1, [], [],
-     [PYTHON, "-m", "unittest", "-v", "tests.test_check_floorplan"]),
+    ("released", "floorplan check fails on bad layouts", 1, ["released"], [], ["make", "test-check-floorplan"]),
 
     # model and unit tests
     ("units", "model self-test", 1, [], [], [PYTHON, "tests/model/test_model.py"]),
