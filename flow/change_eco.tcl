@@ -240,19 +240,34 @@ foreach entry $change_registers {
   }
 }
 
-# a register that the new netlist clocks from another source takes the clock net of the nearest
-# register that the released database clocks from that source
+# A register that the new netlist clocks from another source takes the clock net of the nearest
+# register that the released database clocks from that source and whose clock arrives within
+# 0.25 ns (half the sign-off's port skew limit) of the register's released arrival at ss; where none
+# does, that of the one nearest in arrival. In the base the nearest of all was 0.69 ns early, and
+# the sign-off's port skew failed on it (record of the loader's change, N8).
 set sources [dict create]
 set reclocked {}
+set arrivals_ready 0
+proc clock_arrival {inst} {
+  set pin [sta::find_pin "[$inst getName]/CLK"]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "no clock pin on [$inst getName] for timing"
+  }
+  return [get_property $pin arrival_max_rise]
+}
 foreach entry $change_clocks {
   lassign $entry name source
   set inst [dict get $registers $name]
   set iterm [$inst findITerm CLK]
   set net [$iterm getNet]
   if {[clock_source $net] eq $source} continue
+  if {!$arrivals_ready} {
+    extract_parasitics -for_timing -ext_model_file [dict get $rcx_rules ss]
+    set arrivals_ready 1
+  }
+  set released_arrival [clock_arrival $inst]
   lassign [$inst getLocation] x y
-  set best NULL
-  set best_distance inf
+  set candidates {}
   foreach other [$block getInsts] {
     if {$other eq $inst || ![[$other getMaster] isSequential]} continue
     set other_iterm [$other findITerm CLK]
@@ -263,20 +278,28 @@ foreach entry $change_clocks {
     }
     if {[dict get $sources [$other_net getName]] ne $source} continue
     lassign [$other getLocation] other_x other_y
-    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best $other_net
-    }
+    lappend candidates [list [expr {abs($other_x - $x) + abs($other_y - $y)}] $other $other_net]
   }
-  if {$best eq "NULL"} {
+  if {[llength $candidates] == 0} {
     error "no register of the released database is clocked from $source, which $name needs"
+  }
+  set best NULL
+  set best_gap inf
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    lassign $candidate distance other other_net
+    set gap [expr {abs([clock_arrival $other] - $released_arrival)}]
+    if {$gap < $best_gap} {
+      set best_gap $gap
+      set best $other_net
+      set arrival [clock_arrival $other]
+    }
+    if {$gap <= 0.25} break
   }
   $iterm disconnect
   $iterm connect $best
   dict set touched [$net getName] 1
   dict set touched [$best getName] 1
-  lappend reclocked "$name from [$best getName]"
+  lappend reclocked "$name from [$best getName] (arrival [format %.3f $released_arrival] ns released, [format %.3f $arrival] ns there)"
 }
 
 # nets that the old logic alone drove or read are removed; one left without a driver is an error
@@ -336,7 +359,18 @@ foreach inst $new_cells {
     error "new cell [$inst getName] joins no placed cell"
   }
 }
+# In the base the loader's control registers stand in the mouth of the channel above the delay table,
+# where the west column meets it. New cells put at the middle of their pins and legalized crowd there:
+# the first route left 1,099 router violations, 114 of them in one 13 um square (record of the
+# loader's change, runs N6 and N7). There the global placer spreads the new cells from those places,
+# with every released cell held, at a target density of 0.3 and with room made for routes.
+set spread [dict create base {-incremental -density 0.3 -routability_driven}]
+set revision [file tail [file normalize $out_dir]]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+if {[dict exists $spread $revision]} {
+  puts "change: new cells spread by global_placement [dict get $spread $revision]"
+  global_placement {*}[dict get $spread $revision]
+}
 detailed_placement
 
 # The new logic comes from the netlist unbuffered, with nets of up to a hundred loads, so its nets
