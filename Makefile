@@ -93,7 +93,7 @@ STAGES := cones eco final
 SCRIPT_cones := flow/change_cones.tcl
 SCRIPT_eco := flow/change_eco.tcl
 INPUTS_cones := flow/settings.tcl flow/fan_in.tcl flow/change_cones.tcl $(NETLIST) $(SRAM_LIBS)
-INPUTS_eco := flow/settings.tcl flow/corners.tcl flow/fan_in.tcl flow/change_eco.tcl $(BUILD)/cones/$(DESIGN).odb \
+INPUTS_eco := flow/settings.tcl flow/corners.tcl flow/fan_in.tcl flow/change_eco.tcl flow/clock_arrivals.tcl $(BUILD)/cones/$(DESIGN).odb \
   $(RELEASED_BUILD)/final/$(DESIGN).odb $(SDC) constraints/common.tcl constraints/grades.tcl $(SRAM_LIBS) $(HOOKS)
 # the floorplan, the chains and the spare plan are those of the released layout
 FLOORPLAN_BUILD := $(RELEASED_BUILD)

@@ -8,6 +8,7 @@ source [file join [file dirname [info script]] fan_in.tcl]
 # where they are; the new cells are placed in the room that the old ones and the fill leave, their
 # nets are routed, and the routed repair of the ECO stage follows.
 set released $::env(FLOW_RELEASED)
+set flow_dir [file dirname [file normalize [info script]]]
 set unit $::env(FLOW_CHANGE_UNIT)
 read_db $released/final/$design.odb
 file mkdir $out_dir/lef
@@ -247,13 +248,28 @@ foreach entry $change_registers {
 # the sign-off's port skew failed on it (record of the loader's change, N8).
 set sources [dict create]
 set reclocked {}
-set arrivals_ready 0
+set arrivals {}
 proc clock_arrival {inst} {
-  set pin [sta::find_pin "[$inst getName]/CLK"]
-  if {$pin eq "NULL" || $pin eq ""} {
-    error "no clock pin on [$inst getName] for timing"
+  global arrivals
+  if {[dict size $arrivals] == 0} {
+    set file $::out_dir/eco/arrivals.tsv
+    file delete -force $file
+    if {[catch {exec env FLOW_ARRIVALS=$file [info nameofexecutable] -no_init -no_splash -exit \
+        [file join $::flow_dir clock_arrivals.tcl] < /dev/null > $::out_dir/eco/arrivals.log 2>@1} message]} {
+      puts [exec tail -20 $::out_dir/eco/arrivals.log]
+      error "the session of the released clock arrivals failed: $message"
+    }
+    set channel [open $file]
+    foreach line [split [string trim [read $channel]] \n] {
+      lassign [split $line \t] name arrival
+      dict set arrivals $name $arrival
+    }
+    close $channel
   }
-  return [get_property $pin arrival_max_rise]
+  if {![dict exists $arrivals [$inst getName]]} {
+    error "no released clock arrival for [$inst getName]"
+  }
+  return [dict get $arrivals [$inst getName]]
 }
 foreach entry $change_clocks {
   lassign $entry name source
@@ -261,10 +277,6 @@ foreach entry $change_clocks {
   set iterm [$inst findITerm CLK]
   set net [$iterm getNet]
   if {[clock_source $net] eq $source} continue
-  if {!$arrivals_ready} {
-    extract_parasitics -for_timing -ext_model_file [dict get $rcx_rules ss]
-    set arrivals_ready 1
-  }
   set released_arrival [clock_arrival $inst]
   lassign [$inst getLocation] x y
   set candidates {}
