@@ -34,8 +34,8 @@ Since release 1.5 every revision carries the gather loader's change
 (interface specification, Abort), made on its release 1.5 routed database
 (specification, Layout of a change after a release). Outline, pins, pin
 order, macros, grid, scan chains and clock trees are as released, but for
-one register of the loader moved to a leaf of the ungated ``core_clk`` tree,
-and ``ID`` reads as before, since no register or port changed. Figures below
+one register of the loader moved to a leaf of the ungated ``core_clk`` tree
+whose arrival lies within 0.25 ns of its released one, and ``ID`` reads as before, since no register or port changed. Figures below
 that name an earlier run describe the released layouts; the changed layouts'
 timing and power are in the run record of the change.
 

@@ -735,8 +735,11 @@ own, and the logic in front of the unit's registers is taken from the new
 netlist: every combinational cell in the fan-in of their data and enable
 pins, back to registers, ports and macro outputs. The released cells that
 served only those registers are removed, the new ones are placed in the room
-that these and the fill leave, their nets are routed, and the ECO stage's
-routed repair follows. The registers, scan chains, clock and reset trees,
+that these and the fill leave (in the base spread by the global placer, every
+released cell held), their nets are routed, and the ECO stage's routed repair
+follows. A register that the new netlist clocks from another source takes
+the leaf of the nearest register so clocked whose arrival lies within 0.25 ns
+of its own released arrival. The registers, scan chains, clock and reset trees,
 spare cells and every other cell stay where they are. Revision ``m1`` keeps
 its change in metal, on the changed base.
 

@@ -619,6 +619,46 @@ capacity, summed over all gcell edges). Area is the standard-cell area.
      - 0 (cw, cw100)
      - 553,115 cw, 590,320 cw100; 128.58 and 136.69 mW
      - loader_change
+   * - N7a to N7f
+     - the base's change stage to its first route: a placement box, then the global placer spreading the new cells (density 0.6 to 0.3)
+     - first detailed route
+     - -0.484 to +0.035 (flow, at route)
+     -
+     -
+     - 1,297 (N6) to none left by the change
+     - 1,168, 783, 938; stopped at 9 and 11; 0 at density 0.3
+     -
+     - loader_change
+   * - N8
+     - the base's change with the new cells spread at density 0.3; a reclocked register keeps its clock arrival
+     - whole sign-off: FAIL clocks (port skew 0.686 ns), then FAIL clocks (clock slew 154.99 ps at tt), then PASS twice; the last, on the committed stage, recorded (30 passed) with every own check
+     - +0.117 func, +0.113 shift (sign-off)
+     - 0
+     - +0.046 (sign-off, ff)
+     - as released
+     - 0
+     - 542,983 routed (53,295 cells), 130.75 mW
+     - loader_change
+   * - N9
+     - m1 in metal on N8's base; a trial that released held nets round slow nets of the change
+     - whole sign-off PASS (30 passed), recorded, every own check; the trial stopped on ``DRT-0073`` after 2,133 violations
+     - +0.117 func, +0.113 shift (sign-off)
+     - 0
+     - +0.046 (sign-off, ff)
+     - the base's routes
+     - 0
+     - the base's, 130.76 mW
+     - loader_change
+   * - N10
+     - cw and cw100 with the final change stage
+     - cw: DEF and GDS equal N6's; cw100: new leaf for ``entry_1[96]``, whole sign-off PASS (30 passed), recorded, every own check
+     - +0.110 func, +0.293 shift, cw100 (sign-off)
+     - 0
+     - +0.032 cw100 (sign-off, ff)
+     - as released
+     - 0
+     - 590,232 cw100 (62,308 cells), 136.72 mW
+     - loader_change
    * - A1, A2
      - the ray arithmetic against a Fermat solution on a grid; drain start to first beat in the workload
      - model, RTL simulation
@@ -664,7 +704,7 @@ overflow is counted with the route stage's layer adjustments),
 ``cw_interrupt.rst`` (V1 to V9, revision ``cw`` with the gather-error
 interrupt), ``cw100.rst`` (F1 to F8, revision cw at a 10 ns core period), ``cw100_power.rst`` (the power
 breakdown of F8, Q1 to Q6, cw100 under its power budget) and ``cw100_port_use.rst`` (the use of
-each macro port in the workload), ``loader_change.rst`` (N1 to N6, the
+each macro port in the workload), ``loader_change.rst`` (N1 to N10, the
 gather loader's change on the released layouts) and ``document_figures.rst``
 (A1 and A2, the figures of the specifications that come from runs of their
 own). ``release.rst`` records release 1.5, release 1.4, release 1.3, release 1.2, release 1.1 (R11, R12, W10, W11), release 1.0 (R8, R9, W4, W5) and its
@@ -722,7 +762,7 @@ revisions' RTL patches changed as listed. Each commit gives its reason.
      - ``rtl/tfm_gather_load.sv``
      - an abort discards a gather from its buffered beat 0, and no beat held
        by an aborted run starts the next volume; made on each revision's
-       release 1.5 database (runs N1 to N6)
+       release 1.5 database (runs N1 to N10)
 
 Build times
 -----------

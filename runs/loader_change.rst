@@ -1,4 +1,4 @@
-The gather loader's change on the released layouts (runs N1 to N6)
+The gather loader's change on the released layouts (runs N1 to N9)
 ===================================================================
 
 The gather loader took beats that an aborted run had taken or held as the
@@ -218,3 +218,231 @@ not make them. Swapping the decap cells within 10 um of each violation (80
 cells) for fill cells and routing again also left 36. The next step is to
 keep the change's cells and buffers out of that channel mouth from their
 first placement on, since moving them afterwards made the route worse.
+
+Run N7: the base's change stage up to its first route
+------------------------------------------------------
+
+Trials of the base's change stage on copies of its script outside the
+repository, at four threads, each stopped after the stage's first detailed
+route (five rounds of the router), save the first (eight threads, the
+committed stage with a placement box, stopped after its first route). The
+first route of N6 had left 1,099 violations, reported by the router as more
+nets than tracks at the delay table's northwest corner (114 in 531 to 544 um
+by 966 to 978 um, the rest within 60 um east and north of it). The loader's
+control registers (beat, fill and bank address counters, state) stand there,
+in the mouth of the channel above the delay table, and the new logic put at
+the middle of its pins and legalized crowded round them: cell density in
+the 20 um bins at 500 to 540 um by 940 to 980 um rose from 52% and 76% to
+66% and 86%, and the stage's repair before routing found 421 slew
+violations and added 300 buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - new cells placed (with buffers)
+     - global-route overflow left by the change
+     - first route
+   * - N6 as run: middle of the pins, legalized
+     - 1,173
+     - 1,297 tracks
+     - 1,099 violations
+   * - N7a: new cells kept out of 490 to 610 um by 930 to 1,019.6 um
+     - 1,239
+     - not read
+     - 1,168 violations: the cells piled on the box's east edge (69 at 612
+       to 626 um) and the table's corner kept 85
+   * - N7b: global placement from those places, released cells held,
+       density 0.6
+     - 887 (124 buffers)
+     - 619 tracks
+     - 783 violations; setup -0.484 ns
+   * - N7c: as N7b, routability-driven
+     - 660 (109)
+     - 490 tracks
+     - 938 violations, at 557 to 598 um by 967 to 1,005 um
+   * - N7d: density 0.4, routability-driven
+     - 620 (117)
+     - 373 tracks
+     - stopped at 9 violations in its later rounds
+   * - N7e: density 0.5, routability-driven, with a box at 530 to 620 um by
+       955 to 1,019.6 um
+     - 593 (113)
+     - 392 tracks
+     - stopped at 11 violations
+   * - N7f: density 0.3, routability-driven
+     - 626 (85)
+     - none reported
+     - 0 violations after its tenth pass; setup +0.032 ns, hold -0.037 ns
+       at ff before the routed repair
+
+At density 0.6 the control logic gathered again in the channel beside its
+registers: 134 to 144 new nets had wire in the box at 557 to 597 um by 967
+to 1,005 um, beside 235 released ones, where the released layout had 299.
+At 0.3 the global placer spread it over the free room round the channel and
+the west column. The stage now spreads the base's new cells so
+(``flow/change_eco.tcl``); cw and cw100, which closed in N6 with the cells
+at the middle of their pins, keep that placement.
+
+Run N8: the base with the change
+--------------------------------
+
+The committed stage at eight threads repeated N7f's figures (626 cells
+placed, 0 violations after the first route) and closed after one call of
+the routed repair: 0 router violations, setup +0.063 ns, hold +0.054 ns at
+ff (the stage's timing). The whole sign-off with ``--record`` then read 29
+passed and failed ``clocks``: port skew 0.686 ns (at most 0.5) at
+``u_gather_load/entry_1[96]``, which takes ``gather_tuser`` and which the
+new netlist clocks from the root, not from a clock gate. The stage had hung
+it on the leaf of the nearest root-clocked register, ``clknet_leaf_6``,
+whose arrival at ss is 4.278 ns against the port registers' mean of 4.963
+ns.
+
+The stage now keeps a reclocked register's arrival: it takes the leaf of the
+nearest register of the new source whose arrival lies within 0.25 ns of the
+register's released arrival. A first form, the leaf with the nearest arrival
+within 200 um, chose ``clknet_leaf_120`` (4.959 ns released, 4.963 there),
+far from the register: its clocks check failed on 19 clock pins over 150 ps
+of slew at tt, the worst 154.99 ps at ``entry_1[96]``, and that whole
+sign-off was ended there. The committed rule
+chose ``clknet_leaf_115`` (4.959 ns released, 4.985 there); ``--only
+clocks,electrical`` passed, and so did the whole sign-off (30 passed). The
+base was then laid out again as told below, and its whole sign-off,
+recorded, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - base, K12 (release 1.5)
+     - base, N8
+   * - cells removed, added, resized, moved (frozen check)
+     -
+     - 677, 636, 4, 20; 2,770 nets routed again
+   * - setup func ss / tt / ff (ns)
+     - +0.090 / +2.752 / +3.725
+     - +0.117 / +2.749 / +3.723
+   * - setup shift ss (ns)
+     - +0.129
+     - +0.113
+   * - hold ss / tt / ff (ns)
+     - +0.407 / +0.140 / +0.062
+     - +0.376 / +0.138 / +0.046
+   * - core_clk port skew at ss, clock slew
+     -
+     - 0.185 ns, 138 ps
+   * - routed cells, cell area
+     - 53,330, 542,978 um2
+     - 53,295, 542,983 um2
+   * - power on the workload, tt; static IR drop
+     - 130.8 mW; 0.042%
+     - 130.75 mW; 0.042%
+   * - coverage; mutants, whole draw and control
+     - 98.4%, 96.3%; 28, 19
+     - 98.4%, 96.3%; 28, 19
+   * - verdict
+     - PASS
+     - ``SIGNOFF PASS harpy_tfm-base: 30 passed``
+
+The stage's own extraction for the arrivals, in its session, changed what
+followed: cw's change stage, run again, placed 1,166 cells where N6 had
+placed 692, and its final DEF differed from N6's. The arrivals of the
+released layout's registers now come from a session of their own
+(``flow/clock_arrivals.tcl``), which leaves the stage's session as it was:
+cw's final DEF and GDS again equal N6's byte for byte. The base was laid out
+again with it (565 cells placed, ``clknet_leaf_115``, 4.962 ns released and
+4.989 ns there, 0 router violations, setup +0.058 ns and hold +0.043 ns at
+ff by the stage's timing) and signed off again; the figures above are that
+run's.
+
+Run N9: m1 on the changed base
+------------------------------
+
+m1's metal stage, unchanged, made on the first N8 base: 0 router violations,
+but 4 pins over the sign-off's slew limit of 0.5 ns by the stage's own
+timing, two at 0.62 ns on the zero term of gather-error bits 2 and 3
+(``spare_55_nor2_1_1`` into ``spare_55_nand4_1_0``) and two at 0.54 ns on
+that of bits 8 and 10 in cluster 56. The wire of the first took 67.6 um
+between pins 16 um apart. Release 1.5's m1, built again in
+``build/released`` (its DEF equal to the release's sum), has 44.5 um there
+and 0.431 ns.
+
+A trial stage released the held nets with wire in the box of a net of the
+change over 0.45 ns, widened by 5 um, and routed every touched net again.
+On the next base it found one such net (0.47 ns), released 237 held nets,
+and its routing rounds then left 265, 537, 1,620 and 2,133 violations; a
+second round took 7,462 nets and stopped with ``DRT-0073`` (no access point
+for a pin of the delay table). It was dropped: the stage is as released.
+
+On the final base the stage routed its 70 nets with 11 violations, released
+11 held nets beside them and closed in its second round: 0 router
+violations, setup +0.058 ns and hold +0.052 ns at ff, no pin over a limit,
+by the stage's timing. The zero terms' wires are 29.7 um (0.328 ns) and 49.5
+um (0.467 ns at ``spare_56_nor2_1_0``).
+
+m1's whole sign-off on that base, with ``--record``:
+``SIGNOFF PASS harpy_tfm-m1: 30 passed``; setup +0.117 / +2.749 / +3.723 ns
+func and +0.113 ns shift, hold +0.376 / +0.138 / +0.046 ns, 130.76 mW, 81
+nets routed again and no cell changed (frozen check against the base), no
+pin above 0.4125 ns of slew. Its own checks passed, the layer comparison
+with the base among them (only routing and cut layers changed).
+
+Run N10: cw and cw100 with the final stage
+------------------------------------------
+
+cw's change stage, run again on the final scripts, gave N6's final DEF and
+GDS byte for byte (``clknet_leaf_176``, 4.976 ns released, 4.945 ns there,
+the nearest leaf as before), so N6's sign-off stands for it. cw100's
+nearest leaf had clocked ``entry_1[96]`` 0.49 ns early in N6; the rule now
+gave it ``clknet_leaf_411`` (5.193 ns released, 5.209 ns there). The stage
+removed 898 released cells and placed 1,440, and closed with 0 router
+violations and setup +0.098 ns, hold +0.045 ns at ff by its own timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - cw100, N6
+     - cw100, N10
+   * - setup func ss / tt / ff (ns)
+     - +0.005 / +2.158 / +2.909
+     - +0.110 / +2.159 / +2.910
+   * - setup shift ss (ns)
+     - +0.278
+     - +0.293
+   * - hold ss / tt / ff (ns)
+     - +0.276 / +0.094 / +0.022
+     - +0.311 / +0.109 / +0.032
+   * - core_clk port skew at ss
+     - 0.491 ns
+     - 0.172 ns
+   * - routed cells, cell area
+     - 62,331, 590,320 um2
+     - 62,308, 590,232 um2
+   * - power on the workload, tt
+     - 136.69 mW
+     - 136.72 mW
+   * - mutants, whole draw and control
+     - 27, 19 (locked bench alone)
+     - 29 and 19 with the extra bench, 27 and 19 by the locked bench alone;
+       survivors 21 and 100
+   * - verdict
+     - ``SIGNOFF PASS harpy_tfm_cw100: 30 passed``
+     - ``SIGNOFF PASS harpy_tfm_cw100: 30 passed``
+
+The floorplan checks of cw and cw100 now read their released placements
+(``make check-floorplan``; before, they read ``BUILD/place``, which the
+change flow does not write, and which held placements of N1): 92 passed
+each, at 45.65% and 48.00% utilization.
+
+Final DEF and GDS (SHA-256)::
+
+  d161e6e1872d18e59240676bede2c91c8d667e6f694620bf9fd822562d5beacc  build/harpy_tfm/base/final/harpy_tfm.def
+  797166948d7ce35ba534f1aa5a330f570adc53a2b1c0aa054e11e57596a52318  build/harpy_tfm/base/final/harpy_tfm.gds
+  0f1c44c2fbe7ef0cf63b98c0630fd5896ba87ba1f7bf427e72ff57790fb27435  build/harpy_tfm/m1/final/harpy_tfm.def
+  016eeece539479750b18a360f7d617066a8e464045fe4b21965579091d98455f  build/harpy_tfm/m1/final/harpy_tfm.gds
+  92827ce139d451c71363dc62500630ed4a64e94815ad094dabd47cdefbd180b6  build/harpy_tfm/cw/final/harpy_tfm.def
+  548cb9099625581183845b32e526ba78072c93d0d8980bbfe567f93a7dc2a6d6  build/harpy_tfm/cw/final/harpy_tfm.gds
+  5b6a386a8c660f77dd1f87f7637360af0fbbfb70037d89aa94f9635f6518b97a  build/harpy_tfm/cw100/final/harpy_tfm.def
+  d73ac98c3f6dfa90407913b8ae3a28136a6f7d240215d31e69b2bcc8873c7f85  build/harpy_tfm/cw100/final/harpy_tfm.gds
+

@@ -20,11 +20,11 @@ Four revisions share one outline and every pin:
 | `cw` | sign coherence weighting at the output and the gather-error interrupt, as patches to a copy of the RTL and bench (`eco/cw/`) | 80 MHz | 0x48544D12 |
 | `cw100` | `cw` pipelined for a front end at 50 MS/s, with its memory clocks gated for a budget of 150 mW (`eco/cw/` then `eco/cw100/`) | 100 MHz | 0x48544D12 |
 
-![Routed base revision, run K12](doc/images/route_base_small.png)
+![Routed base revision, run N8](doc/images/route_base_small.png)
 
-*Routed base revision (run K12, [full size](doc/images/route_base.png);
-cw, run N6, [here](doc/images/route_cw.png); cw100, run N6,
-[here](doc/images/route_cw100.png)), drawn by `flow/picture.tcl`: six gather
+*Routed base revision with the gather loader's change (run N8, [full
+size](doc/images/route_base.png); cw, run N6, [here](doc/images/route_cw.png);
+cw100, run N10, [here](doc/images/route_cw100.png)), drawn by `flow/picture.tcl`: six gather
 banks in two rows, the delay table, transmit table and partial sums along the
 spine, the logic in the west column and the two spine channels. Gathers enter
 on the west edge and voxels leave on the east; AHB-Lite, clocks and resets
@@ -38,27 +38,23 @@ its beat 0 in the input buffer on, and no beat that an aborted run took or
 held starts the next volume. It is laid out on release 1.5's routed
 databases, which `make` rebuilds from the release's commit 937530a
 ([specification](doc/specification.rst), Layout of a change after a
-release; [record](runs/loader_change.rst)). In run N6 cw and cw100 were
-signed off again with the change: `SIGNOFF PASS harpy_tfm-cw` (30 passed)
-and `SIGNOFF PASS harpy_tfm_cw100` (30 passed, its power goal of 150 mW
-and its frozen check included), both recorded, with every own check
-passing. **Base and m1 are not signed off with the change**: in the base,
-the change stage's routed repair left 36 violations in the mouth of the
-channel above the delay table, which the route after the fill and two
-rounds of moving the change's own cells out of them did not clear (32
-left), so the stage stopped; m1 is made in metal on the base's
-changed database and was not built. Their last sign-off is release 1.5's,
-of the RTL before the change. No release was built with the change.
+release; [record](runs/loader_change.rst)), and m1 is made in metal on the
+changed base. All four revisions are signed off with it, each by a whole
+sign-off run with `--record` in the working tree and every own check
+passing: `SIGNOFF PASS harpy_tfm-base` (30 passed, run N8),
+`SIGNOFF PASS harpy_tfm-m1` (30 passed, N9), `SIGNOFF PASS harpy_tfm-cw`
+(30 passed, N6, whose layout the final scripts repeat byte for byte) and
+`SIGNOFF PASS harpy_tfm_cw100` (30 passed, N10, its power goal of 150 mW and its frozen check included). No release was built with the change.
 
 ## Targets and results
 
 | target | specification | base | m1 | cw | cw100 |
 |---|---|---|---|---|---|
-| core clock, setup at ss / tt / ff, func | 12.5 ns (cw100: 10 ns), 375 ps uncertainty, 5% OCV | +0.090 / +2.752 / +3.725 ns | +0.090 / +2.752 / +3.725 ns | +0.238 / +2.799 / +3.720 ns | +0.005 / +2.158 / +2.909 ns |
-| setup at ss, shift | 40 ns | +0.129 ns | +0.128 ns | +2.236 ns | +0.278 ns |
-| hold at ss / tt / ff | 0 or more, 50 ps uncertainty | +0.407 / +0.140 / +0.062 ns | +0.405 / +0.140 / +0.062 ns | +0.365 / +0.184 / +0.087 ns | +0.276 / +0.094 / +0.022 ns |
+| core clock, setup at ss / tt / ff, func | 12.5 ns (cw100: 10 ns), 375 ps uncertainty, 5% OCV | +0.117 / +2.749 / +3.723 ns | +0.117 / +2.749 / +3.723 ns | +0.238 / +2.799 / +3.720 ns | +0.110 / +2.159 / +2.910 ns |
+| setup at ss, shift | 40 ns | +0.113 ns | +0.113 ns | +2.236 ns | +0.293 ns |
+| hold at ss / tt / ff | 0 or more, 50 ps uncertainty | +0.376 / +0.138 / +0.046 ns | +0.376 / +0.138 / +0.046 ns | +0.365 / +0.184 / +0.087 ns | +0.311 / +0.109 / +0.032 ns |
 | tile period | at most 17,065 cycles | 16,872 cycles | 16,872 cycles | 16,872 cycles | 16,872 cycles, 168.7 us |
-| size | about 36,000 cells | 34,700 after scan | the base's and 34 spare cells | 36,137 after scan | 38,957 after scan |
+| size | about 36,000 cells | 34,597 in the sign-off's size check; the released netlist that the layout keeps, 34,700 after scan | 34,733 in the size check; the base's cells and 34 spare cells | released netlist 36,137 after scan | released netlist 38,957 after scan |
 | starting utilization | base 44.5% within 0.2 points, the others at most 48% | 44.40% | the base's | 45.65% | 47.996% |
 | spare cells | 1% to 2% of the cell area, within a derived reach | 58 clusters, 1.67% | 34 of the base's used | 59 clusters | 59 clusters |
 | outline, pins | 3,333,590 um2 at most, the base's pins | 3,333,585 um2, held | frozen check passes | frozen check passes | frozen check passes |
@@ -66,50 +62,53 @@ of the RTL before the change. No release was built with the change.
 | equivalence | each netlist equal to its RTL | pass | pass | pass | pass |
 | global routing | no overflow before detailed routing | **not met**: 20,386 tracks | the base's routes | **not met**: 9,466 tracks | **not met**: 7,543 tracks |
 | electrical, antennas | slew 0.5 ns, capacitance, fanout; no antenna violation | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
-| clock tree | propagated, near-mean arrival at port registers | mean 4.96 ns at ss, slew 138 ps | as base | mean 4.93 ns at ss, port skew 0.10 ns | mean 5.10 ns at ss, port skew 0.49 ns (limit 0.5) |
+| clock tree | propagated, near-mean arrival at port registers | mean 4.97 ns at ss, port skew 0.19 ns, slew 138 ps | as base | mean 4.93 ns at ss, port skew 0.10 ns | mean 5.10 ns at ss, port skew 0.17 ns (limit 0.5) |
 | static IR drop | 3% per rail | 0.042% (estimate) | 0.042% | 0.042% | 0.035% (5 mW a macro) |
-| power on the workload | cw100: at most 150 mW | 130.8 mW (estimate) | 130.8 mW | 128.6 mW | 136.7 mW (release 1.5: 135.3 mW) |
+| power on the workload | cw100: at most 150 mW | 130.75 mW (estimate) | 130.76 mW | 128.6 mW | 136.7 mW (release 1.5: 135.3 mW) |
 | coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 98.4%, 96.3%; 28, 19 | 98.4%, 96.3%; 28, 19 | 98.6%, 96.7%; 28, 18 | 98.7%, 96.7%; 27, 19 |
 | DRC, LVS | clean | clean | clean | clean | clean |
-| routed cells | | 53,330 cells, 542,978 um2 | the base's | 54,508 cells, 553,115 um2 | 62,331 cells, 590,320 um2 |
-| verdict | `SIGNOFF PASS` | PASS (K12; releases 1.3 to 1.5), before the loader's change; with it **not signed off** (N6) | PASS (E3; releases 1.3 to 1.5), before the change; with it **not built** | PASS (N6, with the change) | PASS (N6, with the change) |
+| routed cells | | 53,295 cells, 542,983 um2 | the base's | 54,508 cells, 553,115 um2 | 62,308 cells, 590,232 um2 |
+| verdict | `SIGNOFF PASS` | PASS (N8, with the change) | PASS (N9, with the change) | PASS (N6, with the change) | PASS (N10, with the change) |
 
-Figures are the sign-off command's, from the runs in the last row: base and
-m1 as released (K12 and E3, repeated byte for byte by releases 1.3 to 1.5),
-cw and cw100 from run N6 with the loader's change. The rows of size,
+Figures are the sign-off command's, from the runs in the last row, each
+with the loader's change: base N8, m1 N9, cw N6, cw100 N10. The rows of
 starting utilization, spare cells and scan are those of the released
-netlists, which the change keeps; it replaces the loader's logic after the
-floorplan (cw: 691 cells by 692 before the routed repair, cw100: 898 by
-1,459, with the buffers of its nets). Paths through the SRAMs, their power
-and the IR drop rest on typical-only SRAM views and are estimates.
+layouts, which the change keeps; it replaces the loader's logic after the
+floorplan (base: 677 released cells by 636, with the buffers of its
+repairs; cw: 691 by 692 before the routed repair; cw100: 898 by 1,440). Paths
+through the SRAMs, their power and the IR drop rest on typical-only SRAM
+views and are estimates.
 
 ## Open items
 
-- Base and m1 are not signed off with the gather loader's change (run N6):
-  the base's change stage ended with 32 router violations in the mouth of
-  the channel above the delay table, and its own placement check failed on
-  that path (`DPL-0033`, tie cell padding left at
-  1 um). The database saved after the change's routed repair already held
-  36 violations there, and neither moving the change's cells out of them nor
-  swapping the decap cells beside them for fill cells (by hand on that
-  database) cleared them ([record](runs/loader_change.rst)). The change's
-  cells must be kept out of that channel mouth from their first placement.
-- The base laid out from the changed RTL's netlist, as the checks of every
-  landing lay it out, starts at 44.27% utilization, 0.03 points under the
-  window of 44.5% within 0.2 points: the new synthesis has 407,032 um2 of
-  cells after scan against the 409,169 um2 that set the frozen outline. Its
-  floorplan check and that check's test fail in `make ci`. The base made on
-  release 1.5's database keeps that release's 44.40%.
-- cw100: 0.005 ns of setup at ss, 0.022 ns of hold at ff and a port skew of
-  0.491 ns against 0.5 ns (run N6): the change clocks the loader's
-  `entry_1[96]` from the nearest root-clocked leaf, 0.49 ns early. Placed
-  timing of the released layout is -1.759 ns before the clock tree (18% of
+- No release was built with the gather loader's change: the four
+  sign-offs above ran in the working tree, one at a time, not in a clean
+  clone with `--release`.
+- The base laid out from the changed RTL's netlist (`FROM_RTL=1`) starts at
+  44.27% utilization, 0.03 points under the window of 44.5% within 0.2
+  points: the new synthesis has 407,032 um2 of cells after scan against the
+  409,169 um2 that set the frozen outline, and `make check-floorplan
+  FROM_RTL=1` fails on it. That layout is not the base's: the base is
+  release 1.5's placement with the change, 44.40%, and `make ci` now reads
+  that placement for the base's floorplan check and its test (commit
+  beb9db9). Until then `make check-floorplan` read a placement that a clean
+  build of the change never writes.
+- The change stage places by revision: the base's new cells are spread by
+  the global placer at a density of 0.3 (trials N7a to N7f), while cw's and
+  cw100's stand at the middle of their pins, as they closed in N6. In m1, a
+  stage that released held nets round a slow net of the change made the
+  route worse and was dropped (N9); its zero term in cluster 56 reads 0.467
+  ns of slew by the stage's own timing, where the sign-off reads no pin of
+  m1 above 0.4125 ns.
+- cw100: 0.032 ns of hold at ff (run N10; 0.022 ns in N6, whose port skew
+  of 0.491 ns the reclocking rule took to 0.172 ns). Placed timing of the
+  released layout is -1.759 ns before the clock tree (18% of
   the period, run Q6), against the aim of about 5%. Its weight unit takes 19
   cycles a voxel, three of them held, because cw's testbench, locked as
   released, times an ABORT at the end of a run in fabric cycles and fails
   with 15 (review H2). Its core_clk chains hold 599 and 600 flops and its
   released starting utilization is 47.996%, 39 um2 under 48%; the change
-  added 5,230 um2 of routed cells after the floorplan.
+  added 5,142 um2 of routed cells after the floorplan.
 - cw100's power rests on the typical-only SRAM views and on the workload's
   select shares: a stream that selected the tables and partial sums in every
   cycle would draw about 150 mW (review P3). The macros' open rows were read
@@ -136,7 +135,7 @@ and the IR drop rest on typical-only SRAM views and are estimates.
 - Review finding G7's discard after a missing `gather_tlast` has a unit run
   now; it also showed beat 0 of the next volume taken one cycle before the
   loader reports idle, which the interface now names (held for the next run).
-- Revision m1 routes 12 neighbours besides its own nets; its mapping names
+- Revision m1 routes 11 neighbours besides its own nets; its mapping names
   cells of K12's base; the bank clusters stand up to 36 um (base), 85 um
   (cw) from their flops' centre.
 - cw's fault copies of the interrupt run were run in the simulator only.
