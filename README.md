@@ -24,8 +24,8 @@ Four revisions share one outline and every pin:
 
 *Routed base revision with the gather loader's change (run N8, [full
 size](doc/images/route_base.png); cw, run N6, [here](doc/images/route_cw.png);
-cw100, run N10, [here](doc/images/route_cw100.png)), drawn by `flow/picture.tcl`: six gather
-banks in two rows, the delay table, transmit table and partial sums along the
+cw100, run N10, [here](doc/images/route_cw100.png)), drawn by
+`flow/picture.tcl`: six gather banks in two rows, the delay table, transmit table and partial sums along the
 spine, the logic in the west column and the two spine channels. Gathers enter
 on the west edge and voxels leave on the east; AHB-Lite, clocks and resets
 are on the north edge, scan on the south edge.*
@@ -44,7 +44,8 @@ sign-off run with `--record` in the working tree and every own check
 passing: `SIGNOFF PASS harpy_tfm-base` (30 passed, run N8),
 `SIGNOFF PASS harpy_tfm-m1` (30 passed, N9), `SIGNOFF PASS harpy_tfm-cw`
 (30 passed, N6, whose layout the final scripts repeat byte for byte) and
-`SIGNOFF PASS harpy_tfm_cw100` (30 passed, N10, its power goal of 150 mW and its frozen check included). No release was built with the change.
+`SIGNOFF PASS harpy_tfm_cw100` (30 passed, N10, its power goal of 150 mW
+and its frozen check included). No release was built with the change.
 
 ## Targets and results
 
@@ -165,12 +166,12 @@ simulations, the four-state reset checks, the early sign-off on each placed
 layout, the saturated-count runs of m1, cw and cw100, and cw100's run with the
 clocks' phase drifting, its use of the macro ports in the workload and its
 memory clocks around a reset. It routes no revision, and lays the RTL out
-from its netlist (`FROM_RTL=1`). In a clean clone of commit f75e772 with an
-empty home folder, `.ci/run` ran its 42 steps in 2,283 s, beside two layout
-runs for part of that time: 40 passed and **2 failed**, the base's
-floorplan and scan check and that check's own test on the placed layout,
-both on the starting utilization of the base laid out from its changed
-netlist (44.27% against 44.5% within 0.2 points; open items).
+from its netlist (`FROM_RTL=1`), but for the base's floorplan check and
+that check's test on bad layouts: they read release 1.5's placement, on
+which the base's change is made, which the release's own make places in
+`build/released` from commit 937530a of the history. In a clean clone of
+commit 8b7bbe4 with an empty home folder, `.ci/run` ran its 42 steps in
+1,695 s: 42 passed, 0 failed.
 
 `make signoff` rebuilds every stage of the four revisions to GDS (base, cw
 and cw100 from release 1.5's routed databases, which it first builds from
