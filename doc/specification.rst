@@ -203,10 +203,10 @@ times 2^(7 - hs). The time is stationary at the crossing point, so the error of
 the 12-step bisection enters the time only to second order. The larger error
 comes from truncating the normalized squares. Against a floating-point Fermat
 solution (LU 1/32 mm, wedge 2.33 mm/us, steel 5.9 or 3.24 mm/us, probe 3 to
-20 mm above the interface, voxels 1 to 50 mm deep and 0 to 30 mm to the side
-along an axis) the time is at most 0.39 samples early at 40 MS/s and 0.48
-samples early at 50 MS/s, 0.04 to 0.07 samples early on average at 40 MS/s.
-The worst cases lie at ``hs = 3``. The time is late by at most 0.007 samples,
+20 mm above the interface, voxels 1 to 50 mm deep and up to 30 mm to the side
+in any direction) the time is at most 0.393 samples early at 40 MS/s and 0.489
+samples early at 50 MS/s (run A3), 0.04 to 0.07 samples early on average at
+40 MS/s. The worst cases lie at ``hs = 3``. The time is late by at most 0.007 samples,
 which comes from rounding the slowness to its register.
 
 Focal delay and interpolation

@@ -659,8 +659,8 @@ capacity, summed over all gcell edges). Area is the standard-cell area.
      - 0
      - 590,232 cw100 (62,308 cells), 136.72 mW
      - loader_change
-   * - A1, A2
-     - the ray arithmetic against a Fermat solution on a grid; drain start to first beat in the workload
+   * - A1 to A3
+     - the ray arithmetic against a Fermat solution on a grid along an axis (A1) and in every direction (A3); drain start to first beat in the workload (A2)
      - model, RTL simulation
      -
      -
@@ -706,7 +706,7 @@ interrupt), ``cw100.rst`` (F1 to F8, revision cw at a 10 ns core period), ``cw10
 breakdown of F8, Q1 to Q6, cw100 under its power budget) and ``cw100_port_use.rst`` (the use of
 each macro port in the workload), ``loader_change.rst`` (N1 to N10, the
 gather loader's change on the released layouts) and ``document_figures.rst``
-(A1 and A2, the figures of the specifications that come from runs of their
+(A1 to A3, the figures of the specifications that come from runs of their
 own). ``release.rst`` records release 1.5, release 1.4, release 1.3, release 1.2, release 1.1 (R11, R12, W10, W11), release 1.0 (R8, R9, W4, W5) and its
 rebuild on a replaced machine (R10, W6). ``mutant_proofs.rst`` records the
 proofs tried on the survivors of the mutation run and the model checks that
