@@ -412,11 +412,10 @@ An abort comes from an ABORT write or from a fabric reset, which drives
 
 * it issues no new ray, gather or accumulation;
 * a gather in flight is accepted and discarded through its ``gather_tlast``.
-  A gather is in flight from the transfer of its beat 0, also while that beat
-  waits in the block. A beat that the block holds when the abort ends (beat 0
-  taken in the cycle after a ``gather_tlast``) loses its ``gather_tuser``, so
-  the next run discards its gather through its ``gather_tlast`` and starts
-  the volume on a ``gather_tuser`` that follows;
+  A gather of which only beat 0 has been taken is either discarded so, or
+  held: a beat that the block holds when the abort ends loses its
+  ``gather_tuser``, so the next run discards its gather through its
+  ``gather_tlast`` and starts the volume on a ``gather_tuser`` that follows;
 * a voxel packet in flight is completed through its ``voxel_tlast``, and no
   other packet is started. A packet is in flight from the cycle in which the
   drain starts to read its tile. Its first beat follows the drain's start by
