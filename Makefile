@@ -436,17 +436,17 @@ own-checks: $(OWN_CHECKS)
 
 # cw100's power by class from its sign-off folder, the breakdown's own check against a broken copy of
 # that folder, the use of each macro port in the workload on the RTL, and its memory clocks around
-# a reset
+# a reset; a revision changed on its released layout takes the stages before the change from the release
 POWER_SIGNOFF := build/signoff/$(DESIGN)_$(REVISION)
 .PHONY: power-breakdown test-power-breakdown port-use memory-clocks
 power-breakdown:
 	@mkdir -p $(BUILD)/power
 	$(PYTHON) flow/power_breakdown.py --signoff $(POWER_SIGNOFF) --build $(BUILD) --work $(BUILD)/power/facts \
-	  --output $(BUILD)/power/breakdown.rst > $(BUILD)/power/breakdown.log 2>&1 || { tail -20 $(BUILD)/power/breakdown.log; exit 1; }
+	  $(if $(RELEASED_BUILD),--released $(RELEASED_BUILD)) --output $(BUILD)/power/breakdown.rst > $(BUILD)/power/breakdown.log 2>&1 || { tail -20 $(BUILD)/power/breakdown.log; exit 1; }
 	@echo "power-breakdown: $(BUILD)/power/breakdown.rst"
 
 test-power-breakdown:
-	$(PYTHON) tests/test_power_breakdown.py $(POWER_SIGNOFF) $(BUILD)
+	$(PYTHON) tests/test_power_breakdown.py $(POWER_SIGNOFF) $(BUILD) $(RELEASED_BUILD)
 
 memory-clocks: $(RTL_FILES) $(DESIGN_JSON)
 	cd $(BUILD_DIR)/src && BUILD_DIR=$(abspath $(BUILD))/memory_clocks sh tests/power/run_memory_clocks.sh

@@ -13,6 +13,9 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TCL = os.path.join(ROOT, "flow", "power_breakdown.tcl")
 TOLERANCE = 0.001
 STAGES = ["place", "cts", "route", "eco", "final"]
+# a revision changed on its released layout: the release's stages, then the change's own stage
+# (its DEF after the repairs) and its final DEF; build/place and the others are not written
+CHANGE_STAGES = [("change", "eco"), ("change final", "final")]
 CLASS_FIGURES = {
     "clock": "clock_power_mw",
     "sequential": "sequential_power_mw",
@@ -320,7 +323,7 @@ def power_row(label, entry):
 POWER_HEADINGS = ["item", "cells", "internal", "switching", "leakage", "total"]
 
 
-def breakdown(folder, build, limits, facts):
+def breakdown(folder, build, limits, facts, released=None):
     figures = read_report(folder)
     window = read_window(folder)
     signed = read_power(os.path.join(folder, "power", "instances.tsv"))
@@ -414,10 +417,15 @@ def breakdown(folder, build, limits, facts):
 
     # stage that first holds each instance
     synth = synth_instances(os.path.join(build, "synth", "harpy_tfm.v"))
-    held = {stage: def_components(os.path.join(build, stage, "harpy_tfm.def")) for stage in STAGES}
-    if set(held["final"]) != set(signed):
+    stage_dirs = [(stage, os.path.join(released or build, stage)) for stage in STAGES]
+    if released:
+        synth |= synth_instances(os.path.join(released, "synth", "harpy_tfm.v"))
+        stage_dirs += [(label, os.path.join(build, stage)) for label, stage in CHANGE_STAGES]
+    stages = [label for label, _ in stage_dirs]
+    held = {label: def_components(os.path.join(path, "harpy_tfm.def")) for label, path in stage_dirs}
+    if set(held[stages[-1]]) != set(signed):
         fail("the final DEF's components are not the sign-off's instances")
-    steps = place_steps(os.path.join(build, "logs", "place.log"))
+    steps = place_steps(os.path.join(released or build, "logs", "place.log"))
     port_numbers = [int(match.group(2)) for name in held["place"]
                     for match in [re.match(r"(input|output)(\d+)$", name.rsplit("/", 1)[-1])] if match]
     if not port_numbers:
@@ -427,7 +435,7 @@ def breakdown(folder, build, limits, facts):
     def origin(name):
         if name in synth:
             return "synthesis"
-        for stage in STAGES:
+        for stage in stages:
             if name in held[stage]:
                 return stage
         fail(f"{name} is in no stage's DEF")
@@ -639,7 +647,7 @@ def render(result, folder):
                                                                   key=lambda item: -sum(item[1][1:]))]
     out.append(section("Synthesized combinational logic by unit", table(POWER_HEADINGS, unit_rows)))
 
-    order = {stage: index for index, stage in enumerate(["place"] + STAGES[1:] + ["all"])}
+    order = {stage: index for index, stage in enumerate(STAGES + [label for label, _ in CHANGE_STAGES] + ["all"])}
     added_rows = [[stage, step] + power_row("", entry)[1:] for (stage, step), entry in
                   sorted(added.items(), key=lambda item: (order[item[0][0]], item[0][1]))]
     out.append(section("Cells added after synthesis, by the stage that first holds them", table(
@@ -670,6 +678,8 @@ def main():
     parser = argparse.ArgumentParser(description="Power breakdown of a sign-off folder")
     parser.add_argument("--signoff", default=os.environ.get("POWER_SIGNOFF_DIR"))
     parser.add_argument("--build", default=os.environ.get("POWER_BUILD_DIR"))
+    parser.add_argument("--released", default=os.environ.get("POWER_RELEASED_DIR") or None,
+                        help="released build of a revision changed on its released layout")
     parser.add_argument("--limits", default=os.path.join(ROOT, "signoff", "harpy_tfm_cw100.limits.toml"))
     parser.add_argument("--facts", help="folder of an earlier run of flow/power_breakdown.tcl")
     parser.add_argument("--work", help="folder for the Tcl's output (default: a temporary folder)")
@@ -689,7 +699,10 @@ def main():
             facts = args.work or tempfile.mkdtemp(prefix="power_breakdown_")
             os.makedirs(facts, exist_ok=True)
             run_tcl(folder, sign_off_views(folder), facts)
-        text = render(breakdown(folder, os.path.abspath(args.build), args.limits, facts), folder)
+        if args.released and not os.path.isdir(args.released):
+            fail(f"released build folder '{args.released}' is missing")
+        released = os.path.abspath(args.released) if args.released else None
+        text = render(breakdown(folder, os.path.abspath(args.build), args.limits, facts, released), folder)
     except BreakdownError as error:
         print(f"power_breakdown: error: {error}", file=sys.stderr)
         return 1

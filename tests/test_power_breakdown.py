@@ -11,10 +11,13 @@ SCRIPT = os.path.join(ROOT, "flow", "power_breakdown.py")
 # absolute, since the broken copies link to the folder's large files from a temporary folder
 SIGNOFF = os.path.abspath(sys.argv[1] if len(sys.argv) > 1 else os.environ.get("POWER_SIGNOFF_DIR", ""))
 BUILD = os.path.abspath(sys.argv[2] if len(sys.argv) > 2 else os.environ.get("POWER_BUILD_DIR", ""))
+# the released build of a revision changed on its released layout, or nothing
+RELEASED = sys.argv[3] if len(sys.argv) > 3 else os.environ.get("POWER_RELEASED_DIR", "")
+RELEASED_ARGS = ["--released", os.path.abspath(RELEASED)] if RELEASED else []
 
 
 def breakdown(folder, facts=None):
-    command = [sys.executable, SCRIPT, "--signoff", folder, "--build", BUILD]
+    command = [sys.executable, SCRIPT, "--signoff", folder, "--build", BUILD] + RELEASED_ARGS
     if facts:
         command += ["--facts", facts]
     return subprocess.run(command, capture_output=True, text=True)
@@ -53,7 +56,8 @@ def main():
     passed = True
     with tempfile.TemporaryDirectory() as work:
         facts = os.path.join(work, "facts")
-        good = subprocess.run([sys.executable, SCRIPT, "--signoff", SIGNOFF, "--build", BUILD, "--work", facts],
+        good = subprocess.run([sys.executable, SCRIPT, "--signoff", SIGNOFF, "--build", BUILD, "--work", facts]
+                              + RELEASED_ARGS,
                               capture_output=True, text=True)
         if good.returncode != 0 or "Power by class" not in good.stdout:
             print(f"FAIL unchanged folder: exit {good.returncode}\n{good.stderr}")
@@ -82,6 +86,12 @@ def main():
         del report["figures"]["clock_power_mw"]
         json.dump(report, open(os.path.join(missing, "report.json"), "w"))
         passed &= expect_failure("clock_power_mw left out", breakdown(missing, facts), "clock_power_mw is missing")
+
+        if RELEASED:
+            # a changed build has no stages of its own before the change: read alone, it must fail
+            alone = subprocess.run([sys.executable, SCRIPT, "--signoff", SIGNOFF, "--build", BUILD, "--facts", facts],
+                                   capture_output=True, text=True)
+            passed &= expect_failure("changed build without its released build", alone, "missing input")
     print("PASS" if passed else "FAIL")
     return 0 if passed else 1
 
