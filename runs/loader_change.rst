@@ -189,7 +189,9 @@ routed netlist (0 wrong, broken copies failing), its proof against the RTL
 the views (16 passed), the model checks, the unit tests, the start from the
 base and the saturated count. cw100's passed too, with its drifting-phase
 runs, the power breakdown and its check, the port use and the memory clocks
-around a reset.
+around a reset; the breakdown, though, read ``BUILD/place``, ``cts``,
+``route`` and ``eco``, which the change flow does not write, and there found
+run N1's stale layout of cw100 (see the end of this record).
 
 The base in N6
 ~~~~~~~~~~~~~~
@@ -446,3 +448,11 @@ Final DEF and GDS (SHA-256)::
   5b6a386a8c660f77dd1f87f7637360af0fbbfb70037d89aa94f9635f6518b97a  build/harpy_tfm/cw100/final/harpy_tfm.def
   d73ac98c3f6dfa90407913b8ae3a28136a6f7d240215d31e69b2bcc8873c7f85  build/harpy_tfm/cw100/final/harpy_tfm.gds
 
+
+Run Y1, one ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of
+commit a3b9256, rebuilt these four final DEF and GDS byte for byte and gave
+``SIGNOFF PASS`` for each revision, but failed cw100's power breakdown and
+its test, which read stages that the change flow does not write; N10's
+breakdown had read run N1's stale placements of cw100 in the working build.
+The revisions with the change are therefore not signed off (record of the
+releases, runs Y1 and Y2).

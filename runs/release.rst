@@ -33,6 +33,105 @@ Releases
      - cw100 under its power budget of 150 mW, with gated memory clocks (Q6); base, m1 and cw as in 1.4
      - one ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone, exit 0 after 8,585 s
 
+Runs Y1 and Y2: the gather loader's change from a clean clone (not released)
+============================================================================
+
+Commit a3b9256 brings the gather loader's change (commit 4d09ee1; interface
+specification, Abort) into every revision. The change is made on release
+1.5's routed databases, which ``make`` rebuilds from commit 937530a in
+``build/released`` (specification, Layout of a change after a release; run
+record of the loader's change), and m1 is made in metal on the changed
+base.
+
+Run Y1
+------
+
+A clean clone of commit a3b9256, at a path from which the locked files can
+be reached and with an empty build folder, was given one ``make signoff
+SIGNOFF_FLAGS=--release``, with no second call. It rebuilt release 1.5's
+layouts of each revision from commit 937530a, made the change on them (m1
+in metal on the changed base), ran the whole sign-off of each revision
+with the release bars and the lock check, and then each revision's own
+checks. It ended with exit 2 after 11,315 s. Excerpt of each revision's
+sign-off log (``build/harpy_tfm/<revision>/logs/signoff.log``):
+
+::
+
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  frozen       3 of 3 items passed, 300 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS harpy_tfm-base: 31 passed; not applicable: rebuilt, levels, faults
+  PASS  frozen       4 of 4 items passed, 326 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS harpy_tfm-m1: 31 passed; not applicable: rebuilt, levels, faults
+  PASS  frozen       3 of 3 items passed, 274 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS harpy_tfm-cw: 31 passed; not applicable: rebuilt, levels, faults
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  frozen       3 of 3 items passed, 282 s
+  PASS  power        4 of 4 items passed, 474 s
+  PASS  goals        3 of 3 items passed, 0 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS harpy_tfm_cw100: 31 passed; not applicable: rebuilt, levels, faults
+
+and of the call's output::
+
+  power_breakdown: error: missing input /work/release-1.6/build/harpy_tfm/cw100/place/harpy_tfm.def
+  make[2]: *** [Makefile:444: power-breakdown] Error 1
+  FAIL unchanged folder: exit 1
+  make[2]: *** [Makefile:449: test-power-breakdown] Error 1
+  make: *** [Makefile:403: signoff] Error 1
+  exit 2 after 11315 s
+
+Every level gave ``SIGNOFF PASS``. The base's frozen check applies since
+the change: the base is compared with release 1.5's base, whose outline
+and pins it keeps. At the release bars the mutants count the locked
+testbench alone: 28 of 30 and 19 of 20 in base and m1, 28 and 18 in cw,
+27 and 19 in cw100 (``memory_wake`` inverted among cw100's survivors, as in
+release 1.5). Every own check of base, m1 and cw passed, and every own
+check of cw100 but two: ``power-breakdown`` and ``test-power-breakdown``.
+The breakdown dates each cell by the first stage DEF that holds it and read
+``build/harpy_tfm/cw100/place``, ``cts``, ``route`` and ``eco``, which the
+change flow does not write. In the working build those folders held run
+N1's layout of cw100, so the check had passed there (run N10) on stale
+placements. By the requirements' definition of sign-off
+the run failed, and the revisions with the change are not signed off.
+
+Run Y2
+------
+
+Commit 814716c gives the breakdown the release's stages for a revision
+changed on its released layout (``--released``; then the change's own
+``eco`` and ``final`` DEFs), and its test a case that fails when the
+changed build is read alone. In Y1's clone, updated to that commit,
+``make power-breakdown test-power-breakdown REVISION=cw100`` was run once
+on Y1's results, and passed in 99 s: the breakdown reproduced
+``report.json`` (136.72 mW), and its test passed with each broken input
+failing, the changed build read alone among them (``missing input``). This is a check of the fix, not a clean-clone
+run; the next clean-clone ``make signoff`` is the sign-off.
+
+Y1's final DEF and GDS (SHA-256), equal to those of runs N8 (base), N9
+(m1), N6 (cw) and N10 (cw100), made in the working build before it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - final DEF
+     - final GDS
+   * - base
+     - d161e6e1872d18e59240676bede2c91c8d667e6f694620bf9fd822562d5beacc
+     - 797166948d7ce35ba534f1aa5a330f570adc53a2b1c0aa054e11e57596a52318
+   * - m1
+     - 0f1c44c2fbe7ef0cf63b98c0630fd5896ba87ba1f7bf427e72ff57790fb27435
+     - 016eeece539479750b18a360f7d617066a8e464045fe4b21965579091d98455f
+   * - cw
+     - 92827ce139d451c71363dc62500630ed4a64e94815ad094dabd47cdefbd180b6
+     - 548cb9099625581183845b32e526ba78072c93d0d8980bbfe567f93a7dc2a6d6
+   * - cw100
+     - 5b6a386a8c660f77dd1f87f7637360af0fbbfb70037d89aa94f9635f6518b97a
+     - d73ac98c3f6dfa90407913b8ae3a28136a6f7d240215d31e69b2bcc8873c7f85
+
 Release 1.5
 ===========
 
