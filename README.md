@@ -150,6 +150,12 @@ views and are estimates.
 - Review finding G7's discard after a missing `gather_tlast` has a unit run
   now; it also showed beat 0 of the next volume taken one cycle before the
   loader reports idle, which the interface now names (held for the next run).
+- The comment on the gather loader's `in_flight` (`rtl/tfm_gather_load.sv`)
+  says that an abort discards a gather from its beat 0 in the buffer on.
+  That holds with the loader in a load state; with the loader between
+  gathers the beat is held instead (interface specification, Abort). The
+  comment is left as it is, since the RTL under the layouts awaiting
+  sign-off is kept unchanged.
 - Revision m1 routes 11 neighbours besides its own nets; its mapping names
   cells of K12's base; the bank clusters stand up to 36 um (base), 85 um
   (cw) from their flops' centre.
@@ -184,8 +190,8 @@ from its netlist (`FROM_RTL=1`), but for the base's floorplan check and
 that check's test on bad layouts: they read release 1.5's placement, on
 which the base's change is made, which the release's own make places in
 `build/released` from commit 937530a of the history. In a clean clone of
-commit 8b7bbe4 with an empty home folder, `.ci/run` ran its 42 steps in
-1,695 s: 42 passed, 0 failed.
+commit 517f0ac with an empty home folder, `.ci/run` ran its 42 steps in
+1,911 s: 42 passed, 0 failed.
 
 `make signoff` rebuilds every stage of the four revisions to GDS (base, cw
 and cw100 from release 1.5's routed databases, which it first builds from
