@@ -30,7 +30,7 @@ and 0x48544D12 in ``cw``. Bits 7:4 are the change step and 3:0 the revision
 the change step is not 0. Release 1.2's ``cw`` read 0x48544D02 and had no
 interrupt.
 
-Since release 1.5 every revision carries the gather loader's change
+Since release 1.6 every revision carries the gather loader's change
 (interface specification, Abort), made on its release 1.5 routed database
 (specification, Layout of a change after a release). Outline, pins, pin
 order, macros, grid, scan chains and clock trees are as released, but for

@@ -689,6 +689,16 @@ capacity, summed over all gcell edges). Area is the standard-cell area.
      -
      -
      - release
+   * - release 1.6
+     - ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of 719a09f, one call
+     - base, m1, cw and cw100 with the gather loader's change to GDS, whole sign-off PASS (31 passed each) and every own check, exit 0 after 12,876 s
+     - as N8, N9, N6, N10
+     - 0
+     - as N8, N9, N6, N10
+     - as N8, N6, N10
+     - 0
+     - as N8, N9, N6, N10
+     - release
    * - release 1.5
      - ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of 937530a, one call
      - base, m1, cw and cw100 to GDS, whole sign-off PASS (30, 31, 31 and 31 passed) and every own check, exit 0 after 8,585 s
@@ -727,7 +737,7 @@ breakdown of F8, Q1 to Q6, cw100 under its power budget) and ``cw100_port_use.rs
 each macro port in the workload), ``loader_change.rst`` (N1 to N10, the
 gather loader's change on the released layouts) and ``document_figures.rst``
 (A1 to A3, the figures of the specifications that come from runs of their
-own). ``release.rst`` records runs Y1 and Y2 (the gather loader's change from a clean clone, not released), release 1.5, release 1.4, release 1.3, release 1.2, release 1.1 (R11, R12, W10, W11), release 1.0 (R8, R9, W4, W5) and its
+own). ``release.rst`` records release 1.6 (the gather loader's change), runs Y1 and Y2 (the change from a clean clone of an earlier commit, not released), release 1.5, release 1.4, release 1.3, release 1.2, release 1.1 (R11, R12, W10, W11), release 1.0 (R8, R9, W4, W5) and its
 rebuild on a replaced machine (R10, W6). ``mutant_proofs.rst`` records the
 proofs tried on the survivors of the mutation run and the model checks that
 prove them (M1 for base, M2 for cw). ``signoff.csv`` is written by the sign-off runs with ``--record`` of each

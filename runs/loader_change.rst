@@ -454,5 +454,10 @@ commit a3b9256, rebuilt these four final DEF and GDS byte for byte and gave
 ``SIGNOFF PASS`` for each revision, but failed cw100's power breakdown and
 its test, which read stages that the change flow does not write; N10's
 breakdown had read run N1's stale placements of cw100 in the working build.
-The revisions with the change are therefore not signed off (record of the
-releases, runs Y1 and Y2).
+The revisions with the change were therefore not signed off (record of the
+releases, runs Y1 and Y2). Release 1.6, one ``make signoff
+SIGNOFF_FLAGS=--release`` in a clean clone of commit 719a09f, rebuilt the
+same four final DEF and GDS, gave ``SIGNOFF PASS`` for each revision and
+passed every own check, cw100's power breakdown and its test included: the
+revisions with the change are signed off (record of the releases, release
+1.6).

@@ -32,6 +32,79 @@ Releases
      - 937530a
      - cw100 under its power budget of 150 mW, with gated memory clocks (Q6); base, m1 and cw as in 1.4
      - one ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone, exit 0 after 8,585 s
+   * - 1.6
+     - 719a09f
+     - the gather loader's change in every revision, laid out on release 1.5's routed databases (N8, N9, N6, N10); m1 in metal on the changed base
+     - one ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone, exit 0 after 12,876 s
+
+Release 1.6
+===========
+
+Release 1.6 is built from commit 719a09f. Against release 1.5 it carries
+the gather loader's change (commit 4d09ee1; interface specification, Abort)
+in every revision, made on release 1.5's routed databases, which ``make``
+rebuilds from commit 937530a in ``build/released`` (specification, Layout
+of a change after a release; run record of the loader's change); m1 is made
+in metal on the changed base. Against commit a3b9256 of run Y1 below, the
+RTL, constraints, layout flow and sign-off configurations are unchanged;
+the power breakdown reads the released stages, which the Makefile passes
+it, and its test gained a case (commit 814716c), the accuracy model of run A3 was added, and documents
+changed.
+
+Clean clone
+-----------
+
+A clean clone of commit 719a09f, at a path from which the locked files can
+be reached and with an empty build folder, was given one ``make signoff
+SIGNOFF_FLAGS=--release``, with no second call and nothing else running. It
+rebuilt release 1.5's layouts of each
+revision from commit 937530a, made the change on them, ran the whole
+sign-off of each revision with the release bars and the lock check, and
+then each revision's own checks. It ended with exit 0 after 12,876 s.
+Excerpt of each revision's sign-off log
+(``build/harpy_tfm/<revision>/logs/signoff.log``):
+
+::
+
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  frozen       3 of 3 items passed, 289 s
+  PASS  mutants      2 of 2 items passed, 386 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS harpy_tfm-base: 31 passed; not applicable: rebuilt, levels, faults
+  PASS  frozen       4 of 4 items passed, 295 s
+  PASS  mutants      2 of 2 items passed, 507 s
+  SIGNOFF PASS harpy_tfm-m1: 31 passed; not applicable: rebuilt, levels, faults
+  PASS  frozen       3 of 3 items passed, 305 s
+  PASS  mutants      2 of 2 items passed, 722 s
+  SIGNOFF PASS harpy_tfm-cw: 31 passed; not applicable: rebuilt, levels, faults
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  frozen       3 of 3 items passed, 331 s
+  PASS  power        4 of 4 items passed, 532 s
+  PASS  mutants      2 of 2 items passed, 735 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS harpy_tfm_cw100: 31 passed; not applicable: rebuilt, levels, faults
+
+and of the call's output, at its end::
+
+  PASS port use
+  broken copy bank_gate_inverted failed as it must: check failed: tb_memory_clocks.dut.u_bank_5.u_sram.u_clock_counter.clk0 had 0 edges in 20 cycles of reset
+  power-breakdown: build/harpy_tfm/cw100/power/breakdown.rst
+  exit 0 after 12876 s
+
+Every level gave ``SIGNOFF PASS``, and every own check of every revision
+passed (the Makefile's ``own-checks``, by revision), cw100's power
+breakdown and its test among them: the breakdown, reading release 1.5's
+placement, clock tree, route and ECO stages and then the change's, totals
+136.723 mW, as the sign-off's ``report.json``. At the release bars the
+mutants count the locked testbench alone: 28 of 30 and 19 of 20 in base
+and m1, 28 and 18 in cw, 27 and 19 in cw100 (``memory_wake`` inverted among
+cw100's survivors, as in release 1.5). The figures of the README's table
+are those of this run: cw100's setup slack +0.110 ns at ss and hold slack
++0.032 ns at ff, 136.72 mW, as N10.
+
+The final DEF and GDS of the four revisions equal those of runs N8 (base),
+N9 (m1), N6 (cw) and N10 (cw100), made in the working build, and of run Y1
+(the sums in the table of Y1 below).
 
 Runs Y1 and Y2: the gather loader's change from a clean clone (not released)
 ============================================================================

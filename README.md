@@ -41,19 +41,14 @@ databases, which `make` rebuilds from the release's commit 937530a
 release; [record](runs/loader_change.rst)), and m1 is made in metal on the
 changed base.
 
-**The revisions with the change are not signed off.** The one `make signoff
-SIGNOFF_FLAGS=--release` from a clean clone of commit a3b9256 (run Y1,
-[record](runs/release.rst)) gave `SIGNOFF PASS harpy_tfm-base`,
-`SIGNOFF PASS harpy_tfm-m1`, `SIGNOFF PASS harpy_tfm-cw` and
-`SIGNOFF PASS harpy_tfm_cw100` (31 passed each), rebuilt the final DEF and
-GDS of runs N8 (base), N9 (m1), N6 (cw) and N10 (cw100) byte for byte, and
-passed every own check of base, m1 and cw, but two of cw100's own checks
-failed: the power breakdown and its test read placement files that the
-change flow does not write. The breakdown now takes those stages from the
-release (commit 814716c; in Y1's clone both then passed, run Y2), but no
-clean-clone `make signoff` has run since, so the miss stands in
-`signoff/pending`. The last signed-off
-revisions are those of release 1.5 (commit 937530a), without the change.
+**Release 1.6 (commit 719a09f) signs off all four revisions with the
+change.** One `make signoff SIGNOFF_FLAGS=--release` from a clean clone of
+that commit ([record](runs/release.rst), release 1.6) gave
+`SIGNOFF PASS harpy_tfm-base`, `SIGNOFF PASS harpy_tfm-m1`,
+`SIGNOFF PASS harpy_tfm-cw` and `SIGNOFF PASS harpy_tfm_cw100` (31 passed
+each), passed every own check of every revision, and ended with exit 0
+after 12,876 s. Its final DEF and GDS equal those of runs N8 (base), N9
+(m1), N6 (cw) and N10 (cw100) byte for byte.
 
 ## Targets and results
 
@@ -77,11 +72,11 @@ revisions are those of release 1.5 (commit 937530a), without the change.
 | coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 98.4%, 96.3%; 28, 19 | 98.4%, 96.3%; 28, 19 | 98.6%, 96.7%; 28, 18 | 98.7%, 96.7%; 27, 19 |
 | DRC, LVS | clean | clean | clean | clean | clean |
 | routed cells | | 53,295 cells, 542,983 um2 | the base's | 54,508 cells, 553,115 um2 | 62,308 cells, 590,232 um2 |
-| verdict | `SIGNOFF PASS` and own checks in one clean-clone run | not signed off: `SIGNOFF PASS` (Y1; N8), own checks passed, run failed in cw100 | not signed off: `SIGNOFF PASS` (Y1; N9), own checks passed, run failed in cw100 | not signed off: `SIGNOFF PASS` (Y1; N6), own checks passed, run failed in cw100 | not signed off: `SIGNOFF PASS` (Y1; N10), power breakdown and its test failed |
+| verdict | `SIGNOFF PASS` and own checks in one clean-clone run | signed off: `SIGNOFF PASS` and own checks (release 1.6) | signed off: `SIGNOFF PASS` and own checks (release 1.6) | signed off: `SIGNOFF PASS` and own checks (release 1.6) | signed off: `SIGNOFF PASS` and own checks (release 1.6) |
 
 Figures are the sign-off command's, each with the loader's change, from
-run Y1 and the runs whose layouts it repeats byte for byte: base N8, m1 N9,
-cw N6, cw100 N10. The rows of starting utilization, spare cells and scan
+release 1.6's run and the runs whose layouts it repeats byte for byte: base
+N8, m1 N9, cw N6, cw100 N10. The rows of starting utilization, spare cells and scan
 are those of the released
 layouts, which the change keeps; it replaces the loader's logic after the
 floorplan (base: 677 released cells by 636, with the buffers of its
@@ -91,14 +86,6 @@ views and are estimates.
 
 ## Open items
 
-- Not signed off with the gather loader's change: run Y1, the clean-clone
-  `make signoff SIGNOFF_FLAGS=--release` of commit a3b9256, failed cw100's
-  power breakdown and its test, which read `build/harpy_tfm/cw100/place`,
-  `cts`, `route` and `eco`; the change flow writes none of them. The
-  working build held run N1's layout of cw100 there, so N10's breakdown had
-  passed on stale placements. Fixed in commit 814716c (in Y1's clone the
-  breakdown and its test then passed, run Y2); a new clean-clone run is
-  needed (`signoff/pending`, row `signoff_with_change`).
 - The base laid out from the changed RTL's netlist (`FROM_RTL=1`) starts at
   44.27% utilization, 0.03 points under the window of 44.5% within 0.2
   points: the new synthesis has 407,032 um2 of cells after scan against the
