@@ -177,8 +177,8 @@ from its netlist (`FROM_RTL=1`), but for the base's floorplan check and
 that check's test on bad layouts: they read release 1.5's placement, on
 which the base's change is made, which the release's own make places in
 `build/released` from commit 937530a of the history. In a clean clone of
-commit 517f0ac with an empty home folder, `.ci/run` ran its 42 steps in
-1,911 s: 42 passed, 0 failed.
+commit 719a09f (release 1.6) with an empty home folder, `.ci/run` ran its
+42 steps in 2,005 s: 42 passed, 0 failed.
 
 `make signoff` rebuilds every stage of the four revisions to GDS (base, cw
 and cw100 from release 1.5's routed databases, which it first builds from
